@@ -1,0 +1,159 @@
+=============
+Design review
+=============
+
+The table below lists every fault found in the plan, each with a case that
+shows it, its severity, the fix now in the specification, and the testbench
+run or flow run that checks the fix. Rows R1 to R10 were found before design
+work. Rows C1 to C6 were found later in the revised plan and changed its
+architecture. All sixteen held, and none was left without a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - P0 reads words 96 to 98 of side e0-e while P1 writes address 195 on
+       the same bank. If the write won, the registered hold would reach P0
+       only after its next read had left, and two words would arrive in one
+       cycle, so one is lost or read twice.
+     - high
+     - Reads are never refused. They take the bank whenever they meet a
+       write and come back after two cycles in the order sent. A losing
+       write waits in the top, and the partition holds its next write until
+       the bank's ready, which is registered, is high again.
+     - bank_conflict
+   * - R2
+     - Core 1 queues reads of row 9, posts position 10 and holds
+       ``rd1_ready`` low. The position lets core 0 write row 13 into the
+       same slot first, and core 1 reads row 13 as row 9.
+     - high
+     - Each position word is stamped with the core's request count and
+       released only after the walker has issued every earlier request.
+     - position_order
+   * - R3
+     - Core 0 starts late and has posted no position yet. Nothing stops
+       core 1 from filling slot 0 with row 4 before core 0 has read row 0
+       there. A core that stays silent for long also makes the 7-bit row
+       comparison wrap.
+     - high
+     - Core enables, every enabled core at the start row after reset, a
+       disabled core ignored, and a distance of more than 60 rows flagged.
+     - scoreboard
+   * - R4
+     - The exchange side resets one cycle after ``xrst_n``, but the core
+       side drops its readies up to three core cycles later, so up to three
+       transfers go into logic in reset.
+     - high
+     - The core side closes its ports first and the exchange side resets
+       after it. The fixed delay first chosen was replaced by the handshake
+       of C6.
+     - reset_x
+   * - R5
+     - With 10 entries, an ordinary 5-bit Gray counter changes three bits
+       when it returns from 11010 to 00000. A synchronizer that samples during
+       that step can see 14 entries in a FIFO of 10.
+     - high
+     - Pointers run over the 2N middle codes of the reflected sequence and
+       reset to 16-N.
+     - workload, Gray skew script
+   * - R6
+     - Once an apply has toggled the request, a fabric reset puts the toggle
+       back to 0. The exchange takes that change for a new apply and loads
+       the registers that the reset has just cleared.
+     - medium
+     - A 4-phase apply from a transfer register that ``frst_n`` does not
+       reset. A fabric reset leaves the shadow as last applied, and an
+       exchange reset returns it to the reset geometry.
+     - reset_fabric, registers
+   * - R7
+     - No register of the top is clocked by ``cclk{k}``, so the
+       partition's own clock insertion adds to its core-side outputs at the
+       top. Only 909 - 455 - 27 = 427 ps remain there for the whole path.
+     - medium
+     - A 250 ps limit on the partition's ``cclk`` tree, flops driving every
+       core-side output, and a partition output budget that includes the
+       tree.
+     - top placement
+   * - R8
+     - A 35 × 141 µm partition at 58% reaches 63.5% once its 3,900 flops
+       are swapped to SDFHx1 (273 µm² more).
+     - medium
+     - The partition is sized with every flop as SDFHx1 and the clock gates
+       in: 38 × 144 µm, and an outline of about 452 × 150 µm.
+     - floorplan check, partition placement
+   * - R9
+     - With ``sb_*`` on the east edge, P3's scoreboard pins sit 2 µm from the
+       die edge and can be reached only from M6 and M7 over P3.
+     - medium
+     - The scoreboard pins move to the west edge, where every partition
+       faces a gap or the west channel. The bank interfaces that lead
+       nowhere (P0 west, P3 east) get tie-offs in the top.
+     - floorplan check, top placement
+   * - R10
+     - The shortest FF path to an SRAM data input, about 46 ps, falls short
+       of the 65 ps that hold asks for. Fixing it on all 2,484 SRAM inputs
+       costs about 363 µm² of buffers, twice the top's hold budget.
+     - medium
+     - The SRAM clocks are tapped about 30 ps ahead of the registers at FF.
+       The offset is planned and is reported separately from the register
+       skew.
+     - hold-buffer script
+   * - C1
+     - Core 1 decodes row 6 while core 0 is on row 4, and requests core 0's
+       row 6 from slot 2, which still holds row 2. The read returns row 2
+       as valid data. The same happens for a word still in a FIFO or a held
+       entry.
+     - high
+     - Done marks per side and kind, moved at the SRAM write. The walker
+       holds a word until its row is marked.
+     - raw_hold
+   * - C2
+     - All cores are near row 100 with start row 0 when ``crst1_n`` is
+       pulsed. For core 0's row 101, signed7(101 - 0) = -27 <= 3, so core 0
+       writes on over live rows, and the distance of about 28 rows raises
+       no error.
+     - high
+     - A position-valid bit per core, cleared by its reset and set by its
+       next position. An enabled neighbor's writer waits while it is clear.
+     - reset_core
+   * - C3
+     - ``xrst_n`` alone at row 40 resets every position to 0. Each core's
+       next word is row 40 data, stuck behind the limit, and the position
+       words that would free it are queued behind that data, so all write
+       ports hang.
+     - high
+     - The core side keeps its last position and completion marks through
+       an exchange reset and replays them before it opens its ports.
+     - reset_x
+   * - C4
+     - Core 1 queues four 64-row reads and then a position word and write
+       data. The position waits about 256 cycles for the reads, and
+       ``wr1_ready`` stays low for most of them. With ``rd1_ready`` also held
+       low, both ports hang.
+     - high
+     - Position words leave the FIFO head for a 2-entry pending queue, and
+       the data words behind them go on.
+     - position_order, workload
+   * - C5
+     - Core 1 reads four-word rectangles alternating between kinds (banks 0,
+       1, 2, 0, 0, 1, 2, 0) while core 0 writes the same side. With one held
+       entry per side, three writes complete per four cycles, 810 words per
+       1,000 core cycles against 1,000.
+     - high
+     - One held entry and one ready per bank, so writes to the other banks
+       go on while one waits.
+     - bank_conflict, workload
+   * - C6
+     - A droop stretches ``cclk`` to 850 MHz. Three core cycles then take
+       3.53 ns, longer than a fixed 4 X delay of 3.37 ns, so a word can be
+       accepted after the exchange side has entered reset.
+     - high
+     - The exchange side resets only after the core side has acknowledged,
+       through a synchronizer, that its ports are closed.
+     - reset_x, with a core clock at 850 MHz

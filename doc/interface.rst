@@ -1,0 +1,598 @@
+===================
+Exchange interfaces
+===================
+
+This page gives what you see at the ports and registers of the exchange:
+every port of ``rxb_top`` and ``rxb_port``, the rules of each transfer, the
+register map, and the outcome wherever two requests can meet on one address
+or resource. Word, tag and rectangle formats, the scoreboard rule and the
+reset sequence are given in the specification (Address map and formats,
+Scoreboard, Resets) and are not repeated here.
+
+Ports of rxb_top
+================
+
+In this table k runs from 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``xclk``
+     - in
+     - 1
+     -
+     - exchange clock, 1,188 MHz
+   * - ``cclk{k}``
+     - in
+     - 1
+     -
+     - core k's clock, 1,100 MHz
+   * - ``fclk``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz
+   * - ``xrst_n``
+     - in
+     - 1
+     - ``xclk``
+     - exchange reset, active low, synchronized inside
+   * - ``crst{k}_n``
+     - in
+     - 1
+     - ``cclk{k}``
+     - core k's reset, active low, synchronized in partition k
+   * - ``frst_n``
+     - in
+     - 1
+     - ``fclk``
+     - fabric reset, active low, synchronized inside
+   * - ``wr{k}_valid``
+     - in
+     - 1
+     - ``cclk{k}``
+     - write word valid
+   * - ``wr{k}_ready``
+     - out
+     - 1
+     - ``cclk{k}``
+     - write word accepted when high with valid
+   * - ``wr{k}_data``
+     - in
+     - 128
+     - ``cclk{k}``
+     - write word, bits 127 to 120 ignored
+   * - ``wr{k}_tag``
+     - in
+     - 16
+     - ``cclk{k}``
+     - write tag (strip, row, word)
+   * - ``rq{k}_valid``
+     - in
+     - 1
+     - ``cclk{k}``
+     - read rectangle valid
+   * - ``rq{k}_ready``
+     - out
+     - 1
+     - ``cclk{k}``
+     - read rectangle accepted when high with valid
+   * - ``rq{k}_rect``
+     - in
+     - 26
+     - ``cclk{k}``
+     - read rectangle
+   * - ``rd{k}_valid``
+     - out
+     - 1
+     - ``cclk{k}``
+     - read word valid
+   * - ``rd{k}_ready``
+     - in
+     - 1
+     - ``cclk{k}``
+     - core takes the read word when high with valid
+   * - ``rd{k}_data``
+     - out
+     - 128
+     - ``cclk{k}``
+     - aligned read word, bits 127 to 120 zero
+   * - ``rd{k}_last``
+     - out
+     - 1
+     - ``cclk{k}``
+     - last word of a rectangle
+   * - ``hsel``
+     - in
+     - 1
+     - ``fclk``
+     - AHB-Lite slave select
+   * - ``haddr``
+     - in
+     - 8
+     - ``fclk``
+     - byte address, bits 1 and 0 ignored
+   * - ``htrans``
+     - in
+     - 2
+     - ``fclk``
+     - transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - ``fclk``
+     - write when high
+   * - ``hsize``
+     - in
+     - 3
+     - ``fclk``
+     - transfer size, word or narrower
+   * - ``hwdata``
+     - in
+     - 32
+     - ``fclk``
+     - write data
+   * - ``hready``
+     - in
+     - 1
+     - ``fclk``
+     - previous transfer complete on the bus
+   * - ``hrdata``
+     - out
+     - 32
+     - ``fclk``
+     - read data
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``fclk``
+     - always high (no wait states)
+   * - ``hresp``
+     - out
+     - 1
+     - ``fclk``
+     - always low (OKAY)
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift enable, low in ``func``
+   * - ``scan_in``
+     - in
+     - 19
+     - all
+     - chain inputs, partition k on bits 4k+3 to 4k, top on 18 to 16
+   * - ``scan_out``
+     - out
+     - 19
+     - all
+     - chain outputs, numbered as ``scan_in``
+
+Ports of rxb_port
+=================
+
+``{g}`` is ``wb`` for the west gap and ``eb`` for the east gap. Both bank
+interfaces have the same ports. Partition k's ``wb_`` writes edge k-1 side
+``e`` and reads edge k-1 side ``w``. Its ``eb_`` writes edge k side ``w`` and
+reads edge k side ``e``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``xclk``, ``cclk``
+     - in
+     - 1
+     -
+     - exchange clock, this core's clock
+   * - ``xrst_n``
+     - in
+     - 1
+     - ``xclk``
+     - exchange reset, already synchronous to ``xclk``
+   * - ``crst_n``
+     - in
+     - 1
+     - raw
+     - core reset, synchronized inside with two ``cclk`` flops
+   * - ``wr_valid``, ``wr_ready``, ``wr_data``, ``wr_tag``
+     - in, out, in, in
+     - 1, 1, 128, 16
+     - ``cclk``
+     - write port
+   * - ``rq_valid``, ``rq_ready``, ``rq_rect``
+     - in, out, in
+     - 1, 1, 26
+     - ``cclk``
+     - read request port
+   * - ``rd_valid``, ``rd_ready``, ``rd_data``, ``rd_last``
+     - out, in, out, out
+     - 1, 1, 128, 1
+     - ``cclk``
+     - read data port
+   * - ``{g}_wr_valid``
+     - out
+     - 1
+     - ``xclk``
+     - write request valid
+   * - ``{g}_wr_bank``
+     - out
+     - 2
+     - ``xclk``
+     - bank (0 to 2)
+   * - ``{g}_wr_row``
+     - out
+     - 8
+     - ``xclk``
+     - bank row
+   * - ``{g}_wr_data``
+     - out
+     - 120
+     - ``xclk``
+     - word bits 119 to 0
+   * - ``{g}_wr_mark``
+     - out
+     - 1
+     - ``xclk``
+     - this request is a completion word, or a mark-only request
+   * - ``{g}_wr_mark_kind``
+     - out
+     - 1
+     - ``xclk``
+     - kind of the mark: 0 reconstructed, 1 loop-filtered
+   * - ``{g}_wr_mark_row``
+     - out
+     - 7
+     - ``xclk``
+     - superblock row of the mark
+   * - ``{g}_wr_ready``
+     - in
+     - 3
+     - ``xclk``
+     - one per bank, high while the bank's held entry is empty
+   * - ``{g}_rd_valid``
+     - out
+     - 1
+     - ``xclk``
+     - read request valid
+   * - ``{g}_rd_bank``
+     - out
+     - 2
+     - ``xclk``
+     - bank (0 to 2)
+   * - ``{g}_rd_row``
+     - out
+     - 8
+     - ``xclk``
+     - bank row
+   * - ``{g}_rd_data``
+     - in
+     - 120
+     - ``xclk``
+     - read word, two cycles after the request
+   * - ``{g}_done_recon``
+     - in
+     - 7
+     - ``xclk``
+     - done mark, reconstructed kind, of the side read through this gap
+   * - ``{g}_done_filt``
+     - in
+     - 7
+     - ``xclk``
+     - done mark, loop-filtered kind
+   * - ``sb_pos_valid``
+     - out
+     - 1
+     - ``xclk``
+     - one-cycle pulse, a position is released
+   * - ``sb_pos_row``
+     - out
+     - 7
+     - ``xclk``
+     - released position row
+   * - ``sb_pos_col``
+     - out
+     - 5
+     - ``xclk``
+     - released position column
+   * - ``sb_lim_hold``
+     - in
+     - 1
+     - ``xclk``
+     - an enabled neighbor has no valid position
+   * - ``sb_lim_en``
+     - in
+     - 1
+     - ``xclk``
+     - at least one neighbor is enabled and valid
+   * - ``sb_lim_row``
+     - in
+     - 7
+     - ``xclk``
+     - highest row this writer may write
+   * - ``sb_stall``
+     - out
+     - 1
+     - ``xclk``
+     - the wr FIFO head is a data word waiting on the scoreboard
+   * - ``sb_crst``
+     - out
+     - 1
+     - ``xclk``
+     - core reset, synchronized into ``xclk``
+   * - ``sb_err_tag``
+     - out
+     - 1
+     - ``xclk``
+     - one-cycle pulse, a bad word was dropped
+   * - ``sb_err_rect``
+     - out
+     - 1
+     - ``xclk``
+     - one-cycle pulse, a request error
+   * - ``sb_status``
+     - out
+     - 4
+     - ``xclk``
+     - registered exchange-side view: walker busy, rd FIFO empty, rq FIFO
+       empty, wr FIFO empty (bits 3 to 0)
+   * - ``sb_nbr_west``, ``sb_nbr_east``
+     - in
+     - 1, 1
+     - static
+     - a neighbor exists on that side, tied at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - all
+     - chains 0 and 1 on ``xclk``, 2 and 3 on ``cclk``
+
+Every ``wb_``, ``eb_`` and ``sb_`` output of the partition and every
+core-side output comes straight from a flop. The top drives the partition's
+inputs from flops. ``scan_out`` is tied low in the RTL and is driven by the
+chains once they are stitched. At the top, P0's ``wb_`` and P3's ``eb_``
+inputs are tied low, including their ready and marks, and their outputs are
+left open.
+
+Transfer rules
+==============
+
+Core ports
+----------
+
+The write, read request and read data ports are valid/ready interfaces on
+the core's clock. A transfer takes place at a rising edge of ``cclk`` at
+which valid and ready are both high. The source keeps valid high and the
+payload stable until the transfer. Ready may rise or fall in any cycle. The
+exchange follows this rule on the read data port, and the core must follow
+it on the other two.
+
+While the partition's core side is closed (see Resets in the specification),
+``wr_ready`` and ``rq_ready`` are low and ``rd_valid`` is low, so no transfer
+takes place.
+
+Each accepted rectangle returns exactly C+1 words on the read data port, in
+the order of the rectangles and of their rows, with ``rd_last`` high on the
+last word of each rectangle. ``rd_data`` carries the aligned word.
+
+Bank interface
+--------------
+
+These rules hold between a partition and the top, on ``xclk``.
+
+* A write request is presented from the gap's request register with
+  ``{g}_wr_valid`` high. It is taken at the first edge at which
+  ``{g}_wr_ready`` of its bank is high, and the partition then loads its
+  next request. The payload stays stable until then.
+* A completion word is a write with ``{g}_wr_mark`` high and its kind and
+  row on ``{g}_wr_mark_kind`` and ``{g}_wr_mark_row``.
+* A mark-only request has ``{g}_wr_mark`` high and ``{g}_wr_valid`` low. It
+  is taken at once, whatever the ready bits, and writes nothing into the
+  SRAMs.
+* A read request is presented for one cycle with ``{g}_rd_valid`` high. It
+  is never refused. Its word appears on ``{g}_rd_data`` two ``xclk`` cycles
+  later. No valid comes back, so the partition tracks its own reads.
+
+Scoreboard interface
+--------------------
+
+``sb_pos_valid``, ``sb_err_tag`` and ``sb_err_rect`` are one-cycle pulses.
+``sb_stall``, ``sb_crst`` and ``sb_status`` are levels, sampled by the top
+each cycle. ``sb_lim_*`` are registered in the top and hold each writer's
+limit as the specification's scoreboard rule defines it.
+
+AHB-Lite
+--------
+
+A transfer starts in the address phase when ``hsel``, ``hready`` and
+``htrans[1]`` (NONSEQ or SEQ) are high. The data phase follows in the next
+``fclk`` cycle, in which ``hwdata`` is written or ``hrdata`` is driven.
+IDLE and BUSY transfers do nothing. ``hreadyout`` is always high and
+``hresp`` always OKAY. Bits 1 and 0 of ``haddr`` are ignored. A write
+narrower than a word is treated as a word write of ``hwdata``, so you should
+use word transfers only. A read has no side effect.
+
+Register map
+============
+
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes. A read
+of an unmapped address returns 0, and a write to one is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 14 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - GEOM_SIZE
+     - RW
+     - 0x0000_1E44
+     - [7:0] frame height in superblock rows (68), [13:8] tile width in
+       superblocks (30)
+   * - 0x04
+     - GEOM_START
+     - RW
+     - 0x0000_0F00
+     - [6:0] start row (0), [11:8] core enables, bit k for core k (0xF)
+   * - 0x08
+     - APPLY
+     - W, R
+     - 0
+     - write [0] = 1: copy GEOM_SIZE and GEOM_START into the exchange's
+       shadow. Read [0]: apply busy
+   * - 0x0C
+     - SNAP
+     - W, R
+     - 0
+     - write [0] = 1: take a status snapshot. Writing [1] = 1 with it zeroes
+       the stall counters and sticky errors once they are captured. Read [0]:
+       snapshot busy
+   * - 0x10
+     - SHADOW
+     - R
+     - 0
+     - geometry in effect at the last snapshot: [7:0] height, [13:8] width,
+       [22:16] start row, [27:24] core enables
+   * - 0x20 + 4k
+     - STATUS_k
+     - R
+     - 0
+     - [6:0] position row, [11:7] column, [12] position valid, [13] wr FIFO
+       empty, [14] rq FIFO empty, [15] rd FIFO empty, [16] walker busy, [17]
+       core in reset, [18] distance error, [19] tag error, [20] request
+       error, [21] column error
+   * - 0x40 + 4k
+     - STALL_k
+     - R
+     - 0
+     - stall counter of core k, 32 bits, saturating
+
+APPLY and SNAP read busy from the write that starts the handshake until its
+acknowledge has dropped again. While APPLY is busy, writes to GEOM_SIZE,
+GEOM_START and APPLY are ignored. While SNAP is busy, writes to SNAP are
+ignored. SHADOW, STATUS_k and STALL_k show the last snapshot and read 0 after
+a fabric reset until the next snapshot completes.
+
+To change the geometry, you write GEOM_SIZE and GEOM_START, write 1 to
+APPLY, and poll APPLY until bit 0 reads 0. To read status, you write 1 (or
+3, to clear) to SNAP, poll SNAP until bit 0 reads 0, and then read SHADOW,
+STATUS_k and STALL_k.
+
+Outcomes where requests meet
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - write and read to the same bank in the same cycle
+     - The read wins and returns at its fixed latency. The write goes into
+       that bank's held entry, ``{g}_wr_ready`` of the bank is low from the
+       next cycle, and the held write is done in the next cycle in which no
+       read hits the bank. Writes to the other banks go on meanwhile.
+   * - returns from both gaps in one cycle
+     - Cannot occur. The walker issues one word a cycle on one gap, and
+       every read returns after exactly two cycles.
+   * - read of a row still being written
+     - The walker holds the word, and every word after it, until the done
+       mark of its kind reaches its row. A word of a row whose completion
+       word has been written into the SRAM returns the written data. A word
+       of a kind written after that kind's completion word is not covered:
+       the read may return the old or the new data.
+   * - a position word and queued reads
+     - The position reaches the scoreboard only after every rectangle
+       accepted before it has been issued (stamp release). The data words
+       behind it go on. Two position words can wait in the pending queue. A
+       third waits at the wr FIFO head, and the words behind it wait too.
+   * - two writes to one word
+     - The later one wins. Within one bank, a core's writes reach the SRAM
+       in the order in which they were accepted on ``wr_*``, and a word
+       always lies in one bank. Only one core writes each side.
+   * - a write of a row the scoreboard does not allow
+     - The word waits at the wr FIFO head, ``sb_stall`` is high and the
+       stall counter counts. Later words wait behind it, and ``wr_ready``
+       falls once the FIFO is full.
+   * - request to an absent neighbor
+     - C+1 zero words are returned with ``rd_last`` on the last, no gap
+       request is made, and the request-error flag is set.
+   * - a word past the plane or an offset past the strip
+     - That word is returned as zeros (the other words of the rectangle as
+       usual), and the request-error flag is set.
+   * - a bad tag (word 192 to 254), or a data word for a strip with no
+       neighbor
+     - The word is accepted and dropped, and the tag-error flag is set.
+   * - an apply during traffic
+     - New core enables act on the scoreboard from the first ``xclk`` cycle
+       after the shadow is loaded, and reach the partitions' limits one
+       cycle later. A new start row is used only at the next reset that sets
+       positions and marks. Released columns are checked against the new
+       tile width from the cycle after the load, and earlier columns are not
+       checked again. The frame height changes nothing in the exchange.
+   * - a snapshot during traffic
+     - Every STATUS_k, STALL_k and SHADOW value comes from one ``xclk``
+       cycle. With the clear, every stall cycle and error event is counted
+       exactly once, either in the captured values or after the clear.
+   * - ``xrst_n`` alone
+     - Each core port closes once the partition has seen the reset, and no
+       transfer is accepted until it opens again. Every word and request in
+       flight in the exchange is discarded, positions and marks restart
+       from the start row, the shadow returns to its reset values, and each
+       core side replays its last marks and position before it opens. The
+       SRAM contents are kept. An apply or a snapshot in progress completes
+       after the reset.
+   * - ``crst{k}_n`` alone
+     - Partition k closes its ports, flushes its FIFOs, walker, pending
+       queue and reads in flight, and opens again after the reset. The top
+       clears core k's position-valid bit and resets the marks of the sides
+       core k writes. The other partitions keep running, their writers wait
+       for core k's next position, and their reads of core k's strips wait
+       for its next completion words.
+   * - ``frst_n`` alone
+     - The registers return to their reset values and the exchange keeps
+       running with the geometry last applied. An apply cut by the reset
+       either completes with the geometry written before it or leaves the
+       shadow unchanged. It never loads reset values.
+
+Core duties
+===========
+
+The exchange relies on each core to follow these rules. A core that breaks
+them gets undefined data or can deadlock the exchange.
+
+* Once out of its own reset, a core sends a position word ahead of any data
+  word. Otherwise that data word can wait at the FIFO head on a neighbor
+  whose writer waits for this core's position, which is queued behind it.
+* Before asking for row R of a neighbor, a core posts a position of R-3 or
+  higher. Otherwise its read waits for the neighbor's write of row R, which waits
+  for this core's position.
+* A core writes a kind's completion word (95 or 191) after every other word
+  of that kind, row and strip.
+* A core has fewer than 128 rectangles accepted between the acceptance of a
+  position word and its release to the scoreboard. Note that a position word
+  queued behind stalled data words in the wr FIFO is not yet released, so a
+  core that keeps reading while its writes stall must count from the
+  position word on.
+* A core keeps valid and the payload stable on ``wr_*`` and ``rq_*`` until
+  the transfer.
