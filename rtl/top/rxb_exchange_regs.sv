@@ -1,0 +1,102 @@
+// Geometry shadow and status snapshot
+module rxb_exchange_regs (
+  input  logic        xclk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        apply_req,
+  input  logic [7:0]  xfer_height,
+  input  logic [5:0]  xfer_width,
+  input  logic [6:0]  xfer_start,
+  input  logic [3:0]  xfer_enable,
+  output logic        apply_ack,
+
+  output logic [5:0]  tile_width,
+  output logic [6:0]  start_row,
+  output logic [3:0]  core_enable,
+
+  input  logic        snap_req,
+  input  logic        snap_clear,
+  output logic        snap_ack,
+  output logic        clear,
+  input  logic [21:0] status [4],
+  input  logic [31:0] stall_count [4],
+  output logic [21:0] snap_status [4],
+  output logic [31:0] snap_stall [4],
+  output logic [27:0] snap_shadow
+);
+  logic [7:0] frame_height;
+  logic       apply_seen;
+  logic       snap_seen;
+  logic       apply_load;
+  logic       snap_load;
+  logic       snap_clk;
+
+  // Bring both requests into xclk
+  rxb_sync apply_sync (
+    .clk (xclk),
+    .rst (~rst_n),
+    .d   (apply_req),
+    .q   (apply_seen)
+  );
+
+  rxb_sync snap_sync (
+    .clk (xclk),
+    .rst (~rst_n),
+    .d   (snap_req),
+    .q   (snap_seen)
+  );
+
+  // Load the shadow from the transfer register while the request is new. The
+  // fabric side holds that register still from before the request until the
+  // acknowledge returns, so it is read here without a synchronizer.
+  assign apply_load = apply_seen & ~apply_ack;
+
+  always_ff @(posedge xclk) begin
+    if (!rst_n) begin
+      apply_ack <= 1'b0;
+      frame_height <= 8'd68;
+      tile_width <= 6'd30;
+      start_row <= 7'd0;
+      core_enable <= 4'hf;
+    end
+    else begin
+      apply_ack <= apply_seen;
+      if (apply_load) begin
+        frame_height <= xfer_height;
+        tile_width <= xfer_width;
+        start_row <= xfer_start;
+        core_enable <= xfer_enable;
+      end
+    end
+  end
+
+  // Capture the snapshot and request the clear in the same cycle. The clear
+  // bit is held by the fabric side for the whole request, like the geometry.
+  assign snap_load = snap_seen & ~snap_ack;
+  assign clear = snap_load & snap_clear;
+
+  always_ff @(posedge xclk) begin
+    if (!rst_n) begin
+      snap_ack <= 1'b0;
+    end
+    else begin
+      snap_ack <= snap_seen;
+    end
+  end
+
+  rxb_clock_gate snap_gate (
+    .clk       (xclk),
+    .enable    (snap_load),
+    .scan_en   (scan_en),
+    .gated_clk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      snap_status[k] <= status[k];
+      snap_stall[k] <= stall_count[k];
+    end
+    snap_shadow <= {core_enable, 1'b0, start_row, 2'b00, tile_width, frame_height};
+  end
+endmodule

@@ -1,0 +1,23 @@
+// Integrated clock gate, behavioral model for simulation
+
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  // Hold the enable while the clock is high
+  /* verilator lint_off LATCH */
+  always @* begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
