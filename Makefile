@@ -1,0 +1,62 @@
+# Reference exchange
+
+# Run from the repository root with bounded threads
+THREADS ?= 4
+export OMP_NUM_THREADS := $(THREADS)
+
+.DEFAULT_GOAL := help
+
+include tools/synth.mk
+-include tools/pnr.mk
+-include model/murphi/model.mk
+
+.PHONY: help synth sdc-check early early-rxb_port early-rxb_top
+
+help:
+	@echo "make synth        synthesize rxb_port and rxb_top into build/<level>/synth.v"
+	@echo "make eq-port      prove build/rxb_port/synth.v equal to the RTL"
+	@echo "                  (EQ_PORT_NETLIST=<netlist> for a later one)"
+	@echo "make sdc-check    read every SDC on its level's netlist in OpenSTA"
+	@echo "make early        signoff --early on both levels, placed DEF if any, else netlist"
+	@echo "THREADS=$(THREADS) bounds the threads of every tool"
+
+synth: build/rxb_port/synth.v build/rxb_top/synth.v
+
+# Check each SDC on its netlist
+# Any warning fails. The partition's model stands in for the black box at
+# the top. OpenSTA leaves registers behind a clock gate untimed while the
+# gate's test pin is held at 1, so the shift check holds those pins at 0.
+SDC_CHECK_LIBS = $(EQ_PORT_LIBS) $(SYNTH_LIB_DIR)/fakeram_256x128.lib
+SDC_MODES := func shift
+
+define sdc_check
+build/$(1)/sdc.$(2).log: build/$(1)/synth.v constraints/$(1).$(2).sdc constraints/check_sdc.tcl $(3)
+	@echo "sdc-check: $(1) $(2)"
+	CHECK_LIBS="$$(SDC_CHECK_LIBS) $(3)" CHECK_NETLIST=build/$(1)/synth.v CHECK_TOP=$(1) \
+	CHECK_SDC=constraints/$(1).$(2).sdc CHECK_MODEL=$(4) CHECK_OPEN_GATES=$(if $(filter shift,$(2)),1,0) \
+	    sta -no_init -no_splash -threads $$(THREADS) -exit constraints/check_sdc.tcl \
+	    2>&1 | grep -v "^Warning 1212:" > $$@.new
+	@if grep "^Warning\|^Error" $$@.new | grep -v "^Warning 1521: .*/SE\.$$$$"; then \
+	    echo "sdc-check: $(1) $(2) FAILED"; exit 1; fi
+	mv $$@.new $$@
+	@echo "sdc-check: $(1) $(2) clean"
+endef
+
+$(foreach mode,$(SDC_MODES),$(eval $(call sdc_check,rxb_port,$(mode),,build/rxb_port/model.$(mode).lib)))
+$(foreach mode,$(SDC_MODES),$(eval build/rxb_port/model.$(mode).lib: build/rxb_port/sdc.$(mode).log))
+$(foreach mode,$(SDC_MODES),$(eval $(call sdc_check,rxb_top,$(mode),build/rxb_port/model.$(mode).lib,)))
+
+sdc-check: $(foreach level,rxb_port rxb_top,$(foreach mode,$(SDC_MODES),build/$(level)/sdc.$(mode).log))
+
+# Hold the SDC to its limits before routing
+# The placed DEF is judged where the flow has made one, else the netlist.
+PORT_EARLY ?= $(firstword $(wildcard build/rxb_port/2_place.def) build/rxb_port/synth.v)
+TOP_EARLY ?= $(firstword $(wildcard build/rxb_top/2_place.def) build/rxb_top/synth.v)
+
+early: early-rxb_port early-rxb_top
+
+early-rxb_port: $(PORT_EARLY)
+	signoff run signoff/rxb_port.toml --early $(PORT_EARLY)
+
+early-rxb_top: $(TOP_EARLY)
+	signoff run signoff/rxb_top.toml --early $(TOP_EARLY)

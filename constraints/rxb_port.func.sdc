@@ -1,0 +1,130 @@
+# Port partition, functional mode
+#
+# Budgets derive from the top's locked ones. On the core side the top counts
+# from the cclk edge at its own port, because cclk reaches no register of the
+# top, so the partition's cclk tree (budgeted at 250 ps) lies inside the top's
+# budget, and the top's strip buffer and wire take 20 ps more:
+#   inputs  -max top + 20: wr_* 430, rq_*, rd_ready and crst_n 385
+#   inputs  -min top - 250: -250, as data may change while the tree still runs
+#   outputs -max top + 20 + 250: rd_*, wr_ready, rq_ready 725
+# Bank and scoreboard ports are flop to flop with the top in one xclk cycle
+# (841.75 ps less 25 ps of uncertainty) on a tree balanced across both levels.
+# The partition gets the share that its own flop and wire need:
+#   {wb,eb}_wr_*, {wb,eb}_rd_{valid,bank,row} out 600 (top arbitration and mux)
+#   {wb,eb}_rd_data in 550 (SRAM access and the top's return mux)
+#   {wb,eb}_wr_ready, {wb,eb}_done_* in 300 (registered in the top)
+#   sb_* out 400, sb_* and xrst_n in 400 (top flop to partition flop)
+#   -min 25 on inputs from top flops (fastest clock to output at FF)
+# Scan ports get about half a cycle at the top (400 ps), plus the same
+# allowances here: scan_in 420, scan_out 420 on xclk and 670 on cclk, and
+# scan_in -min 0 on xclk and -250 on cclk.
+
+source /opt/signoff/sdc.tcl
+
+# Exchange clock, 1,188 MHz
+create_clock -name xclk -period 841.75 [get_ports xclk]
+set_clock_uncertainty -setup 25.25 [get_clocks xclk]
+set_clock_uncertainty -hold 10 [get_clocks xclk]
+
+# Core clock, 1,100 MHz
+create_clock -name cclk -period 909.09 [get_ports cclk]
+set_clock_uncertainty -setup 27.27 [get_clocks cclk]
+set_clock_uncertainty -hold 10 [get_clocks cclk]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold scan shift off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set xclk_at [at_mean_arrival xclk]
+set cclk_at [at_mean_arrival cclk]
+
+# Write port
+set_input_delay {*}$cclk_at -max 430 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
+set_input_delay {*}$cclk_at -min -250 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
+set_output_delay {*}$cclk_at -max 725 [get_ports wr_ready]
+set_output_delay {*}$cclk_at -min 0 [get_ports wr_ready]
+
+# Read request port
+set_input_delay {*}$cclk_at -max 385 [get_ports {rq_valid rq_rect[*]}]
+set_input_delay {*}$cclk_at -min -250 [get_ports {rq_valid rq_rect[*]}]
+set_output_delay {*}$cclk_at -max 725 [get_ports rq_ready]
+set_output_delay {*}$cclk_at -min 0 [get_ports rq_ready]
+
+# Read data port
+set_output_delay {*}$cclk_at -max 725 [get_ports {rd_valid rd_data[*] rd_last}]
+set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last}]
+set_input_delay {*}$cclk_at -max 385 [get_ports rd_ready]
+set_input_delay {*}$cclk_at -min -250 [get_ports rd_ready]
+
+# Core reset
+set_input_delay {*}$cclk_at -max 385 [get_ports crst_n]
+set_input_delay {*}$cclk_at -min -250 [get_ports crst_n]
+
+# Scan chains 2 and 3
+set_input_delay {*}$cclk_at -max 420 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}$cclk_at -min -250 [get_ports {scan_in[2] scan_in[3]}]
+set_output_delay {*}$cclk_at -max 670 [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}$cclk_at -min 0 [get_ports {scan_out[2] scan_out[3]}]
+
+# Bank requests, both gaps
+set requests [get_ports -filter "direction == output" {wb_* eb_*}]
+set_output_delay {*}$xclk_at -max 600 $requests
+set_output_delay {*}$xclk_at -min 0 $requests
+
+# Bank returns, both gaps
+set_input_delay {*}$xclk_at -max 550 [get_ports {wb_rd_data[*] eb_rd_data[*]}]
+set_input_delay {*}$xclk_at -min 25 [get_ports {wb_rd_data[*] eb_rd_data[*]}]
+set returns [get_ports -filter "direction == input && name !~ *_rd_data*" {wb_* eb_*}]
+set_input_delay {*}$xclk_at -max 300 $returns
+set_input_delay {*}$xclk_at -min 25 $returns
+
+# Scoreboard
+set positions [get_ports -filter "direction == output" sb_*]
+set_output_delay {*}$xclk_at -max 400 $positions
+set_output_delay {*}$xclk_at -min 0 $positions
+set limits [get_ports -filter "direction == input" sb_*]
+set_input_delay {*}$xclk_at -max 400 $limits
+set_input_delay {*}$xclk_at -min 25 $limits
+
+# Exchange reset
+set_input_delay {*}$xclk_at -max 400 [get_ports xrst_n]
+set_input_delay {*}$xclk_at -min 25 [get_ports xrst_n]
+
+# Scan chains 0 and 1
+set_input_delay {*}$xclk_at -max 420 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$xclk_at -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$xclk_at -max 420 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$xclk_at -min 0 [get_ports {scan_out[0] scan_out[1]}]
+
+# Core reset into its synchronizer
+# crst_n is asynchronous to cclk. Bound its wire to the first synchronizer stage
+# by one cclk period and drop the hold check, which means nothing here.
+set_max_delay 909.09 -ignore_clock_latency -from [get_ports crst_n]
+set_false_path -hold -from [get_ports crst_n]
+
+# Crossings from cclk to xclk
+# FIFO entries, Gray pointers and handshakes written in cclk are sampled in
+# xclk. Bound each by one xclk period so that an entry is stable before its
+# pointer is seen, and drop the hold check between unrelated clocks.
+set_max_delay 841.75 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks xclk]
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks xclk]
+
+# Crossings from xclk to cclk
+# The same for the read data FIFO and the handshakes back, by one cclk period.
+set_max_delay 909.09 -ignore_clock_latency -from [get_clocks xclk] -to [get_clocks cclk]
+set_false_path -hold -from [get_clocks xclk] -to [get_clocks cclk]
+
+# Gray pointers
+# Tighten the pointer bits to 420 ps, the skew target of every Gray bus, so
+# that no synchronizer samples two bits of one step in different cycles.
+set_max_delay 420 -ignore_clock_latency -from [get_cells {wr_fifo.write_pointer.gray* rq_fifo.write_pointer.gray*}] -to [get_cells {wr_fifo.write_pointer_sync.stage1* rq_fifo.write_pointer_sync.stage1*}]
+set_max_delay 420 -ignore_clock_latency -from [get_cells {wr_fifo.read_pointer.gray* rq_fifo.read_pointer.gray*}] -to [get_cells {wr_fifo.read_pointer_sync.stage1* rq_fifo.read_pointer_sync.stage1*}]
+set_max_delay 420 -ignore_clock_latency -from [get_cells rd_fifo.write_pointer.gray*] -to [get_cells rd_fifo.write_pointer_sync.stage1*]
+set_max_delay 420 -ignore_clock_latency -from [get_cells rd_fifo.read_pointer.gray*] -to [get_cells rd_fifo.read_pointer_sync.stage1*]
