@@ -29,3 +29,75 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL only declares the scan ports"
+
+# Scan ports and the shift mode's budgets, which the specification leaves to
+# the implementation
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In scan shift the functional ports keep their functional budgets
+[[timing.port]]
+name = "wr*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rq*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rd*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "h*"
+modes = ["shift"]
+input_ns = [0.0, 1.38]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "crst*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "xrst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "frst_n"
+modes = ["shift"]
+input_ns = [0.0, 1.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

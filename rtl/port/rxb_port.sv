@@ -14,7 +14,7 @@ module rxb_port
   output logic         wr_ready,
   // Bits 127 to 120 of a written word are never stored.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0] wr_data,
+  input  logic [119:0] wr_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  wr_tag,
 
@@ -24,7 +24,7 @@ module rxb_port
 
   output logic         rd_valid,
   input  logic         rd_ready,
-  output logic [127:0] rd_data,
+  output logic [119:0] rd_data,
   output logic         rd_last,
 
   output logic         wb_wr_valid,
@@ -157,7 +157,7 @@ module rxb_port
     .restore_done   (restore_done),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
-    .wr_data        (wr_data[WORD_BITS-1:0]),
+    .wr_data        (wr_data),
     .wr_tag         (wr_tag),
     .stamp          (stamp),
     .fifo_count     (wr_fifo_count),
@@ -239,11 +239,10 @@ module rxb_port
     .rd_fifo_pop    (rd_fifo_pop),
     .rd_valid       (rd_valid),
     .rd_ready       (rd_ready),
-    .rd_data        (rd_data[WORD_BITS-1:0]),
+    .rd_data        (rd_data),
     .rd_last        (rd_last)
   );
 
-  assign rd_data[127:WORD_BITS] = '0;
 
   // Request FIFO into the exchange clock
   rxb_gray_fifo #(

@@ -86,6 +86,9 @@ module rxb_write_ctrl
   logic       release_position;
 
   // Decode the FIFO head while popping it
+  logic [3:0] wb_ready_padded;
+  logic [3:0] eb_ready_padded;
+
   assign head_flag = wr_entry[WRITE_ENTRY_BITS-1];
   assign head_tag = wr_entry[WORD_BITS +: 16];
   assign head_word = head_tag[7:0];
@@ -127,9 +130,14 @@ module rxb_write_ctrl
   // Check the scoreboard limit
   assign allowed = !sb_lim_hold & (!sb_lim_en | row_not_after(d_row, sb_lim_row));
 
+  // Pad the ready vectors so that bank code 3, which no request carries,
+  // still reads a defined value
+  assign wb_ready_padded = {1'b0, wb_wr_ready};
+  assign eb_ready_padded = {1'b0, eb_wr_ready};
+
   // A gap request register is free when empty or taken by its bank this cycle
-  assign gap_free[0] = !wb_wr_valid | wb_wr_ready[wb_wr_bank];
-  assign gap_free[1] = !eb_wr_valid | eb_wr_ready[eb_wr_bank];
+  assign gap_free[0] = !wb_wr_valid | wb_ready_padded[wb_wr_bank];
+  assign gap_free[1] = !eb_wr_valid | eb_ready_padded[eb_wr_bank];
   assign d_gap_free = gap_free[d_strip];
 
   assign to_gap = d_valid & d_gap_free & ((d_data_ok & allowed) | d_restore_ok);

@@ -99,6 +99,17 @@ module rxb_top (
   assign unused_scan_in = &{1'b0, scan_in[18:16]};
   assign scan_out[18:16] = 3'd0;
 
+  // Drive the unused top byte of every read word low
+  assign rd0_data[127:120] = 8'd0;
+  assign rd1_data[127:120] = 8'd0;
+  assign rd2_data[127:120] = 8'd0;
+  assign rd3_data[127:120] = 8'd0;
+
+  // Ignore the unused top byte of every write word
+  logic unused_write_bits;
+
+  assign unused_write_bits = &{1'b0, wr0_data[127:120], wr1_data[127:120], wr2_data[127:120], wr3_data[127:120]};
+
   // East gap interfaces of partitions 0 to 2
   logic         eb_wr_valid [3];
   logic [1:0]   eb_wr_bank [3];
@@ -154,14 +165,14 @@ module rxb_top (
     .crst_n          (crst0_n),
     .wr_valid        (wr0_valid),
     .wr_ready        (wr0_ready),
-    .wr_data         (wr0_data),
+    .wr_data         (wr0_data[119:0]),
     .wr_tag          (wr0_tag),
     .rq_valid        (rq0_valid),
     .rq_ready        (rq0_ready),
     .rq_rect         (rq0_rect),
     .rd_valid        (rd0_valid),
     .rd_ready        (rd0_ready),
-    .rd_data         (rd0_data),
+    .rd_data         (rd0_data[119:0]),
     .rd_last         (rd0_last),
     .wb_wr_valid     (),
     .wb_wr_bank      (),
@@ -219,14 +230,14 @@ module rxb_top (
     .crst_n          (crst1_n),
     .wr_valid        (wr1_valid),
     .wr_ready        (wr1_ready),
-    .wr_data         (wr1_data),
+    .wr_data         (wr1_data[119:0]),
     .wr_tag          (wr1_tag),
     .rq_valid        (rq1_valid),
     .rq_ready        (rq1_ready),
     .rq_rect         (rq1_rect),
     .rd_valid        (rd1_valid),
     .rd_ready        (rd1_ready),
-    .rd_data         (rd1_data),
+    .rd_data         (rd1_data[119:0]),
     .rd_last         (rd1_last),
     .wb_wr_valid     (wb_wr_valid[1]),
     .wb_wr_bank      (wb_wr_bank[1]),
@@ -284,14 +295,14 @@ module rxb_top (
     .crst_n          (crst2_n),
     .wr_valid        (wr2_valid),
     .wr_ready        (wr2_ready),
-    .wr_data         (wr2_data),
+    .wr_data         (wr2_data[119:0]),
     .wr_tag          (wr2_tag),
     .rq_valid        (rq2_valid),
     .rq_ready        (rq2_ready),
     .rq_rect         (rq2_rect),
     .rd_valid        (rd2_valid),
     .rd_ready        (rd2_ready),
-    .rd_data         (rd2_data),
+    .rd_data         (rd2_data[119:0]),
     .rd_last         (rd2_last),
     .wb_wr_valid     (wb_wr_valid[2]),
     .wb_wr_bank      (wb_wr_bank[2]),
@@ -349,14 +360,14 @@ module rxb_top (
     .crst_n          (crst3_n),
     .wr_valid        (wr3_valid),
     .wr_ready        (wr3_ready),
-    .wr_data         (wr3_data),
+    .wr_data         (wr3_data[119:0]),
     .wr_tag          (wr3_tag),
     .rq_valid        (rq3_valid),
     .rq_ready        (rq3_ready),
     .rq_rect         (rq3_rect),
     .rd_valid        (rd3_valid),
     .rd_ready        (rd3_ready),
-    .rd_data         (rd3_data),
+    .rd_data         (rd3_data[119:0]),
     .rd_last         (rd3_last),
     .wb_wr_valid     (wb_wr_valid[3]),
     .wb_wr_bank      (wb_wr_bank[3]),
