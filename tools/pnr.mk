@@ -1,0 +1,110 @@
+# Placement and routing
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR_EXE ?= laypnr
+PICTURE_EXE ?= openroad
+NUM_CORES ?= 4
+PNR_BUILD ?= build
+PNR_SEED ?= 1
+PNR_SDC_DIR ?= constraints
+
+export PLATFORM_DIR NUM_CORES
+export FLOW_DIR := $(CURDIR)/flow
+
+PNR_LIB := $(wildcard flow/lib/*.tcl)
+PNR_LEVELS := rxb_port rxb_top
+
+# run one stage script of one level, keeping its log beside the database
+define pnr_stage
+	mkdir -p $(PNR_BUILD)/$(1)
+	@echo "pnr: $(1) $(3)"
+	DESIGN_NAME=$(1) RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/$(1) \
+	NETLIST=$(CURDIR)/$(PNR_BUILD)/$(1)/synth.v SDC_FILE=$(CURDIR)/$(PNR_SDC_DIR)/$(1).func.sdc \
+	GPL_SEED=$(PNR_SEED) $(4) $(PNR_EXE) -no_init -exit $(2) > $(PNR_BUILD)/$(1)/$(3).log 2>&1 \
+	  || { tail -n 30 $(PNR_BUILD)/$(1)/$(3).log; exit 1; }
+	@grep -E "^(scan|placed|saved|cell area|Design area)" $(PNR_BUILD)/$(1)/$(3).log || true
+endef
+
+.PHONY: floorplan place $(addprefix floorplan-,$(PNR_LEVELS)) $(addprefix place-,$(PNR_LEVELS)) \
+	abstract-rxb_port model-rxb_port picture-rxb_port picture-rxb_top check-floorplan check-floorplan-fails
+
+floorplan: $(addprefix floorplan-,$(PNR_LEVELS))
+place: $(addprefix place-,$(PNR_LEVELS))
+
+floorplan-rxb_port: $(PNR_BUILD)/rxb_port/1_floorplan.odb
+place-rxb_port: $(PNR_BUILD)/rxb_port/2_place.odb
+floorplan-rxb_top: $(PNR_BUILD)/rxb_top/1_floorplan.odb
+place-rxb_top: $(PNR_BUILD)/rxb_top/2_place.odb
+abstract-rxb_port: $(PNR_BUILD)/rxb_port/rxb_port.lef
+model-rxb_port: $(PNR_BUILD)/rxb_port/rxb_port_slow.lib $(PNR_BUILD)/rxb_port/rxb_port_fast.lib
+
+# partition
+$(PNR_BUILD)/rxb_port/1_floorplan.odb: $(PNR_BUILD)/rxb_port/synth.v $(PNR_SDC_DIR)/rxb_port.func.sdc \
+		flow/rxb_port/setup.tcl flow/rxb_top/outline.tcl flow/rxb_port/floorplan.tcl flow/scan/swap.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/rxb_port/floorplan.tcl,1_floorplan)
+
+$(PNR_BUILD)/rxb_port/2_place.odb: $(PNR_BUILD)/rxb_port/1_floorplan.odb \
+		flow/rxb_port/setup.tcl flow/scan/stitch.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/place.tcl,2_place)
+
+$(PNR_BUILD)/rxb_port/rxb_port.lef: $(PNR_BUILD)/rxb_port/2_place.odb flow/rxb_port/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/abstract.tcl,abstract)
+
+# timing views of the placed partition, one corner a session
+$(PNR_BUILD)/rxb_port/rxb_port_%.lib: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SDC_DIR)/rxb_port.func.sdc \
+		flow/rxb_port/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/timing_model.tcl,model_$*,MODEL_CORNER=$*)
+
+# top, on the abstract and timing view of the placed partition
+$(PNR_BUILD)/rxb_top/1_floorplan.odb: $(PNR_BUILD)/rxb_top/synth.v $(PNR_SDC_DIR)/rxb_top.func.sdc \
+		$(PNR_BUILD)/rxb_port/rxb_port.lef $(PNR_BUILD)/rxb_port/rxb_port_slow.lib \
+		flow/rxb_top/setup.tcl flow/rxb_top/outline.tcl flow/rxb_top/floorplan.tcl flow/scan/swap.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_top,flow/rxb_top/floorplan.tcl,1_floorplan)
+
+$(PNR_BUILD)/rxb_top/2_place.odb: $(PNR_BUILD)/rxb_top/1_floorplan.odb \
+		flow/rxb_top/setup.tcl flow/scan/stitch.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_top,flow/lib/place.tcl,2_place)
+
+# pictures from the DEF, drawn by OpenROAD itself
+picture-rxb_port: $(PNR_BUILD)/rxb_port/2_place.odb
+	DESIGN_NAME=rxb_port RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/rxb_port STAGE=2_place \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
+
+picture-rxb_top: $(PNR_BUILD)/rxb_top/1_floorplan.odb
+	DESIGN_NAME=rxb_top RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/rxb_top STAGE=1_floorplan \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
+
+# floorplan and scan targets on both placed levels
+check-floorplan: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_BUILD)/rxb_top/2_place.odb
+	python3 scripts/check_floorplan.py --level rxb_port --def $(PNR_BUILD)/rxb_port/2_place.def
+	python3 scripts/check_floorplan.py --level rxb_top --def $(PNR_BUILD)/rxb_top/2_place.def
+
+# the check passes a small good case of each level and rejects each bad one
+# for its own rule; a case is level:settings:file:rule
+FLOORPLAN_BAD_CASES := \
+	rxb_port:floorplan_small:floorplan_pin_sides:pin_sides \
+	rxb_port:floorplan_small:floorplan_scan_chains:scan_chains \
+	rxb_port:floorplan_small:floorplan_utilization:utilization \
+	rxb_top:floorplan_top_small:floorplan_macro_orientation:macro_orientation \
+	rxb_top:floorplan_top_small:floorplan_macro_pairs:macro_pairs \
+	rxb_top:floorplan_top_small:floorplan_outline:outline \
+	rxb_top:floorplan_top_small:floorplan_outline_order:outline \
+	rxb_top:floorplan_top_small:floorplan_outline_column:outline
+
+check-floorplan-fails:
+	mkdir -p $(PNR_BUILD)
+	python3 scripts/check_floorplan.py --level rxb_port --def tests/cases/floorplan_good.def \
+	  --settings tests/cases/floorplan_small.tcl
+	python3 scripts/check_floorplan.py --level rxb_top --def tests/cases/floorplan_top_good.def \
+	  --settings tests/cases/floorplan_top_small.tcl
+	@for case in $(FLOORPLAN_BAD_CASES); do \
+	  set -- $$(echo $$case | tr : " "); level=$$1; settings=$$2; file=$$3; rule=$$4; \
+	  report=$(PNR_BUILD)/check_$$file.txt; \
+	  if python3 scripts/check_floorplan.py --level $$level --def tests/cases/$$file.def \
+	      --settings tests/cases/$$settings.tcl > $$report; then \
+	    echo "FAIL: $$file.def passed the floorplan check"; exit 1; \
+	  elif grep -q "^FAIL $$rule:" $$report; then \
+	    echo "ok: $$file.def rejected by rule $$rule"; \
+	  else cat $$report; echo "FAIL: $$file.def not rejected by rule $$rule"; exit 1; fi; \
+	done
