@@ -1,0 +1,36 @@
+# Global and detailed placement
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source [level_file setup.tcl]
+open_stage 1_floorplan
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# spread the cells once to give the scan chains their order
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED)
+if {[info exists ::env(SCAN_CHAINS)]} {
+  source $::env(FLOW_DIR)/scan/stitch.tcl
+}
+
+# place again with the chains and the scan enable tree, driven by timing
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -timing_driven
+
+# buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+if {$::env(PLACE_BUFFER_PORTS)} {
+  buffer_ports
+}
+repair_design
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 2_place
+
+# report utilization and the worst setup paths
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}

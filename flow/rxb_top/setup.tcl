@@ -1,0 +1,113 @@
+# Exchange top settings
+
+# design and kit
+set ::env(PLATFORM) asap7
+set platform $::env(PLATFORM_DIR)
+set libs $platform/lib/NLDM
+if {[info exists ::env(PARTITION_DIR)]} {
+  set partition_dir $::env(PARTITION_DIR)
+} elseif {[info exists ::env(RESULTS_DIR)]} {
+  set partition_dir [file dirname $::env(RESULTS_DIR)]/rxb_port
+} else {
+  set partition_dir [file normalize [file join [file dirname [info script]] .. .. build rxb_port]]
+}
+source [file join [file dirname [info script]] outline.tcl]
+set ::env(TECH_LEF) $platform/lef/asap7_tech_1x_201209.lef
+set ::env(SC_LEF) [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set ::env(ADDITIONAL_LEFS) [list $::env(SRAM_LEF) $partition_dir/rxb_port.lef]
+set ::env(ADDITIONAL_LIBS) [list $platform/lib/NLDM/fakeram_256x128.lib $partition_dir/rxb_port_slow.lib]
+set ::env(LIB_FILES) {}
+foreach vt {LVT RVT} {
+  lappend ::env(LIB_FILES) $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# floorplan
+# The SRAMs stand upright (16.72 x 84 um, pins on the west edge in R0), as
+# no access point was found on the pins of turned ones. A gap holds three
+# facing pairs back to back between two 6 um side channels:
+#   G = 2 x 6 + 3 x (2 x 16.72 + 12) = 148.32 um
+# The partition's floorplan solves its height so that the outline is 3:1.
+# With the netlist at FIFO depth 12 (9,290 cells, 4,783 flops, 42 clock
+# gates, 2,220.3 um2 with scan flops), 58% needs 3,828.1 um2 of core:
+#   partition core 21.816 x 175.77 um (651 rows), die 22.896 x 176.85 um
+#   die height 176.85 + 2 x 3.024 = 182.898 um
+#   die width 3 x 182.898 = 548.694 um, area 100,356 um2
+# Columns west to east: a 10.032 um channel, P0, G0, P1, G1, P2, G2, P3 and
+# an east strip of 2.118 um, each start snapped onto the M5 tracks. The
+# SRAM row stands at the middle of the height (49.44 to 133.44 um). Each
+# SRAM's pins sit on the M4 and M5 tracks, so the pin channels come to
+# 11.928 to 11.976 um and back-to-back SRAMs stand 40 nm apart.
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(CORE_MARGIN) 0.54
+set ::env(PARTITION_MASTER) rxb_port
+set ::env(PARTITION_CLOCK) cclk
+set ::env(MAKE_TRACKS) $platform/openRoad/make_tracks.tcl
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
+set ::env(TAP_DISTANCE) 25
+set ::env(MACRO_HALO) 0.54
+set ::env(FABRIC_CLOCK) fclk
+set ::env(ROW_FACE_BLOCKAGE) 12
+# Cut the rows a row farther from the blocks than the grid's halo, since a
+# rail left just under an SRAM finds no room for its via up to M5
+set ::env(MACRO_HALO_Y) 1.08
+
+# pins, by edge; ports wired straight to a partition pin line up with it
+set ::env(PIN_LAYER_NS) M5
+set ::env(PIN_LAYER_EW) M4
+set ::env(PIN_SIZE_M4) {0.192 0.024}
+set ::env(PIN_SIZE_M5) {0.024 0.192}
+set ::env(PIN_EDGE_north) {wr* cclk* crst* xclk xrst_n}
+set ::env(PIN_EDGE_south) {rq* rd* scan_*}
+set ::env(PIN_EDGE_west) {h* fclk frst_n}
+set ::env(PIN_EDGE_east) {}
+
+# power grid
+set ::env(PDN_RAIL_WIDTH) 0.018
+set ::env(PDN_RAIL_PITCH) 0.54
+set ::env(PDN_M5_WIDTH) 0.12
+set ::env(PDN_M5_SPACING) 0.072
+set ::env(PDN_M5_PITCH) 5.4
+set ::env(PDN_M6_WIDTH) 0.288
+set ::env(PDN_M6_SPACING) 0.096
+set ::env(PDN_M6_PITCH) 5.4
+set ::env(PDN_M7_WIDTH) 0.544
+set ::env(PDN_M7_SPACING) 0.128
+set ::env(PDN_M7_PITCH) 10.8
+set ::env(PDN_SRAM_M5_PITCH) 5.4
+set ::env(PDN_SRAM_M5_OFFSET) 2.0
+
+# scan
+set ::env(SCAN_FLOP_CELL) SDFHx1_ASAP7_75t_L
+set ::env(SCAN_FLOP_PATTERN) {^(DFFHQN|DFFHQ|SDFH)x[0-9]+_ASAP7_75t_[LRS]+$}
+set ::env(SCAN_INVERTER_CELL) INVx2_ASAP7_75t_L
+set ::env(SCAN_BUFFER_CELL) BUFx4_ASAP7_75t_L
+set ::env(SCAN_CLOCK_GATE_PATTERN) {^ICGx}
+set ::env(SCAN_ENABLE) scan_en
+set ::env(SCAN_ENABLE_FANOUT) 24
+set ::env(SCAN_CHAINS) {{16 xclk} {17 xclk} {18 fclk}}
+# The stitcher deals a clock's flops to its chains west to east, and each
+# chain runs from the west of its share to the east. So chain 16 starts in
+# the west channel and 17 ends in the east strip, both meeting at the middle,
+# and 18 stays with the fabric logic in the west channel. Each entry gives a
+# chain's in and out port as a share of the die width.
+set ::env(SCAN_PORT_SPANS) {{16 0 0.5} {17 0.5 1} {18 0 0}}
+set ::env(SCAN_IN) scan_in
+set ::env(SCAN_OUT) scan_out
+set ::env(SCAN_ASYNC_INPUTS) {xrst_n crst0_n crst1_n crst2_n crst3_n frst_n}
+set ::env(SCAN_STRIP_HEIGHT) 2.16
+
+# placement
+set ::env(PLACE_DENSITY) 0.60
+set ::env(PLACE_BUFFER_PORTS) 1
+set ::env(CORE_UTILIZATION) 58
+set ::env(UTILIZATION_ALLOWANCE) 3
+
+# routing
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
