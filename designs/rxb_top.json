@@ -103,13 +103,14 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=scoreboard",
-      "+test=position_order",
-      "+test=bank_conflict",
-      "+test=raw_hold",
-      "+test=alignment",
+      "+test=position",
+      "+test=banks",
+      "+test=hold",
+      "+test=align",
       "+test=edges",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rxb_model.py",

@@ -27,7 +27,7 @@ architecture. All sixteen held, and none was left without a fix.
        write and come back after two cycles in the order sent. A losing
        write waits in the top, and the partition holds its next write until
        the bank's ready, which is registered, is high again.
-     - bank_conflict
+     - banks
    * - R2
      - Core 1 queues reads of row 9, posts position 10 and holds
        ``rd1_ready`` low. The position lets core 0 write row 13 into the
@@ -35,7 +35,7 @@ architecture. All sixteen held, and none was left without a fix.
      - high
      - Each position word is stamped with the core's request count and
        released only after the walker has issued every earlier request.
-     - position_order
+     - position
    * - R3
      - Core 0 starts late and has posted no position yet. Nothing stops
        core 1 from filling slot 0 with row 4 before core 0 has read row 0
@@ -112,7 +112,7 @@ architecture. All sixteen held, and none was left without a fix.
      - high
      - Done marks per side and kind, moved at the SRAM write. The walker
        holds a word until its row is marked.
-     - raw_hold
+     - hold
    * - C2
      - All cores are near row 100 with start row 0 when ``crst1_n`` is
        pulsed. For core 0's row 101, signed7(101 - 0) = -27 <= 3, so core 0
@@ -139,7 +139,7 @@ architecture. All sixteen held, and none was left without a fix.
      - high
      - Position words leave the FIFO head for a 2-entry pending queue, and
        the data words behind them go on.
-     - position_order, workload
+     - position, workload
    * - C5
      - Core 1 reads four-word rectangles alternating between kinds (banks 0,
        1, 2, 0, 0, 1, 2, 0) while core 0 writes the same side. With one held
@@ -148,7 +148,7 @@ architecture. All sixteen held, and none was left without a fix.
      - high
      - One held entry and one ready per bank, so writes to the other banks
        go on while one waits.
-     - bank_conflict, workload
+     - banks, workload
    * - C6
      - A droop stretches ``cclk`` to 850 MHz. Three core cycles then take
        3.53 ns, longer than a fixed 4 X delay of 3.37 ns, so a word can be

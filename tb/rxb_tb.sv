@@ -1,0 +1,1814 @@
+// Exchange top-level testbench
+
+module rxb_tb;
+
+  localparam int CORES = 4;
+  localparam int WORDS = 192;
+  localparam int POSITION_WORD = 255;
+  localparam real DRIVE_DELAY = 0.15;
+  localparam real AHB_DELAY = 0.4;
+
+  // the bench assumes a port closes within this many core cycles of its reset
+  localparam int CLOSE_CYCLES = 16;
+
+  // a writer rewinds over this many accepted words after a reset that flushes its FIFO
+  localparam int REWIND_WORDS = 96;
+
+  localparam logic [7:0] GEOM_SIZE = 8'h00;
+  localparam logic [7:0] GEOM_START = 8'h04;
+  localparam logic [7:0] APPLY = 8'h08;
+  localparam logic [7:0] SNAP = 8'h0C;
+  localparam logic [7:0] SHADOW = 8'h10;
+  localparam logic [7:0] STATUS = 8'h20;
+  localparam logic [7:0] STALL = 8'h40;
+
+  localparam logic [31:0] SHADOW_RESET = 32'h0F00_1E44;
+
+  // Clocks and resets
+
+  real xclk_period = 0.84175;
+  real core_period [CORES] = '{0.909, 0.9095, 0.9085, 0.9091};
+  real fclk_period = 2.5;
+
+  logic xclk = 1'b0;
+  logic fclk = 1'b0;
+  logic cclk [CORES] = '{default: 1'b0};
+  logic xrst_n = 1'b0;
+  logic frst_n = 1'b0;
+  logic crst_n [CORES] = '{default: 1'b0};
+
+  // Core ports
+
+  logic         wr_valid [CORES] = '{default: 1'b0};
+  logic         wr_ready [CORES];
+  logic [127:0] wr_data [CORES] = '{default: '0};
+  logic [15:0]  wr_tag [CORES] = '{default: '0};
+  logic         rq_valid [CORES] = '{default: 1'b0};
+  logic         rq_ready [CORES];
+  logic [25:0]  rq_rect [CORES] = '{default: '0};
+  logic         rd_valid [CORES];
+  logic         rd_ready [CORES] = '{default: 1'b0};
+  logic [127:0] rd_data [CORES];
+  logic         rd_last [CORES];
+
+  // AHB-Lite
+
+  logic        hsel = 1'b0;
+  logic [7:0]  haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+
+  logic        scan_en = 1'b0;
+  logic [18:0] scan_in = '0;
+  logic [18:0] scan_out;
+
+  assign hready = hreadyout;
+
+  rxb_top dut (
+    .xclk(xclk), .cclk0(cclk[0]), .cclk1(cclk[1]), .cclk2(cclk[2]), .cclk3(cclk[3]), .fclk(fclk),
+    .xrst_n(xrst_n), .crst0_n(crst_n[0]), .crst1_n(crst_n[1]), .crst2_n(crst_n[2]),
+    .crst3_n(crst_n[3]), .frst_n(frst_n),
+    .wr0_valid(wr_valid[0]), .wr0_ready(wr_ready[0]), .wr0_data(wr_data[0]), .wr0_tag(wr_tag[0]),
+    .rq0_valid(rq_valid[0]), .rq0_ready(rq_ready[0]), .rq0_rect(rq_rect[0]),
+    .rd0_valid(rd_valid[0]), .rd0_ready(rd_ready[0]), .rd0_data(rd_data[0]), .rd0_last(rd_last[0]),
+    .wr1_valid(wr_valid[1]), .wr1_ready(wr_ready[1]), .wr1_data(wr_data[1]), .wr1_tag(wr_tag[1]),
+    .rq1_valid(rq_valid[1]), .rq1_ready(rq_ready[1]), .rq1_rect(rq_rect[1]),
+    .rd1_valid(rd_valid[1]), .rd1_ready(rd_ready[1]), .rd1_data(rd_data[1]), .rd1_last(rd_last[1]),
+    .wr2_valid(wr_valid[2]), .wr2_ready(wr_ready[2]), .wr2_data(wr_data[2]), .wr2_tag(wr_tag[2]),
+    .rq2_valid(rq_valid[2]), .rq2_ready(rq_ready[2]), .rq2_rect(rq_rect[2]),
+    .rd2_valid(rd_valid[2]), .rd2_ready(rd_ready[2]), .rd2_data(rd_data[2]), .rd2_last(rd_last[2]),
+    .wr3_valid(wr_valid[3]), .wr3_ready(wr_ready[3]), .wr3_data(wr_data[3]), .wr3_tag(wr_tag[3]),
+    .rq3_valid(rq_valid[3]), .rq3_ready(rq_ready[3]), .rq3_rect(rq_rect[3]),
+    .rd3_valid(rd_valid[3]), .rd3_ready(rd_ready[3]), .rd3_data(rd_data[3]), .rd3_last(rd_last[3]),
+    .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite), .hsize(hsize), .hwdata(hwdata),
+    .hready(hready), .hrdata(hrdata), .hreadyout(hreadyout), .hresp(hresp),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // Generate clocks at their average period; 1 ps rounding alternates between edges
+  initial begin
+    real next_edge;
+    next_edge = 0.0;
+    forever begin
+      next_edge += xclk_period / 2.0;
+      #(next_edge - $realtime) xclk = ~xclk;
+    end
+  end
+
+  initial forever #(fclk_period / 2.0) fclk = ~fclk;
+
+  for (genvar k = 0; k < CORES; k++) begin : core_clock
+    initial begin
+      real next_edge;
+      next_edge = 0.11 * k;
+      forever begin
+        next_edge += core_period[k] / 2.0;
+        #(next_edge - $realtime) cclk[k] = ~cclk[k];
+      end
+    end
+  end
+
+  // Bench state
+
+  typedef struct packed {
+    logic        row_end;
+    logic [15:0] generation;
+    logic [15:0] row;
+    logic [15:0] tag;
+    logic [127:0] data;
+  } write_item_t;
+
+  write_item_t write_queue [CORES][$];
+  logic [25:0] request_queue [CORES][$];
+  logic [128:0] expect_queue [CORES][$];
+  longint      rect_accept_cycle [CORES][$];
+
+  longint xclk_cycles = 0;
+  longint core_cycles [CORES] = '{default: 0};
+  longint writes_accepted [CORES] = '{default: 0};
+  longint data_accepted [CORES] = '{default: 0};
+  longint requests_accepted [CORES] = '{default: 0};
+  longint reads_accepted [CORES] = '{default: 0};
+  longint write_blocked [CORES] = '{default: 0};
+  longint read_idle [CORES] = '{default: 0};
+
+  int  rd_policy [CORES] = '{default: 0};
+  bit  port_closed [CORES] = '{default: 1'b0};
+  bit  measure_latency = 1'b0;
+  int  latency_max = 0;
+  int  latency_count = 0;
+  bit  in_rect [CORES] = '{default: 1'b0};
+  bit  rd_waiting [CORES] = '{default: 1'b0};
+  logic [128:0] rd_waiting_word [CORES];
+
+  int  last_position [CORES] = '{default: -1};
+  int  last_column [CORES] = '{default: 0};
+  int  first_transfer_cycle [CORES] = '{default: -1};
+  longint reopen_cycle [CORES] = '{default: -1};
+
+  // rows that a writer has had accepted completely, and when
+  int  rows_done [CORES] = '{default: 0};
+  real row_complete_time [CORES][128];
+  logic [15:0] generation [CORES] = '{default: '0};
+  int  accepted_rows [CORES][$];
+
+  // sticky error flags the exchange should report
+  bit  expect_tag_error [CORES] = '{default: 1'b0};
+  bit  expect_rect_error [CORES] = '{default: 1'b0};
+  int  geometry_width = 30;
+
+  int  errors = 0;
+  bit  bench_ready = 1'b0;
+  string test_name = "workload";
+  real watchdog_ns = 30000.0;
+
+  // Reporting
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("[%0.1f ns] %s: ERROR %s", $realtime, test_name, text);
+    if (errors >= 25) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition) fail(text);
+  endfunction
+
+  // Sample data
+
+  function automatic logic [9:0] lane_value(int writer, int strip, int row, int word, int lane);
+    logic [31:0] x;
+    x = (32'(writer) * 32'h9E3779B1) ^ (32'(strip) * 32'h85EBCA77) ^ (32'(row & 127) * 32'hC2B2AE3D)
+        ^ (32'(word) * 32'h27D4EB2F) ^ (32'(lane) * 32'h165667B1);
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B3C6D;
+    x = x ^ (x >> 12);
+    x = x * 32'h297A2D39;
+    x = x ^ (x >> 15);
+    return (x[9:0] == 10'd0) ? 10'h155 : x[9:0];
+  endfunction
+
+  function automatic logic [119:0] sample_word(int writer, int strip, int row, int word);
+    logic [119:0] value;
+    for (int lane = 0; lane < 12; lane++)
+      value[lane*10 +: 10] = lane_value(writer, strip, row, word, lane);
+    return value;
+  endfunction
+
+  function automatic logic [119:0] align_word(logic [119:0] value, int offset, bit chroma);
+    logic [119:0] out;
+    out = '0;
+    if (chroma) begin
+      for (int j = 0; j < 6; j++) begin
+        if (j + offset < 6) begin
+          out[j*10 +: 10] = value[(j + offset)*10 +: 10];
+          out[(6 + j)*10 +: 10] = value[(6 + j + offset)*10 +: 10];
+        end
+      end
+    end else begin
+      for (int j = 0; j < 12; j++)
+        if (j + offset < 12) out[j*10 +: 10] = value[(j + offset)*10 +: 10];
+    end
+    return out;
+  endfunction
+
+  function automatic logic [15:0] make_tag(int strip, int row, int word);
+    return {1'(strip), 7'(row), 8'(word)};
+  endfunction
+
+  function automatic logic [25:0] make_rect(int side, int row, bit filtered, bit chroma,
+                                            int first, int count, int offset);
+    return {1'(side), 7'(row), filtered, chroma, 6'(first), 6'(count), 4'(offset)};
+  endfunction
+
+  function automatic int plane_base(bit filtered, bit chroma);
+    return (filtered ? 96 : 0) + (chroma ? 64 : 0);
+  endfunction
+
+  // Queue entries
+
+  function automatic write_item_t data_item(int core, int strip, int row, int word, bit row_end);
+    write_item_t item;
+    item.row_end = row_end;
+    item.generation = generation[core];
+    item.row = 16'(row);
+    item.tag = make_tag(strip, row, word);
+    item.data = {8'($urandom), sample_word(core, strip, row, word)};
+    return item;
+  endfunction
+
+  function automatic write_item_t position_item(int core, int row, int column);
+    write_item_t item;
+    logic [127:0] junk;
+    junk = {$urandom, $urandom, $urandom, $urandom};
+    item.row_end = 1'b0;
+    item.generation = generation[core];
+    item.row = 16'(row);
+    item.tag = make_tag($urandom % 2, row, POSITION_WORD);
+    item.data = {junk[127:5], 5'(column)};
+    return item;
+  endfunction
+
+  function automatic void push_write(int core, int strip, int row, int word);
+    write_queue[core].push_back(data_item(core, strip, row, word, 1'b0));
+  endfunction
+
+  function automatic void push_position(int core, int row, int column);
+    write_queue[core].push_back(position_item(core, row, column));
+  endfunction
+
+  function automatic void push_rows(int core, int strip, int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++)
+      for (int word = 0; word < WORDS; word++)
+        push_write(core, strip, row, word);
+  endfunction
+
+  function automatic void push_request(int core, logic [25:0] rect);
+    request_queue[core].push_back(rect);
+  endfunction
+
+  // request every word of a row as one rectangle per plane
+  function automatic void push_row_request(int core, int side, int row);
+    push_request(core, make_rect(side, row, 0, 0, 0, 63, 0));
+    push_request(core, make_rect(side, row, 0, 1, 0, 31, 0));
+    push_request(core, make_rect(side, row, 1, 0, 0, 63, 0));
+    push_request(core, make_rect(side, row, 1, 1, 0, 31, 0));
+  endfunction
+
+  // Expected read data
+
+  function automatic void expect_rect(int core, logic [25:0] rect);
+    int side, row, first, count, offset, neighbor, strip, rows, sample_row;
+    bit filtered, chroma, present;
+    logic [119:0] value;
+    side = int'(rect[25]);
+    row = int'(rect[24:18]);
+    filtered = rect[17];
+    chroma = rect[16];
+    first = int'(rect[15:10]);
+    count = int'(rect[9:4]);
+    offset = int'(rect[3:0]);
+    neighbor = side != 0 ? core + 1 : core - 1;
+    strip = side != 0 ? 0 : 1;
+    present = neighbor >= 0 && neighbor < CORES;
+    rows = chroma ? 32 : 64;
+    if (!present || first + count >= rows || offset >= (chroma ? 6 : 12))
+      expect_rect_error[core] = 1'b1;
+    for (int i = 0; i <= count; i++) begin
+      sample_row = first + i;
+      if (!present || sample_row >= rows)
+        value = '0;
+      else
+        value = align_word(sample_word(neighbor, strip, row, plane_base(filtered, chroma) + sample_row),
+                           offset, chroma);
+      expect_queue[core].push_back({i == count, 8'h00, value});
+    end
+  endfunction
+
+  // Accepted writes
+
+  function automatic void write_accepted(int core, write_item_t item);
+    int word, strip, row;
+    word = int'(item.tag[7:0]);
+    strip = int'(item.tag[15]);
+    row = int'(item.row);
+    writes_accepted[core]++;
+    if (word == POSITION_WORD) begin
+      last_position[core] = row;
+      last_column[core] = int'(item.data[4:0]);
+      return;
+    end
+    if (word >= WORDS || (core == 0 && strip == 0) || (core == CORES - 1 && strip == 1))
+      expect_tag_error[core] = 1'b1;
+    if (word >= WORDS) return;
+    data_accepted[core]++;
+    accepted_rows[core].push_back(row);
+    if (accepted_rows[core].size() > REWIND_WORDS) void'(accepted_rows[core].pop_front());
+    if (item.row_end && item.generation == generation[core]) begin
+      rows_done[core] = row + 1;
+      row_complete_time[core][row % 128] = $realtime;
+    end
+  endfunction
+
+  // Core port drivers and monitors
+
+  for (genvar k = 0; k < CORES; k++) begin : core_port
+    always @(posedge cclk[k]) begin
+      core_cycles[k] = core_cycles[k] + 1;
+      // outputs mean nothing before the first reset has acted
+      if (bench_ready) begin
+        if (wr_valid[k] && !wr_ready[k] && !in_reset_window[k]) write_blocked[k]++;
+        if (rd_ready[k] && !rd_valid[k] && !in_reset_window[k]) read_idle[k]++;
+
+        if (port_closed[k]) begin
+          if (wr_ready[k] || rq_ready[k] || rd_valid[k])
+            fail($sformatf("core %0d: port open while closed (wr_ready %0b rq_ready %0b rd_valid %0b)",
+                           k, wr_ready[k], rq_ready[k], rd_valid[k]));
+        end else if (crst_n[k] && xrst_n) begin
+          if (first_transfer_cycle[k] < 0 && reopen_cycle[k] >= 0 && (wr_ready[k] || rq_ready[k])) begin
+            first_transfer_cycle[k] = int'(core_cycles[k] - reopen_cycle[k]);
+            note($sformatf("core %0d reopened %0d core cycles after release: wr %0b/%0b rq %0b/%0b",
+                           k, first_transfer_cycle[k], wr_valid[k], wr_ready[k], rq_valid[k], rq_ready[k]));
+          end
+        end
+
+        // write port
+        if (wr_valid[k] && wr_ready[k]) begin
+          if (write_queue[k].size() == 0)
+            fail($sformatf("core %0d: write accepted with an empty queue", k));
+          else
+            write_accepted(k, write_queue[k].pop_front());
+        end
+
+        // request port
+        if (rq_valid[k] && rq_ready[k]) begin
+          if (request_queue[k].size() == 0) begin
+            fail($sformatf("core %0d: request accepted with an empty queue", k));
+          end else begin
+            expect_rect(k, request_queue[k].pop_front());
+            rect_accept_cycle[k].push_back(core_cycles[k]);
+            requests_accepted[k]++;
+          end
+        end
+
+        // read data
+        if (rd_waiting[k] && !in_reset_window[k]) begin
+          if (!rd_valid[k] || {rd_last[k], rd_data[k]} != rd_waiting_word[k])
+            fail($sformatf("core %0d: read word changed while waiting for rd_ready", k));
+        end
+        rd_waiting[k] <= rd_valid[k] && !rd_ready[k];
+        rd_waiting_word[k] <= {rd_last[k], rd_data[k]};
+        if (rd_valid[k] && rd_ready[k]) begin
+          reads_accepted[k]++;
+          if (!in_rect[k] && rect_accept_cycle[k].size() > 0) begin
+            longint latency;
+            latency = core_cycles[k] - rect_accept_cycle[k].pop_front();
+            if (measure_latency) begin
+              latency_count++;
+              if (latency > longint'(latency_max)) latency_max = int'(latency);
+            end
+          end
+          in_rect[k] <= !rd_last[k];
+          if (expect_queue[k].size() == 0) begin
+            fail($sformatf("core %0d: unexpected read word %032h last %0b", k, rd_data[k], rd_last[k]));
+          end else begin
+            logic [128:0] expected;
+            expected = expect_queue[k].pop_front();
+            if ({rd_last[k], rd_data[k]} !== expected)
+              fail($sformatf("core %0d: read word %0d: got %0b %032h, expected %0b %032h", k,
+                             reads_accepted[k], rd_last[k], rd_data[k], expected[128], expected[127:0]));
+          end
+        end
+
+        #(DRIVE_DELAY);
+        wr_valid[k] = write_queue[k].size() > 0;
+        if (write_queue[k].size() > 0) begin
+          wr_data[k] = write_queue[k][0].data;
+          wr_tag[k] = write_queue[k][0].tag;
+        end else begin
+          wr_data[k] = {$urandom, $urandom, $urandom, $urandom};
+          wr_tag[k] = 16'($urandom);
+        end
+        rq_valid[k] = request_queue[k].size() > 0;
+        rq_rect[k] = (request_queue[k].size() > 0) ? request_queue[k][0] : 26'($urandom);
+        case (rd_policy[k])
+          0: rd_ready[k] = 1'b1;
+          1: rd_ready[k] = 1'b0;
+          default: rd_ready[k] = ($urandom % 4) != 0;
+        endcase
+      end
+    end
+  end
+
+  always @(posedge xclk) xclk_cycles <= xclk_cycles + 1;
+
+  // Waiting
+
+  task automatic wait_core(int core, int cycles);
+    longint target;
+    target = core_cycles[core] + longint'(cycles);
+    wait (core_cycles[core] >= target);
+  endtask
+
+  task automatic wait_xclk(int cycles);
+    repeat (cycles) @(posedge xclk);
+  endtask
+
+  task automatic wait_writes(int core, int limit_cycles, string what);
+    longint start;
+    start = core_cycles[core];
+    while (write_queue[core].size() > 0 && core_cycles[core] - start < longint'(limit_cycles)) @(posedge xclk);
+    if (write_queue[core].size() > 0)
+      fail($sformatf("core %0d: %0d writes of %s still queued after %0d core cycles", core,
+                     write_queue[core].size(), what, limit_cycles));
+  endtask
+
+  task automatic wait_reads(int core, int limit_cycles, string what);
+    longint start;
+    start = core_cycles[core];
+    while ((request_queue[core].size() > 0 || expect_queue[core].size() > 0)
+           && core_cycles[core] - start < longint'(limit_cycles)) @(posedge xclk);
+    if (request_queue[core].size() > 0 || expect_queue[core].size() > 0)
+      fail($sformatf("core %0d: %s: %0d requests and %0d words outstanding after %0d core cycles",
+                     core, what, request_queue[core].size(), expect_queue[core].size(), limit_cycles));
+  endtask
+
+  task automatic wait_all_reads(int limit_cycles, string what);
+    for (int k = 0; k < CORES; k++) wait_reads(k, limit_cycles, what);
+  endtask
+
+  task automatic wait_all_writes(int limit_cycles, string what);
+    for (int k = 0; k < CORES; k++) wait_writes(k, limit_cycles, what);
+  endtask
+
+  // check that a core accepts no further word for a while
+  task automatic expect_write_stall(int core, int cycles, string what);
+    longint earlier;
+    wait_core(core, 60);
+    earlier = writes_accepted[core];
+    wait_core(core, cycles);
+    if (writes_accepted[core] != earlier || write_queue[core].size() == 0)
+      fail($sformatf("core %0d: %s: writes went on (%0d accepted in %0d cycles, %0d queued)", core, what,
+                     writes_accepted[core] - earlier, cycles, write_queue[core].size()));
+    else
+      note($sformatf("core %0d holds %s (%0d words waiting)", core, what, write_queue[core].size()));
+  endtask
+
+  task automatic expect_no_read(int core, int cycles, string what);
+    longint earlier;
+    earlier = reads_accepted[core];
+    wait_core(core, cycles);
+    if (reads_accepted[core] != earlier)
+      fail($sformatf("core %0d: %s: %0d words returned early", core, what, reads_accepted[core] - earlier));
+    else
+      note($sformatf("core %0d holds %s for %0d core cycles", core, what, cycles));
+  endtask
+
+  // AHB-Lite master
+
+  task automatic ahb_transfer(logic [7:0] address, bit write, logic [31:0] write_data,
+                              output logic [31:0] read_data);
+    @(posedge fclk);
+    #(AHB_DELAY);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+    do @(posedge fclk); while (!hreadyout);
+    #(AHB_DELAY);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = 8'($urandom);
+    hwdata = write ? write_data : 32'($urandom);
+    do @(posedge fclk); while (!hreadyout);
+    read_data = hrdata;
+    if (hresp !== 1'b0) fail($sformatf("AHB %02h: hresp %0b", address, hresp));
+  endtask
+
+  task automatic ahb_write(logic [7:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    ahb_transfer(address, 1'b1, value, unused);
+  endtask
+
+  task automatic ahb_read(logic [7:0] address, output logic [31:0] value);
+    ahb_transfer(address, 1'b0, '0, value);
+  endtask
+
+  task automatic ahb_expect(logic [7:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h", what, address, data,
+                     value, mask));
+  endtask
+
+  // wait for the busy bit of APPLY or SNAP, which must be set by the request
+  task automatic wait_busy(logic [7:0] address, string what);
+    logic [31:0] data;
+    int polls;
+    ahb_read(address, data);
+    if (!data[0]) fail($sformatf("%s: busy not set after the request", what));
+    polls = 0;
+    while (data[0] && polls < 40) begin
+      ahb_read(address, data);
+      polls++;
+    end
+    if (data[0]) fail($sformatf("%s: still busy after %0d polls", what, polls));
+  endtask
+
+  // pipelined: the GEOM_SIZE data phase follows the APPLY data phase directly
+  task automatic apply_then_write(logic [31:0] size);
+    @(posedge fclk);
+    #(AHB_DELAY);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = APPLY;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    do @(posedge fclk); while (!hreadyout);
+    #(AHB_DELAY);
+    hwdata = 32'd1;
+    haddr = GEOM_SIZE;
+    do @(posedge fclk); while (!hreadyout);
+    #(AHB_DELAY);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = size;
+    do @(posedge fclk); while (!hreadyout);
+    if (hresp !== 1'b0) fail("AHB: hresp set in a pipelined write");
+  endtask
+
+  task automatic apply_geometry(int height, int width, int start_row, int enables);
+    ahb_write(GEOM_SIZE, {18'd0, 6'(width), 8'(height)});
+    ahb_write(GEOM_START, {20'd0, 4'(enables), 1'b0, 7'(start_row)});
+    ahb_write(APPLY, 32'd1);
+    wait_busy(APPLY, "apply");
+    geometry_width = width;
+  endtask
+
+  logic [31:0] snap_shadow;
+  logic [31:0] snap_status [CORES];
+  logic [31:0] snap_stall [CORES];
+  real snap_time;
+
+  task automatic snapshot(bit clear);
+    ahb_write(SNAP, clear ? 32'd3 : 32'd1);
+    snap_time = $realtime;
+    wait_busy(SNAP, "snapshot");
+    ahb_read(SHADOW, snap_shadow);
+    for (int k = 0; k < CORES; k++) begin
+      ahb_read(STATUS + 8'(4 * k), snap_status[k]);
+      ahb_read(STALL + 8'(4 * k), snap_stall[k]);
+    end
+  endtask
+
+  function automatic int status_row(int core);
+    return int'(snap_status[core][6:0]);
+  endfunction
+
+  function automatic string status_text(int core);
+    logic [31:0] s;
+    s = snap_status[core];
+    return $sformatf("core %0d row %0d col %0d valid %0b status %04b crst %0b err dist %0b tag %0b rect %0b col %0b stall %0d",
+                     core, s[6:0], s[11:7], s[12], s[16:13], s[17], s[18], s[19], s[20], s[21], snap_stall[core]);
+  endfunction
+
+  // compare the sticky error flags of every core, with the distance and column flags given
+  task automatic check_error_flags(string what, bit [CORES-1:0] distance, bit [CORES-1:0] column);
+    for (int k = 0; k < CORES; k++) begin
+      logic [31:0] s;
+      s = snap_status[k];
+      if (s[18] !== distance[k] || s[19] !== expect_tag_error[k] || s[20] !== expect_rect_error[k]
+          || s[21] !== column[k])
+        fail($sformatf("%s: core %0d error flags dist %0b tag %0b rect %0b col %0b, expected %0b %0b %0b %0b",
+                       what, k, s[18], s[19], s[20], s[21], distance[k], expect_tag_error[k],
+                       expect_rect_error[k], column[k]));
+    end
+  endtask
+
+  task automatic clear_errors();
+    snapshot(1'b1);
+    for (int k = 0; k < CORES; k++) begin
+      expect_tag_error[k] = 1'b0;
+      expect_rect_error[k] = 1'b0;
+    end
+  endtask
+
+  // idle status: position valid, no core reset, walker idle and every FIFO empty
+  task automatic check_idle_status(string what);
+    for (int k = 0; k < CORES; k++) begin
+      if (snap_status[k][17:12] !== 6'b001111)
+        fail($sformatf("%s: %s", what, status_text(k)));
+    end
+  endtask
+
+  // Traffic of all four cores
+
+  // a reader requests a row this many core cycles after its writers finished it
+  localparam int ROW_MARGIN = 48;
+
+  // readers start this much later than their first row allows, to keep slack against the writers
+  localparam int READER_SLACK = 160;
+
+  int  traffic_rows = 14;
+  bit  traffic_stop = 1'b0;
+  bit  writer_rewind [CORES] = '{default: 1'b0};
+  int  writer_rewind_row [CORES];
+  bit  reader_resume [CORES] = '{default: 1'b0};
+  int  reader_resume_row [CORES];
+  int  reader_row [CORES] = '{default: 0};
+  bit  writer_done [CORES] = '{default: 1'b0};
+  bit  reader_done [CORES] = '{default: 1'b0};
+  bit  in_reset_window [CORES] = '{default: 1'b0};
+  bit  writer_hold [CORES] = '{default: 1'b0};
+  int  rewound_row [CORES] = '{default: 0};
+
+  function automatic int strip_of_pass(int core, int pass);
+    if (core == 0) return 1;
+    if (core == CORES - 1) return 0;
+    return pass;
+  endfunction
+
+  function automatic int side_of_slot(int core, int slot);
+    if (core == 0) return 1;
+    if (core == CORES - 1) return 0;
+    return slot;
+  endfunction
+
+  function automatic bit row_ready(int core, int row);
+    for (int slot = 0; slot < 2; slot++) begin
+      int neighbor;
+      neighbor = side_of_slot(core, slot) != 0 ? core + 1 : core - 1;
+      if (rows_done[neighbor] <= row) return 1'b0;
+      if ($realtime < row_complete_time[neighbor][row % 128] + ROW_MARGIN * core_period[core]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // write both strips of each row, the edge cores their one strip twice
+  task automatic writer_process(int core);
+    int row, pass, word;
+    row = 0;
+    pass = 0;
+    word = 0;
+    forever begin
+      if (writer_rewind[core]) begin
+        row = writer_rewind_row[core];
+        pass = 0;
+        word = 0;
+        writer_rewind[core] = 1'b0;
+        writer_done[core] = 1'b0;
+      end
+      if (row >= traffic_rows) begin
+        writer_done[core] = 1'b1;
+        if (traffic_stop) break;
+        @(posedge xclk);
+        continue;
+      end
+      if (write_queue[core].size() >= 2 || writer_hold[core]) begin
+        @(posedge xclk);
+        continue;
+      end
+      write_queue[core].push_back(data_item(core, strip_of_pass(core, pass), row, word,
+                                            pass == 1 && word == WORDS - 1));
+      word++;
+      if (word == WORDS) begin
+        word = 0;
+        pass++;
+        if (pass == 2) begin
+          pass = 0;
+          row++;
+        end
+      end
+    end
+  endtask
+
+  // read every word of both neighbors' strips of each row, in rectangles of 16 words
+  task automatic reader_process(int core);
+    int row;
+    bit started;
+    row = 0;
+    started = 1'b0;
+    forever begin
+      if (reader_resume[core]) begin
+        row = reader_resume_row[core];
+        reader_resume[core] = 1'b0;
+        reader_done[core] = 1'b0;
+      end
+      reader_row[core] = row;
+      if (row >= traffic_rows) begin
+        reader_done[core] = 1'b1;
+        if (traffic_stop) break;
+        @(posedge xclk);
+        continue;
+      end
+      if (!row_ready(core, row) || request_queue[core].size() > 0) begin
+        @(posedge xclk);
+        continue;
+      end
+      if (!started) begin
+        wait_core(core, READER_SLACK);
+        started = 1'b1;
+      end
+
+      // post the row once every earlier request is accepted
+      push_position(core, row, (row + core) % 16);
+      for (int chunk = 0; chunk < 12 && !reader_resume[core]; chunk++) begin
+        for (int slot = 0; slot < 2 && !reader_resume[core]; slot++) begin
+          bit filtered, chroma;
+          int first;
+          filtered = chunk >= 6;
+          chroma = (chunk % 6) >= 4;
+          first = chroma ? 16 * (chunk % 6 - 4) : 16 * (chunk % 6);
+          while (request_queue[core].size() >= 2 && !reader_resume[core]) @(posedge xclk);
+          if (!reader_resume[core])
+            push_request(core, make_rect(side_of_slot(core, slot), row, filtered, chroma, first, 15,
+                                         chroma ? $urandom % 6 : $urandom % 12));
+        end
+      end
+      if (!reader_resume[core]) row++;
+    end
+  endtask
+
+  task automatic start_traffic(int rows);
+    traffic_rows = rows;
+    traffic_stop = 1'b0;
+    fork
+      writer_process(0);
+      writer_process(1);
+      writer_process(2);
+      writer_process(3);
+      reader_process(0);
+      reader_process(1);
+      reader_process(2);
+      reader_process(3);
+    join_none
+  endtask
+
+  task automatic finish_traffic(int limit_cycles);
+    longint start;
+    start = core_cycles[0];
+    while (!(writer_done[0] && writer_done[1] && writer_done[2] && writer_done[3]
+             && reader_done[0] && reader_done[1] && reader_done[2] && reader_done[3])
+           && core_cycles[0] - start < longint'(limit_cycles)) @(posedge xclk);
+    if (!(reader_done[0] && reader_done[1] && reader_done[2] && reader_done[3]))
+      fail($sformatf("traffic did not finish: reader rows %0d %0d %0d %0d, writer rows %0d %0d %0d %0d",
+                     reader_row[0], reader_row[1], reader_row[2], reader_row[3],
+                     rows_done[0], rows_done[1], rows_done[2], rows_done[3]));
+    traffic_stop = 1'b1;
+    wait_all_writes(2000, "traffic");
+    wait_all_reads(3000, "traffic");
+    note($sformatf("traffic finished: %0d %0d %0d %0d words written, %0d %0d %0d %0d read",
+                   writes_accepted[0], writes_accepted[1], writes_accepted[2], writes_accepted[3],
+                   reads_accepted[0], reads_accepted[1], reads_accepted[2], reads_accepted[3]));
+  endtask
+
+  function automatic int signed7(int value);
+    value = value & 127;
+    return value >= 64 ? value - 128 : value;
+  endfunction
+
+  // check positions against what each core posted, while traffic runs
+  int monitor_row [CORES] = '{default: 0};
+  int monitor_snapshots = 0;
+
+  task automatic position_monitor(real interval_ns);
+    while (!traffic_stop) begin
+      #(interval_ns);
+      if (traffic_stop) break;
+      snapshot(1'b0);
+      monitor_snapshots++;
+      for (int k = 0; k < CORES; k++) begin
+        int row;
+        row = status_row(k);
+        if (in_reset_window[k]) continue;
+        if (!snap_status[k][12]) begin
+          fail($sformatf("position monitor: %s", status_text(k)));
+          continue;
+        end
+        if (signed7(row - monitor_row[k]) < 0 || signed7(last_position[k] - row) < 0)
+          fail($sformatf("position monitor: core %0d at row %0d after %0d, last posted %0d", k, row,
+                         monitor_row[k], last_position[k]));
+        if (last_position[k] >= 0 && int'(snap_status[k][11:7]) != (row + k) % 16 && row != 0)
+          fail($sformatf("position monitor: core %0d row %0d has column %0d", k, row, snap_status[k][11:7]));
+        monitor_row[k] = row;
+      end
+    end
+  endtask
+
+  // positions at the end must be the last posted ones, with no error and every FIFO empty
+  task automatic check_final_status(string what);
+    wait_core(0, 100);
+    snapshot(1'b0);
+    for (int k = 0; k < CORES; k++) begin
+      note(status_text(k));
+      if (last_position[k] >= 0 && (status_row(k) != last_position[k]
+                                    || int'(snap_status[k][11:7]) != last_column[k]))
+        fail($sformatf("%s: core %0d position %0d col %0d, last posted %0d col %0d", what, k, status_row(k),
+                       snap_status[k][11:7], last_position[k], last_column[k]));
+    end
+    check_idle_status(what);
+    check_error_flags(what, '0, '0);
+  endtask
+
+  // Resets in traffic
+
+  function automatic int rewind_row_of(int core);
+    int row;
+    row = rows_done[core];
+    foreach (accepted_rows[core][i])
+      if (accepted_rows[core][i] < row) row = accepted_rows[core][i];
+    return row;
+  endfunction
+
+  // words accepted shortly before a reset may be lost, so the writer writes them again
+  function automatic void rewind_writer(int core);
+    int row;
+    row = rewind_row_of(core);
+    generation[core]++;
+    for (int r = row; r < 128; r++) row_complete_time[core][r] = 1.0e12;
+    rows_done[core] = row;
+    rewound_row[core] = row;
+    accepted_rows[core].delete();
+    writer_rewind_row[core] = row;
+    writer_rewind[core] = 1'b1;
+    note($sformatf("core %0d writes again from row %0d", core, row));
+  endfunction
+
+  function automatic void drop_reads(int core, bit keep_head);
+    logic [25:0] head;
+    bit keep;
+    keep = keep_head && request_queue[core].size() > 0;
+    if (keep) head = request_queue[core][0];
+    request_queue[core].delete();
+    if (keep) request_queue[core].push_back(head);
+    expect_queue[core].delete();
+    rect_accept_cycle[core].delete();
+    in_rect[core] = 1'b0;
+    rd_waiting[core] = 1'b0;
+  endfunction
+
+  // the exchange flushes every FIFO but keeps and replays each core's last position
+  task automatic close_for_exchange_reset(int core);
+    write_item_t head;
+    bit keep;
+    int resume, closing;
+    closing = 0;
+    while ((wr_ready[core] || rq_ready[core]) && closing < CLOSE_CYCLES) begin
+      @(posedge cclk[core]);
+      closing++;
+    end
+    note($sformatf("core %0d ports closed %0d core cycles after xrst_n", core, closing));
+    wait_core(core, CLOSE_CYCLES - closing);
+    port_closed[core] = 1'b1;
+    drop_reads(core, 1'b1);
+    keep = write_queue[core].size() > 0;
+    if (keep) head = write_queue[core][0];
+    write_queue[core].delete();
+    if (keep) write_queue[core].push_back(head);
+    rewind_writer(core);
+    writer_hold[core] = 1'b1;
+    resume = last_position[core] < 0 ? 0 : last_position[core];
+    if (keep && int'(head.tag[7:0]) == POSITION_WORD) resume = int'(head.row);
+    reader_resume_row[core] = resume;
+    reader_resume[core] = 1'b1;
+    note($sformatf("core %0d closed, reads again from row %0d", core, resume));
+  endtask
+
+  task automatic exchange_reset_pulse(int hold_cycles);
+    @(posedge xclk);
+    #(DRIVE_DELAY);
+    xrst_n = 1'b0;
+    for (int k = 0; k < CORES; k++) in_reset_window[k] = 1'b1;
+    note("xrst_n asserted");
+    fork
+      close_for_exchange_reset(0);
+      close_for_exchange_reset(1);
+      close_for_exchange_reset(2);
+      close_for_exchange_reset(3);
+      wait_xclk(hold_cycles);
+    join
+    @(posedge xclk);
+    #(DRIVE_DELAY);
+    xrst_n = 1'b1;
+    note("xrst_n released");
+
+    // the partitions see the release through four exchange flops
+    wait_xclk(4);
+    for (int k = 0; k < CORES; k++) begin
+      port_closed[k] = 1'b0;
+      reopen_cycle[k] = core_cycles[k];
+      first_transfer_cycle[k] = -1;
+    end
+  endtask
+
+  task automatic wait_reopen(int core, int limit_cycles, string what);
+    longint start;
+    start = core_cycles[core];
+    while (!(wr_ready[core] && rq_ready[core]) && core_cycles[core] - start < longint'(limit_cycles)) @(posedge xclk);
+    if (!(wr_ready[core] && rq_ready[core]))
+      fail($sformatf("core %0d: ports still closed %0d core cycles after %s", core, limit_cycles, what));
+    wait_core(core, 2);
+    in_reset_window[core] = 1'b0;
+  endtask
+
+  // a core reset flushes the core's own queues; it posts its position before any data
+  task automatic core_reset_in_traffic(int core, bit check_status);
+    int resume;
+    @(posedge cclk[core]);
+    #(DRIVE_DELAY);
+    crst_n[core] = 1'b0;
+    in_reset_window[core] = 1'b1;
+    note($sformatf("crst%0d_n asserted", core));
+    wait_core(core, CLOSE_CYCLES);
+    port_closed[core] = 1'b1;
+    drop_reads(core, 1'b0);
+    write_queue[core].delete();
+    rewind_writer(core);
+    resume = last_position[core] < 0 ? 0 : last_position[core];
+    push_position(core, resume, (resume + core) % 16);
+    reader_resume_row[core] = resume;
+    reader_resume[core] = 1'b1;
+    if (check_status) begin
+      snapshot(1'b0);
+      note(status_text(core));
+      if (!snap_status[core][17] || snap_status[core][12] || status_row(core) != 0)
+        fail($sformatf("core %0d in reset: %s", core, status_text(core)));
+    end else begin
+      wait_core(core, 40);
+    end
+    @(posedge cclk[core]);
+    #(DRIVE_DELAY);
+    crst_n[core] = 1'b1;
+    port_closed[core] = 1'b0;
+    reopen_cycle[core] = core_cycles[core];
+    first_transfer_cycle[core] = -1;
+    note($sformatf("crst%0d_n released, reads again from row %0d", core, resume));
+  endtask
+
+  // Directed core resets
+
+  task automatic assert_core_reset(int core);
+    @(posedge cclk[core]);
+    #(DRIVE_DELAY);
+    crst_n[core] = 1'b0;
+    in_reset_window[core] = 1'b1;
+    note($sformatf("crst%0d_n asserted", core));
+    wait_core(core, CLOSE_CYCLES);
+    port_closed[core] = 1'b1;
+    drop_reads(core, 1'b0);
+    write_queue[core].delete();
+  endtask
+
+  task automatic release_core_reset(int core);
+    @(posedge cclk[core]);
+    #(DRIVE_DELAY);
+    crst_n[core] = 1'b1;
+    port_closed[core] = 1'b0;
+    reopen_cycle[core] = core_cycles[core];
+    first_transfer_cycle[core] = -1;
+    note($sformatf("crst%0d_n released", core));
+    wait_reopen(core, 300, $sformatf("crst%0d_n released", core));
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    longint write_start [CORES], write_cycles [CORES], read_start [CORES], read_cycles [CORES];
+    longint blocked_start [CORES], idle_start [CORES];
+    int write_rate, read_rate;
+    start_traffic(14);
+    fork
+      position_monitor(700.0);
+    join_none
+
+    wait (rows_done[0] >= 3 && rows_done[1] >= 3 && rows_done[2] >= 3 && rows_done[3] >= 3);
+    for (int k = 0; k < CORES; k++) begin
+      write_start[k] = writes_accepted[k];
+      write_cycles[k] = core_cycles[k];
+      blocked_start[k] = write_blocked[k];
+    end
+    note("write window opens");
+    wait (reader_row[0] >= 3 && reader_row[1] >= 3 && reader_row[2] >= 3 && reader_row[3] >= 3);
+    for (int k = 0; k < CORES; k++) begin
+      read_start[k] = reads_accepted[k];
+      read_cycles[k] = core_cycles[k];
+      idle_start[k] = read_idle[k];
+    end
+    note("read window opens");
+    wait (rows_done[0] >= 12 || rows_done[1] >= 12 || rows_done[2] >= 12 || rows_done[3] >= 12);
+    write_rate = 1000;
+    for (int k = 0; k < CORES; k++) begin
+      int rate;
+      rate = int'((writes_accepted[k] - write_start[k]) * 1000 / (core_cycles[k] - write_cycles[k]));
+      note($sformatf("core %0d wrote %0d words in %0d core cycles, refused in %0d", k,
+                     writes_accepted[k] - write_start[k], core_cycles[k] - write_cycles[k],
+                     write_blocked[k] - blocked_start[k]));
+      if (rate < write_rate) write_rate = rate;
+    end
+    wait (reader_row[0] >= 12 || reader_row[1] >= 12 || reader_row[2] >= 12 || reader_row[3] >= 12);
+    read_rate = 1000;
+    for (int k = 0; k < CORES; k++) begin
+      int rate;
+      rate = int'((reads_accepted[k] - read_start[k]) * 1000 / (core_cycles[k] - read_cycles[k]));
+      note($sformatf("core %0d read %0d words in %0d core cycles, idle in %0d", k,
+                     reads_accepted[k] - read_start[k], core_cycles[k] - read_cycles[k],
+                     read_idle[k] - idle_start[k]));
+      if (rate < read_rate) read_rate = rate;
+    end
+    $display("FIGURE write_words_per_kcycle %0d", write_rate);
+    $display("FIGURE read_words_per_kcycle %0d", read_rate);
+    check(write_rate >= 1000, $sformatf("write throughput %0d words per 1000 core cycles, 1000 needed", write_rate));
+    check(read_rate >= 1000, $sformatf("read throughput %0d words per 1000 core cycles, 1000 needed", read_rate));
+
+    finish_traffic(12000);
+    check(monitor_snapshots >= 3, "position monitor took too few snapshots");
+    note($sformatf("positions checked in %0d snapshots", monitor_snapshots));
+    check_final_status("workload");
+  endtask
+
+  task automatic fill_rows(int first_row, int last_row);
+    for (int k = 0; k < CORES; k++) begin
+      if (k > 0) push_rows(k, 0, first_row, last_row);
+      if (k < CORES - 1) push_rows(k, 1, first_row, last_row);
+    end
+    wait_all_writes(2 * WORDS * (last_row - first_row + 1) + 400, "fill");
+    wait_core(0, 100);
+  endtask
+
+  task automatic run_latency();
+    fill_rows(0, 1);
+    note("rows 0 and 1 written on every strip");
+    measure_latency = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      int core, side;
+      bit filtered, chroma;
+      core = i % CORES;
+      side = (core == 0) ? 1 : (core == CORES - 1) ? 0 : int'($urandom % 2);
+      filtered = 1'($urandom);
+      chroma = 1'($urandom);
+      wait_core(core, int'($urandom % 12));
+      push_request(core, make_rect(side, i % 2, filtered, chroma, $urandom % 24, $urandom % 8,
+                                   chroma ? $urandom % 6 : $urandom % 12));
+      wait_reads(core, 400, "latency read");
+      wait_core(core, 8);
+    end
+    measure_latency = 1'b0;
+    note($sformatf("%0d uncontended reads measured", latency_count));
+    check(latency_count == 32, "not every latency read was measured");
+    $display("FIGURE read_latency_core_cycles %0d", latency_max);
+    check(latency_max <= 22, $sformatf("read latency %0d core cycles, bound 22", latency_max));
+  endtask
+
+  function automatic bit mid_row(int core);
+    return (data_accepted[core] % (2 * WORDS)) >= 150 && (data_accepted[core] % (2 * WORDS)) < 330;
+  endfunction
+
+  task automatic run_reset_exchange();
+    logic [31:0] value;
+    apply_geometry(70, 29, 0, 'hF);
+    snapshot(1'b0);
+    check(snap_shadow === 32'h0F00_1D46, $sformatf("shadow %08h after apply", snap_shadow));
+    start_traffic(16);
+    fork
+      position_monitor(900.0);
+    join_none
+    wait (rows_done[0] >= 6 && rows_done[1] >= 6 && rows_done[2] >= 6 && rows_done[3] >= 6);
+
+    // reset in the middle of a row, so that every reader is a row behind the rewritten words
+    wait_core(0, $urandom % 100);
+    while (!(mid_row(0) && mid_row(1) && mid_row(2) && mid_row(3))) @(posedge xclk);
+    exchange_reset_pulse(40);
+    for (int k = 0; k < CORES; k++) wait_reopen(k, 300, "xrst_n released");
+    for (int k = 0; k < CORES; k++)
+      check(first_transfer_cycle[k] >= 0, $sformatf("core %0d: no access seen at reopening", k));
+
+    // with the writers held, rows finished before the reset are read through the replayed marks
+    begin
+      longint reads_before [CORES];
+      int checked;
+      for (int k = 0; k < CORES; k++) reads_before[k] = reads_accepted[k];
+      wait_core(0, 400);
+      checked = 0;
+      for (int k = 0; k < CORES; k++) begin
+        bit eligible;
+        eligible = 1'b1;
+        for (int slot = 0; slot < 2; slot++) begin
+          int neighbor;
+          neighbor = side_of_slot(k, slot) != 0 ? k + 1 : k - 1;
+          if (reader_resume_row[k] >= rewound_row[neighbor]) eligible = 1'b0;
+        end
+        if (!eligible) continue;
+        checked++;
+        check(reads_accepted[k] - reads_before[k] >= 16,
+              $sformatf("core %0d read %0d words of row %0d with its writers held; marks not replayed?", k,
+                        reads_accepted[k] - reads_before[k], reader_resume_row[k]));
+      end
+      note($sformatf("%0d readers read rows finished before xrst_n while the writers were held", checked));
+      check(checked >= 2, "too few readers behind the rewound rows to check the replayed marks");
+      for (int k = 0; k < CORES; k++) writer_hold[k] = 1'b0;
+    end
+
+    // the shadow returns to its reset values and the positions are replayed
+    snapshot(1'b0);
+    check(snap_shadow === SHADOW_RESET, $sformatf("shadow %08h after xrst_n, expected %08h", snap_shadow,
+                                                  SHADOW_RESET));
+    for (int k = 0; k < CORES; k++) begin
+      note(status_text(k));
+      check(snap_status[k][12] === 1'b1, $sformatf("core %0d position not valid after xrst_n", k));
+    end
+    ahb_expect(GEOM_SIZE, 32'h3FFF, 32'h1D46, "fabric geometry kept over xrst_n");
+    geometry_width = 30;
+    finish_traffic(20000);
+    check_final_status("xrst_n");
+  endtask
+
+  task automatic run_reset_core();
+    start_traffic(18);
+    for (int k = 0; k < CORES; k++) begin
+      wait (rows_done[k] >= 3 + 3 * k);
+      wait_core(k, 50 + $urandom % 300);
+      core_reset_in_traffic(k, 1'b1);
+      wait_reopen(k, 300, $sformatf("crst%0d_n released", k));
+      check(first_transfer_cycle[k] >= 0, $sformatf("core %0d: no access seen at reopening", k));
+    end
+    finish_traffic(20000);
+    check_final_status("core resets");
+  endtask
+
+  task automatic run_reset_fabric();
+    logic [31:0] value;
+    start_traffic(10);
+
+    // one apply, then the fabric reset
+    apply_geometry(72, 31, 5, 'hF);
+    snapshot(1'b0);
+    check(snap_shadow === 32'h0F05_1F48, $sformatf("shadow %08h after one apply", snap_shadow));
+    wait_core(0, 200);
+    fabric_reset_pulse();
+    ahb_expect(GEOM_SIZE, 32'h3FFF, 32'h1E44, "GEOM_SIZE after frst_n");
+    ahb_expect(GEOM_START, 32'h0F7F, 32'h0F00, "GEOM_START after frst_n");
+    snapshot(1'b0);
+    check(snap_shadow === 32'h0F05_1F48, $sformatf("shadow %08h after one apply and frst_n", snap_shadow));
+    note("shadow kept after one apply and frst_n");
+
+    // two applies, then the fabric reset
+    apply_geometry(66, 29, 3, 'hF);
+    apply_geometry(67, 28, 2, 'hF);
+    snapshot(1'b0);
+    check(snap_shadow === 32'h0F02_1C43, $sformatf("shadow %08h after two applies", snap_shadow));
+    fabric_reset_pulse();
+    snapshot(1'b0);
+    check(snap_shadow === 32'h0F02_1C43, $sformatf("shadow %08h after two applies and frst_n", snap_shadow));
+    note("shadow kept after two applies and frst_n");
+    geometry_width = 28;
+    finish_traffic(12000);
+    check_final_status("frst_n");
+  endtask
+
+  // the first access goes into the first fabric cycle after the 2-flop synchronizer releases
+  task automatic fabric_reset_pulse();
+    logic [31:0] value;
+    @(posedge fclk);
+    #(AHB_DELAY);
+    frst_n = 1'b0;
+    note("frst_n asserted");
+    repeat (6) @(posedge fclk);
+    #(AHB_DELAY);
+    frst_n = 1'b1;
+    repeat (2) @(posedge fclk);
+    #(AHB_DELAY);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = GEOM_START;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    do @(posedge fclk); while (!hreadyout);
+    #(AHB_DELAY);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = 32'h0000_0A15;
+    do @(posedge fclk); while (!hreadyout);
+    note("frst_n released, GEOM_START written in the first cycle");
+    ahb_expect(GEOM_START, 32'h0F7F, 32'h0A15, "write in the first cycle after frst_n");
+    ahb_write(GEOM_START, 32'h0000_0F00);
+  endtask
+
+  task automatic run_scoreboard();
+    longint stall_start, release_xclk, first_words;
+    int stall_before;
+
+    // R3: core 0 reports late, so core 1 writes rows 0 to 3 and holds row 4
+    push_position(2, 6, 2);
+    wait_writes(2, 100, "core 2 position");
+    push_rows(1, 0, 0, 4);
+    while (data_accepted[1] < 4 * WORDS && core_cycles[1] < 4000) @(posedge xclk);
+    check(data_accepted[1] >= 4 * WORDS, "core 1 did not write rows 0 to 3");
+    while (data_accepted[1] < 4 * WORDS + 1) @(posedge xclk);
+    stall_start = xclk_cycles;
+    expect_write_stall(1, 300, "row 4 while core 0 has not reported");
+    push_row_request(0, 1, 0);
+    wait_reads(0, 1500, "row 0 of core 1 while row 4 waits");
+    note("core 0 read row 0 intact");
+    push_position(0, 1, 1);
+    while (write_queue[0].size() > 0) @(posedge xclk);
+    release_xclk = xclk_cycles;
+    wait_writes(1, 1000, "row 4 after core 0 reported");
+    push_row_request(0, 1, 4);
+    wait_reads(0, 1500, "row 4 of core 1");
+    snapshot(1'b0);
+    note(status_text(1));
+    check(int'(snap_stall[1]) >= int'(release_xclk - stall_start) - 40
+          && int'(snap_stall[1]) <= int'(release_xclk - stall_start) + 40,
+          $sformatf("stall counter 1 is %0d, stall lasted about %0d exchange cycles", snap_stall[1],
+                    release_xclk - stall_start));
+    check(snap_stall[0] == 0 && snap_stall[2] == 0 && snap_stall[3] == 0, "stall counters 0, 2, 3 not zero");
+    note("stall counter 1 matches the stall");
+
+    // C2: while core 2 is in reset its neighbors hold whatever the row
+    assert_core_reset(2);
+    snapshot(1'b0);
+    note(status_text(2));
+    check(snap_status[2][17] === 1'b1 && snap_status[2][12] === 1'b0,
+          $sformatf("core 2 in reset: %s", status_text(2)));
+    push_rows(1, 1, 1, 1);
+    push_rows(3, 0, 0, 0);
+    expect_write_stall(1, 300, "row 1 while core 2 is in reset");
+    expect_write_stall(3, 300, "row 0 while core 2 is in reset");
+    release_core_reset(2);
+    push_position(2, 0, 2);
+    wait_writes(1, 1000, "row 1 after core 2 reported");
+    wait_writes(3, 1000, "row 0 after core 2 reported");
+    push_row_request(2, 0, 1);
+    push_row_request(2, 1, 0);
+    wait_reads(2, 2000, "rows written while core 2 was in reset");
+    note("neighbors of core 2 resumed after its position");
+
+    // R3: a disabled core holds nobody back, even in reset
+    apply_geometry(68, 30, 0, 'b1101);
+    snapshot(1'b0);
+    stall_before = int'(snap_stall[0]);
+    assert_core_reset(1);
+    push_rows(0, 1, 5, 8);
+    wait_writes(0, 4 * WORDS + 300, "rows 5 to 8 of core 0 with core 1 disabled");
+    first_words = data_accepted[2];
+    push_rows(2, 0, 1, 4);
+    while (data_accepted[2] < first_words + 3 * WORDS && core_cycles[2] < 200000) @(posedge xclk);
+    expect_write_stall(2, 300, "row 4 while core 3 is at row 0");
+    push_position(3, 1, 3);
+    wait_writes(2, 1000, "row 4 of core 2 after core 3 reported");
+    snapshot(1'b0);
+    check(int'(snap_stall[0]) == stall_before,
+          $sformatf("core 0 stalled %0d cycles with its only neighbor disabled", int'(snap_stall[0]) - stall_before));
+    release_core_reset(1);
+    push_position(1, 1, 1);
+    for (int row = 1; row <= 4; row++) push_row_request(1, 1, row);
+    wait_reads(1, 4000, "rows 1 to 4 of core 2");
+    push_position(1, 5, 5);
+    for (int row = 5; row <= 8; row++) push_row_request(1, 0, row);
+    wait_reads(1, 4000, "rows 5 to 8 of core 0");
+    note("disabled core held nobody back");
+    apply_geometry(68, 30, 0, 'hF);
+  endtask
+
+  task automatic run_position();
+    // R2: core 1 queues all of row 0 of core 0 and posts row 1 with rd_ready low
+    push_rows(0, 1, 0, 3);
+    push_position(2, 10, 2);
+    wait_writes(0, 4 * WORDS + 300, "rows 0 to 3 of core 0");
+    rd_policy[1] = 1;
+    push_row_request(1, 0, 0);
+    while (request_queue[1].size() > 0) @(posedge xclk);
+    push_position(1, 1, 1);
+
+    // C4: data words behind the pending position go on
+    push_rows(1, 0, 0, 3);
+    wait_writes(1, 4 * WORDS + 300, "data behind a pending position");
+    wait_core(1, 200);
+    snapshot(1'b0);
+    note(status_text(1));
+    check(status_row(1) == 0, $sformatf("position of core 1 released before its reads: %s", status_text(1)));
+
+    // core 0's row 4 reuses the slot of row 0 and waits
+    push_rows(0, 1, 4, 4);
+    expect_write_stall(0, 300, "row 4 while core 1 still reads row 0");
+
+    // a third position word waits at the head of the FIFO
+    push_position(1, 2, 2);
+    push_position(1, 3, 3);
+    push_rows(1, 0, 3, 3);
+    expect_write_stall(1, 300, "data behind a third pending position");
+
+    rd_policy[1] = 0;
+    wait_reads(1, 2000, "row 0 behind the position words");
+    note("core 1 read row 0 intact");
+    wait_writes(0, 2000, "row 4 of core 0 after the release");
+    wait_writes(1, 2000, "core 1 after the release");
+    snapshot(1'b0);
+    check(status_row(1) == 3 && snap_status[1][11:7] == 3, $sformatf("after the release: %s", status_text(1)));
+    push_row_request(1, 0, 4);
+    for (int row = 0; row <= 3; row++) push_row_request(0, 1, row);
+    wait_reads(1, 2000, "row 4 of core 0");
+    wait_reads(0, 4000, "rows 0 to 3 of core 1");
+    note("positions released in order");
+  endtask
+
+  bit stream_stop = 1'b0;
+
+  // words 0 to 3 and 96 to 99 of one row, over and over
+  task automatic stream_short_reads(int core, int side, int row);
+    while (!stream_stop) begin
+      if (request_queue[core].size() < 2) begin
+        push_request(core, make_rect(side, row, 0, 0, 0, 3, $urandom % 12));
+        push_request(core, make_rect(side, row, 1, 0, 0, 3, $urandom % 12));
+      end
+      @(posedge xclk);
+    end
+  endtask
+
+  task automatic measure_write_rate(int core, int side_reader, int side, string what);
+    longint start_words, start_cycles, start_blocked;
+    int rate;
+    stream_stop = 1'b0;
+    fork
+      stream_short_reads(side_reader, side, 3);
+    join_none
+    wait_core(side_reader, 40);
+    start_words = data_accepted[core];
+    push_rows(core, side != 0 ? 0 : 1, 4, 6);
+    while (data_accepted[core] < start_words + 64) @(posedge cclk[core]);
+    #(0.05);
+    start_words = writes_accepted[core];
+    start_cycles = core_cycles[core];
+    start_blocked = write_blocked[core];
+    while (writes_accepted[core] < start_words + 448) @(posedge cclk[core]);
+    #(0.05);
+    rate = int'((writes_accepted[core] - start_words) * 1000 / (core_cycles[core] - start_cycles));
+    note($sformatf("%s: %0d words in %0d core cycles, refused in %0d", what, writes_accepted[core] - start_words,
+                   core_cycles[core] - start_cycles, write_blocked[core] - start_blocked));
+    wait_writes(core, 1000, what);
+    stream_stop = 1'b1;
+    wait_reads(side_reader, 1000, what);
+    snapshot(1'b0);
+    note(status_text(core));
+    note($sformatf("%s: %0d writes per 1000 core cycles against reads of words 0-3 and 96-99", what, rate));
+    check(rate >= 1000, $sformatf("%s: write rate %0d, 1000 needed", what, rate));
+  endtask
+
+  // alternate sides rectangle by rectangle over every word of two rows
+  function automatic void push_alternating_requests(int core, int first_side, bit both_sides);
+    int side, length;
+    side = first_side;
+    length = 1;
+    for (int row = 0; row <= 1; row++)
+      for (int plane = 0; plane < 4; plane++) begin
+        bit filtered, chroma;
+        int rows;
+        filtered = plane >= 2;
+        chroma = 1'(plane % 2);
+        rows = chroma ? 32 : 64;
+        for (int first = 0; first < rows; first += length) begin
+          length = (length == 1) ? 3 : 1;
+          if (first + length > rows) length = rows - first;
+          push_request(core, make_rect(side, row, filtered, chroma, first, length - 1, 0));
+          if (both_sides) side = 1 - side;
+        end
+      end
+  endfunction
+
+  task automatic run_banks();
+    fill_rows(0, 1);
+    note("rows 0 and 1 written on every strip");
+
+    // R1: every side of core 1 busy, writer and reader on the same banks in consecutive cycles
+    push_rows(0, 1, 2, 3);
+    push_rows(2, 0, 2, 3);
+    push_rows(1, 0, 2, 3);
+    push_rows(1, 1, 2, 3);
+    push_alternating_requests(1, 0, 1'b1);
+    push_alternating_requests(0, 1, 1'b0);
+    push_alternating_requests(2, 0, 1'b0);
+    rd_policy[1] = 2;
+    wait_all_reads(8000, "alternating reads");
+    wait_all_writes(3000, "writes beside the reads");
+    rd_policy[1] = 0;
+    note("every word read once and in order while both sides were written");
+    push_row_request(0, 1, 2);
+    push_row_request(0, 1, 3);
+    push_row_request(1, 0, 2);
+    push_row_request(1, 1, 3);
+    push_row_request(2, 0, 3);
+    wait_all_reads(4000, "rows written beside the reads");
+    note("rows written beside the reads are intact");
+
+    // C5: one write a core cycle against reads of words 0-3 and 96-99
+    push_position(1, 3, 3);
+    push_position(3, 3, 3);
+    wait_all_writes(200, "positions");
+    measure_write_rate(0, 1, 0, "core 0 into the west side of core 1");
+    measure_write_rate(2, 1, 1, "core 2 into the east side of core 1");
+    push_row_request(1, 0, 6);
+    push_row_request(1, 1, 6);
+    wait_reads(1, 2000, "row 6 on both sides");
+  endtask
+
+  task automatic run_hold();
+    // C1: a mark starts one row before the start row, so row 0 waits for its completion word
+    push_request(1, make_rect(0, 0, 0, 0, 0, 7, 3));
+    expect_no_read(1, 300, "row 0 before any write");
+    for (int word = 0; word < 95; word++) push_write(0, 1, 0, word);
+    wait_writes(0, 400, "row 0 words 0 to 94");
+    expect_no_read(1, 300, "row 0 before word 95");
+    push_write(0, 1, 0, 95);
+    wait_reads(1, 300, "row 0 after word 95");
+    note("reconstructed row 0 released by word 95");
+
+    push_request(1, make_rect(0, 0, 1, 0, 0, 7, 1));
+    for (int word = 96; word < 191; word++) push_write(0, 1, 0, word);
+    wait_writes(0, 400, "row 0 words 96 to 190");
+    expect_no_read(1, 300, "filtered row 0 before word 191");
+    push_write(0, 1, 0, 191);
+    wait_reads(1, 300, "filtered row 0 after word 191");
+    note("filtered row 0 released by word 191");
+
+    // a held rectangle holds the ones behind it
+    push_request(1, make_rect(0, 1, 0, 0, 0, 3, 0));
+    push_request(1, make_rect(0, 0, 0, 0, 8, 3, 2));
+    expect_no_read(1, 300, "row 1 and the row 0 request behind it");
+    for (int word = 0; word < 96; word++) push_write(0, 1, 1, word);
+    wait_reads(1, 600, "row 1 and row 0 in order");
+    note("requests behind a held one kept their order");
+
+    // the mark moves only once held writes are in the SRAM
+    rd_policy[1] = 0;
+    for (int i = 0; i < 240; i++)
+      push_request(1, make_rect(0, 0, 1'(i % 2), 1'b0, i % 64, 0, 0));
+    push_request(1, make_rect(0, 2, 0, 0, 0, 63, 0));
+    push_request(1, make_rect(0, 2, 0, 1, 0, 31, 0));
+    for (int word = 0; word < 96; word++) push_write(0, 1, 2, word);
+    wait_reads(1, 3000, "row 2 behind reads of the same banks");
+    note("row 2 read whole after its mark");
+
+    // C1 after a core reset: the marks of core 0's sides restart
+    assert_core_reset(0);
+    wait_core(0, 20);
+    release_core_reset(0);
+    push_position(0, 0, 0);
+    push_request(1, make_rect(0, 0, 0, 0, 0, 3, 0));
+    expect_no_read(1, 300, "row 0 after core 0's reset");
+    for (int word = 0; word < 96; word++) push_write(0, 1, 0, word);
+    wait_reads(1, 600, "row 0 rewritten after core 0's reset");
+    note("core 0's reset restarted its marks");
+  endtask
+
+  task automatic run_align();
+    fill_rows(0, 1);
+    clear_errors();
+    rd_policy[1] = 2;
+    rd_policy[2] = 2;
+
+    // every offset in range
+    for (int offset = 0; offset < 12; offset++)
+      for (int side = 0; side < 2; side++) begin
+        push_request(1, make_rect(side, offset % 2, offset % 3 == 0, 1'b0, (offset * 5) % 50, 5, offset));
+        if (offset < 6)
+          push_request(2, make_rect(side, offset % 2, 1'(offset % 2), 1'b1, (offset * 3) % 24, 4, offset));
+      end
+    push_request(0, make_rect(1, 1, 1, 1, 7, 3, 5));
+    push_request(3, make_rect(0, 0, 1, 0, 40, 3, 11));
+    wait_all_reads(3000, "offsets in range");
+    snapshot(1'b0);
+    check_error_flags("offsets in range", '0, '0);
+    note("luma offsets 0 to 11 and chroma offsets 0 to 5 aligned");
+
+    // offsets past the strip return zero words and flag the request
+    for (int offset = 6; offset < 16; offset++) begin
+      if (offset >= 12) push_request(1, make_rect(offset % 2, 0, 1'b0, 1'b0, 3, 1, offset));
+      push_request(2, make_rect(offset % 2, 1, 1'b1, 1'b1, 2, 1, offset));
+    end
+    wait_all_reads(2000, "offsets past the strip");
+    snapshot(1'b1);
+    check_error_flags("offsets past the strip", '0, '0);
+    for (int k = 0; k < CORES; k++) expect_rect_error[k] = 1'b0;
+    note("offsets past the strip gave zero words and the request error");
+
+    // rows past the plane
+    push_request(1, make_rect(0, 0, 0, 0, 60, 7, 2));
+    push_request(1, make_rect(1, 1, 1, 1, 28, 9, 4));
+    push_request(2, make_rect(0, 1, 0, 0, 63, 63, 0));
+    push_request(2, make_rect(1, 0, 1, 1, 0, 63, 1));
+    push_request(2, make_rect(1, 0, 1, 0, 0, 63, 7));
+    wait_all_reads(3000, "rows past the plane");
+    snapshot(1'b1);
+    check_error_flags("rows past the plane", '0, '0);
+    for (int k = 0; k < CORES; k++) expect_rect_error[k] = 1'b0;
+    snapshot(1'b0);
+    check_error_flags("after clear", '0, '0);
+    note("rows past the plane gave zero words and the request error");
+  endtask
+
+  function automatic void push_junk(int core, int strip, int row, int word);
+    write_item_t item;
+    item = data_item(core, strip, row, word, 1'b0);
+    item.data = {$urandom, $urandom, $urandom, $urandom};
+    write_queue[core].push_back(item);
+  endfunction
+
+  task automatic run_edges();
+    fill_rows(0, 0);
+    clear_errors();
+
+    // requests to absent neighbors
+    push_request(0, make_rect(0, 0, 0, 0, 0, 5, 0));
+    push_request(0, make_rect(0, 5, 1, 1, 3, 2, 1));
+    push_request(3, make_rect(1, 0, 0, 1, 0, 3, 0));
+    push_request(3, make_rect(1, 9, 1, 0, 10, 4, 2));
+    wait_reads(0, 600, "absent west neighbor");
+    wait_reads(3, 600, "absent east neighbor");
+    note("absent neighbors returned zero words");
+
+    // writes to absent strips and bad words are dropped
+    for (int word = 0; word < WORDS; word++) begin
+      push_junk(0, 0, 0, word);
+      push_junk(3, 1, 0, word);
+    end
+    for (int word = WORDS; word < POSITION_WORD; word++) begin
+      push_junk(1, word % 2, 0, word);
+      push_junk(2, word % 2, 0, word);
+    end
+    wait_all_writes(1000, "dropped writes");
+    wait_core(0, 100);
+    push_row_request(0, 1, 0);
+    push_row_request(1, 0, 0);
+    push_row_request(1, 1, 0);
+    push_row_request(2, 0, 0);
+    push_row_request(2, 1, 0);
+    push_row_request(3, 0, 0);
+    wait_all_reads(4000, "rows after the dropped writes");
+    snapshot(1'b1);
+    check_error_flags("edges", '0, '0);
+    for (int k = 0; k < CORES; k++) begin
+      expect_tag_error[k] = 1'b0;
+      expect_rect_error[k] = 1'b0;
+    end
+    snapshot(1'b0);
+    check_error_flags("edges after clear", '0, '0);
+    note("dropped writes left every strip intact and set the tag error");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    real first_time;
+    int first_stall, elapsed, delta;
+
+    // reset values
+    ahb_expect(GEOM_SIZE, 32'h0000_3FFF, 32'h0000_1E44, "GEOM_SIZE reset");
+    ahb_expect(GEOM_START, 32'h0000_0F7F, 32'h0000_0F00, "GEOM_START reset");
+    ahb_expect(APPLY, 32'h1, 32'h0, "APPLY reset");
+    ahb_expect(SNAP, 32'h1, 32'h0, "SNAP reset");
+    ahb_expect(8'h14, '1, '0, "unmapped 14");
+    ahb_expect(8'h1C, '1, '0, "unmapped 1C");
+    ahb_expect(8'h30, '1, '0, "unmapped 30");
+    ahb_expect(8'h50, '1, '0, "unmapped 50");
+    ahb_expect(8'hFC, '1, '0, "unmapped FC");
+    snapshot(1'b0);
+    check(snap_shadow === SHADOW_RESET, $sformatf("shadow %08h after reset", snap_shadow));
+    for (int k = 0; k < CORES; k++) begin
+      check(snap_status[k][21:0] === 22'h00F000, $sformatf("status after reset: %s", status_text(k)));
+      check(snap_stall[k] === 32'd0, $sformatf("stall counter %0d is %0d after reset", k, snap_stall[k]));
+    end
+    note("reset values read back");
+
+    // fields
+    ahb_write(GEOM_SIZE, '1);
+    ahb_expect(GEOM_SIZE, 32'h0000_3FFF, 32'h0000_3FFF, "GEOM_SIZE ones");
+    ahb_write(GEOM_START, '1);
+    ahb_expect(GEOM_START, 32'h0000_0F7F, 32'h0000_0F7F, "GEOM_START ones");
+    ahb_write(GEOM_SIZE, 32'h0000_2A11);
+    ahb_expect(GEOM_SIZE, 32'h0000_3FFF, 32'h0000_2A11, "GEOM_SIZE pattern");
+    ahb_write(GEOM_START, 32'h0000_0A35);
+    ahb_expect(GEOM_START, 32'h0000_0F7F, 32'h0000_0A35, "GEOM_START pattern");
+    note("geometry fields written and read");
+
+    // apply copies the geometry into the shadow
+    apply_geometry('h55, 'h15, 9, 'hB);
+    snapshot(1'b0);
+    check(snap_shadow === 32'h0B09_1555, $sformatf("shadow %08h after apply", snap_shadow));
+    note("apply copied the geometry");
+
+    // a geometry write in the cycle after the apply request is ignored
+    apply_then_write(32'h0000_0102);
+    ahb_expect(GEOM_SIZE, 32'h0000_3FFF, 32'h0000_1555, "GEOM_SIZE written while apply busy");
+    ahb_read(APPLY, value);
+    while (value[0]) ahb_read(APPLY, value);
+    note("geometry write ignored while apply busy");
+
+    // writes to read-only and unmapped addresses are ignored
+    ahb_write(8'h14, '1);
+    ahb_write(SHADOW, '0);
+    ahb_write(STATUS + 8'h4, '1);
+    ahb_write(STALL + 8'h8, '1);
+    ahb_expect(8'h14, '1, '0, "unmapped 14 after a write");
+    snapshot(1'b0);
+    check(snap_shadow === 32'h0B09_1555, $sformatf("shadow %08h after writes to read-only registers", snap_shadow));
+    check(snap_stall[2] === 32'd0, "stall counter 2 written over AHB");
+    note("read-only and unmapped writes ignored");
+
+    // a core reset puts the core at the start row
+    assert_core_reset(1);
+    snapshot(1'b0);
+    note(status_text(1));
+    check(status_row(1) == 9 && snap_status[1][12] === 1'b0 && snap_status[1][17] === 1'b1,
+          $sformatf("core 1 in reset with start row 9: %s", status_text(1)));
+    release_core_reset(1);
+    push_position(1, 9, 4);
+    wait_writes(1, 100, "position of core 1");
+    wait_core(1, 60);
+    snapshot(1'b0);
+    check(status_row(1) == 9 && snap_status[1][11:7] == 4 && snap_status[1][12] === 1'b1,
+          $sformatf("core 1 after its position: %s", status_text(1)));
+    apply_geometry(68, 30, 0, 'hF);
+    note("core reset used the start row");
+
+    // the stall counter counts every exchange cycle a data word waits
+    push_rows(1, 0, 4, 4);
+    wait_core(1, 100);
+    snapshot(1'b0);
+    first_time = snap_time;
+    first_stall = int'(snap_stall[1]);
+    check(snap_status[1][13] === 1'b0, $sformatf("write FIFO of core 1 reads empty: %s", status_text(1)));
+    wait_xclk(400);
+    snapshot(1'b0);
+    elapsed = int'((snap_time - first_time) / xclk_period);
+    delta = int'(snap_stall[1]) - first_stall;
+    note($sformatf("stall counter 1 grew by %0d in about %0d exchange cycles", delta, elapsed));
+    check(delta >= elapsed - 12 && delta <= elapsed + 12, "stall counter does not follow the stall");
+    push_position(0, 1, 0);
+    push_position(2, 1, 2);
+    wait_writes(1, 1000, "row 4 of core 1");
+    wait_core(1, 50);
+    snapshot(1'b0);
+    first_stall = int'(snap_stall[1]);
+    wait_xclk(200);
+    snapshot(1'b0);
+    check(int'(snap_stall[1]) == first_stall, "stall counter moved without a stall");
+
+    // errors
+    push_rows(0, 1, 0, 0);
+    wait_writes(0, 400, "row 0 of core 0");
+    push_junk(1, 0, 1, 200);
+    push_request(1, make_rect(0, 0, 0, 0, 0, 1, 13));
+    push_position(2, 1, 30);
+    push_position(3, 62, 3);
+    wait_all_writes(200, "error cases");
+    wait_reads(1, 600, "offset 13");
+    wait_core(0, 60);
+    snapshot(1'b0);
+    check_error_flags("errors", 4'b1100, 4'b0100);
+    push_position(3, 1, 3);
+    wait_writes(3, 100, "position of core 3");
+    wait_core(3, 60);
+    snapshot(1'b1);
+    check_error_flags("sticky errors", 4'b1100, 4'b0100);
+    for (int k = 0; k < CORES; k++) begin
+      expect_tag_error[k] = 1'b0;
+      expect_rect_error[k] = 1'b0;
+    end
+    snapshot(1'b0);
+    check_error_flags("errors after clear", '0, '0);
+    for (int k = 0; k < CORES; k++)
+      check(snap_stall[k] === 32'd0, $sformatf("stall counter %0d is %0d after clear", k, snap_stall[k]));
+    note("error flags set, sticky and cleared with the stall counters");
+
+    // FIFO and walker status
+    push_rows(1, 0, 1, 1);
+    wait_writes(1, 400, "row 1 of core 1");
+    rd_policy[0] = 1;
+    push_request(0, make_rect(1, 1, 0, 0, 0, 20, 0));
+    rd_policy[2] = 1;
+    for (int i = 0; i < 6; i++) push_request(2, make_rect(0, 30, 0, 0, 0, 3, 0));
+    wait_core(2, 100);
+    snapshot(1'b0);
+    note(status_text(0));
+    note(status_text(2));
+    note($sformatf("core 2 has %0d requests accepted, %0d words expected", requests_accepted[2], expect_queue[2].size()));
+    check(snap_status[0][15] === 1'b0, "read FIFO of core 0 reads empty while words wait");
+    check(snap_status[2][16] === 1'b1 && snap_status[2][14] === 1'b0,
+          "walker of core 2 not busy, or its request FIFO empty, while requests wait on a mark");
+    rd_policy[0] = 0;
+    wait_reads(0, 400, "words held by rd_ready");
+    assert_core_reset(2);
+    snapshot(1'b0);
+    check(snap_status[2][17] === 1'b1 && snap_status[2][16:13] === 4'b0111,
+          $sformatf("core 2 in reset: %s", status_text(2)));
+    rd_policy[2] = 0;
+    release_core_reset(2);
+    push_position(2, 1, 2);
+    wait_writes(2, 100, "position of core 2");
+    note("status bits follow the FIFOs, the walker and the core reset");
+  endtask
+
+  // Main
+
+  initial begin
+    for (int k = 0; k < CORES; k++)
+      for (int r = 0; r < 128; r++) row_complete_time[k][r] = 1.0e12;
+    if ($value$plusargs("period_ns=%f", xclk_period)) ;
+    if ($value$plusargs("test=%s", test_name)) ;
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    end
+    $display("test %s, xclk period %0.5f ns", test_name, xclk_period);
+
+    // every clock runs while the resets are asserted
+    repeat (20) @(posedge fclk);
+    frst_n = 1'b1;
+    #(1.3);
+    for (int k = 0; k < CORES; k++) crst_n[k] = 1'b1;
+    #(2.1);
+    xrst_n = 1'b1;
+    for (int k = 0; k < CORES; k++) wait_reopen(k, 400, "the first reset");
+    bench_ready = 1'b1;
+    note("ports open");
+
+    case (test_name)
+      "workload":    begin watchdog_ns = 20000.0; run_workload(); end
+      "latency":     begin watchdog_ns = 10000.0; run_latency(); end
+      "reset_x":     begin watchdog_ns = 30000.0; run_reset_exchange(); end
+      "reset_core":  begin watchdog_ns = 30000.0; run_reset_core(); end
+      "reset_fabric": begin watchdog_ns = 20000.0; run_reset_fabric(); end
+      "scoreboard":  begin watchdog_ns = 30000.0; run_scoreboard(); end
+      "position":    begin watchdog_ns = 20000.0; run_position(); end
+      "banks":       begin watchdog_ns = 30000.0; run_banks(); end
+      "hold":        begin watchdog_ns = 20000.0; run_hold(); end
+      "align":       begin watchdog_ns = 20000.0; run_align(); end
+      "edges":       begin watchdog_ns = 20000.0; run_edges(); end
+      "registers":   begin watchdog_ns = 20000.0; run_registers(); end
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    for (int k = 0; k < CORES; k++) begin
+      if (expect_queue[k].size() != 0 || request_queue[k].size() != 0 || write_queue[k].size() != 0)
+        fail($sformatf("core %0d: %0d words, %0d requests and %0d writes left at the end", k,
+                       expect_queue[k].size(), request_queue[k].size(), write_queue[k].size()));
+    end
+    $display("FIGURE cycles %0d", xclk_cycles);
+    note($sformatf("%0d errors", errors));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog
+
+  initial begin
+    forever begin
+      #(100.0);
+      if ($realtime > watchdog_ns) begin
+        $display("[%0.1f ns] %s: ERROR watchdog expired", $realtime, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+endmodule
