@@ -14,6 +14,7 @@ export FLOW_DIR := $(CURDIR)/flow
 
 PNR_LIB := $(wildcard flow/lib/*.tcl)
 PNR_LEVELS := rxb_port rxb_top
+PORT_CORNERS := SS TT FF
 
 # run one stage script of one level, keeping its log beside the database
 define pnr_stage
@@ -21,12 +22,14 @@ define pnr_stage
 	@echo "pnr: $(1) $(3)"
 	DESIGN_NAME=$(1) RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/$(1) \
 	NETLIST=$(CURDIR)/$(PNR_BUILD)/$(1)/synth.v SDC_FILE=$(CURDIR)/$(PNR_SDC_DIR)/$(1).func.sdc \
+	SHIFT_SDC_FILE=$(CURDIR)/$(PNR_SDC_DIR)/$(1).shift.sdc \
 	GPL_SEED=$(PNR_SEED) $(4) $(PNR_EXE) -no_init -exit $(2) > $(PNR_BUILD)/$(1)/$(3).log 2>&1 \
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/$(3).log; exit 1; }
 	@grep -E "^(scan|placed|saved|cell area|Design area)" $(PNR_BUILD)/$(1)/$(3).log || true
 endef
 
 .PHONY: floorplan place $(addprefix floorplan-,$(PNR_LEVELS)) $(addprefix place-,$(PNR_LEVELS)) \
+	cts-rxb_port grt-rxb_port route-rxb_port final-rxb_port views-rxb_port gds-rxb_port \
 	abstract-rxb_port model-rxb_port picture-rxb_port picture-rxb_top check-floorplan check-floorplan-fails
 
 floorplan: $(addprefix floorplan-,$(PNR_LEVELS))
@@ -34,6 +37,12 @@ place: $(addprefix place-,$(PNR_LEVELS))
 
 floorplan-rxb_port: $(PNR_BUILD)/rxb_port/1_floorplan.odb
 place-rxb_port: $(PNR_BUILD)/rxb_port/2_place.odb
+cts-rxb_port: $(PNR_BUILD)/rxb_port/3_cts.odb
+grt-rxb_port: $(PNR_BUILD)/rxb_port/4_grt.odb
+route-rxb_port: $(PNR_BUILD)/rxb_port/5_route.odb
+final-rxb_port: $(PNR_BUILD)/rxb_port/final.odb
+views-rxb_port: $(PNR_BUILD)/rxb_port/rxb_port.lef $(foreach corner,$(PORT_CORNERS),$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib)
+gds-rxb_port: $(PNR_BUILD)/rxb_port/final.gds views-rxb_port
 floorplan-rxb_top: $(PNR_BUILD)/rxb_top/1_floorplan.odb
 place-rxb_top: $(PNR_BUILD)/rxb_top/2_place.odb
 abstract-rxb_port: $(PNR_BUILD)/rxb_port/rxb_port.lef
@@ -48,8 +57,66 @@ $(PNR_BUILD)/rxb_port/2_place.odb: $(PNR_BUILD)/rxb_port/1_floorplan.odb \
 		flow/rxb_port/setup.tcl flow/scan/stitch.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/place.tcl,2_place)
 
-$(PNR_BUILD)/rxb_port/rxb_port.lef: $(PNR_BUILD)/rxb_port/2_place.odb flow/rxb_port/setup.tcl $(PNR_LIB)
-	$(call pnr_stage,rxb_port,flow/lib/abstract.tcl,abstract)
+# clock trees, then timing repair on them
+$(PNR_BUILD)/rxb_port/3_cts.odb: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
+		flow/rxb_port/setup.tcl flow/rxb_port/clock.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/cts.tcl,3_cts)
+	@cat $(PNR_BUILD)/rxb_port/3_cts.rpt
+
+# global routes, with repair on their wires
+$(PNR_BUILD)/rxb_port/4_grt.odb: $(PNR_BUILD)/rxb_port/3_cts.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
+		flow/rxb_port/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/global_route.tcl,4_grt)
+	@grep -h -A9 "GRT-0096" $(PNR_BUILD)/rxb_port/4_grt.log | grep "^Total" || true
+	@cat $(PNR_BUILD)/rxb_port/4_grt.rpt
+
+# detailed routes; the router's checker must end clean
+$(PNR_BUILD)/rxb_port/5_route.odb: $(PNR_BUILD)/rxb_port/4_grt.odb flow/rxb_port/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/route.tcl,5_route)
+	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_port/5_route.log | tail -4 || true
+
+# fill, checks, netlist and extracted parasitics
+$(PNR_BUILD)/rxb_port/final.odb: $(PNR_BUILD)/rxb_port/5_route.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
+		flow/rxb_port/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/final.tcl,final)
+	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_port/final.log | tail -4 || true
+	@cat $(PNR_BUILD)/rxb_port/final.rpt
+
+$(PNR_BUILD)/rxb_port/final.def $(PNR_BUILD)/rxb_port/final.v $(PNR_BUILD)/rxb_port/final.spef: \
+		$(PNR_BUILD)/rxb_port/final.odb
+
+# stream the final DEF over the kit's cell layouts, as the platform's flow
+# does, with a run-time technology file under the build folder
+PORT_STREAM_DIR := $(PNR_BUILD)/rxb_port/stream
+PORT_STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+PORT_STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(PNR_BUILD)/rxb_port/final.gds: $(PNR_BUILD)/rxb_port/final.def
+	@echo "pnr: rxb_port final.gds"
+	mkdir -p $(PORT_STREAM_DIR)
+	cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(PORT_STREAM_DIR)/platform.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PORT_STREAM_DIR)/platform.lyt \
+	  --output $(PORT_STREAM_DIR)/klayout.lyt --lef-files $(PORT_STREAM_LEFS) \
+	  --reference-dir $(CURDIR)/$(PNR_BUILD)/rxb_port
+	klayout -zz -rd design_name=rxb_port -rd in_def=$(CURDIR)/$(PNR_BUILD)/rxb_port/final.def \
+	  -rd in_files="$(PORT_STREAM_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(CURDIR)/$(PORT_STREAM_DIR)/klayout.lyt -rd out_file=$(CURDIR)/$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_BUILD)/rxb_port/final_gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/rxb_port/final_gds.log; exit 1; }
+	@if grep -q "^\[ERROR\]" $(PNR_BUILD)/rxb_port/final_gds.log; then \
+	  grep "^\[ERROR\]" $(PNR_BUILD)/rxb_port/final_gds.log | head; rm -f $@; exit 1; fi
+	@echo "stream: $@"
+
+# hand-off views of the routed partition: abstract, and one timing view a
+# corner, each written in a session with that corner alone
+$(PNR_BUILD)/rxb_port/rxb_port.lef: $(PNR_BUILD)/rxb_port/final.odb flow/rxb_port/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/abstract.tcl,abstract,VIEW_STAGE=final)
+
+$(foreach corner,$(PORT_CORNERS),$(eval \
+$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib: $(PNR_BUILD)/rxb_port/final.odb $(PNR_BUILD)/rxb_port/final.spef \
+		$(PNR_SDC_DIR)/rxb_port.func.sdc flow/rxb_port/setup.tcl $(PNR_LIB) ; \
+	$$(call pnr_stage,rxb_port,flow/lib/timing_model.tcl,model_$(corner),MODEL_CORNER=$(corner) MODEL_STAGE=final)))
 
 # timing views of the placed partition, one corner a session
 $(PNR_BUILD)/rxb_port/rxb_port_%.lib: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SDC_DIR)/rxb_port.func.sdc \
