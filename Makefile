@@ -60,3 +60,52 @@ early-rxb_port: $(PORT_EARLY)
 
 early-rxb_top: $(TOP_EARLY)
 	signoff run signoff/rxb_top.toml --early $(TOP_EARLY)
+
+# Checks of the placed partition
+# The check stage fails on an illegal cell or macro, a supply pin off its net
+# or a grid in pieces, and an unconstrained endpoint; the grep fails on a
+# constraint that matched nothing when the SDC was read on the placed design.
+build/rxb_port/2_place.check: build/rxb_port/2_place.odb flow/lib/check_placed.tcl constraints/rxb_port.func.sdc
+	$(call pnr_stage,rxb_port,flow/lib/check_placed.tcl,2_place_check)
+	@if grep -i "not found\|matches no\|no objects" build/rxb_port/2_place_check.log; then \
+	    echo "check: a constraint matched nothing"; exit 1; fi
+	touch $@
+
+check-placed-rxb_port: build/rxb_port/2_place.check
+
+# Continuous integration
+# Function, then the partition through placement with its checks, the
+# equivalence of the placed netlist, the early sign-off of both levels and
+# the floorplan check with its bad cases.
+CI_OUT := build/signoff/ci
+
+.PHONY: ci ci-function ci-flow ci-checks check-placed-rxb_port
+
+ci: ci-function ci-flow ci-checks
+	@echo "ci: every check passed"
+
+ci-function:
+	python3 -m pytest -q tests/test_model.py
+	BUILD_DIR=build/fifo_test bash tests/fifo/run.sh
+	signoff run signoff/rxb_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function -j $(THREADS)
+	signoff run signoff/rxb_port.toml --only lock,design --out $(CI_OUT)/port_design
+
+ci-flow:
+	$(MAKE) place-rxb_port check-placed-rxb_port
+	$(MAKE) eq-port EQ_PORT_NETLIST=build/rxb_port/2_place.v
+
+ci-checks: ci-flow
+	signoff run signoff/rxb_port.toml --early build/rxb_port/2_place.def --out $(CI_OUT)/port_early
+	$(MAKE) build/rxb_top/synth.v
+	signoff run signoff/rxb_top.toml --early build/rxb_top/synth.v --out $(CI_OUT)/top_early
+	python3 scripts/check_floorplan.py --level rxb_port --def build/rxb_port/2_place.def
+	$(MAKE) check-floorplan-fails
+
+# Layout picture of the README, drawn from the placed top without its supply
+# wires and scaled down
+.PHONY: doc-picture
+doc-picture: $(PNR_BUILD)/rxb_top/2_place.odb
+	DESIGN_NAME=rxb_top RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/rxb_top STAGE=2_place \
+	PICTURE_STRAPS=0 PICTURE_RESOLUTION=0.5 PICTURE_FILE=$(CURDIR)/$(PNR_BUILD)/rxb_top/readme.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
+	convert $(PNR_BUILD)/rxb_top/readme.png -resize 900x doc/img/rxb_top_place.png

@@ -129,3 +129,216 @@ proc core_area_um2 {} {
   set core [$block getCoreArea]
   return [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 }
+
+# Read each corner's Liberty under its own corner
+proc load_corners {} {
+  define_corners {*}$::env(TIMING_CORNERS)
+  foreach corner $::env(TIMING_CORNERS) {
+    foreach lib [dict get $::env(CORNER_LIB_FILES) $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Read the constraints of both modes, each timed at every corner
+# Repair then holds hold in scan shift as well, where the two clocks are
+# timed together and their crossings keep a hold check.
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set ::timing_scenes $::env(TIMING_CORNERS)
+  foreach corner $::env(TIMING_CORNERS) {
+    if {"${corner}_shift" ni [lmap scene [sta::scenes] {$scene name}]} {
+      define_scene ${corner}_shift -mode shift -liberty [dict get $::env(CORNER_LIB_FILES) $corner]
+    }
+    lappend ::timing_scenes ${corner}_shift
+  }
+  set_mode func
+}
+
+# Run a script in each mode
+proc in_modes {script} {
+  foreach mode {func shift} {
+    set_mode $mode
+    uplevel 1 $script
+  }
+  set_mode func
+}
+
+# Open a saved stage at every corner and in both modes, with the port
+# budgets counted from the built tree
+proc open_stage_corners {stage} {
+  load_corners
+  read_db [stage_path $stage odb]
+  set ::clock_tree_built 1
+  read_modes
+  load_wire_model
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Input ports whose hold miss buffers cannot close without breaking setup
+proc hold_beyond_reach {} {
+  set ports {}
+  foreach port [all_inputs] {
+    if {[sta::is_clock [sta::get_port_pin $port]]} {
+      continue
+    }
+    set hold [get_property $port slack_min]
+    set setup [get_property $port slack_max]
+    if {$hold eq "" || $setup eq "" || $hold >= 0} {
+      continue
+    }
+    if {$hold + max($setup, 0) / $::env(HOLD_DELAY_RATIO) < 0} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# Repair setup, then hold, leaving out inputs whose hold cannot close
+# Their hold is set aside only for the repair, so that the buffer budget is
+# not spent on ends that stay open, and the reports still show it. Setup
+# repair may retouch the tree and repair hold on its own, so the set-aside
+# covers it too. Scan data pins get their own, smaller margin: thousands of
+# them sit a few ps above zero on flop-to-flop wires that routing hardly
+# changes, and the full margin on each would cost more than the whole budget.
+proc repair_setup_hold {} {
+  set ports {}
+  in_modes {
+    set ports [concat $ports [hold_beyond_reach]]
+  }
+  set ports [lsort -unique $ports]
+  if {[llength $ports] > 0} {
+    puts "hold: [llength $ports] inputs miss hold by more than their setup slack can pay, left out of repair:"
+    puts "hold:   [lsort -dictionary [lmap port $ports {get_full_name $port}]]"
+    in_modes {
+      set_false_path -hold -from $ports
+    }
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  set scan_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == $::env(SCAN_DATA_PIN)"]
+  in_modes {
+    set_false_path -hold -to $scan_pins
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  in_modes {
+    unset_path_exceptions -hold -to $scan_pins
+  }
+  repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
+  if {[llength $ports] > 0} {
+    in_modes {
+      unset_path_exceptions -hold -from $ports
+    }
+  }
+}
+
+# Put a buffer back at each port that repair left without one
+# Setup repair may remove port buffers, and sign-off wants a buffer between
+# every switching port and the logic.
+proc restore_port_buffers {} {
+  set restored {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+      set master [[[lindex $iterms 0] getInst] getMaster]
+      set cell [get_lib_cells -quiet */[$master getName]]
+      if {$cell ne "" && [get_property [lindex $cell 0] is_buffer]} {
+        continue
+      }
+    }
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name port_buffer -net_name port_net
+    lappend restored [$bterm getName]
+  }
+  puts "ports: [llength $restored] port buffers put back: [lsort -dictionary $restored]"
+}
+
+# Standard-cell and hold-buffer area, without taps and fill
+proc hold_buffer_share {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cells 0.0
+  set hold 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cells [expr {$cells + $area}]
+    if {[regexp $::env(HOLD_BUFFER_PATTERN) [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
+  }
+  return [list $cells $hold $count]
+}
+
+# Latency of one clock at its register clock pins, midway between early and late
+proc register_arrivals {clock scene} {
+  set head "($clock ^) r "
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[regexp $::env(SCAN_CLOCK_GATE_PATTERN) [get_property [get_property $pin instance] ref_name]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend arrivals [expr {($early + $late) / 2}]
+    }
+  }
+  return $arrivals
+}
+
+# Worst slack of one scene, in ps
+proc worst_slack {scene delay} {
+  set slacks [lmap path [find_timing_paths -scene $scene -path_delay $delay -group_path_count 1] {
+    get_property $path slack
+  }]
+  return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+}
+
+# Report slack per corner, the trees and the hold buffers of a stage
+proc report_stage {stage} {
+  set lines {}
+  foreach scene $::timing_scenes {
+    foreach {kind delay} {setup max hold min} {
+      set worst [worst_slack $scene $delay]
+      set total 0.0
+      foreach path [find_timing_paths -scene $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      lappend lines [format "%-10s %-8s %-5s worst %9.2f ps  total %10.1f ps" $stage $scene $kind $worst $total]
+    }
+  }
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach scene $::env(TIMING_CORNERS) {
+      set arrivals [register_arrivals $clock $scene]
+      if {[llength $arrivals] == 0} {
+        lappend lines [format "%-10s %-3s clock %-5s no register arrivals (ideal)" $stage $scene $clock]
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      lappend lines [format "%-10s %-3s clock %-5s registers %5d  insertion %6.1f to %6.1f ps  mean %6.1f  skew %5.1f ps" \
+        $stage $scene $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+    }
+  }
+  lassign [hold_buffer_share] cells hold count
+  lappend lines [format "%-10s hold buffers %d, %.1f um2 of %.1f um2 standard cells (%.2f%%, budget %s%%)" \
+    $stage $count $hold $cells [expr {100.0 * $hold / $cells}] $::env(HOLD_BUFFER_BUDGET)]
+  set report [open [stage_path $stage rpt] w]
+  foreach line $lines {
+    puts $line
+    puts $report $line
+  }
+  close $report
+}

@@ -26,6 +26,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# join the supplies of the cells added since the floorplan
+global_connect
+
 save_stage 2_place
 
 # report utilization and the worst setup paths

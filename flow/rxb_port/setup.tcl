@@ -18,8 +18,14 @@ foreach vt {LVT RVT} {
     $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set ::env(CORNER_LIB_FILES) [dict create SS $::env(LIB_FILES) \
+  TT [string map {_SS_ _TT_} $::env(LIB_FILES)] FF [string map {_SS_ _FF_} $::env(LIB_FILES)]]
 set ::env(MODEL_LIB_FILES) [dict create slow $::env(LIB_FILES) \
-  fast [string map {_SS_ _FF_} $::env(LIB_FILES)]]
+  fast [dict get $::env(CORNER_LIB_FILES) FF] {*}$::env(CORNER_LIB_FILES)]
+
+# corners timed from the clock tree on: setup at SS, hold at both
+set ::env(TIMING_CORNERS) {SS FF}
+set ::env(RC_RULES) $platform/rcx_patterns.rules
 
 # floorplan
 # The column is as high as the top's core less its north and south strips,
@@ -81,6 +87,46 @@ set ::env(PLACE_BUFFER_PORTS) 1
 # the scan enable tree 0.6 and repair about 1.
 set ::env(UTILIZATION_ALLOWANCE) 5
 
+# clock tree
+# The platform estimates clock wires at 51 ohm/um, but the trunks are routed
+# on M4 and M5, and M5 has 19. The skew bound keeps the port registers near
+# the mean arrival that the port budgets count from.
+set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::env(CTS_WIRE_LAYER) M5
+set ::env(CTS_MAX_SKEW) 60
+set ::env(CTS_MAX_SLEW) 50
+set ::env(MIN_CLOCK_ROUTING_LAYER) M4
+set ::env(GATED_BRANCH_BUFFER) BUFx4_ASAP7_75t_L
+
+# timing repair, in ps
+set ::env(SETUP_MARGIN) 15
+set ::env(HOLD_MARGIN) 15
+# Scan data pins take 2 ps: 1 ps left a chain link short after extraction,
+# and 3 ps took the hold buffers to 7.7% of the cell area.
+set ::env(SCAN_HOLD_MARGIN) 2
+set ::env(SCAN_DATA_PIN) SI
+# A ps of delay padded at FF early costs about 2.2 ps at SS late (cell delay
+# ratio 2.0 and the 5% derates), so an input whose hold miss exceeds its setup
+# slack over this ratio cannot be closed by buffers.
+set ::env(HOLD_DELAY_RATIO) 2.2
+set ::env(HOLD_BUFFER_PATTERN) {^hold[0-9]+$}
+set ::env(HOLD_BUFFER_BUDGET) 8
+set ::env(PORT_BUFFER_CELL) BUFx2_ASAP7_75t_L
+
 # routing
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M5
+set ::env(ROUTING_ADJUSTMENT) 0.25
+set ::env(ROUTE_ITERATIONS) 64
+set ::env(ROUTE_TIME_LIMIT) 1200
+# Detailed routing starts only within 5% of the xclk period at SS.
+set ::env(ROUTE_SETUP_LIMIT) 42
+
+# fill and final views
+# Rows take the implant of their neighbours, so both thresholds' fill is needed.
+set ::env(FILL_CELLS) {}
+foreach vt {L R} {
+  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend ::env(FILL_CELLS) ${fill}_ASAP7_75t_$vt
+  }
+}
