@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that was kept, newest last. Slack figures are in ps at
+the SS corner (0.63 V, 100 C) unless marked, and rest on the kit's
+typical-only SRAM timing, so they are estimates where an SRAM path binds.
+Placement figures use estimated parasitics and ideal clocks. A record
+(``rNN_*.rst``) stands beside every run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS setup
+     - TNS setup
+     - WNS hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - rxb_port, FIFO depth 10
+     - synthesis
+     - -16 (cclk, estimate)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 8,438 cells, 1,974 um2 with scan flops
+     - r01_first_synthesis.rst
+   * - r02
+     - rxb_port, FIFO depth 10
+     - detailed placement
+     - -2.06 (xclk)
+     - -2.06
+     - not timed
+     - n/a
+     - n/a
+     - 62.5% of 23.7 x 144.2 um
+     - r02_first_partition_placement.rst
+   * - r03
+     - rxb_top, turned SRAM pairs
+     - floorplan, pin access
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,662 pins without access
+     - 452 x 152 um (planned)
+     - r03_turned_srams.rst
+   * - r04
+     - rxb_port, FIFO depth 12
+     - detailed placement
+     - +28.1 (cclk), +51.6 (xclk)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 9,290 cells, 62.4% of 21.8 x 175.8 um
+     - r04_upright_floorplan.rst
+   * - r05
+     - rxb_top
+     - detailed placement
+     - +67.3 (xclk), +73.1 (cclk), +339.6 (fclk)
+     - 0
+     - not timed
+     - 0 (estimate)
+     - n/a
+     - 11,427 cells, 548.7 x 182.9 um
+     - r04_upright_floorplan.rst
