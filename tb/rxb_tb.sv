@@ -14,6 +14,8 @@ module rxb_tb;
   // a writer rewinds over this many accepted words after a reset that flushes its FIFO
   localparam int REWIND_WORDS = 96;
 
+  localparam int FIFO_DEPTH = 10;
+
   localparam logic [7:0] GEOM_SIZE = 8'h00;
   localparam logic [7:0] GEOM_START = 8'h04;
   localparam logic [7:0] APPLY = 8'h08;
@@ -136,6 +138,8 @@ module rxb_tb;
   longint requests_accepted [CORES] = '{default: 0};
   longint reads_accepted [CORES] = '{default: 0};
   longint write_blocked [CORES] = '{default: 0};
+  // wr FIFO entries since the port last closed, without restore entries
+  int     fifo_entries [CORES] = '{default: 0};
   longint read_idle [CORES] = '{default: 0};
 
   int  rd_policy [CORES] = '{default: 0};
@@ -277,6 +281,25 @@ module rxb_tb;
         push_write(core, strip, row, word);
   endfunction
 
+  // one kind of one row: words 0 to 95 or 96 to 191, the completion word last
+  function automatic void push_kind(int core, int strip, int row, bit filtered);
+    for (int word = 0; word < WORDS / 2; word++)
+      push_write(core, strip, row, (filtered ? WORDS / 2 : 0) + word);
+  endfunction
+
+  function automatic bit strip_present(int core, int strip);
+    return strip != 0 ? core < CORES - 1 : core > 0;
+  endfunction
+
+  // the neighbor that reads a strip, and the side it reads it through
+  function automatic int strip_reader(int core, int strip);
+    return strip != 0 ? core + 1 : core - 1;
+  endfunction
+
+  function automatic int strip_side(int strip);
+    return strip != 0 ? 0 : 1;
+  endfunction
+
   function automatic void push_request(int core, logic [25:0] rect);
     request_queue[core].push_back(rect);
   endfunction
@@ -372,6 +395,7 @@ module rxb_tb;
             fail($sformatf("core %0d: write accepted with an empty queue", k));
           else
             write_accepted(k, write_queue[k].pop_front());
+          fifo_entries[k]++;
         end
 
         // request port
@@ -898,6 +922,7 @@ module rxb_tb;
     note($sformatf("core %0d ports closed %0d core cycles after xrst_n", core, closing));
     wait_core(core, CLOSE_CYCLES - closing);
     port_closed[core] = 1'b1;
+    fifo_entries[core] = 0;
     drop_reads(core, 1'b1);
     keep = write_queue[core].size() > 0;
     if (keep) head = write_queue[core][0];
@@ -959,6 +984,7 @@ module rxb_tb;
     note($sformatf("crst%0d_n asserted", core));
     wait_core(core, CLOSE_CYCLES);
     port_closed[core] = 1'b1;
+    fifo_entries[core] = 0;
     drop_reads(core, 1'b0);
     write_queue[core].delete();
     rewind_writer(core);
@@ -993,6 +1019,7 @@ module rxb_tb;
     note($sformatf("crst%0d_n asserted", core));
     wait_core(core, CLOSE_CYCLES);
     port_closed[core] = 1'b1;
+    fifo_entries[core] = 0;
     drop_reads(core, 1'b0);
     write_queue[core].delete();
   endtask
@@ -1307,6 +1334,165 @@ module rxb_tb;
     wait_reads(1, 4000, "rows 5 to 8 of core 0");
     note("disabled core held nobody back");
     apply_geometry(68, 30, 0, 'hF);
+
+    // the neighbor further behind sets the limit, east behind and then west behind
+    limit_round('{30, 25, 20, 15}, "east neighbors behind");
+    limit_round('{45, 50, 55, 60}, "west neighbors behind");
+
+    // the wr FIFO holds as many words whatever the phase of its pointers
+    fifo_probe(0);
+    fifo_probe(12);
+    for (int k = 0; k < CORES; k++)
+      check(probe_held[0][k] == probe_held[1][k],
+            $sformatf("core %0d held %0d and %0d words past its limit at two FIFO pointer phases", k,
+                      probe_held[0][k], probe_held[1][k]));
+    for (int a = 0; a < CORES - 1; a++) distance_pair(a);
+    apply_geometry(68, 30, 0, 'hF);
+    for (int k = 0; k < CORES; k++) push_position(k, 72, k);
+    wait_all_writes(200, "final positions");
+    wait_core(0, 40);
+    snapshot(1'b1);
+  endtask
+
+  // the strip each writer fills in a limit round
+  function automatic int limit_strip(int core);
+    return core == CORES - 1 ? 0 : 1;
+  endfunction
+
+  // Each writer fills its limit row and then offers the next row, which must wait with the wr FIFO
+  // full. The words in the FIFO must all arrive, in order, once the limits are lifted.
+  task automatic limit_round(int positions [CORES], string what);
+    int limit [CORES];
+    longint start_words [CORES];
+    for (int k = 0; k < CORES; k++) push_position(k, positions[k], k + 1);
+    wait_all_writes(200, $sformatf("positions, %s", what));
+    wait_core(0, 40);
+    for (int k = 0; k < CORES; k++) begin
+      int behind;
+      if (k == 0) behind = positions[1];
+      else if (k == CORES - 1) behind = positions[k - 1];
+      else behind = signed7(positions[k - 1] - positions[k + 1]) < 0 ? positions[k - 1] : positions[k + 1];
+      limit[k] = (behind + 3) % 128;
+    end
+
+    for (int k = 0; k < CORES; k++) begin
+      push_kind(k, limit_strip(k), limit[k], 1'b0);
+      for (int word = 0; word < 10; word++) push_junk(k, limit_strip(k), (limit[k] + 1) % 128, word);
+      push_kind(k, limit_strip(k), (limit[k] + 1) % 128, 1'b0);
+      start_words[k] = writes_accepted[k];
+    end
+    for (int k = 0; k < CORES; k++) begin
+      longint start;
+      start = core_cycles[k];
+      while (writes_accepted[k] < start_words[k] + WORDS / 2 && core_cycles[k] - start < 1000) @(posedge xclk);
+      check(writes_accepted[k] >= start_words[k] + WORDS / 2,
+            $sformatf("%s: core %0d did not write its limit row %0d", what, k, limit[k]));
+    end
+    fork
+      expect_write_stall(0, 200, $sformatf("row %0d past its limit", (limit[0] + 1) % 128));
+      expect_write_stall(1, 200, $sformatf("row %0d past its limit", (limit[1] + 1) % 128));
+      expect_write_stall(2, 200, $sformatf("row %0d past its limit", (limit[2] + 1) % 128));
+      expect_write_stall(3, 200, $sformatf("row %0d past its limit", (limit[3] + 1) % 128));
+    join
+    for (int k = 0; k < CORES; k++) begin
+      int held;
+      held = int'(writes_accepted[k] - start_words[k]) - WORDS / 2;
+      note($sformatf("%s: core %0d holds %0d words of row %0d", what, k, held, (limit[k] + 1) % 128));
+      check(held >= FIFO_DEPTH, $sformatf("%s: core %0d took only %0d words past its limit, the wr FIFO holds %0d",
+                                          what, k, held, FIFO_DEPTH));
+    end
+
+    // lift every limit by disabling all cores, then read both rows back
+    apply_geometry(68, 30, 0, 'h0);
+    wait_all_writes(1000, $sformatf("rows past the limits, %s", what));
+    apply_geometry(68, 30, 0, 'hF);
+    for (int k = 0; k < CORES; k++)
+      for (int row = limit[k]; row <= limit[k] + 1; row++) begin
+        push_request(strip_reader(k, limit_strip(k)), make_rect(strip_side(limit_strip(k)), row % 128, 0, 0, 0, 63, 0));
+        push_request(strip_reader(k, limit_strip(k)), make_rect(strip_side(limit_strip(k)), row % 128, 0, 1, 0, 31, 0));
+      end
+    wait_all_reads(2000, $sformatf("rows at and past the limits, %s", what));
+    note($sformatf("%s: limits held and every word arrived in order", what));
+  endtask
+
+  int probe_count = 0;
+  int probe_held [2][CORES];
+
+  // After a core reset the FIFO pointers start over, so the words written ahead of the stalled row
+  // set where the read index stands when the FIFO fills. With 12 words, the position word and the
+  // stalled word, the filling write index wraps past the end of the ring for every legal depth
+  // (8 to 12), and with no words ahead it never wraps.
+  task automatic fifo_probe(int ahead);
+    int start_words [CORES];
+    fork
+      assert_core_reset(0);
+      assert_core_reset(1);
+      assert_core_reset(2);
+      assert_core_reset(3);
+    join
+    for (int k = 0; k < CORES; k++) release_core_reset(k);
+    for (int k = 0; k < CORES; k++) push_position(k, 80, k);
+    wait_all_writes(200, "positions after the resets");
+    wait_core(0, 40);
+    for (int k = 0; k < CORES; k++) begin
+      for (int word = 0; word < ahead; word++) push_write(k, limit_strip(k), 83, word);
+      for (int word = 0; word < 3 * FIFO_DEPTH; word++) push_write(k, limit_strip(k), 84, word);
+      start_words[k] = int'(writes_accepted[k]);
+    end
+    fork
+      expect_write_stall(0, 200, "row 84 with the neighbors at row 80");
+      expect_write_stall(1, 200, "row 84 with the neighbors at row 80");
+      expect_write_stall(2, 200, "row 84 with the neighbors at row 80");
+      expect_write_stall(3, 200, "row 84 with the neighbors at row 80");
+    join
+    for (int k = 0; k < CORES; k++) begin
+      probe_held[probe_count][k] = int'(writes_accepted[k]) - start_words[k] - ahead;
+      note($sformatf("core %0d holds %0d words with %0d entries ahead since its reset", k,
+                     probe_held[probe_count][k], ahead + 1));
+      check(probe_held[probe_count][k] >= FIFO_DEPTH,
+            $sformatf("core %0d took only %0d words past its limit, the wr FIFO holds %0d", k,
+                      probe_held[probe_count][k], FIFO_DEPTH));
+    end
+    apply_geometry(68, 30, 0, 'h0);
+    wait_all_writes(1000, "rows past the limit");
+    apply_geometry(68, 30, 0, 'hF);
+    probe_count++;
+  endtask
+
+  task automatic post_positions(int core_a, int row_a, int core_b, int row_b);
+    push_position(core_a, row_a, core_a);
+    push_position(core_b, row_b, core_b);
+    wait_writes(core_a, 200, "position");
+    wait_writes(core_b, 200, "position");
+    wait_core(core_a, 40);
+  endtask
+
+  task automatic check_distance(int a, bit far, string what);
+    snapshot(1'b0);
+    for (int k = 0; k < CORES; k++) begin
+      bit expected;
+      expected = far && (k == a || k == a + 1);
+      if (snap_status[k][18] !== expected)
+        fail($sformatf("%s: core %0d distance error %0b, expected %0b: %s", what, k, snap_status[k][18], expected,
+                       status_text(k)));
+    end
+  endtask
+
+  // the distance error is set beyond 60 rows either way, for one enabled pair at a time
+  task automatic distance_pair(int a);
+    apply_geometry(68, 30, 0, 3 << a);
+    post_positions(a, 70, a + 1, 10);
+    snapshot(1'b1);
+    check_distance(a, 1'b0, $sformatf("cores %0d and %0d 60 rows apart", a, a + 1));
+    post_positions(a, 71, a + 1, 10);
+    check_distance(a, 1'b1, $sformatf("cores %0d and %0d 61 rows apart", a, a + 1));
+    post_positions(a, 10, a + 1, 70);
+    snapshot(1'b1);
+    check_distance(a, 1'b0, $sformatf("cores %0d and %0d -60 rows apart", a, a + 1));
+    post_positions(a, 10, a + 1, 71);
+    check_distance(a, 1'b1, $sformatf("cores %0d and %0d -61 rows apart", a, a + 1));
+    snapshot(1'b1);
+    note($sformatf("cores %0d and %0d: distance error beyond 60 rows only", a, a + 1));
   endtask
 
   task automatic run_position();
@@ -1445,9 +1631,64 @@ module rxb_tb;
     wait_all_writes(200, "positions");
     measure_write_rate(0, 1, 0, "core 0 into the west side of core 1");
     measure_write_rate(2, 1, 1, "core 2 into the east side of core 1");
-    push_row_request(1, 0, 6);
-    push_row_request(1, 1, 6);
-    wait_reads(1, 2000, "row 6 on both sides");
+    for (int row = 4; row <= 6; row++) begin
+      push_row_request(1, 0, row);
+      push_row_request(1, 1, row);
+    end
+    wait_reads(1, 4000, "rows 4 to 6 on both sides");
+    note("rows 4 to 6 written beside the reads are intact");
+
+    // C5: every strip written while its reader keeps reading bank 0
+    for (int k = 0; k < CORES; k++) push_position(k, 6, k);
+    wait_all_writes(200, "positions");
+    wait_core(0, 40);
+    fill_rows(6, 6);
+    write_under_reads('{1, 2, 5, 6}, "west strips of cores 1 and 3, east strips of cores 0 and 2");
+    write_under_reads('{3, 4}, "east strip of core 1, west strip of core 2");
+  endtask
+
+  // reads of the bank 0 words 0, 3, 6, 9, 96, 99, 102 and 105 of one row, over and over
+  task automatic stream_bank_reads(int core, int side, int row);
+    int i;
+    i = 0;
+    while (!stream_stop) begin
+      if (request_queue[core].size() < 2) begin
+        push_request(core, make_rect(side, row, 1'(i % 2), 1'b0, 3 * (i % 4), 0, i % 12));
+        i++;
+      end
+      @(posedge xclk);
+    end
+  endtask
+
+  // each strip, given as 2 x writer + strip, gets rows 7 and 8 while its reader reads row 6
+  task automatic write_under_reads(int strips [$], string what);
+    longint start, blocked [CORES];
+    stream_stop = 1'b0;
+    foreach (strips[i]) begin
+      automatic int core = strips[i] / 2;
+      automatic int strip = strips[i] % 2;
+      fork
+        stream_bank_reads(strip_reader(core, strip), strip_side(strip), 6);
+      join_none
+    end
+    for (int k = 0; k < CORES; k++) blocked[k] = write_blocked[k];
+    wait_core(0, 40);
+    foreach (strips[i]) push_rows(strips[i] / 2, strips[i] % 2, 7, 8);
+    start = core_cycles[0];
+    while ((write_queue[0].size() > 0 || write_queue[1].size() > 0 || write_queue[2].size() > 0
+            || write_queue[3].size() > 0) && core_cycles[0] - start < 1500) @(posedge xclk);
+    stream_stop = 1'b1;
+    wait_all_writes(1000, what);
+    wait_all_reads(1000, what);
+    note($sformatf("%s: writes refused in %0d %0d %0d %0d core cycles under reads of bank 0", what,
+                   write_blocked[0] - blocked[0], write_blocked[1] - blocked[1], write_blocked[2] - blocked[2],
+                   write_blocked[3] - blocked[3]));
+    foreach (strips[i]) begin
+      push_row_request(strip_reader(strips[i] / 2, strips[i] % 2), strip_side(strips[i] % 2), 7);
+      push_row_request(strip_reader(strips[i] / 2, strips[i] % 2), strip_side(strips[i] % 2), 8);
+    end
+    wait_all_reads(4000, what);
+    note($sformatf("%s: rows 7 and 8 intact", what));
   endtask
 
   task automatic run_hold();
@@ -1497,6 +1738,140 @@ module rxb_tb;
     for (int word = 0; word < 96; word++) push_write(0, 1, 0, word);
     wait_reads(1, 600, "row 0 rewritten after core 0's reset");
     note("core 0's reset restarted its marks");
+
+    hold_every_strip();
+    hold_restore();
+  endtask
+
+  // C1 on every strip: row 3 waits while only row 2 is complete
+  task automatic hold_every_strip();
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip)) push_kind(k, strip, 2, 1'b0);
+    wait_all_writes(800, "reconstructed row 2 of every strip");
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip))
+          push_request(strip_reader(k, strip), make_rect(strip_side(strip), 3, 0, 0, 4, 7, 1));
+    fork
+      expect_no_read(0, 300, "row 3 of core 1 while row 2 is complete");
+      expect_no_read(1, 300, "row 3 of cores 0 and 2 while row 2 is complete");
+      expect_no_read(2, 300, "row 3 of cores 1 and 3 while row 2 is complete");
+      expect_no_read(3, 300, "row 3 of core 2 while row 2 is complete");
+    join
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip)) push_kind(k, strip, 3, 1'b0);
+    wait_all_reads(1000, "row 3 of every strip once written");
+    note("every strip held row 3 until its completion word");
+
+    // a reconstructed row does not wait for the loop-filtered kind, which is unwritten
+    measure_latency = 1'b1;
+    latency_count = 0;
+    latency_max = 0;
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip)) begin
+          int reader;
+          reader = strip_reader(k, strip);
+          push_request(reader, make_rect(strip_side(strip), 3, 0, 0, 0, 15, 0));
+          wait_reads(reader, 400, "reconstructed row 3 with no filtered mark");
+          push_request(reader, make_rect(strip_side(strip), 2, 0, 1, 8, 11, 2));
+          wait_reads(reader, 400, "reconstructed row 2 with no filtered mark");
+          wait_core(reader, 8);
+        end
+    measure_latency = 1'b0;
+    note($sformatf("%0d reconstructed reads with no filtered mark, latency at most %0d core cycles", latency_count,
+                   latency_max));
+    check(latency_count == 12, "not every reconstructed read was measured");
+    check(latency_max <= 22, $sformatf("reconstructed read latency %0d core cycles, bound 22", latency_max));
+  endtask
+
+  // exchange reset with the queues empty
+  task automatic exchange_reset_idle(int hold_cycles);
+    @(posedge xclk);
+    #(DRIVE_DELAY);
+    xrst_n = 1'b0;
+    for (int k = 0; k < CORES; k++) in_reset_window[k] = 1'b1;
+    note("xrst_n asserted");
+    wait_xclk(hold_cycles);
+    for (int k = 0; k < CORES; k++) begin
+      port_closed[k] = 1'b1;
+      fifo_entries[k] = 0;
+    end
+    @(posedge xclk);
+    #(DRIVE_DELAY);
+    xrst_n = 1'b1;
+    note("xrst_n released");
+    wait_xclk(4);
+    for (int k = 0; k < CORES; k++) begin
+      port_closed[k] = 1'b0;
+      reopen_cycle[k] = core_cycles[k];
+      first_transfer_cycle[k] = -1;
+    end
+    for (int k = 0; k < CORES; k++) wait_reopen(k, 300, "xrst_n released");
+  endtask
+
+  // C3: after an exchange reset exactly the completed marks come back, per strip and kind
+  task automatic hold_restore();
+    // reconstructed mark at row 3 and filtered mark at row 2 on every strip
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip)) push_kind(k, strip, 2, 1'b1);
+    wait_all_writes(800, "filtered row 2 of every strip");
+
+    // core 2 restarts and completes its west strip only
+    assert_core_reset(2);
+    wait_core(2, 20);
+    release_core_reset(2);
+    for (int k = 0; k < CORES; k++) push_position(k, 1, 5 + k);
+    push_kind(2, 0, 3, 1'b0);
+    push_kind(2, 0, 2, 1'b1);
+    wait_all_writes(800, "core 2's west strip after its reset");
+    wait_core(0, 60);
+
+    exchange_reset_idle(40);
+    wait_core(0, 60);
+    snapshot(1'b0);
+    for (int k = 0; k < CORES; k++) begin
+      note(status_text(k));
+      check(status_row(k) == 1 && int'(snap_status[k][11:7]) == 5 + k && snap_status[k][12] === 1'b1,
+            $sformatf("position not replayed after xrst_n: %s", status_text(k)));
+    end
+
+    // marks that were complete release their rows at once
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip) && !(k == 2 && strip == 1)) begin
+          push_request(strip_reader(k, strip), make_rect(strip_side(strip), 3, 0, 0, 0, 15, 0));
+          push_request(strip_reader(k, strip), make_rect(strip_side(strip), 2, 1, 1, 0, 15, 3));
+        end
+    wait_all_reads(300, "rows of the replayed marks");
+    note("replayed marks released reconstructed row 3 and filtered row 2");
+
+    // the next filtered row waits on every strip, and core 2's east strip waits for both kinds
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip)) begin
+          int reader;
+          reader = strip_reader(k, strip);
+          if (k == 2 && strip == 1) begin
+            push_request(reader, make_rect(strip_side(strip), 3, 0, 0, 0, 7, 0));
+            expect_no_read(reader, 300, "core 2's east strip, reconstructed, with no mark since its reset");
+            push_kind(k, strip, 3, 1'b0);
+            wait_reads(reader, 400, "core 2's east strip, reconstructed row 3");
+            push_request(reader, make_rect(strip_side(strip), 2, 1, 0, 0, 7, 0));
+            expect_no_read(reader, 300, "core 2's east strip, filtered, with no mark since its reset");
+            push_kind(k, strip, 2, 1'b1);
+            wait_reads(reader, 400, "core 2's east strip, filtered row 2");
+          end else begin
+            push_request(reader, make_rect(strip_side(strip), 3, 1, 0, 0, 7, 0));
+            expect_no_read(reader, 300, $sformatf("filtered row 3 of core %0d strip %0d", k, strip));
+            push_kind(k, strip, 3, 1'b1);
+            wait_reads(reader, 400, $sformatf("filtered row 3 of core %0d strip %0d", k, strip));
+          end
+        end
+    note("rows past the replayed marks waited for their completion words");
   endtask
 
   task automatic run_align();
@@ -1725,24 +2100,38 @@ module rxb_tb;
     push_request(0, make_rect(1, 1, 0, 0, 0, 20, 0));
     rd_policy[2] = 1;
     for (int i = 0; i < 6; i++) push_request(2, make_rect(0, 30, 0, 0, 0, 3, 0));
+    push_request(1, make_rect(1, 30, 0, 0, 0, 3, 0));
+    push_request(3, make_rect(0, 30, 1, 1, 0, 3, 0));
     wait_core(2, 100);
     snapshot(1'b0);
-    note(status_text(0));
-    note(status_text(2));
+    for (int k = 0; k < CORES; k++) note(status_text(k));
     note($sformatf("core 2 has %0d requests accepted, %0d words expected", requests_accepted[2], expect_queue[2].size()));
     check(snap_status[0][15] === 1'b0, "read FIFO of core 0 reads empty while words wait");
+    check(snap_status[0][16] === 1'b1, "walker of core 0 not busy while its words wait on rd_ready");
     check(snap_status[2][16] === 1'b1 && snap_status[2][14] === 1'b0,
           "walker of core 2 not busy, or its request FIFO empty, while requests wait on a mark");
+    check(snap_status[1][16] === 1'b1, "walker of core 1 not busy while a rectangle waits on a mark");
+    check(snap_status[3][16] === 1'b1, "walker of core 3 not busy while a rectangle waits on a mark");
     rd_policy[0] = 0;
     wait_reads(0, 400, "words held by rd_ready");
-    assert_core_reset(2);
+    wait_core(0, 40);
     snapshot(1'b0);
-    check(snap_status[2][17] === 1'b1 && snap_status[2][16:13] === 4'b0111,
-          $sformatf("core 2 in reset: %s", status_text(2)));
+    check(snap_status[0][16:13] === 4'b0111, $sformatf("core 0 idle after its reads: %s", status_text(0)));
+
+    // core resets flush the rectangles still waiting on marks
+    assert_core_reset(1);
+    assert_core_reset(2);
+    assert_core_reset(3);
+    snapshot(1'b0);
+    for (int k = 1; k < CORES; k++)
+      check(snap_status[k][17] === 1'b1 && snap_status[k][16:13] === 4'b0111,
+            $sformatf("core %0d in reset: %s", k, status_text(k)));
     rd_policy[2] = 0;
-    release_core_reset(2);
-    push_position(2, 1, 2);
-    wait_writes(2, 100, "position of core 2");
+    for (int k = 1; k < CORES; k++) begin
+      release_core_reset(k);
+      push_position(k, 1, k);
+      wait_writes(k, 100, $sformatf("position of core %0d", k));
+    end
     note("status bits follow the FIFOs, the walker and the core reset");
   endtask
 
@@ -1776,10 +2165,10 @@ module rxb_tb;
       "reset_x":     begin watchdog_ns = 30000.0; run_reset_exchange(); end
       "reset_core":  begin watchdog_ns = 30000.0; run_reset_core(); end
       "reset_fabric": begin watchdog_ns = 20000.0; run_reset_fabric(); end
-      "scoreboard":  begin watchdog_ns = 30000.0; run_scoreboard(); end
+      "scoreboard":  begin watchdog_ns = 60000.0; run_scoreboard(); end
       "position":    begin watchdog_ns = 20000.0; run_position(); end
-      "banks":       begin watchdog_ns = 30000.0; run_banks(); end
-      "hold":        begin watchdog_ns = 20000.0; run_hold(); end
+      "banks":       begin watchdog_ns = 40000.0; run_banks(); end
+      "hold":        begin watchdog_ns = 30000.0; run_hold(); end
       "align":       begin watchdog_ns = 20000.0; run_align(); end
       "edges":       begin watchdog_ns = 20000.0; run_edges(); end
       "registers":   begin watchdog_ns = 20000.0; run_registers(); end
