@@ -4,8 +4,8 @@
 # from the cclk edge at its own port, because cclk reaches no register of the
 # top, so the partition's cclk tree (budgeted at 250 ps) lies inside the top's
 # budget, and the top's strip buffer and wire take 20 ps more:
-#   inputs  -max top + 20: wr_* 430, rq_*, rd_ready and crst_n 385
-#   inputs  -min top - 250: -250, as data may change while the tree still runs
+#   inputs  -max top + 20: wr_* 430, rq_*, rd_ready and crst_n 385, at the pin
+#   inputs  -min top: 0, at the pin
 #   outputs -max top + 20 + 250: rd_*, wr_ready, rq_ready 725
 # Bank and scoreboard ports are flop to flop with the top in one xclk cycle
 # (841.75 ps less 25 ps of uncertainty) on a tree balanced across both levels.
@@ -17,7 +17,7 @@
 #   -min 25 on inputs from top flops (fastest clock to output at FF)
 # Scan ports get about half a cycle at the top (400 ps), plus the same
 # allowances here: scan_in 420, scan_out 420 on xclk and 670 on cclk, and
-# scan_in -min 0 on xclk and -250 on cclk.
+# scan_in -min 0 on both, on cclk at the pin.
 
 source /opt/signoff/sdc.tcl
 
@@ -45,31 +45,37 @@ set_load 10 [all_outputs]
 set xclk_at [at_mean_arrival xclk]
 set cclk_at [at_mean_arrival cclk]
 
+# Core-side inputs at the cclk pin
+# The top gives these ports data that may change at the cclk edge at its own
+# port, with no register of its own on cclk. The partition's tree delay thus
+# falls inside the hold window, so the inputs count from the clock pin and
+# hold covers the real insertion at every corner.
+
 # Write port
-set_input_delay {*}$cclk_at -max 430 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
-set_input_delay {*}$cclk_at -min -250 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
+set_input_delay -clock cclk -max 430 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
+set_input_delay -clock cclk -min 0 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
 set_output_delay {*}$cclk_at -max 725 [get_ports wr_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports wr_ready]
 
 # Read request port
-set_input_delay {*}$cclk_at -max 385 [get_ports {rq_valid rq_rect[*]}]
-set_input_delay {*}$cclk_at -min -250 [get_ports {rq_valid rq_rect[*]}]
+set_input_delay -clock cclk -max 385 [get_ports {rq_valid rq_rect[*]}]
+set_input_delay -clock cclk -min 0 [get_ports {rq_valid rq_rect[*]}]
 set_output_delay {*}$cclk_at -max 725 [get_ports rq_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports rq_ready]
 
 # Read data port
 set_output_delay {*}$cclk_at -max 725 [get_ports {rd_valid rd_data[*] rd_last}]
 set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last}]
-set_input_delay {*}$cclk_at -max 385 [get_ports rd_ready]
-set_input_delay {*}$cclk_at -min -250 [get_ports rd_ready]
+set_input_delay -clock cclk -max 385 [get_ports rd_ready]
+set_input_delay -clock cclk -min 0 [get_ports rd_ready]
 
 # Core reset
-set_input_delay {*}$cclk_at -max 385 [get_ports crst_n]
-set_input_delay {*}$cclk_at -min -250 [get_ports crst_n]
+set_input_delay -clock cclk -max 385 [get_ports crst_n]
+set_input_delay -clock cclk -min 0 [get_ports crst_n]
 
 # Scan chains 2 and 3
-set_input_delay {*}$cclk_at -max 420 [get_ports {scan_in[2] scan_in[3]}]
-set_input_delay {*}$cclk_at -min -250 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay -clock cclk -max 420 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay -clock cclk -min 0 [get_ports {scan_in[2] scan_in[3]}]
 set_output_delay {*}$cclk_at -max 670 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$cclk_at -min 0 [get_ports {scan_out[2] scan_out[3]}]
 

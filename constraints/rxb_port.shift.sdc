@@ -2,8 +2,9 @@
 #
 # One tester clock drives every clock pin at 100 MHz, so xclk and cclk are
 # timed together. Port budgets are those of the functional mode, which the
-# header of its file derives. Scan ports get 3,000 ps at the top, so here
-# scan_in 3,020 and scan_out 3,020 on xclk and 3,270 on cclk.
+# header of its file derives, and the core-side inputs count from the cclk pin
+# as they do there. Scan ports get 3,000 ps at the top, so here scan_in 3,020
+# and scan_out 3,020 on xclk and 3,270 on cclk.
 
 source /opt/signoff/sdc.tcl
 
@@ -31,33 +32,39 @@ set_load 10 [all_outputs]
 set xclk_at [at_mean_arrival xclk]
 set cclk_at [at_mean_arrival cclk]
 
+# Core-side inputs at the cclk pin
+# The top gives these ports data that may change at the cclk edge at its own
+# port, with no register of its own on cclk. The partition's tree delay thus
+# falls inside the hold window, so the inputs count from the clock pin and
+# hold covers the real insertion at every corner.
+
 # Scan chains 2 and 3
-set_input_delay {*}$cclk_at -max 3020 [get_ports {scan_in[2] scan_in[3]}]
-set_input_delay {*}$cclk_at -min -250 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay -clock cclk -max 3020 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay -clock cclk -min 0 [get_ports {scan_in[2] scan_in[3]}]
 set_output_delay {*}$cclk_at -max 3270 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$cclk_at -min 0 [get_ports {scan_out[2] scan_out[3]}]
 
 # Write port
-set_input_delay {*}$cclk_at -max 430 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
-set_input_delay {*}$cclk_at -min -250 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
+set_input_delay -clock cclk -max 430 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
+set_input_delay -clock cclk -min 0 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
 set_output_delay {*}$cclk_at -max 725 [get_ports wr_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports wr_ready]
 
 # Read request port
-set_input_delay {*}$cclk_at -max 385 [get_ports {rq_valid rq_rect[*]}]
-set_input_delay {*}$cclk_at -min -250 [get_ports {rq_valid rq_rect[*]}]
+set_input_delay -clock cclk -max 385 [get_ports {rq_valid rq_rect[*]}]
+set_input_delay -clock cclk -min 0 [get_ports {rq_valid rq_rect[*]}]
 set_output_delay {*}$cclk_at -max 725 [get_ports rq_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports rq_ready]
 
 # Read data port
 set_output_delay {*}$cclk_at -max 725 [get_ports {rd_valid rd_data[*] rd_last}]
 set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last}]
-set_input_delay {*}$cclk_at -max 385 [get_ports rd_ready]
-set_input_delay {*}$cclk_at -min -250 [get_ports rd_ready]
+set_input_delay -clock cclk -max 385 [get_ports rd_ready]
+set_input_delay -clock cclk -min 0 [get_ports rd_ready]
 
 # Core reset
-set_input_delay {*}$cclk_at -max 385 [get_ports crst_n]
-set_input_delay {*}$cclk_at -min -250 [get_ports crst_n]
+set_input_delay -clock cclk -max 385 [get_ports crst_n]
+set_input_delay -clock cclk -min 0 [get_ports crst_n]
 
 # Scan chains 0 and 1
 set_input_delay {*}$xclk_at -max 3020 [get_ports {scan_in[0] scan_in[1]}]

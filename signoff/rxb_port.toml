@@ -21,32 +21,89 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL only declares the scan ports"
 
-# Port budgets derived from the top's (see the partition SDC): core side
-# gets the top's budget, the strip buffer and the 250 ps cclk tree
+# Port budgets derived from the top's (see the partition SDC). Core-side
+# inputs get the top's budget and the strip buffer, counted from the cclk pin
+# so that the partition's tree lies inside their hold window. An entry's
+# reference binds every port that it names, so inputs and outputs of one
+# interface have entries of their own.
 [[timing.port]]
-name = "wr_*"
-input_ns = [-0.25, 0.43]
-output_ns = [0.0, 0.725]
+name = "wr_valid"
+input_ns = [0.0, 0.43]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "rq_*"
-input_ns = [-0.25, 0.385]
-output_ns = [0.0, 0.725]
+name = "wr_data*"
+input_ns = [0.0, 0.43]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "rd_*"
-input_ns = [-0.25, 0.385]
-output_ns = [0.0, 0.725]
+name = "wr_tag*"
+input_ns = [0.0, 0.43]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rq_valid"
+input_ns = [0.0, 0.385]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rq_rect*"
+input_ns = [0.0, 0.385]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rd_ready"
+input_ns = [0.0, 0.385]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "crst_n"
-input_ns = [-0.25, 0.385]
+input_ns = [0.0, 0.385]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# core-side outputs: the top's budget, the strip buffer and the 250 ps cclk
+# tree, counted from the mean arrival
+[[timing.port]]
+name = "wr_ready"
+output_ns = [0.0, 0.725]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rq_ready"
+output_ns = [0.0, 0.725]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rd_valid"
+output_ns = [0.0, 0.725]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rd_data*"
+output_ns = [0.0, 0.725]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rd_last"
+output_ns = [0.0, 0.725]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -90,18 +147,79 @@ input_ns = [0.025, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# scan chains 0 and 1 are on xclk, flop to flop with the top
 [[timing.port]]
-name = "scan_*"
+name = "scan_in[0]"
 modes = ["func"]
-input_ns = [-0.25, 0.42]
+input_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["shift"]
+input_ns = [0.0, 3.02]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["shift"]
+input_ns = [0.0, 3.02]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan chains 2 and 3 are on cclk, counted from its pin like the other
+# core-side inputs
+[[timing.port]]
+name = "scan_in[2]"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[2]"
+modes = ["shift"]
+input_ns = [0.0, 3.02]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[3]"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[3]"
+modes = ["shift"]
+input_ns = [0.0, 3.02]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_out*"
 modes = ["shift"]
-input_ns = [-0.25, 3.02]
 output_ns = [0.0, 3.02]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

@@ -178,46 +178,61 @@ proc open_stage_corners {stage} {
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
-# Input ports whose hold miss buffers cannot close without breaking setup
-proc hold_beyond_reach {} {
-  set ports {}
-  foreach port [all_inputs] {
-    if {[sta::is_clock [sta::get_port_pin $port]]} {
-      continue
-    }
-    set hold [get_property $port slack_min]
-    set setup [get_property $port slack_max]
-    if {$hold eq "" || $setup eq "" || $hold >= 0} {
-      continue
-    }
-    if {$hold + max($setup, 0) / $::env(HOLD_DELAY_RATIO) < 0} {
-      lappend ports $port
-    }
+# Hold need of a port's least demanding end at one scene, in ps
+# An end that meets the margin already gives a need of zero or less.
+proc port_hold_need {port scene} {
+  set paths [find_timing_paths -from $port -scene $scene -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
   }
-  return $ports
+  set slacks [lmap path $paths {get_property $path slack}]
+  return [expr {$::env(HOLD_MARGIN) - [tcl::mathfunc::max {*}$slacks]}]
 }
 
-# Repair setup, then hold, leaving out inputs whose hold cannot close
-# Their hold is set aside only for the repair, so that the buffer budget is
-# not spent on ends that stay open, and the reports still show it. Setup
-# repair may retouch the tree and repair hold on its own, so the set-aside
-# covers it too. Scan data pins get their own, smaller margin: thousands of
-# them sit a few ps above zero on flop-to-flop wires that routing hardly
-# changes, and the full margin on each would cost more than the whole budget.
-proc repair_setup_hold {} {
-  set ports {}
-  in_modes {
-    set ports [concat $ports [hold_beyond_reach]]
-  }
-  set ports [lsort -unique $ports]
-  if {[llength $ports] > 0} {
-    puts "hold: [llength $ports] inputs miss hold by more than their setup slack can pay, left out of repair:"
-    puts "hold:   [lsort -dictionary [lmap port $ports {get_full_name $port}]]"
-    in_modes {
-      set_false_path -hold -from $ports
+# Pad each core-side input once, ahead of its fan-out
+# Per-end repair would pad each of the dozen FIFO entries behind an input on
+# its own. A chain of delay cells between the port and its buffer serves them
+# all. Sized by the least demanding end at every hold scene, it pads no end
+# beyond the hold margin, and per-end repair then tops up the rest.
+proc pad_port_inputs {} {
+  set cell [lindex [get_lib_cells */$::env(HOLD_CHAIN_CELL)] 0]
+  set padded 0
+  set cells 0
+  foreach port [get_ports $::env(HOLD_PADDED_INPUTS)] {
+    set counts {}
+    foreach scene $::timing_scenes {
+      set_mode [expr {[string match *_shift $scene] ? "shift" : "func"}]
+      set need [port_hold_need $port $scene]
+      if {$need ne ""} {
+        set step [dict get $::env(HOLD_CHAIN_STEP) [string map {_shift ""} $scene]]
+        lappend counts [expr {int(floor($need / $step))}]
+      }
     }
+    set_mode func
+    if {[llength $counts] == 0 || [set count [tcl::mathfunc::min {*}$counts]] <= 0} {
+      continue
+    }
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name hold_chain -net_name hold_chain_net
+    }
+    incr padded
+    incr cells $count
   }
+  puts "hold: $padded inputs padded ahead of their fan-out with $cells $::env(HOLD_CHAIN_CELL)"
+}
+
+# Repair setup, then hold
+# The kit's delay cells serve hold repair alone, and are barred again after
+# it. Scan data pins get their own, smaller margin: thousands of them sit a
+# few ps above zero on flop-to-flop wires that routing hardly changes, and the
+# full margin on each would cost more than the whole budget.
+proc repair_setup_hold {} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  set hold_cells [get_lib_cells [lmap name $::env(HOLD_CELLS) {string cat */ $name}]]
+  unset_dont_use $hold_cells
+  pad_port_inputs
   set scan_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == $::env(SCAN_DATA_PIN)"]
   in_modes {
     set_false_path -hold -to $scan_pins
@@ -227,11 +242,7 @@ proc repair_setup_hold {} {
     unset_path_exceptions -hold -to $scan_pins
   }
   repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
-  if {[llength $ports] > 0} {
-    in_modes {
-      unset_path_exceptions -hold -from $ports
-    }
-  }
+  set_dont_use $hold_cells
 }
 
 # Put a buffer back at each port that repair left without one
@@ -280,21 +291,73 @@ proc hold_buffer_share {} {
   return [list $cells $hold $count]
 }
 
-# Latency of one clock at its register clock pins, midway between early and late
-proc register_arrivals {clock scene} {
+# Rising-edge arrival of a clock at a pin, midway between early and late
+proc clock_arrival {clock pin scene} {
   set head "($clock ^) r "
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Latency of one clock at its register clock pins, without clock gates, macros and memories
+proc register_arrivals {clock scene} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[regexp $::env(SCAN_CLOCK_GATE_PATTERN) [get_property [get_property $pin instance] ref_name]]} {
+    set inst [get_property $pin instance]
+    if {[regexp $::env(SCAN_CLOCK_GATE_PATTERN) [get_property $inst ref_name]] || [get_property $inst is_macro]
+        || [get_property $inst is_memory]} {
       continue
     }
-    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      lappend arrivals [expr {($early + $late) / 2}]
+    set arrival [clock_arrival $clock $pin $scene]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
     }
   }
   return $arrivals
+}
+
+# Latency of one clock at the clock pins of macros and memories, by master
+proc macro_arrivals {clock scene} {
+  set found [dict create]
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set inst [get_property $pin instance]
+    if {![get_property $inst is_macro] && ![get_property $inst is_memory]} {
+      continue
+    }
+    set arrival [clock_arrival $clock $pin $scene]
+    if {$arrival ne ""} {
+      dict lappend found [get_property $inst ref_name] $arrival
+    }
+  }
+  return $found
+}
+
+# Give every clock gate's branch a tree
+# The tree builder may leave a gate that drives few registers with none, and
+# a register on a bare gate output counts as an ideal clock at sign-off.
+proc buffer_gated_branches {} {
+  set bare 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $::env(SCAN_CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [$inst getMaster] && [[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      insert_buffer -net [$net getName] -buffer_cell $::env(GATED_BRANCH_BUFFER) \
+        -buffer_name [$inst getName]_branch -net_name [$net getName]_branch
+      incr bare
+    }
+  }
+  puts "clock: $bare gated branches without a tree got a buffer"
 }
 
 # Worst slack of one scene, in ps
@@ -321,15 +384,26 @@ proc report_stage {stage} {
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     foreach scene $::env(TIMING_CORNERS) {
       set arrivals [register_arrivals $clock $scene]
+      set mean ""
       if {[llength $arrivals] == 0} {
-        lappend lines [format "%-10s %-3s clock %-5s no register arrivals (ideal)" $stage $scene $clock]
-        continue
+        lappend lines [format "%-10s %-3s clock %-5s no register arrivals" $stage $scene $clock]
+      } else {
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend lines [format "%-10s %-3s clock %-5s registers %5d  insertion %6.1f to %6.1f ps  mean %6.1f  skew %5.1f ps" \
+          $stage $scene $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
       }
-      set low [tcl::mathfunc::min {*}$arrivals]
-      set high [tcl::mathfunc::max {*}$arrivals]
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      lappend lines [format "%-10s %-3s clock %-5s registers %5d  insertion %6.1f to %6.1f ps  mean %6.1f  skew %5.1f ps" \
-        $stage $scene $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+      dict for {master pins} [macro_arrivals $clock $scene] {
+        set early [tcl::mathfunc::min {*}$pins]
+        set late [tcl::mathfunc::max {*}$pins]
+        set line [format "%-10s %-3s clock %-5s %-16s %3d pins at %6.1f to %6.1f ps" \
+          $stage $scene $clock $master [llength $pins] $early $late]
+        if {$mean ne ""} {
+          append line [format ", %5.1f to %5.1f ps before the register mean" [expr {$mean - $late}] [expr {$mean - $early}]]
+        }
+        lappend lines $line
+      }
     }
   }
   lassign [hold_buffer_share] cells hold count

@@ -105,11 +105,18 @@ set ::env(HOLD_MARGIN) 15
 # and 3 ps took the hold buffers to 7.7% of the cell area.
 set ::env(SCAN_HOLD_MARGIN) 2
 set ::env(SCAN_DATA_PIN) SI
-# A ps of delay padded at FF early costs about 2.2 ps at SS late (cell delay
-# ratio 2.0 and the 5% derates), so an input whose hold miss exceeds its setup
-# slack over this ratio cannot be closed by buffers.
-set ::env(HOLD_DELAY_RATIO) 2.2
-set ::env(HOLD_BUFFER_PATTERN) {^hold[0-9]+$}
+# Hold repair may use the kit's delay cells, which the platform bars with
+# every other fractional drive. Hold repair puts them mostly in front of one
+# or a few pins close by, or sizes a port buffer down to one, where their weak
+# drive costs only setup slack. Sign-off still judges their slew, load and
+# pin access. The RVT ones give the most delay per area.
+set ::env(HOLD_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Core-side inputs get a shared chain of the largest delay cell. Its step is
+# the cell's early delay into a port buffer at each corner, in ps.
+set ::env(HOLD_PADDED_INPUTS) {wr_valid wr_data* wr_tag* rq_valid rq_rect* rd_ready crst_n scan_in*}
+set ::env(HOLD_CHAIN_CELL) HB4xp67_ASAP7_75t_R
+set ::env(HOLD_CHAIN_STEP) {SS 70 FF 36}
+set ::env(HOLD_BUFFER_PATTERN) {^hold(_chain)?[0-9]+$}
 set ::env(HOLD_BUFFER_BUDGET) 8
 set ::env(PORT_BUFFER_CELL) BUFx2_ASAP7_75t_L
 
