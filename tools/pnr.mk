@@ -92,7 +92,7 @@ PORT_STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 PORT_STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(PNR_BUILD)/rxb_port/final.gds: $(PNR_BUILD)/rxb_port/final.def
+$(PNR_BUILD)/rxb_port/final.gds: $(PNR_BUILD)/rxb_port/final.def $(PNR_BUILD)/rxb_port/final.odb
 	@echo "pnr: rxb_port final.gds"
 	mkdir -p $(PORT_STREAM_DIR)
 	cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(PORT_STREAM_DIR)/platform.lyt
@@ -123,15 +123,81 @@ $(PNR_BUILD)/rxb_port/rxb_port_%.lib: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SD
 		flow/rxb_port/setup.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/timing_model.tcl,model_$*,MODEL_CORNER=$*)
 
-# top, on the abstract and timing view of the placed partition
-$(PNR_BUILD)/rxb_top/1_floorplan.odb: $(PNR_BUILD)/rxb_top/synth.v $(PNR_SDC_DIR)/rxb_top.func.sdc \
-		$(PNR_BUILD)/rxb_port/rxb_port.lef $(PNR_BUILD)/rxb_port/rxb_port_slow.lib \
+# top, on the abstract and timing views of the routed partition, so that a
+# new partition run places and routes the top again
+TOP_PORT_VIEWS := $(PNR_BUILD)/rxb_port/rxb_port.lef \
+	$(foreach corner,$(PORT_CORNERS),$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib)
+
+$(PNR_BUILD)/rxb_top/1_floorplan.odb: $(PNR_BUILD)/rxb_top/synth.v $(PNR_SDC_DIR)/rxb_top.func.sdc $(TOP_PORT_VIEWS) \
 		flow/rxb_top/setup.tcl flow/rxb_top/outline.tcl flow/rxb_top/floorplan.tcl flow/scan/swap.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/rxb_top/floorplan.tcl,1_floorplan)
 
 $(PNR_BUILD)/rxb_top/2_place.odb: $(PNR_BUILD)/rxb_top/1_floorplan.odb \
 		flow/rxb_top/setup.tcl flow/scan/stitch.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/place.tcl,2_place)
+
+.PHONY: cts-rxb_top grt-rxb_top route-rxb_top final-rxb_top gds-rxb_top
+
+cts-rxb_top: $(PNR_BUILD)/rxb_top/3_cts.odb
+grt-rxb_top: $(PNR_BUILD)/rxb_top/4_grt.odb
+route-rxb_top: $(PNR_BUILD)/rxb_top/5_route.odb
+final-rxb_top: $(PNR_BUILD)/rxb_top/final.odb
+gds-rxb_top: $(PNR_BUILD)/rxb_top/final.gds
+
+# clock trees, SRAM clock offset, then timing repair on them
+$(PNR_BUILD)/rxb_top/3_cts.odb: $(PNR_BUILD)/rxb_top/2_place.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
+		flow/rxb_top/setup.tcl flow/rxb_top/clock.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_top,flow/lib/cts.tcl,3_cts)
+	@grep -h "^clock:" $(PNR_BUILD)/rxb_top/3_cts.log || true
+	@cat $(PNR_BUILD)/rxb_top/3_cts.rpt
+
+# global routes, with repair on their wires
+$(PNR_BUILD)/rxb_top/4_grt.odb: $(PNR_BUILD)/rxb_top/3_cts.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
+		flow/rxb_top/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_top,flow/lib/global_route.tcl,4_grt)
+	@grep -h -A9 "GRT-0096" $(PNR_BUILD)/rxb_top/4_grt.log | grep "^Total" || true
+	@cat $(PNR_BUILD)/rxb_top/4_grt.rpt
+
+# detailed routes; the router's checker must end clean
+$(PNR_BUILD)/rxb_top/5_route.odb: $(PNR_BUILD)/rxb_top/4_grt.odb flow/rxb_top/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_top,flow/lib/route.tcl,5_route)
+	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_top/5_route.log | tail -4 || true
+
+# fill, checks, netlist and extracted parasitics
+$(PNR_BUILD)/rxb_top/final.odb: $(PNR_BUILD)/rxb_top/5_route.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
+		flow/rxb_top/setup.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_top,flow/lib/final.tcl,final)
+	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_top/final.log | tail -4 || true
+	@cat $(PNR_BUILD)/rxb_top/final.rpt
+
+$(PNR_BUILD)/rxb_top/final.def $(PNR_BUILD)/rxb_top/final.v $(PNR_BUILD)/rxb_top/final.spef: \
+		$(PNR_BUILD)/rxb_top/final.odb
+
+# Stream the top as the partition is streamed, and merge the partition's own
+# GDS into it. The SRAMs have no layout in the kit and stay empty cells, which
+# the merge is told to accept by name.
+TOP_STREAM_DIR := $(PNR_BUILD)/rxb_top/stream
+TOP_STREAM_LEFS := $(PORT_STREAM_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CURDIR)/$(PNR_BUILD)/rxb_port/rxb_port.lef
+TOP_STREAM_GDS := $(PORT_STREAM_GDS) $(CURDIR)/$(PNR_BUILD)/rxb_port/final.gds
+TOP_EMPTY_CELLS := fakeram_256x128
+
+$(PNR_BUILD)/rxb_top/final.gds: $(PNR_BUILD)/rxb_top/final.def $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_port/final.gds
+	@echo "pnr: rxb_top final.gds"
+	mkdir -p $(TOP_STREAM_DIR)
+	cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_STREAM_DIR)/platform.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_STREAM_DIR)/platform.lyt \
+	  --output $(TOP_STREAM_DIR)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) \
+	  --reference-dir $(CURDIR)/$(PNR_BUILD)/rxb_top
+	GDS_ALLOW_EMPTY="^($(TOP_EMPTY_CELLS))$$" \
+	klayout -zz -rd design_name=rxb_top -rd in_def=$(CURDIR)/$(PNR_BUILD)/rxb_top/final.def \
+	  -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(CURDIR)/$(TOP_STREAM_DIR)/klayout.lyt -rd out_file=$(CURDIR)/$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_BUILD)/rxb_top/final_gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/rxb_top/final_gds.log; exit 1; }
+	@if grep -q "^\[ERROR\]" $(PNR_BUILD)/rxb_top/final_gds.log; then \
+	  grep "^\[ERROR\]" $(PNR_BUILD)/rxb_top/final_gds.log | head; rm -f $@; exit 1; fi
+	@grep -h "GDS_ALLOW_EMPTY" $(PNR_BUILD)/rxb_top/final_gds.log || true
+	@echo "stream: $@"
 
 # pictures from the DEF, drawn by OpenROAD itself
 picture-rxb_port: $(PNR_BUILD)/rxb_port/2_place.odb
