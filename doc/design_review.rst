@@ -2,11 +2,13 @@
 Design review
 =============
 
-The table below lists every fault found in the plan, each with a case that
-shows it, its severity, the fix now in the specification, and the testbench
-run or flow run that checks the fix. Rows R1 to R10 were found before design
-work. Rows C1 to C6 were found later in the revised plan and changed its
-architecture. All sixteen held, and none was left without a fix.
+The table below lists every fault found in the plan and the design, each
+with a case that shows it, its severity, the fix now in the specification,
+and the testbench run or flow run that checks the fix. Rows R1 to R10 were
+found before design work. Rows C1 to C6 were found later in the revised plan
+and changed its architecture, and all six are fixed in the design. Rows R11
+to R14 were found while the design was built and laid out. Every row has a
+fix.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +86,10 @@ architecture. All sixteen held, and none was left without a fix.
      - A 35 × 141 µm partition at 58% reaches 63.5% once its 3,900 flops
        are swapped to SDFHx1 (273 µm² more).
      - medium
-     - The partition is sized with every flop as SDFHx1 and the clock gates
-       in: 38 × 144 µm, and an outline of about 452 × 150 µm.
-     - floorplan check, partition placement
+     - The partition is sized from its synthesized cells with every flop as
+       SDFHx1 and the clock gates in: a core of 21.816 × 175.77 µm at 57.9%,
+       in a 548.694 × 182.898 µm outline (specification, Die outline).
+     - floorplan check, runs r01 and r04
    * - R9
      - With ``sb_*`` on the east edge, P3's scoreboard pins sit 2 µm from the
        die edge and can be reached only from M6 and M7 over P3.
@@ -156,4 +159,44 @@ architecture. All sixteen held, and none was left without a fix.
      - high
      - The exchange side resets only after the core side has acknowledged,
        through a synchronizer, that its ports are closed.
-     - reset_x, with a core clock at 850 MHz
+     - reset_x (core clocks near 1,100 MHz; a stretched core clock is not
+       simulated)
+   * - R11
+     - The top's exchange logic reset as soon as the pipelined ``xrst_n``
+       arrived, while each port closed only after its handshake. In that
+       time a port could accept a word or a rectangle into logic that was
+       already in reset.
+     - high
+     - The top holds a reset request until every partition reports
+       ``sb_xreset``, drives the partitions' ``xrst_n`` from it, and resets
+       its own exchange logic only from the request and all four
+       acknowledgements together.
+     - reset_x (a 40-cycle pulse; a pulse of one ``xclk`` cycle is not
+       simulated)
+   * - R12
+     - Done marks reset to start row - 1. A row 64 or more ahead of that
+       mark gives a non-negative signed7 difference, so after a reset such
+       a row looked written before any write.
+     - high
+     - A valid bit per mark, cleared by the exchange reset and by the
+       writer's core reset, and set by the first completion word or
+       restore of its kind. The walker holds a word while its kind's bit is
+       clear.
+     - hold (the start row after a core reset; no run reads a row 64 ahead)
+   * - R13
+     - The partition's core-side inputs had a minimum input delay of
+       -250 ps against the mean clock arrival. No buffering closed that
+       hold window inside the setup window.
+     - medium
+     - The core-side inputs are timed against the partition's ``cclk`` pin
+       with a minimum of 0, so the partition covers its own tree
+       (specification, Partition port budgets).
+     - partition hold timing, not yet in the runs table
+   * - R14
+     - Turned (R90 and R270), the SRAM pairs left the router no access
+       point on any of their 4,662 signal pins.
+     - high
+     - The SRAMs stand upright in facing pairs (MY and R0) around 12 µm pin
+       channels, three pairs of an edge in one row, in the 3:1 outline
+       derived from the partition's cell area.
+     - runs r03 and r04

@@ -5,7 +5,7 @@ Integration notes
 ``rxb_top`` is the tile-column reference exchange of the 8K decoder. It
 connects to the four decoder cores, each on its own clock, to the video PLL's
 exchange clock, and to the fabric through an AHB-Lite slave. The block is a
-hard macro of about 452 × 150 µm. The core write ports and clock inputs are
+hard macro of 548.694 × 182.898 µm. The core write ports and clock inputs are
 on its north edge, the read ports and scan ports on its south edge, and the
 AHB-Lite slave on its west edge. Its behaviour at the ports is specified in
 the interface specification, and its design in the specification.
@@ -42,17 +42,21 @@ Resets
 ``xrst_n``, ``crst0_n`` to ``crst3_n`` and ``frst_n`` are active low. You
 may assert and release each of them at any time, and in any order or
 overlap, because each is synchronized inside in its own domain and the
-partitions sequence their ports by handshake. You must meet two
+partitions sequence their ports by handshake. You must meet these
 requirements:
 
 * Every clock runs while any reset is asserted, including the clock of a core
   that is not used. A partition cannot close or reopen its ports without both
   its clocks.
-* Each reset stays asserted for at least 10 cycles of the slowest clock that
-  it reaches (``xclk`` or a core clock for ``xrst_n`` and ``crst{k}_n``,
-  ``fclk`` for ``frst_n``). The handshake of the exchange reset takes about
-  four cycles of each of ``xclk`` and the core clock, and a shorter pulse
-  can be missed on one side.
+* At power-up, ``crst0_n`` to ``crst3_n`` are asserted together with
+  ``xrst_n``. A partition's ports do not open after ``xrst_n`` alone until
+  its core side has been reset once.
+* ``crst{k}_n`` stays asserted for at least 10 cycles of the slower of
+  ``xclk`` and ``cclk{k}``, and ``frst_n`` for at least 10 ``fclk`` cycles.
+
+An ``xrst_n`` pulse that spans one rising edge of ``xclk`` resets the whole
+exchange, because the top holds the reset request until every partition has
+closed its ports.
 
 An exchange reset alone discards the words and reads in flight, and a core
 reset alone discards that core's progress, as the specification describes
@@ -70,7 +74,9 @@ each core must:
 * write each kind's completion word last,
 * keep fewer than 128 rectangles accepted between a position word and its
   release,
-* hold valid and the payload until each transfer.
+* hold valid and the payload until each transfer,
+* after an exchange reset, rewrite the rows it cannot confirm as written and
+  reissue every rectangle whose ``rd_last`` it has not seen.
 
 Tie-offs
 ========

@@ -42,7 +42,8 @@ In this table k runs from 0 to 3.
      - in
      - 1
      - ``xclk``
-     - exchange reset, active low, synchronized inside
+     - exchange reset, active low, synchronized inside and held until
+       every partition has closed
    * - ``crst{k}_n``
      - in
      - 1
@@ -117,7 +118,7 @@ In this table k runs from 0 to 3.
      - in
      - 8
      - ``fclk``
-     - byte address, bits 1 and 0 ignored
+     - byte address, bits 1 and 0 select the lanes of a narrow write
    * - ``htrans``
      - in
      - 2
@@ -132,7 +133,7 @@ In this table k runs from 0 to 3.
      - in
      - 3
      - ``fclk``
-     - transfer size, word or narrower
+     - transfer size: byte, halfword or word
    * - ``hwdata``
      - in
      - 32
@@ -200,7 +201,8 @@ reads edge k side ``e``.
      - in
      - 1
      - ``xclk``
-     - exchange reset, already synchronous to ``xclk``
+     - exchange reset from the top's reset request, already synchronous to
+       ``xclk``
    * - ``crst_n``
      - in
      - 1
@@ -208,9 +210,9 @@ reads edge k side ``e``.
      - core reset, synchronized inside with two ``cclk`` flops
    * - ``wr_valid``, ``wr_ready``, ``wr_data``, ``wr_tag``
      - in, out, in, in
-     - 1, 1, 128, 16
+     - 1, 1, 120, 16
      - ``cclk``
-     - write port
+     - write port, word bits 119 to 0
    * - ``rq_valid``, ``rq_ready``, ``rq_rect``
      - in, out, in
      - 1, 1, 26
@@ -218,9 +220,9 @@ reads edge k side ``e``.
      - read request port
    * - ``rd_valid``, ``rd_ready``, ``rd_data``, ``rd_last``
      - out, in, out, out
-     - 1, 1, 128, 1
+     - 1, 1, 120, 1
      - ``cclk``
-     - read data port
+     - read data port, word bits 119 to 0
    * - ``{g}_wr_valid``
      - out
      - 1
@@ -291,6 +293,11 @@ reads edge k side ``e``.
      - 7
      - ``xclk``
      - done mark, loop-filtered kind
+   * - ``{g}_done_valid``
+     - in
+     - 2
+     - ``xclk``
+     - the marks are valid: bit 0 reconstructed, bit 1 loop-filtered
    * - ``sb_pos_valid``
      - out
      - 1
@@ -331,6 +338,12 @@ reads edge k side ``e``.
      - 1
      - ``xclk``
      - core reset, synchronized into ``xclk``
+   * - ``sb_xreset``
+     - out
+     - 1
+     - ``xclk``
+     - the exchange side is in reset, entered after the core side has
+       closed its ports
    * - ``sb_err_tag``
      - out
      - 1
@@ -367,8 +380,9 @@ Every ``wb_``, ``eb_`` and ``sb_`` output of the partition and every
 core-side output comes straight from a flop. The top drives the partition's
 inputs from flops. ``scan_out`` is tied low in the RTL and is driven by the
 chains once they are stitched. At the top, P0's ``wb_`` and P3's ``eb_``
-inputs are tied low, including their ready and marks, and their outputs are
-left open.
+inputs are tied low, including their ready, marks and mark valid bits, and
+their outputs are left open. The top connects bits 119 to 0 of ``wr{k}_data``
+and ``rd{k}_data`` to partition k.
 
 Transfer rules
 ==============
@@ -413,8 +427,8 @@ Scoreboard interface
 --------------------
 
 ``sb_pos_valid``, ``sb_err_tag`` and ``sb_err_rect`` are one-cycle pulses.
-``sb_stall``, ``sb_crst`` and ``sb_status`` are levels, sampled by the top
-each cycle. ``sb_lim_*`` are registered in the top and hold each writer's
+``sb_stall``, ``sb_crst``, ``sb_xreset`` and ``sb_status`` are levels,
+sampled by the top each cycle. ``sb_lim_*`` are registered in the top and hold each writer's
 limit as the specification's scoreboard rule defines it.
 
 AHB-Lite
@@ -424,9 +438,16 @@ A transfer starts in the address phase when ``hsel``, ``hready`` and
 ``htrans[1]`` (NONSEQ or SEQ) are high. The data phase follows in the next
 ``fclk`` cycle, in which ``hwdata`` is written or ``hrdata`` is driven.
 IDLE and BUSY transfers do nothing. ``hreadyout`` is always high and
-``hresp`` always OKAY. Bits 1 and 0 of ``haddr`` are ignored. A write
-narrower than a word is treated as a word write of ``hwdata``, so you should
-use word transfers only. A read has no side effect.
+``hresp`` always OKAY. A read always returns the whole word on ``hrdata``,
+from which the master takes the lanes it asked for, and has no side effect.
+
+A write narrower than a word updates only the byte lanes that ``hsize`` and
+``haddr[1:0]`` select, from the same lanes of ``hwdata``. A byte write
+selects lane ``haddr[1:0]``, and a halfword write lanes 1 and 0 or, with
+``haddr[1]`` high, lanes 3 and 2 (``haddr[0]`` is ignored). A transfer size
+above a word is taken as a word. The fields of each register below lie in
+lanes 0 and 1, so a write that selects neither changes nothing, and APPLY and
+SNAP start only on a write that selects lane 0.
 
 Register map
 ============
@@ -517,7 +538,7 @@ Outcomes where requests meet
        every read returns after exactly two cycles.
    * - read of a row still being written
      - The walker holds the word, and every word after it, until the done
-       mark of its kind reaches its row. A word of a row whose completion
+       mark of its kind is valid and reaches its row. A word of a row whose completion
        word has been written into the SRAM returns the written data. A word
        of a kind written after that kind's completion word is not covered:
        the read may return the old or the new data.
@@ -556,17 +577,19 @@ Outcomes where requests meet
        exactly once, either in the captured values or after the clear.
    * - ``xrst_n`` alone
      - Each core port closes once the partition has seen the reset, and no
-       transfer is accepted until it opens again. Every word and request in
-       flight in the exchange is discarded, positions and marks restart
-       from the start row, the shadow returns to its reset values, and each
-       core side replays its last marks and position before it opens. The
-       SRAM contents are kept. An apply or a snapshot in progress completes
-       after the reset.
+       transfer is accepted until it opens again. The top resets only after
+       every partition has closed, even after a pulse of one ``xclk``
+       cycle. Every word and request in flight in the exchange is
+       discarded, positions restart from the start row, every done mark
+       becomes invalid, the shadow returns to its reset values, and each
+       core side replays its last accepted marks and position before it
+       opens. The SRAM contents are kept. An apply or a snapshot in progress
+       completes after the reset.
    * - ``crst{k}_n`` alone
      - Partition k closes its ports, flushes its FIFOs, walker, pending
        queue and reads in flight, and opens again after the reset. The top
-       clears core k's position-valid bit and resets the marks of the sides
-       core k writes. The other partitions keep running, their writers wait
+       clears core k's position-valid bit and the valid bits of the marks of
+       the sides core k writes. The other partitions keep running, their writers wait
        for core k's next position, and their reads of core k's strips wait
        for its next completion words.
    * - ``frst_n`` alone
@@ -596,3 +619,7 @@ them gets undefined data or can deadlock the exchange.
   position word on.
 * A core keeps valid and the payload stable on ``wr_*`` and ``rq_*`` until
   the transfer.
+* After an exchange reset, a core rewrites the rows whose writes it cannot
+  confirm and reissues every rectangle whose ``rd_last`` it has not seen.
+  The exchange replays only the last accepted position and completion marks,
+  and words accepted but not yet written before the reset are lost.

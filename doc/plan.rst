@@ -78,7 +78,9 @@ Parameter
 ---------
 
 ``FIFO_DEPTH`` (N) of ``rxb_port`` sets the depth of all three FIFOs. It is
-10, and 8 to 12 are legal. Each FIFO pointer is a 5-bit reflected Gray code
+12, and 8 to 12 are legal. Of the legal depths, 12 comes nearest to the cell
+estimate of the partition and gives the rd FIFO the most room against the
+pointer round trip (run r01). Each FIFO pointer is a 5-bit reflected Gray code
 that uses the central 2N codes of the 32-code sequence: its binary index
 counts from 16-N to 15+N and wraps back to 16-N, and the two ends of that
 range differ in one bit. A pointer resets to the Gray code of 16-N. Full and
@@ -93,8 +95,9 @@ Words
 
 A word is 128 bits wide and carries 12 samples of 10 bits. Lane i occupies
 bits 10i+9 to 10i (i = 0 to 11). The exchange stores and moves only bits 119
-to 0. Bits 127 to 120 are ignored on ``wr_data``, are zero on ``rd_data``, and
-are written as zero into the SRAMs.
+to 0, so the partition's ``wr_data`` and ``rd_data`` are 120 bits wide. The
+top ignores bits 127 to 120 of ``wr{k}_data``, drives bits 127 to 120 of
+``rd{k}_data`` low, and writes them as zero into the SRAMs.
 
 Slot layout
 -----------
@@ -227,8 +230,8 @@ Read
 
 The walker issues a word only when the rd FIFO has a free entry, counting the
 words already between X0 and X3. Because the issue-to-write path therefore
-sits inside the FIFO's refill loop, it must stay at the 4 X shown here, or a
-FIFO of 10 no longer sustains one word per core cycle. A word that is not
+sits inside the FIFO's refill loop, it must stay at the 4 X shown here for
+the FIFO to sustain one word per core cycle. A word that is not
 read (absent neighbor, row past the plane) travels the same stages without a
 gap request. The walker also holds a word that the read-after-write rule
 below does not yet allow, and every word after it.
@@ -364,9 +367,8 @@ The entry at the front of the queue goes out on ``sb_pos_valid``, ``sb_pos_row``
 accepted before it has been issued.
 
 The comparison is modulo 256, so it holds only while a position word sees
-fewer than 128 rectangles accepted after it before it is released. A position
-word that waits long behind stalled data words while its core keeps reading
-can exceed that.
+fewer than 128 rectangles accepted after it before it is released (see
+Limitations).
 
 Read-after-write hold
 =====================
@@ -374,11 +376,13 @@ Read-after-write hold
 The scoreboard limits writers only, so a reader also needs to know what has
 been written. For each side the top keeps two done marks (7-bit rows),
 ``done_recon`` and ``done_filt``, each holding the newest row for which that
-kind's completion word has reached the SRAM. The reading partition receives the
-marks of the sides it reads on ``{g}_done_recon`` and ``{g}_done_filt``,
-registered at both ends. A word of row R and kind K leaves the walker only
-when signed7(done_K - R) >= 0. Until then the walker stops at that word, and
-the words after it wait too. Zero words are not held.
+kind's completion word has reached the SRAM, and a valid bit for each. The
+reading partition receives the marks of the sides it reads on
+``{g}_done_recon`` and ``{g}_done_filt`` and the valid bits on
+``{g}_done_valid`` (bit 0 reconstructed, bit 1 loop-filtered), registered at
+both ends. A word of row R and kind K leaves the walker only when the valid
+bit of kind K is set and signed7(done_K - R) >= 0. Until then the walker
+stops at that word, and the words after it wait too. Zero words are not held.
 
 A mark follows the SRAM write of the completion word, not its acceptance.
 Earlier words of the same side may still wait in held entries at that point,
@@ -386,19 +390,48 @@ so the top keeps the new mark pending (one per kind) and applies it in the
 first cycle that ends with all three of the side's held entries empty.
 
 The hold works only if the core writes each completion word after all other
-words of its kind, row and strip. An exchange reset sets every mark to start
-row - 1, meaning that no row of the frame is written, and the marks of the
-sides that core k writes are also reset by core k's reset.
+words of its kind, row and strip.
+
+The valid bits of every side are cleared by the top's exchange reset, and
+those of the two sides that core k writes also by core k's reset (``sb_crst``
+of partition k), for as long as it lasts. A valid bit is set when the first
+completion word of its kind after the reset, or a restore of that kind (see
+Exchange reset alone), is applied. While a valid bit is clear the mark's row
+means nothing, so after any reset no row reads as written, whatever its
+distance from the start row. Partition 0's ``wb_done_valid`` and partition 3's
+``eb_done_valid`` are tied low, which holds nothing, because the words of an
+absent neighbor are zero words.
 
 Resets
 ======
 
 Every reset is active low and synchronous, and is synchronized in its own
-domain. At the top, ``xrst_n`` passes a 2-flop synchronizer and two more
-``xclk`` stages and then drives the partitions' ``xrst_n`` and the top's own
-exchange logic. ``frst_n`` passes a 2-flop synchronizer in ``fclk``. Each
+domain. ``frst_n`` passes a 2-flop synchronizer in ``fclk``. Each
 ``crst{k}_n`` goes raw to partition k, which synchronizes it into ``cclk``
-with two flops.
+with two flops. Every clock must run during any reset, including the clock of
+a core that is not used, because a partition closes and reopens its ports by
+a handshake between its two clocks.
+
+Exchange reset request
+----------------------
+
+At the top, ``xrst_n`` passes a 2-flop synchronizer and two more ``xclk``
+stages. The top's reset sequencer turns the result into a sticky reset
+request. The request is set whenever the pipelined reset is asserted, and it
+is held until every partition reports ``sb_xreset``, which means that its
+exchange side is in reset after its core side has closed its ports. The
+partitions' ``xrst_n`` is the inverted request, registered once for all four.
+
+The top's own exchange logic (scoreboard, bank sides with their arbiters,
+held entries and marks, and the exchange registers) is reset by the request
+and all four acknowledgements together, also through a register. The top
+therefore goes into reset only after every port has closed, and it leaves
+reset first, on the edge at which the partitions' ``xrst_n`` rises. The
+partitions' exchange sides follow later, and their ports open after that.
+
+Because the request is held, an ``xrst_n`` pulse of a single ``xclk`` cycle
+still resets every partition and the top. Because all flops of the top reset
+synchronously, its reset can last as little as one ``xclk`` cycle.
 
 Close and acknowledge
 ---------------------
@@ -419,10 +452,11 @@ has three states:
      - Ports and outputs
      - Leaves when
    * - CLOSED
-     - ``wr_ready``, ``rq_ready`` and ``rd_valid`` low, core-side FIFO
-       pointers held at reset, ``c_closed`` = 1
-     - the synchronized core reset and the synchronized ``x_closing`` are
-       both deasserted, to WAIT
+     - ``wr_ready``, ``rq_ready`` and ``rd_valid`` low, ``c_closed`` = 1.
+       Once the exchange side is seen in reset, the core-side FIFO pointers
+       are flushed.
+     - the pointers have been flushed, and the synchronized core reset and
+       the synchronized ``x_closing`` are both deasserted, to WAIT
    * - WAIT
      - ports still closed, ``c_closed`` = 0
      - synchronized ``x_running`` high and restore entries (if any) written,
@@ -435,24 +469,33 @@ has three states:
 The core side enters CLOSED from any state. ``x_reset``, the synchronized
 ``c_closed``, resets the partition's exchange side: the walker, write
 controller, aligner, exchange-side FIFO pointers, pending queue and
-read-return tracking. ``x_running`` is ``!x_reset`` registered. The exchange
-side thus goes into reset after the core side's ports are closed, and comes
-out of it before they open again.
+read-return tracking. ``x_running`` is ``!x_reset`` registered, and
+``sb_xreset`` is ``x_reset`` registered. The exchange side thus goes into
+reset after the core side's ports are closed, and comes out of it before they
+open again. A partition held in its core reset acknowledges an exchange reset
+on its own.
+
+The core side trusts a low synchronized ``x_running`` only after 16 core
+cycles in CLOSED outside its own core reset. That is longer than the round
+trip of ``c_closed`` to the exchange side and of ``x_running`` back, so a
+``x_running`` that is stale from before the close cannot flush the pointers
+under a running exchange side. The 16 cycles are counted by a shift register,
+which needs no reset of its own but is cleared only by the core reset or an
+open port. The core resets must therefore be asserted at power-up together
+with ``xrst_n``.
 
 Exchange reset alone
 --------------------
 
-``xrst_n`` resets the whole exchange domain. The top's exchange logic resets
-as soon as the pipeline delivers the reset: positions, marks, limits, held
-entries, stall counters, sticky errors and the geometry shadow go to their
-reset values. Each partition closes its ports, resets its exchange side, and
-reopens. Every word and request in flight in the exchange is discarded: a
-write not yet in an SRAM is lost, and a rectangle not fully returned returns
-no more words. The SRAM contents are kept. Note that the top's exchange logic
-is already in reset while the partitions close. Until a port has closed, a few
-core cycles later, it can still accept words and rectangles, which are
-discarded like the rest, and the read words it delivers in that time are not
-defined. The shadow returns to its reset geometry (height 68, width 30, start row 0, all cores enabled), and an apply
+``xrst_n`` resets the whole exchange domain in the order given above. Each
+partition closes its ports and resets its exchange side, and then the top's
+exchange logic resets: positions, limits, held entries, stall counters,
+sticky errors and the geometry shadow go to their reset values, and every
+done mark becomes invalid. Every word and request in flight in the exchange
+is discarded: a write not yet in an SRAM is lost, and a rectangle not fully
+returned returns no more words. No port accepts a transfer while the top is
+in reset. The SRAM contents are kept. The shadow returns to its reset
+geometry (height 68, width 30, start row 0, all cores enabled), and an apply
 in progress completes after the reset.
 
 Because the cores are not reset, they go on where they were, typically rows
@@ -467,9 +510,11 @@ FIFO a restore entry for each valid mark, and then, if valid, the last
 position as an ordinary position word with the stamp ``rq_count``, which is 0
 at that point. Restore entries carry the FIFO entry's internal flag bit. At
 the head, the write controller sends each as a mark-only request to its
-strip's gap (``{g}_wr_mark`` high with
-``{g}_wr_valid`` low), which the top takes at once and which sets its done
-mark directly.
+strip's gap (``{g}_wr_mark`` high with ``{g}_wr_valid`` low), which the top
+takes at once and which sets its done mark and valid bit. A writer that holds
+no valid mark leaves the side invalid, so its neighbor's reads wait for its
+first completion word after the reset. The replay restores the last accepted
+marks and position, not the last written ones (see Limitations).
 
 Core reset alone
 ----------------
@@ -478,11 +523,11 @@ Core reset alone
 exchange side: its FIFOs, walker, pending queue and the reads in flight are
 flushed, and a read that returns after the reset is ignored. ``sb_crst``,
 the synchronized core reset in ``xclk``, tells the top, which holds v_k at 0,
-p_k at the start row, and the marks of the two sides that core k writes at
-start row - 1 while it is high. Writes already taken by the top (held
+p_k at the start row, and the valid bits of the marks of the two sides that
+core k writes at 0 while it is high. Writes already taken by the top (held
 entries) are completed. The neighbors' writers wait until core k posts a
 position again, and their reads of core k's strips wait until core k writes
-those rows again.
+a completion word of that kind again.
 
 Fabric reset alone
 ------------------
@@ -519,35 +564,31 @@ interface specification (Register map).
 Floorplan
 =========
 
-The die is about 452 × 150 µm, a 3:1 rectangle. The partitions stand as
+The die is 548.694 × 182.898 µm, a 3:1 rectangle. The partitions stand as
 full-height columns in core order from west to east, and a bank group fills
-each gap between two of them. Writes enter from the north, reads leave to the south,
-and the AHB-Lite slave sits on the west edge.
-
-Partition size
---------------
-
-A partition's area is derived from its cells, counting every flop as an SDFHx1
-(the scan swap comes after the floorplan) and including the clock gates. The
-estimate is about 3,135 µm² of cells, from the planned 24,000 cells, to be
-replaced by the first synthesis figure. At 58% utilization that needs
-3,135 / 0.58 = 5,405 µm². A column of 144 µm height then needs
-5,405 / 144 = 37.5 µm, so a partition is 38 × 144 µm (5,472 µm², 57.3%).
+each gap between two of them. Writes enter from the north, reads leave to the
+south, and the AHB-Lite slave sits on the west edge.
 
 Gaps
 ----
 
 Each gap holds the six SRAMs of one edge. ``fakeram_256x128`` is 16.72 µm
-wide and 84 µm high upright. Bank i of side ``w`` and bank i of side ``e``
-form a pair. One is placed R90 and the other R270, so their pin edges look at
-each other across a 12 µm pin channel. Turned, an SRAM is 84 µm wide and 16.72 µm
-high, so:
+wide and 84 µm high, with its pins on one long edge. Bank i of side ``w`` and
+bank i of side ``e`` form a pair. Both stand upright, side ``e`` mirrored
+(MY, pins east) and side ``w`` as drawn (R0, pins west), so their pin edges
+look at each other across a 12 µm pin channel. The three pairs of an edge
+stand back to back in one row across the middle of the die's height, and the
+gap is therefore
 
-* a pair is 16.72 + 12 + 16.72 = 45.44 µm high,
-* three pairs are 3 × 45.44 = 136.32 µm high, which leaves 144 - 136.32 =
-  7.68 µm, split into two spaces of 3.84 µm between the pairs,
-* the gap is 6 + 84 + 6 = 96 µm wide, 84 µm of SRAM column between two side
-  channels of 6 µm.
+  2 × 6 + 3 × (2 × 16.72 + 12) = 148.32 µm
+
+wide: three pairs with their pin channels between two side channels of 6 µm.
+The SRAM row runs from y = 49.44 to 133.44 µm.
+
+The planned arrangement turned each pair R90 and R270 to stack the three pairs
+in the gap's height. Turned, no SRAM signal pin could be reached by the router
+(run r03), so the SRAMs stand upright. Their M4 supply stripes then run east
+to west like M6, and each SRAM gets M5 straps that join M4 to M6 (run r04).
 
 The pin channel holds the two banks' arbiters, held entries, request muxes
 and the buffers their inputs need. Each side's 3:1 return mux is placed in the
@@ -556,35 +597,77 @@ scoreboard slice that computes a writer's limit sits next to that writer's
 ``sb_`` pins, in the side channel to its west (the west channel for P0). No
 plain channel is wider than 12 µm.
 
+Partition size
+--------------
+
+A partition's area is derived from its cells, counting every flop as an SDFHx1
+(the scan swap comes after the floorplan) and including the clock gates. At
+``FIFO_DEPTH`` 12 that is 2,220.3 µm² (run r01), and at 58% utilization the
+partition needs A = 2,220.3 / 0.58 = 3,828.1 µm² of core. Its height follows
+from the die outline below, and its width is A divided by that height.
+
+Die outline
+-----------
+
+The outline is derived so that the die is exactly three times as wide as it
+is high. With the partition core height h, a margin m = 0.54 µm around each
+partition core, and north and south strips of S = 3.024 µm, the die height is
+h + 2m + 2S. The die width is the west channel (10.032 µm), four partitions of
+A / h + 2m, three gaps of 148.32 µm and the east strip (about 2 µm). Setting
+the width to three times the height gives h = 175.69 µm, which is rounded up
+to 651 rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Value
+   * - partition core
+     - 21.816 × 175.77 µm (3,828.1 / 175.77 = 21.78 µm, rounded up to
+       sites), 57.9% utilization
+   * - partition die
+     - 22.896 × 176.85 µm
+   * - die height
+     - 176.85 + 2 × 3.024 = 182.898 µm
+   * - die width
+     - 3 × 182.898 = 548.694 µm
+   * - die area
+     - 548.694 × 182.898 = 100,356 µm²
+
+The west edges of P0 to P3 lie at x = 10.032, 181.248, 352.464 and
+523.680 µm, and the east strip takes the remaining 2.118 µm. The die area,
+100,356 µm², is a target of the block (see Targets). Because the SRAM row is
+only 84 µm high, the 3:1 outline leaves about 40,000 µm² of the gaps above
+and below it empty (run r04).
+
 Outline
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 22 26 52
 
    * - Region
      - Size (µm)
      - Contents
    * - west channel
-     - 10 × 150
+     - 10.032 × 182.898
      - AHB-Lite slave, snapshot and transfer registers, ``fclk`` tree, AHB
        port buffers
    * - P0 to P3
-     - 38 × 144 each
+     - 22.896 × 176.85 each
      - ``rxb_port``, full-height columns
    * - gaps G0 to G2
-     - 96 × 144 each
-     - bank group of edge e: three facing SRAM pairs, two side channels
+     - 148.32 × 176.85 each
+     - bank group of edge e: one row of three facing SRAM pairs, two side
+       channels
    * - north and south strips
-     - full width × 3
+     - full width × 3.024
      - buffers for the core ports, the clock and reset inputs
    * - east strip
-     - 2 × 150
+     - 2.118 × 182.898
      - tie cells of P3's unused east interface
-
-The width is 10 + 4 × 38 + 3 × 96 + 2 = 452 µm and the height
-3 + 144 + 3 = 150 µm.
 
 The floorplan script finds the partition pins by query. It puts ``wr_*`` and
 ``cclk`` along the north edge over the write FIFO, ``rq_*``, ``rd_*`` and the
@@ -592,19 +675,6 @@ scan ports along the south edge, ``wb_*`` and ``sb_*`` along the west edge,
 and ``eb_*`` along the east edge, each level with the channel it serves. The
 top ties off P0's west and P3's east bank interfaces. Routing uses M1 to M5
 inside the partitions and M1 to M7 at the top.
-
-Fallback
---------
-
-The first floorplan run must show that M5 reaches the turned SRAMs' M4 pins,
-and that M6 joins their supply stripes, which run vertically once turned.
-Should either fail, the SRAMs are placed upright in a single row per gap, and
-the die grows to about 500 × 167 µm. At the same cell area, a partition
-height of 161 µm gives 5,405 / 161 = 33.6, so partitions of 34 × 161 µm.
-The gaps then get (501 - 10 - 4 × 34 - 2) / 3 = 117.7 µm each. Six upright
-SRAMs take 6 × 16.72 = 100.32 µm of that, and the arbiters use the 77 µm of
-gap height above or below the row. The run record states which outline was
-taken and why.
 
 Clocking
 ========
@@ -638,113 +708,126 @@ arrive within 420 ps of each other.
 Partition port budgets
 ----------------------
 
-The top's port budgets count from the mean clock arrival. Inputs have 410 ps
-outside on ``wr*`` and 365 ps on ``rq*`` and ``rd{k}_ready``, and outputs 455
-ps on ``rd*``, ``wr{k}_ready`` and ``rq{k}_ready``. Between a top port and the
-partition pin the top adds only a port buffer in the 3 µm strip and its
-wire, which is allowed 20 ps. The partition's core-side budgets, counted from
-its own mean clock arrival, are therefore:
+The top's port budgets on the core side count from the ``cclk{k}`` edge at
+its own port, because ``cclk{k}`` reaches no register of the top. Inputs have
+410 ps outside on ``wr*`` and 365 ps on ``rq*``, ``rd{k}_ready`` and
+``crst{k}_n``, and outputs 455 ps on ``rd*``, ``wr{k}_ready`` and
+``rq{k}_ready``. Between a top port and the partition pin the top adds only a
+port buffer in the 3 µm strip and its wire, which is allowed 20 ps.
+
+The top gives the partition's core-side inputs data that may change at the
+``cclk`` edge at its own port. The partition's ``cclk`` tree therefore lies
+inside the hold window of these inputs, and the partition covers it. Its
+core-side inputs are timed against its ``cclk`` pin, with no reference to the
+tree, so hold sees the real insertion at every corner. Timed against the
+mean arrival instead, they would need a minimum input delay of -250 ps, which
+no buffering closed inside the setup window. The core-side outputs carry the
+250 ps tree in their budget, because at the top the partition's insertion
+adds to the clock-to-output (see Clocking), and they are timed against the
+mean arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 36 16 14 34
 
    * - Ports
-     - Budget
+     - Reference
+     - Min, max (ps)
      - Derivation
    * - ``wr_valid``, ``wr_data``, ``wr_tag`` in
-     - 430 ps
+     - ``cclk`` pin
+     - 0, 430
      - 410 + 20
-   * - ``rq_valid``, ``rq_rect``, ``rd_ready`` in
-     - 385 ps
+   * - ``rq_valid``, ``rq_rect``, ``rd_ready``, ``crst_n`` in
+     - ``cclk`` pin
+     - 0, 385
      - 365 + 20
    * - ``rd_valid``, ``rd_data``, ``rd_last``, ``wr_ready``, ``rq_ready``
        out
-     - 725 ps
+     - mean arrival
+     - 0, 725
      - 455 + 20 + 250
 
-The output budget also carries the 250 ps ``cclk`` tree, because at the top
-the partition's insertion adds to the clock-to-output (see above). For hold,
-the top's minimum input delay of 0 ps reaches the partition's registers
-ahead of their clock. The partition's minimum input delay on these ports is
-therefore the strip's shortest delay (about 10 ps) less the partition's ``cclk``
-insertion at that corner, taken from its built tree, and the partition adds
-the hold delay itself.
+``crst_n`` is asynchronous to ``cclk``. Its path to the first synchronizer
+stage is also bounded by one ``cclk`` period, and its hold check is dropped.
 
 The partition's ``xclk`` ports (``wb_``, ``eb_``, ``sb_``) are flop to flop
-with the top. Every output comes straight from a flop and every input is
-captured in a flop, so each interface splits the 842 ps cycle between the
-top (outside) and the partition. The partition keeps the rest less the
-25 ps setup uncertainty.
+with the top, on an ``xclk`` tree balanced across both levels and timed
+against the mean arrival. Every output comes straight from a flop and every
+input is captured in a flop, so each interface splits the 841.75 ps cycle
+between the top (outside) and the partition, which keeps the rest less the
+25 ps setup uncertainty. Inputs from the top's flops have a minimum delay of
+25 ps, the fastest clock-to-output at FF, and outputs a minimum of 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 10 10 52
+   :widths: 24 8 10 10 48
 
    * - Interface
      - Dir
-     - Outside
-     - Budget
+     - Outside (ps)
+     - Partition (ps)
      - Reason for the split
    * - bank request (``{g}_wr_*`` except ready, ``{g}_rd_valid``,
        ``{g}_rd_bank``, ``{g}_rd_row``)
      - out
-     - 65%
-     - 547 ps
+     - 600
+     - 216.5
      - The top needs most of the cycle: the wire across the side channel to
        the pin channel, the grant, the request muxes, the buffers to 138
        SRAM inputs, and the SRAM's setup against its early clock. The
        partition drives the pin from its request register.
    * - read data (``{g}_rd_data``)
      - in
-     - 60%
-     - 505 ps
-     - The SRAM's clock-to-output and the 3:1 return mux take the top's
-       share. The partition captures at the pin.
-   * - write ready (``{g}_wr_ready``)
+     - 550
+     - 266.5
+     - The SRAM's clock-to-output (218 ps typical, with 10% added) and the
+       3:1 return mux take the top's share. The partition captures at the
+       pin.
+   * - write ready, done marks and their valid bits (``{g}_wr_ready``,
+       ``{g}_done_recon``, ``{g}_done_filt``, ``{g}_done_valid``)
      - in
-     - 30%
-     - 253 ps
-     - A flop in the pin channel and its wire. In the partition the ready
-       decides whether the request register takes the next entry, which
-       fans out to 150 flops and pops the wr FIFO.
-   * - done marks (``{g}_done_recon``, ``{g}_done_filt``)
-     - in
-     - 50%
-     - 421 ps
-     - A flop on each side and only wire between them.
+     - 300
+     - 516.5
+     - A flop in the top and its wire. In the partition the ready decides
+       whether the request register takes the next entry, which fans out to
+       150 flops and pops the wr FIFO, and the marks meet the walker's
+       signed compare.
    * - scoreboard out (``sb_pos_*``, ``sb_stall``, ``sb_crst``,
-       ``sb_err_*``, ``sb_status``)
+       ``sb_xreset``, ``sb_err_*``, ``sb_status``)
      - out
-     - 60%
-     - 505 ps
+     - 400
+     - 416.5
      - The positions travel to the neighbors' scoreboard slices, up to one
        partition and one gap away. The partition drives from flops.
    * - scoreboard in (``sb_lim_*``, ``sb_nbr_*``)
      - in
-     - 40%
-     - 337 ps
+     - 400
+     - 416.5
      - The registered limit has a short wire to the pins. In the partition
        it meets the head's signed compare, which gates the FIFO pop and the
        request register.
    * - ``xrst_n``
      - in
-     - 50%
-     - 421 ps
-     - The last stage of the top's reset pipeline to ``x_closing``.
+     - 400
+     - 416.5
+     - The register of the top's reset sequencer to ``x_closing``.
 
 ``sb_nbr_west`` and ``sb_nbr_east`` are tied at the top and meet their
-budget with no logic. ``crst_n`` enters the partition's synchronizer with the
-top's strip buffer only and is given half the ``cclk`` period outside
-(455 ps). In ``shift`` the scan ports are given half the 10 ns period outside.
+budget with no logic. The scan ports are given 400 ps outside at the top in
+``func`` and 3,000 ps in ``shift``. In the partition, ``scan_in`` has 420 ps
+(3,020 ps in ``shift``) with a minimum of 0, the ``cclk`` chains' inputs
+against the pin like the other core-side inputs, and ``scan_out`` has 420 ps
+on the ``xclk`` chains and 670 ps on the ``cclk`` chains (3,020 and 3,270 ps
+in ``shift``).
 
 Power
 =====
 
 In a partition the supply runs on M1 and M2 rails and M5 straps, and the
 partition's supply pins are on M5. Over the whole die the top adds M6 and M7
-straps, which connect down to the partitions' M5 pins and to the M4 stripes of
-the SRAMs, and its feed points follow a realistic bump pitch. Each SRAM is counted at 2 mW, so the 18 SRAMs draw
+straps, which connect down to the partitions' M5 pins and, through M5 straps
+over each SRAM, to the SRAMs' M4 stripes, and its feed points follow a realistic bump pitch. Each SRAM is counted at 2 mW, so the 18 SRAMs draw
 36 mW. The SRAM model has a typical corner only, so every power and IR figure
 that includes it is an estimate. The 3% static drop of each rail is shared
 out between the levels because their drops add: 0.5% is allowed in a partition
@@ -825,6 +908,8 @@ FF, in both modes.
      - 3% per rail: 0.5% partition, 2.5% top, 2 mW per SRAM
    * - partition utilization
      - 58% after the scan swap
+   * - die area
+     - 100,356 µm², 548.694 × 182.898 µm (3:1), derived in Die outline
    * - read latency
      - 22 core cycles, request accepted to first ``rd_valid``, uncontended
    * - read round trip
@@ -832,6 +917,26 @@ FF, in both modes.
    * - throughput
      - 1,000 write words and 1,000 read words per 1,000 core cycles on the
        weakest port, with neighbors within three rows
+
+Limitations
+===========
+
+The exchange is built with these known limits:
+
+* A position word is released correctly only while fewer than 128
+  rectangles are accepted between its acceptance and its release, because
+  the stamp is compared modulo 256 (see Position release).
+* After an exchange reset the core side replays the last accepted position
+  and completion marks, not the last written ones. Words accepted but not yet
+  written into an SRAM before the reset are lost. The core must rewrite the
+  rows that it cannot confirm as written and reissue every rectangle whose
+  ``rd_last`` it has not seen.
+* A new exchange reset request that arrives while all four partitions still
+  acknowledge the previous one is taken as acknowledged at once. The top
+  then resets for one cycle, and the partitions see an ``xrst_n`` pulse that
+  their core clocks can miss. No port is open at that time and the FIFOs are
+  already flushed, so nothing should be lost, but this case rests on
+  reasoning and has not been simulated.
 
 Model-checking results
 ======================

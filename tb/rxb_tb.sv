@@ -545,6 +545,29 @@ module rxb_tb;
     if (hresp !== 1'b0) fail($sformatf("AHB %02h: hresp %0b", address, hresp));
   endtask
 
+  // transfer a byte or halfword, with the data on the lanes that the address selects
+  task automatic ahb_narrow(logic [7:0] address, logic [2:0] size, bit write, logic [31:0] write_data,
+                            output logic [31:0] read_data);
+    @(posedge fclk);
+    #(AHB_DELAY);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    do @(posedge fclk); while (!hreadyout);
+    #(AHB_DELAY);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    haddr = 8'($urandom);
+    hwdata = write ? write_data : 32'($urandom);
+    do @(posedge fclk); while (!hreadyout);
+    read_data = hrdata;
+    if (hresp !== 1'b0) fail($sformatf("AHB %02h size %0d: hresp %0b", address, size, hresp));
+  endtask
+
   task automatic ahb_write(logic [7:0] address, logic [31:0] value);
     logic [31:0] unused;
     ahb_transfer(address, 1'b1, value, unused);
@@ -2002,6 +2025,51 @@ module rxb_tb;
     ahb_write(GEOM_START, 32'h0000_0A35);
     ahb_expect(GEOM_START, 32'h0000_0F7F, 32'h0000_0A35, "GEOM_START pattern");
     note("geometry fields written and read");
+
+    // narrow writes change only the lanes that hsize and haddr select
+    begin
+      logic [7:0] geometry [2] = '{GEOM_SIZE, GEOM_START};
+      logic [31:0] fields [2] = '{32'h0000_3FFF, 32'h0000_0F7F};
+      logic [31:0] expected, lanes, data;
+      int width, offset;
+
+      for (int r = 0; r < 2; r++) begin
+        ahb_read(geometry[r], expected);
+        for (int size = 0; size < 2; size++) begin
+          width = 8 << size;
+          for (offset = 0; offset < 4; offset += width / 8) begin
+            lanes = 32'((64'd1 << width) - 1) << (8 * offset);
+
+            // invert every lane, so a lane written by mistake shows
+            data = ~expected;
+            ahb_narrow(geometry[r] + 8'(offset), 3'(size), 1'b1, data, value);
+            expected = (expected & ~lanes) | (data & lanes);
+            ahb_expect(geometry[r], '1, expected & fields[r],
+                       $sformatf("%02h after %0d-bit write at offset %0d", geometry[r], width, offset));
+
+            // random data on the selected lanes, the other lanes inverted
+            data = (32'($urandom) & lanes) | (~expected & ~lanes);
+            ahb_narrow(geometry[r] + 8'(offset), 3'(size), 1'b1, data, value);
+            expected = (expected & ~lanes) | (data & lanes);
+            ahb_narrow(geometry[r] + 8'(offset), 3'(size), 1'b0, '0, value);
+            check((value & lanes) === (expected & fields[r] & lanes),
+                  $sformatf("%02h: %0d-bit read at offset %0d gives %08h, expected %08h on lanes %08h", geometry[r],
+                            width, offset, value, expected & fields[r], lanes));
+            ahb_expect(geometry[r], '1, expected & fields[r],
+                       $sformatf("%02h after random %0d-bit write at offset %0d", geometry[r], width, offset));
+          end
+        end
+      end
+
+      // only byte lane 0 of APPLY starts an apply
+      for (offset = 1; offset < 4; offset++) begin
+        ahb_narrow(APPLY + 8'(offset), 3'd0, 1'b1, '1, value);
+        ahb_expect(APPLY, 32'h1, 32'h0, $sformatf("APPLY after a byte write of ones at offset %0d", offset));
+      end
+      ahb_narrow(APPLY + 8'd2, 3'd1, 1'b1, '1, value);
+      ahb_expect(APPLY, 32'h1, 32'h0, "APPLY after a halfword write of ones at offset 2");
+    end
+    note("byte and halfword writes changed only their lanes");
 
     // apply copies the geometry into the shadow
     apply_geometry('h55, 'h15, 9, 'hB);
