@@ -15,6 +15,11 @@ sdc = ["constraints/rxb_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/rxb_port.shift.sdc"]
 
+# The bench runs the partition where it stands in the top, whose SRAMs need
+# their model
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -228,3 +233,26 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["crst_n"]
+to = ["reset_ctrl.core_reset_sync.stage1"]
+reason = "the raw core reset enters through its own two-flop synchronizer on cclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset_ctrl.core_closed", "reset_ctrl.exchange_running", "reset_ctrl.exchange_closing", "reset_ctrl.core_reset"]
+reason = "levels of the reset handshake, each held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["wr_fifo.write_pointer.gray", "wr_fifo.read_pointer.gray", "rq_fifo.write_pointer.gray", "rq_fifo.read_pointer.gray", "rd_fifo.write_pointer.gray", "rd_fifo.read_pointer.gray"]
+gated_by = ["reset_ctrl.core_flush", "reset_ctrl.closed_to_exchange.stage2"]
+reason = "Gray pointers that change one bit a step; the second stage takes the side's own reset, which the reset handshake orders"
+
+[[crossing]]
+scheme = "qualified"
+from = ["wr_fifo.g_entry[*].value", "rq_fifo.g_entry[*].value", "rd_fifo.g_entry[*].value"]
+reason = "FIFO entries are read only once the synchronized write pointer has passed them, and stay unchanged until the synchronized read pointer frees them"
