@@ -941,8 +941,65 @@ The exchange is built with these known limits:
 Model-checking results
 ======================
 
-The results of the protocol models are recorded here once the models have
-run.
+Two Murphi models, run by ``make model`` outside CI, check the scoreboard
+protocol at a reduced size: rows modulo 16 with a ring of two slots (the
+rule becomes ``R - p <= 1``), stamps modulo 8, three cores. The model of the
+messages (``positions.m``) carries position words through each core's write
+FIFO and pending queue, the scoreboard with its valid bits, the done marks
+with their walker hold, a core reset and an exchange reset with the replay.
+The model of the pipeline (``sb_pipeline.m``) steps the scoreboard path one
+exchange cycle at a time, from the release of a position to the SRAM write
+and the done mark, with a core reset in four phases. What each model leaves
+out is listed in its own README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - time
+     - result
+   * - ``sb_pipeline.m``
+     - 507,088
+     - 48 s
+     - no error: a late limit only stalls, no position is released ahead of
+       a read accepted before it, no write is taken while its held entry is
+       full, no deadlock
+   * - ``positions.m``
+     - 1,127
+     - 0 s
+     - error: an exchange reset drops the rectangles that a core has already
+       had accepted, which is the first limitation above; the model's cores
+       do not yet reissue them, so the run stops there
+   * - ``positions.m`` without an exchange reset
+     - about 46 million
+     - 280 s
+     - no error found, but the search was cut at its time limit
+
+The models decided these rules, which the sections above now state:
+
+* Done marks need a valid bit. Without it a mark reset to the start row
+  wraps, and a read of a row 64 or more ahead issues at once.
+* Position words need the pending queue. Without it two cores whose
+  position words each wait for a read of the other's row deadlock.
+* ``{g}_wr_ready[b]`` must equal the empty held entry in the same cycle. A
+  ready one register later takes a second write to a full entry.
+* The registered limit may lag a valid bit cleared by a core reset by one
+  cycle. That write is harmless while the reset core resumes at or above
+  its old position.
+
+They also found cases that stay open:
+
+* After an exchange reset more than 60 rows past the start row, every
+  position is the start row with its valid bit set, so until the replayed
+  positions arrive a writer can pass the limit through the wrapped compare.
+  Clearing the valid bits on an exchange reset would close this, at the
+  cost of holding every writer until each neighbor reports.
+* A position word held while 128 or more later rectangles are issued is not
+  released, and the writers that wait for it stall for good.
+* Where a core resumes after its own reset is the core's choice. The models
+  resumed at the lowest of its own and its neighbors' positions, after
+  posting its last position again, and read no row below it.
 
 RTL freeze
 ==========
