@@ -22,6 +22,16 @@ set_clock_uncertainty -hold 10 [get_clocks cclk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Paths between the two trees
+# While scan_en is high every flop takes its scan input, and no chain passes
+# from one tree to the other, so a path from one clock to the other ends at a
+# D pin that shift does not use. At the top the tester clock reaches the xclk
+# pin about 150 ps after the cclk pin, which such a path's hold would have to
+# cover for nothing. Their hold is removed; their setup stays timed at the
+# shift period.
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks xclk]
+set_false_path -hold -from [get_clocks xclk] -to [get_clocks cclk]
+
 # Hold scan shift on
 set_case_analysis 1 [get_ports scan_en]
 

@@ -67,8 +67,17 @@ module rxb_core_read
   );
 
   always_ff @(posedge output_clk) begin
-    rd_last <= rd_fifo_entry[WORD_BITS];
     rd_data <= rd_fifo_entry[WORD_BITS-1:0];
+  end
+
+  // Keep the last flag on the free clock, cleared while the port is closed,
+  // so that it is known from the first cycle after any reset
+  always_ff @(posedge cclk) begin
+    if (!core_open_next) begin
+      rd_last <= 1'b0;
+    end else if (rd_fifo_pop) begin
+      rd_last <= rd_fifo_entry[WORD_BITS];
+    end
   end
 
 endmodule
