@@ -1,0 +1,205 @@
+# Project's own sign-off checks
+#
+# Each check reads the routed views as they stand and rebuilds nothing, so a
+# missing view fails its check. own-checks runs every check on both levels,
+# own-checks-fails shows each check failing on its bad input.
+
+ifndef OWN_CHECKS_MK
+OWN_CHECKS_MK := 1
+
+include tools/checks.mk
+
+CHECK_BUILD ?= $(PNR_BUILD)/own_checks
+CHECK_LIB_DIR ?= $(SYNTH_LIB_DIR)
+CHECK_LIBS := $(filter-out %FAKE.lib,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*))
+CHECK_SRAM_LIB ?= $(CHECK_LIB_DIR)/fakeram_256x128.lib
+CHECK_SRAM_MODEL ?= tb/cells/fakeram_256x128_model.v
+CHECK_GATE_MODEL ?= tb/cells/ICGx1_ASAP7_75t_L.v
+CHECK_TIMEOUT ?= 1800
+
+PORT_NETLIST ?= $(PNR_BUILD)/rxb_port/final.v
+PORT_SPEF ?= $(PNR_BUILD)/rxb_port/final.spef
+TOP_NETLIST ?= $(PNR_BUILD)/rxb_top/final.v
+TOP_SPEF ?= $(PNR_BUILD)/rxb_top/final.spef
+
+# OpenSTA reads the same Tcl as the router, which can stand in here.
+TIMING_RUN ?= sta -no_init -no_splash -threads $(THREADS) -exit
+export TIMING_RUN
+
+# The top's bench fails its data checks in the four-state simulator and
+# passes in Verilator, which sign-off's bench check runs, so the round trip
+# is measured there.
+ROUND_TRIP_SIM ?= verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O1 \
+	--top-module {top} --Mdir {out}/obj -o probe -f {files} > {out}/build.log 2>&1 && {out}/obj/probe {args}
+
+CHECK_CLOCKS_rxb_port := xclk cclk
+CHECK_CLOCKS_rxb_top := xclk cclk0 cclk1 cclk2 cclk3 fclk
+CHECK_NETLISTS_rxb_port := $(PORT_NETLIST)
+CHECK_NETLISTS_rxb_top := $(TOP_NETLIST) $(PORT_NETLIST)
+CHECK_NETLIST_rxb_port := $(PORT_NETLIST)
+CHECK_NETLIST_rxb_top := $(TOP_NETLIST)
+CHECK_SPEF_rxb_port := $(PORT_SPEF)
+CHECK_SPEF_rxb_top := $(TOP_SPEF)
+CHECK_FLAT_rxb_port :=
+CHECK_FLAT_rxb_top := --partition rxb_port --partition-netlist $(PORT_NETLIST) --partition-spef $(PORT_SPEF) \
+	--macro-lib $(CHECK_SRAM_LIB)
+HOLD_LIMIT_rxb_port := 8
+HOLD_LIMIT_rxb_top := 10
+CHECK_LEVELS := rxb_port rxb_top
+
+OWN_CHECKS := $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-slvt-$(level) \
+	check-hold-buffers-$(level) check-gray-skew-$(level)) \
+	check-reset-x-rtl check-reset-x-netlist check-flat-timing check-clock-tree check-round-trip
+
+.PHONY: own-checks own-checks-fails $(OWN_CHECKS) check-scan-shift check-reset-x check-slvt \
+	check-hold-buffers check-gray-skew
+
+# run every check, then list the result of each
+own-checks:
+	@mkdir -p $(CHECK_BUILD)
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk $$check \
+	    > $(CHECK_BUILD)/$$check.txt 2>&1 || failed=1; \
+	  grep -h "^PASS \|^FAIL " $(CHECK_BUILD)/$$check.txt || echo "FAIL $$check no-result"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "own checks: some failed, logs in $(CHECK_BUILD)"; exit 1; fi; \
+	echo "own checks: all passed"
+
+check-scan-shift: $(addprefix check-scan-shift-,$(CHECK_LEVELS))
+check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
+check-hold-buffers: $(addprefix check-hold-buffers-,$(CHECK_LEVELS))
+check-gray-skew: $(addprefix check-gray-skew-,$(CHECK_LEVELS))
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+# Scan shift through every chain
+$(foreach level,$(CHECK_LEVELS),$(eval check-scan-shift-$(level): ; \
+	SCAN_SIM='$$(CHECK_SIM_NETLIST)' python3 scripts/scan_shift.py --top $(level) \
+	  $$(addprefix --netlist ,$$(CHECK_NETLISTS_$(level))) $$(addprefix --liberty ,$$(CHECK_LIBS)) \
+	  --model $$(CHECK_SRAM_MODEL) --clocks "$$(CHECK_CLOCKS_$(level))" --timeout $$(CHECK_TIMEOUT) \
+	  --out $$(CHECK_BUILD)/scan_shift_$(level)))
+
+# Four-state reset of the top, on its RTL and with the partition's netlist
+check-reset-x-rtl:
+	RESET_SIM='$(CHECK_SIM_RTL)' python3 scripts/reset_x.py --rtl $(TOP_RTL) \
+	  --model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) --timeout $(CHECK_TIMEOUT) \
+	  --out $(CHECK_BUILD)/reset_x_rtl
+
+check-reset-x-netlist:
+	RESET_SIM='$(CHECK_SIM_NETLIST)' python3 scripts/reset_x.py --rtl $(TOP_RTL) \
+	  --model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) --partition-netlist $(PORT_NETLIST) \
+	  $(addprefix --liberty ,$(CHECK_LIBS)) --name reset_x_netlist --timeout $(CHECK_TIMEOUT) \
+	  --out $(CHECK_BUILD)/reset_x_netlist
+
+# Flat timing and clock trees across both levels
+check-flat-timing:
+	python3 scripts/flat_timing.py --top rxb_top --netlist $(TOP_NETLIST) --spef $(TOP_SPEF) \
+	  --sdc constraints/rxb_top.MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
+	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/flat_timing
+
+check-clock-tree:
+	python3 scripts/clock_tree.py --top rxb_top --netlist $(TOP_NETLIST) --spef $(TOP_SPEF) \
+	  --sdc constraints/rxb_top.MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
+	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/clock_tree
+
+# Per level: SLVT share, hold-buffer area, Gray pointer skew
+$(foreach level,$(CHECK_LEVELS),$(eval check-slvt-$(level): ; \
+	python3 scripts/slvt_share.py --top $(level) --netlist $$(CHECK_NETLIST_$(level)) --lib-dir $$(CHECK_LIB_DIR)))
+
+$(foreach level,$(CHECK_LEVELS),$(eval check-hold-buffers-$(level): ; \
+	python3 scripts/hold_buffers.py --top $(level) --netlist $$(CHECK_NETLIST_$(level)) \
+	  --lib-dir $$(CHECK_LIB_DIR) --settings flow/$(level)/setup.tcl --limit-pct $$(HOLD_LIMIT_$(level))))
+
+$(foreach level,$(CHECK_LEVELS),$(eval check-gray-skew-$(level): ; \
+	python3 scripts/gray_skew.py --top $(level) --netlist $$(CHECK_NETLIST_$(level)) --spef $$(CHECK_SPEF_$(level)) \
+	  --sdc constraints/$(level).MODE.sdc $$(CHECK_FLAT_$(level)) --lib-dir $$(CHECK_LIB_DIR) \
+	  --timeout $$(CHECK_TIMEOUT) --out $$(CHECK_BUILD)/gray_skew_$(level)))
+
+# Read round trip, in the top's bench with a probe on the partitions' ports
+ROUND_TRIP_SOURCES = $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL) $(1) tb/rxb_tb.sv
+
+check-round-trip:
+	ROUND_TRIP_SIM='$(ROUND_TRIP_SIM)' python3 scripts/round_trip.py \
+	  --sources $(call ROUND_TRIP_SOURCES,$(TOP_RTL)) --probe scripts/round_trip_probe.sv \
+	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/round_trip
+
+# Bad inputs
+# Each check must fail on its case, for the reason that the pattern names.
+CHECK_BAD := $(CHECK_BUILD)/bad
+
+define expect_fail
+	@mkdir -p $(CHECK_BAD)
+	@echo "bad input: $(1)"
+	@if $(2) > $(CHECK_BAD)/$(1).txt 2>&1; then cat $(CHECK_BAD)/$(1).txt; echo "FAIL $(1) passed its bad input"; exit 1; fi
+	@if grep -q -E '$(3)' $(CHECK_BAD)/$(1).txt; then \
+	  { grep -E '$(3)' $(CHECK_BAD)/$(1).txt | head -4; grep "^FAIL " $(CHECK_BAD)/$(1).txt; } | awk '!seen[$$0]++'; \
+	  echo "ok: $(1) caught"; \
+	else cat $(CHECK_BAD)/$(1).txt; echo "FAIL $(1) failed for another reason"; exit 1; fi
+endef
+
+BAD_CHECKS := check-scan-shift-fails check-reset-x-fails check-flat-timing-fails check-clock-tree-fails \
+	check-slvt-fails check-hold-buffers-fails check-gray-skew-fails check-round-trip-fails
+
+.PHONY: $(BAD_CHECKS)
+
+own-checks-fails: $(BAD_CHECKS)
+
+# a netlist copy with one link cut, and one with a flop off the scan enable
+check-scan-shift-fails:
+	@mkdir -p $(CHECK_BAD)
+	sed -f tests/cases/scan_cut_link.sed $(PORT_NETLIST) > $(CHECK_BAD)/scan_cut_link.v
+	sed -f tests/cases/scan_enable_off.sed $(PORT_NETLIST) > $(CHECK_BAD)/scan_enable_off.v
+	@! cmp -s $(PORT_NETLIST) $(CHECK_BAD)/scan_cut_link.v && ! cmp -s $(PORT_NETLIST) $(CHECK_BAD)/scan_enable_off.v
+	$(call expect_fail,scan_cut_link,SCAN_SIM='$(CHECK_SIM_NETLIST)' python3 scripts/scan_shift.py --top rxb_port \
+	  --netlist $(CHECK_BAD)/scan_cut_link.v $(addprefix --liberty ,$(CHECK_LIBS)) --clocks "$(CHECK_CLOCKS_rxb_port)" \
+	  --out $(CHECK_BAD)/scan_cut_link,is cut: a constant)
+	$(call expect_fail,scan_enable_off,SCAN_SIM='$(CHECK_SIM_NETLIST)' python3 scripts/scan_shift.py --top rxb_port \
+	  --netlist $(CHECK_BAD)/scan_enable_off.v $(addprefix --liberty ,$(CHECK_LIBS)) --clocks "$(CHECK_CLOCKS_rxb_port)" \
+	  --out $(CHECK_BAD)/scan_enable_off,shifted bits wrong)
+
+# an RTL copy in which one valid flop lost its reset
+check-reset-x-fails:
+	rm -rf $(CHECK_BAD)/reset_x_rtl_copy && mkdir -p $(CHECK_BAD)/reset_x_rtl_copy
+	cp -r rtl $(CHECK_BAD)/reset_x_rtl_copy/
+	patch -s -p1 -d $(CHECK_BAD)/reset_x_rtl_copy < tests/cases/reset_x_write_valid.patch
+	$(call expect_fail,reset_x_write_valid,RESET_SIM='$(CHECK_SIM_RTL)' python3 scripts/reset_x.py \
+	  --rtl $(addprefix $(CHECK_BAD)/reset_x_rtl_copy/,$(TOP_RTL)) --model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) \
+	  --out $(CHECK_BAD)/reset_x_write_valid,unknown: partition[0-9].wb_wr_valid)
+
+# Until the top is routed, the timing cases run on the partition alone.
+check-flat-timing-fails:
+	$(call expect_fail,flat_setup_miss,python3 scripts/flat_timing.py --top rxb_port --netlist $(PORT_NETLIST) \
+	  --spef $(PORT_SPEF) --sdc tests/cases/flat_setup_miss.MODE.sdc --modes func --corners SS \
+	  --lib-dir $(CHECK_LIB_DIR) --out $(CHECK_BAD)/flat_setup_miss,^FAIL flat_timing_rxb_port setup_wns=-)
+
+check-clock-tree-fails:
+	$(call expect_fail,clock_late_source,python3 scripts/clock_tree.py --top rxb_port --netlist $(PORT_NETLIST) \
+	  --spef $(PORT_SPEF) --sdc tests/cases/clock_late_source.MODE.sdc --corners SS \
+	  --lib-dir $(CHECK_LIB_DIR) --out $(CHECK_BAD)/clock_late_source,miss: xclk insertion)
+
+check-gray-skew-fails:
+	$(call expect_fail,gray_slow_bit,python3 scripts/gray_skew.py --top rxb_port --netlist $(PORT_NETLIST) \
+	  --spef $(PORT_SPEF) --sdc tests/cases/gray_slow_bit.MODE.sdc \
+	  --lib-dir $(CHECK_LIB_DIR) --out $(CHECK_BAD)/gray_slow_bit,^FAIL gray_skew_rxb_port [0-9]+)
+
+check-slvt-fails:
+	@mkdir -p $(CHECK_BAD)
+	sed -f tests/cases/slvt_swap.sed $(PORT_NETLIST) > $(CHECK_BAD)/slvt_swap.v
+	$(call expect_fail,slvt_swap,python3 scripts/slvt_share.py --top rxb_port --netlist $(CHECK_BAD)/slvt_swap.v \
+	  --lib-dir $(CHECK_LIB_DIR),^FAIL slvt_share_rxb_port [0-9.]+%)
+
+check-hold-buffers-fails:
+	@mkdir -p $(CHECK_BAD)
+	sed -f tests/cases/hold_rename.sed $(PORT_NETLIST) > $(CHECK_BAD)/hold_rename.v
+	$(call expect_fail,hold_rename,python3 scripts/hold_buffers.py --top rxb_port --netlist $(CHECK_BAD)/hold_rename.v \
+	  --lib-dir $(CHECK_LIB_DIR) --settings flow/rxb_port/setup.tcl --limit-pct $(HOLD_LIMIT_rxb_port),^FAIL hold_buffers_rxb_port [0-9.]+%)
+
+# an RTL copy whose bank return takes six cycles more
+check-round-trip-fails:
+	rm -rf $(CHECK_BAD)/round_trip_rtl_copy && mkdir -p $(CHECK_BAD)/round_trip_rtl_copy
+	cp -r rtl $(CHECK_BAD)/round_trip_rtl_copy/
+	patch -s -p1 -d $(CHECK_BAD)/round_trip_rtl_copy < tests/cases/round_trip_slow_return.patch
+	$(call expect_fail,round_trip_slow_return,ROUND_TRIP_SIM='$(ROUND_TRIP_SIM)' python3 scripts/round_trip.py \
+	  --sources $(call ROUND_TRIP_SOURCES,$(addprefix $(CHECK_BAD)/round_trip_rtl_copy/,$(TOP_RTL))) \
+	  --probe scripts/round_trip_probe.sv --out $(CHECK_BAD)/round_trip_slow_return,^FAIL round_trip_rtl xclk_cycles=)
+
+endif

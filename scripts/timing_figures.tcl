@@ -1,0 +1,212 @@
+# Timing figures of a routed level, one mode and corner a session
+
+proc figure {key value} {
+  puts "FIGURE $key $value"
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    puts "MISSING $path"
+    exit 3
+  }
+}
+
+set top $::env(CHECK_TOP)
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set tasks $::env(CHECK_TASKS)
+foreach path [concat $::env(CHECK_LIBS) $::env(CHECK_NETLISTS) $::env(CHECK_SPEF) $::env(CHECK_SDC)] {
+  need_file $path
+}
+if {[info exists ::env(CHECK_PARTITION_SPEF)] && $::env(CHECK_PARTITION_SPEF) ne ""} {
+  need_file $::env(CHECK_PARTITION_SPEF)
+}
+
+# read the corner's cells and the netlists
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $top
+puts "timing: $top linked, mode $mode, corner $corner"
+
+# read parasitics, each partition instance under its own path
+read_spef $::env(CHECK_SPEF)
+set partitions {}
+if {[info exists ::env(CHECK_PARTITION)] && $::env(CHECK_PARTITION) ne ""} {
+  foreach instance [get_cells -hierarchical * -filter "ref_name == $::env(CHECK_PARTITION)"] {
+    lappend partitions [get_full_name $instance]
+  }
+  if {[llength $partitions] == 0} {
+    puts "MISSING no instance of $::env(CHECK_PARTITION) in $top"
+    exit 3
+  }
+  foreach instance [lsort $partitions] {
+    read_spef -path $instance $::env(CHECK_PARTITION_SPEF)
+    puts "timing: parasitics of $instance read"
+  }
+}
+figure partitions [llength $partitions]
+
+# read the constraints as timed on a built tree, after the parasitics
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# Crossings inside each partition
+# The top's constraints name no crossing between a core clock and xclk,
+# because no register of the top sits on one. Timed flat, the partitions'
+# own crossings need the same bounds as the partition's constraints give
+# them: one period of the capturing clock without clock latency and no
+# hold check, and 420 ps on the Gray pointer bits.
+if {$mode eq "func" && [llength $partitions] > 0} {
+  set xclk_period [get_property [get_clocks xclk] period]
+  foreach instance [lsort $partitions] {
+    set net [get_nets -of_objects [get_pins $instance/cclk]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set text ""
+    foreach driver $drivers {
+      with_output_to_variable arrival [list report_arrival $driver]
+      append text $arrival
+    }
+    set names [lsort -unique [lmap {all name} [regexp -all -inline {\(([A-Za-z0-9_]+) [\^v]\)} $text] {set name}]]
+    if {[llength $names] != 1} {
+      puts "UNPARSED no single clock reaches $instance/cclk: $names"
+      exit 4
+    }
+    set core_clock [get_clocks $names]
+    set core_period [get_property $core_clock period]
+    set_max_delay $xclk_period -ignore_clock_latency -from $core_clock -to [get_clocks xclk]
+    set_false_path -hold -from $core_clock -to [get_clocks xclk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks xclk] -to $core_clock
+    set_false_path -hold -from [get_clocks xclk] -to $core_clock
+    foreach fifo {wr_fifo rq_fifo rd_fifo} {
+      foreach side {write read} {
+        set_max_delay 420 -ignore_clock_latency -from [get_cells $instance/$fifo.${side}_pointer.gray*] \
+          -to [get_cells $instance/$fifo.${side}_pointer_sync.stage1*]
+      }
+    }
+    puts "timing: crossings of $instance bounded between [get_name $core_clock] and xclk"
+  }
+}
+
+# Slack
+if {"slack" in $tasks} {
+  foreach {kind delay} {setup max hold min} {
+    set worst [worst_slack -$delay]
+    set total [total_negative_slack -$delay]
+    figure ${kind}_wns_ps [format %.2f $worst]
+    figure ${kind}_tns_ps [format %.2f $total]
+    set ends [llength [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+    figure ${kind}_failing_endpoints $ends
+  }
+  report_checks -path_delay max -group_path_count 2 -format full_clock_expanded
+  report_checks -path_delay min -group_path_count 2 -format full_clock_expanded
+}
+
+# Early and late arrival of a pin over both edges, or of the rising clock
+# edge alone where a clock is named
+proc pin_arrivals {pin {clock ""}} {
+  set low ""
+  set high ""
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {$clock ne ""} {
+    if {[regexp "\\($clock \\^\\) r (-?\\d+\\.?\\d*):(-?\\d+\\.?\\d*)" $text all low high]} {
+      return [list $low $high]
+    }
+    return {"" ""}
+  }
+  foreach {all early late} [regexp -all -inline {(-?\d+\.?\d*):(-?\d+\.?\d*)} $text] {
+    if {$low eq "" || $early < $low} { set low $early }
+    if {$high eq "" || $late > $high} { set high $late }
+  }
+  return [list $low $high]
+}
+
+# Clock arrival at sinks
+# Registers and latches are counted by their rising clock pin; clock gates
+# are part of the tree. SRAM clock pins are kept apart, as their offset is
+# planned.
+if {"clocks" in $tasks} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set arrivals {}
+    set memories {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      set ref [get_property $cell ref_name]
+      if {[regexp {^ICG} $ref]} {
+        continue
+      }
+      lassign [pin_arrivals $pin $clock] early late
+      if {$late eq ""} {
+        puts "UNPARSED arrival of [get_full_name $pin]"
+        exit 4
+      }
+      if {[regexp {^fakeram} $ref]} {
+        lappend memories $late
+      } else {
+        lappend arrivals $late
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      puts "UNPARSED no register of clock $clock"
+      exit 4
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    figure clock_${clock}_registers [llength $arrivals]
+    figure clock_${clock}_insertion_ps [format %.2f $high]
+    figure clock_${clock}_earliest_ps [format %.2f $low]
+    figure clock_${clock}_skew_ps [format %.2f [expr {$high - $low}]]
+    if {[llength $memories] > 0} {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set memory_mean [expr {[tcl::mathop::+ {*}$memories] / [llength $memories]}]
+      figure clock_${clock}_srams [llength $memories]
+      figure clock_${clock}_sram_offset_ps [format %.2f [expr {$mean - $memory_mean}]]
+      figure clock_${clock}_sram_spread_ps [format %.2f [expr {[tcl::mathfunc::max {*}$memories] - [tcl::mathfunc::min {*}$memories]}]]
+    }
+  }
+}
+
+# Gray pointer buses
+# The spread is the latest late arrival less the earliest early arrival
+# over the five first-stage data pins of one pointer, launch clock included.
+if {"gray" in $tasks} {
+  set buses 0
+  foreach stage [get_cells -hierarchical *_pointer_sync.stage1*] {
+    set name [get_full_name $stage]
+    if {![regexp {^(.*_pointer_sync)\.stage1\[\d+\]} $name all bus]} {
+      puts "UNPARSED synchronizer stage $name"
+      exit 4
+    }
+    dict lappend members $bus $stage
+  }
+  if {![info exists members]} {
+    puts "UNPARSED no Gray pointer synchronizer found"
+    exit 4
+  }
+  foreach bus [lsort [dict keys $members]] {
+    set early_list {}
+    set late_list {}
+    foreach stage [dict get $members $bus] {
+      lassign [pin_arrivals [get_pins [get_full_name $stage]/D]] early late
+      if {$late eq ""} {
+        puts "UNPARSED arrival at [get_full_name $stage]/D"
+        exit 4
+      }
+      lappend early_list $early
+      lappend late_list $late
+    }
+    set bits [llength $late_list]
+    set spread [expr {[tcl::mathfunc::max {*}$late_list] - [tcl::mathfunc::min {*}$early_list]}]
+    set late_spread [expr {[tcl::mathfunc::max {*}$late_list] - [tcl::mathfunc::min {*}$late_list]}]
+    puts [format "GRAY %s bits %d spread_ps %.2f late_spread_ps %.2f latest_ps %.2f" $bus $bits $spread $late_spread \
+      [tcl::mathfunc::max {*}$late_list]]
+    incr buses
+  }
+  figure gray_buses $buses
+}
+
+puts "timing: done"
