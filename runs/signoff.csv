@@ -3,16 +3,16 @@ rxb_port,bench_cycles,6773
 rxb_port,bench_read_latency_core_cycles,12
 rxb_port,bench_read_words_per_kcycle,1000
 rxb_port,bench_write_words_per_kcycle,1000
-rxb_port,cell_area_um2,2604.1
+rxb_port,cell_area_um2,2589.35
 rxb_port,core_area_um2,3834.6
 rxb_port,die_area_um2,4049.16
-rxb_port,excepted_endpoints,678
-rxb_port,exceptions,12
-rxb_port,hold_slack_ns,0.002314
+rxb_port,excepted_endpoints,1001
+rxb_port,exceptions,14
+rxb_port,hold_slack_ns,0.001845
 rxb_port,max_delays_ns,2.17084
 rxb_port,period_ns,0.84175
-rxb_port,power_mw,5.89252
-rxb_port,setup_slack_ns,0.010959
-rxb_port,synth_cells,9290
+rxb_port,power_mw,5.81147
+rxb_port,setup_slack_ns,0.02345
+rxb_port,synth_cells,9339
 rxb_port,timed_endpoints,20120
-rxb_port,wire_length_um,74355.8
+rxb_port,wire_length_um,74494.9
