@@ -33,6 +33,15 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # Hold scan shift on
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the raw resets inactive
+# The tester keeps every reset released while it shifts, so the resets take
+# one value here. Timed free, xrst_n's first synchronizer stage needed more
+# hold than the 44 ps of derate skew across the 350 ps xclk tree leaves room
+# for within its functional bound. The functional mode keeps them free.
+set_case_analysis 1 [get_ports xrst_n]
+set_case_analysis 1 [get_ports {crst0_n crst1_n crst2_n crst3_n}]
+set_case_analysis 1 [get_ports frst_n]
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

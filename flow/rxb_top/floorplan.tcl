@@ -130,10 +130,16 @@ for {set edge 0} {$edge < [llength $partitions]} {incr edge} {
     set banks_$side [lmap item [lsort -dictionary -index 0 $named] {lindex $item 1}]
   }
   set pair_x [expr {$gap_x + $side_channel}]
+  set abut_spacing [expr {round($::env(SRAM_ABUT_SPACING) * $dbu)}]
+  set previous_east ""
   foreach west $banks_e east $banks_w {
     # move each bank so that its pins' centres lie on the M5 and M4 tracks:
     # the mirrored one east, the upright one west, so the channel never widens
-    foreach inst [list $west $east] orientation {MY R0} nominal [list $pair_x [expr {$pair_x + $sram_width + $pin_channel}]] {
+    # Move a whole pair a track further east where its mirrored bank would
+    # stand closer to the pair behind it than the M4 spacing next to their
+    # wide obstructions, which run the full height.
+    foreach inst [list $west $east] orientation {MY R0} {
+      set nominal [expr {$orientation == "MY" ? $pair_x : $pair_x + $sram_width + $pin_channel}]
       place_macro -macro_name [$inst getName] -location [list [microns $nominal] [microns $row_y]] \
         -orientation $orientation -exact
       set box [[$inst findITerm "wd_in\[0\]"] getBBox]
@@ -143,11 +149,18 @@ for {set edge 0} {$edge < [llength $partitions]} {incr edge} {
       if {$orientation == "R0" && $shift_x > 0} {
         set shift_x [expr {$shift_x - $m5_pitch}]
       }
+      if {$orientation == "MY" && $previous_east ne ""} {
+        while {$nominal + $shift_x - $previous_east < $abut_spacing} {
+          set pair_x [expr {$pair_x + $m5_pitch}]
+          set nominal [expr {$nominal + $m5_pitch}]
+        }
+      }
       set shift_y [expr {($m4_origin - $center_y) % $m4_pitch}]
       $inst setPlacementStatus PLACED
       place_macro -macro_name [$inst getName] -orientation $orientation -exact \
         -location [list [microns [expr {$nominal + $shift_x}]] [microns [expr {$row_y + $shift_y}]]]
       $inst setPlacementStatus FIRM
+      set previous_east [[$inst getBBox] xMax]
       incr placed
     }
     set pair_x [expr {$pair_x + 2 * $sram_width + $pin_channel}]
@@ -347,7 +360,7 @@ add_pdn_stripe -grid core -layer M2 -width $::env(PDN_RAIL_WIDTH) -pitch $::env(
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
   -pitch $::env(PDN_M5_PITCH) -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
-  -pitch $::env(PDN_M6_PITCH) -offset 1.0
+  -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_M7_SPACING) \
   -pitch $::env(PDN_M7_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -16,7 +16,7 @@ set ::env(TECH_LEF) $platform/lef/asap7_tech_1x_201209.lef
 set ::env(SC_LEF) [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set ::env(ADDITIONAL_LEFS) [list $::env(SRAM_LEF) $partition_dir/rxb_port.lef]
-set ::env(ADDITIONAL_LIBS) [list $platform/lib/NLDM/fakeram_256x128.lib $partition_dir/rxb_port_slow.lib]
+set ::env(ADDITIONAL_LIBS) [list $platform/lib/NLDM/fakeram_256x128.lib $partition_dir/rxb_port_SS.lib]
 set ::env(LIB_FILES) {}
 foreach vt {LVT RVT} {
   lappend ::env(LIB_FILES) $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
@@ -26,6 +26,17 @@ foreach vt {LVT RVT} {
     $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# corners timed from the clock tree on: setup at SS, hold at both
+# The SRAM has one typical view, derated in the SDC; the partition has a
+# view for each corner, written from its routed database.
+set ::env(TIMING_CORNERS) {SS FF}
+set ::env(CORNER_LIB_FILES) [dict create]
+foreach corner $::env(TIMING_CORNERS) {
+  dict set ::env(CORNER_LIB_FILES) $corner [concat [string map [list _SS_ _${corner}_] $::env(LIB_FILES)] \
+    [list $platform/lib/NLDM/fakeram_256x128.lib $partition_dir/rxb_port_${corner}.lib]]
+}
+set ::env(RC_RULES) $platform/rcx_patterns.rules
 
 # floorplan
 # The SRAMs stand upright (16.72 x 84 um, pins on the west edge in R0), as
@@ -42,7 +53,7 @@ set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # an east strip of 2.118 um, each start snapped onto the M5 tracks. The
 # SRAM row stands at the middle of the height (49.44 to 133.44 um). Each
 # SRAM's pins sit on the M4 and M5 tracks, so the pin channels come to
-# 11.928 to 11.976 um and back-to-back SRAMs stand 40 nm apart.
+# 11.928 to 11.976 um and back-to-back SRAMs stand 88 nm apart.
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(CORE_MARGIN) 0.54
 set ::env(PARTITION_MASTER) rxb_port
@@ -51,6 +62,9 @@ set ::env(MAKE_TRACKS) $platform/openRoad/make_tracks.tcl
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
 set ::env(TAP_DISTANCE) 25
 set ::env(MACRO_HALO) 0.54
+# Back-to-back SRAMs stand at least this far apart, the M4 spacing next to
+# wide metal, as their M4 obstructions run the full height.
+set ::env(SRAM_ABUT_SPACING) 0.072
 set ::env(FABRIC_CLOCK) fclk
 set ::env(ROW_FACE_BLOCKAGE) 12
 # Cut the rows a row farther from the blocks than the grid's halo, since a
@@ -76,6 +90,10 @@ set ::env(PDN_M5_PITCH) 5.4
 set ::env(PDN_M6_WIDTH) 0.288
 set ::env(PDN_M6_SPACING) 0.096
 set ::env(PDN_M6_PITCH) 5.4
+# The offset keeps every M6 pair clear of the partitions' north and south pin
+# rows (y 179.68 to 179.87 and 3.02 to 3.22 um), which the router reaches
+# only from above; at 1.0 a VSS strap lay over the north row.
+set ::env(PDN_M6_OFFSET) 3.5
 set ::env(PDN_M7_WIDTH) 0.544
 set ::env(PDN_M7_SPACING) 0.128
 set ::env(PDN_M7_PITCH) 10.8
@@ -108,6 +126,59 @@ set ::env(PLACE_BUFFER_PORTS) 1
 set ::env(CORE_UTILIZATION) 58
 set ::env(UTILIZATION_ALLOWANCE) 3
 
+# clock tree
+# Clock wires are estimated on M5 (19 ohm/um) rather than the platform's
+# 51 ohm/um. The tree allows for the insertion delay in each partition's
+# timing view, so xclk balances the top's registers against the partitions'
+# own registers. The SRAM clock pins are taken off the tree while it is built
+# and hung back on it early by CTS_SRAM_OFFSET (30 ps at FF, 55 ps at SS), so
+# that their inputs meet hold without a buffer chain each.
+set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::env(CTS_WIRE_LAYER) M5
+set ::env(CTS_MAX_SKEW) 60
+set ::env(CTS_MAX_SLEW) 50
+set ::env(MIN_CLOCK_ROUTING_LAYER) M4
+set ::env(GATED_BRANCH_BUFFER) BUFx4_ASAP7_75t_L
+set ::env(EXCHANGE_CLOCK) xclk
+set ::env(SRAM_CLOCK_PIN) clk
+set ::env(CTS_SRAM_OFFSET) {FF 30 SS 55}
+set ::env(CTS_SRAM_DELAY_CELL) BUFx2_ASAP7_75t_L
+# First guesses, in ps and ps/um, for the buffer at the tap with its wire
+# and for one more in the chain; the tree script measures both delays on the
+# first SRAM that it hangs.
+set ::env(CTS_SRAM_PIN_DELAY) {FF 60 SS 100}
+set ::env(CTS_SRAM_CHAIN_DELAY) {FF 7 SS 12}
+set ::env(CTS_SRAM_WIRE_DELAY) {FF 0.2 SS 0.35}
+set ::env(CTS_SRAM_TAP_REACH) 80
+set ::env(CTS_SRAM_CHAIN_LIMIT) 12
+
+# timing repair, in ps
+set ::env(SETUP_MARGIN) 15
+set ::env(HOLD_MARGIN) 15
+set ::env(SCAN_HOLD_MARGIN) 2
+set ::env(SCAN_DATA_PIN) SI
+set ::env(HOLD_CELLS) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The top's inputs carry no negative minimum delay, so none gets a shared chain.
+set ::env(HOLD_PADDED_INPUTS) {}
+set ::env(HOLD_CHAIN_CELL) HB4xp67_ASAP7_75t_R
+set ::env(HOLD_CHAIN_STEP) {SS 70 FF 36}
+set ::env(HOLD_BUFFER_PATTERN) {^hold(_chain)?[0-9]+$}
+set ::env(HOLD_BUFFER_BUDGET) 10
+set ::env(PORT_BUFFER_CELL) BUFx2_ASAP7_75t_L
+
 # routing
+# Signals route up to M7 over the partitions, whose abstracts block M1 to M5.
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
+set ::env(ROUTING_ADJUSTMENT) 0.25
+set ::env(ROUTE_ITERATIONS) 64
+set ::env(ROUTE_TIME_LIMIT) 1800
+set ::env(ROUTE_SETUP_LIMIT) 42
+
+# fill
+set ::env(FILL_CELLS) {}
+foreach vt {L R} {
+  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend ::env(FILL_CELLS) ${fill}_ASAP7_75t_$vt
+  }
+}
