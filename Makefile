@@ -9,8 +9,9 @@ export OMP_NUM_THREADS := $(THREADS)
 include tools/synth.mk
 -include tools/pnr.mk
 -include model/murphi/model.mk
+include scripts/checks.mk
 
-.PHONY: help synth sdc-check early early-rxb_port early-rxb_top
+.PHONY: help synth sdc-check early early-rxb_port early-rxb_top signoff
 
 help:
 	@echo "make synth        synthesize rxb_port and rxb_top into build/<level>/synth.v"
@@ -18,6 +19,8 @@ help:
 	@echo "                  (EQ_PORT_NETLIST=<netlist> for a later one)"
 	@echo "make sdc-check    read every SDC on its level's netlist in OpenSTA"
 	@echo "make early        signoff --early on both levels, placed DEF if any, else netlist"
+	@echo "make own-checks   the project's own checks on the routed views of both levels"
+	@echo "make signoff      both levels to GDS, the sign-off of each, then the own checks"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 
 synth: build/rxb_port/synth.v build/rxb_top/synth.v
@@ -109,3 +112,30 @@ doc-picture: $(PNR_BUILD)/rxb_top/2_place.odb
 	PICTURE_STRAPS=0 PICTURE_RESOLUTION=0.5 PICTURE_FILE=$(CURDIR)/$(PNR_BUILD)/rxb_top/readme.png \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
 	convert $(PNR_BUILD)/rxb_top/readme.png -resize 900x doc/img/rxb_top_place.png
+
+# Sign-off of both levels
+# Builds the partition, then the top, to GDS, judges each level whole with
+# the sign-off command, one after the other, and runs the own checks. Every
+# step runs even after an earlier one failed, so the summary lists them all.
+# The router's thread count is pinned because its results depend on it. The
+# sub-make is named through a variable so that make -n only prints the loop.
+SIGNOFF_NUM_CORES := 8
+SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks
+SIGNOFF_LOGS := $(PNR_BUILD)/signoff_steps
+SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_NUM_CORES)
+
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  case $$step in \
+	    signoff-*) signoff run signoff/$${step#signoff-}.toml -j $(THREADS) ;; \
+	    *) $(SIGNOFF_MAKE) $$step ;; \
+	  esac > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	  status=$$?; tail -n 15 $(SIGNOFF_LOGS)/$$step.log; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$step"; echo "signoff: $$step FAILED (exit $$status)"; \
+	  else echo "signoff: $$step passed"; fi; \
+	done; \
+	echo "signoff: logs in $(SIGNOFF_LOGS)"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

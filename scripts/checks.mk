@@ -54,15 +54,22 @@ OWN_CHECKS := $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-sl
 .PHONY: own-checks own-checks-fails $(OWN_CHECKS) check-scan-shift check-reset-x check-slvt \
 	check-hold-buffers check-gray-skew
 
-# run every check, then list the result of each
+# Run every check, then list the result of each
+# A check counts as failed when its make step fails, when it prints a FAIL
+# line, or when it prints no PASS line at all.
 own-checks:
 	@mkdir -p $(CHECK_BUILD)
-	@failed=0; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk $$check \
-	    > $(CHECK_BUILD)/$$check.txt 2>&1 || failed=1; \
-	  grep -h "^PASS \|^FAIL " $(CHECK_BUILD)/$$check.txt || echo "FAIL $$check no-result"; \
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  log=$(CHECK_BUILD)/$$check.txt; rm -f $$log; \
+	  echo "own checks: $$check"; \
+	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk $$check > $$log 2>&1; then \
+	    failed="$$failed $$check"; \
+	  elif grep -q "^FAIL " $$log || ! grep -q "^PASS " $$log; then \
+	    failed="$$failed $$check"; \
+	  fi; \
+	  grep -h "^PASS \|^FAIL " $$log || echo "FAIL $$check no-result"; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "own checks: some failed, logs in $(CHECK_BUILD)"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed; logs in $(CHECK_BUILD)"; exit 1; fi; \
 	echo "own checks: all passed"
 
 check-scan-shift: $(addprefix check-scan-shift-,$(CHECK_LEVELS))
@@ -123,17 +130,22 @@ check-round-trip:
 	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/round_trip
 
 # Bad inputs
-# Each check must fail on its case, for the reason that the pattern names.
+# Each check must fail on its case, for the reason that the pattern names. A
+# case that passes, prints nothing, runs past the time limit or cannot start
+# (exit 124 and up) is a miss, as is a failure for any other reason.
 CHECK_BAD := $(CHECK_BUILD)/bad
 
 define expect_fail
 	@mkdir -p $(CHECK_BAD)
 	@echo "bad input: $(1)"
-	@if $(2) > $(CHECK_BAD)/$(1).txt 2>&1; then cat $(CHECK_BAD)/$(1).txt; echo "FAIL $(1) passed its bad input"; exit 1; fi
-	@if grep -q -E '$(3)' $(CHECK_BAD)/$(1).txt; then \
-	  { grep -E '$(3)' $(CHECK_BAD)/$(1).txt | head -4; grep "^FAIL " $(CHECK_BAD)/$(1).txt; } | awk '!seen[$$0]++'; \
-	  echo "ok: $(1) caught"; \
-	else cat $(CHECK_BAD)/$(1).txt; echo "FAIL $(1) failed for another reason"; exit 1; fi
+	@report=$(CHECK_BAD)/$(1).txt; rm -f $$report; status=0; \
+	timeout $(CHECK_TIMEOUT) env $(2) > $$report 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then cat $$report; echo "FAIL $(1) passed its bad input"; exit 1; fi; \
+	if [ ! -s $$report ]; then echo "FAIL $(1) printed nothing (exit $$status)"; exit 1; fi; \
+	if [ $$status -ge 124 ]; then tail -n 20 $$report; echo "FAIL $(1) did not run to its verdict (exit $$status)"; exit 1; fi; \
+	if ! grep -q -E -e '$(3)' $$report; then cat $$report; echo "FAIL $(1) failed for another reason"; exit 1; fi; \
+	{ grep -E -e '$(3)' $$report | head -4; grep "^FAIL " $$report; } | awk '!seen[$$0]++'; \
+	echo "ok: $(1) caught"
 endef
 
 BAD_CHECKS := check-scan-shift-fails check-reset-x-fails check-flat-timing-fails check-clock-tree-fails \
@@ -141,7 +153,20 @@ BAD_CHECKS := check-scan-shift-fails check-reset-x-fails check-flat-timing-fails
 
 .PHONY: $(BAD_CHECKS)
 
-own-checks-fails: $(BAD_CHECKS)
+# Run every bad case, even after a miss, then list the misses
+own-checks-fails:
+	@mkdir -p $(CHECK_BAD)
+	@missed=""; for target in $(BAD_CHECKS); do \
+	  log=$(CHECK_BAD)/$$target.log; rm -f $$log; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk $$target > $$log 2>&1 \
+	      && grep -q "^ok: " $$log && ! grep -q "^FAIL .* \(passed its\|printed nothing\|did not run\|failed for another\)" $$log; then \
+	    grep "^bad input: \|^ok: " $$log; \
+	  else \
+	    cat $$log; missed="$$missed $$target"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "bad inputs: missed:$$missed; logs in $(CHECK_BAD)"; exit 1; fi; \
+	echo "bad inputs: every check failed on its case"
 
 # a netlist copy with one link cut, and one with a flop off the scan enable
 check-scan-shift-fails:

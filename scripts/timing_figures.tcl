@@ -50,10 +50,83 @@ if {[info exists ::env(CHECK_PARTITION)] && $::env(CHECK_PARTITION) ne ""} {
 }
 figure partitions [llength $partitions]
 
+# record the port delays as the constraints set them
+set port_delays {}
+proc record_port_delay {command operation} {
+  lappend ::port_delays $command
+}
+set delay_commands [list [namespace origin set_input_delay] [namespace origin set_output_delay]]
+foreach command $delay_commands {
+  trace add execution $command enter record_port_delay
+}
+
 # read the constraints as timed on a built tree, after the parasitics
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+foreach command $delay_commands {
+  trace remove execution $command enter record_port_delay
+}
+
+# The one clock that reaches a partition's cclk pin
+proc core_clock {instance} {
+  set net [get_nets -of_objects [get_pins $instance/cclk]]
+  set text ""
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    with_output_to_variable arrival [list report_arrival $driver]
+    append text $arrival
+  }
+  set names [lsort -unique [lmap {all name} [regexp -all -inline {\(([A-Za-z0-9_]+) [\^v]\)} $text] {set name}]]
+  if {[llength $names] != 1} {
+    puts "UNPARSED no single clock reaches $instance/cclk: $names"
+    exit 4
+  }
+  return [get_clocks $names]
+}
+
+# Core-side ports at each partition's cclk pin
+# The core clock reaches no register of the top, so the top's own sign-off
+# counts these port budgets from the core clock edge ahead of the partition,
+# and the partition covers its own tree. Timed flat, at_mean_arrival finds the
+# partition's registers and would count the budgets a whole tree later. Each
+# delay on the core clock is set again with the same values, against the
+# partition's cclk pin. The timer crashes on a hierarchical reference pin, so
+# the cell input that the pin drives inside the partition stands in for it.
+foreach instance [lsort $partitions] {
+  set clock_name [get_name [core_clock $instance]]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/cclk] -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend loads [get_full_name $pin]
+    }
+  }
+  if {[llength $loads] == 0} {
+    puts "UNPARSED no cell input on the cclk net inside $instance"
+    exit 4
+  }
+  set reference [get_pins [lindex [lsort -dictionary $loads] 0]]
+  set count 0
+  foreach command $port_delays {
+    set words [lrange $command 1 end]
+    set at [lsearch -exact $words -clock]
+    if {$at < 0 || [get_name [get_clocks [lindex $words $at+1]]] ne $clock_name} {
+      continue
+    }
+    set pin_at [lsearch -exact $words -reference_pin]
+    if {$pin_at >= 0} {
+      set words [lreplace $words $pin_at+1 $pin_at+1 $reference]
+    } else {
+      set words [linsert $words $at+2 -reference_pin $reference]
+    }
+    [lindex $command 0] {*}$words
+    incr count
+  }
+  if {$count == 0} {
+    puts "UNPARSED no port delay on $clock_name for $instance"
+    exit 4
+  }
+  puts "timing: $count port delays on $clock_name set against [get_full_name $reference]"
+}
 
 # Crossings inside each partition
 # The top's constraints name no crossing between a core clock and xclk,
@@ -64,19 +137,7 @@ set_propagated_clock [all_clocks]
 if {$mode eq "func" && [llength $partitions] > 0} {
   set xclk_period [get_property [get_clocks xclk] period]
   foreach instance [lsort $partitions] {
-    set net [get_nets -of_objects [get_pins $instance/cclk]]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set text ""
-    foreach driver $drivers {
-      with_output_to_variable arrival [list report_arrival $driver]
-      append text $arrival
-    }
-    set names [lsort -unique [lmap {all name} [regexp -all -inline {\(([A-Za-z0-9_]+) [\^v]\)} $text] {set name}]]
-    if {[llength $names] != 1} {
-      puts "UNPARSED no single clock reaches $instance/cclk: $names"
-      exit 4
-    }
-    set core_clock [get_clocks $names]
+    set core_clock [core_clock $instance]
     set core_period [get_property $core_clock period]
     set_max_delay $xclk_period -ignore_clock_latency -from $core_clock -to [get_clocks xclk]
     set_false_path -hold -from $core_clock -to [get_clocks xclk]
@@ -89,6 +150,20 @@ if {$mode eq "func" && [llength $partitions] > 0} {
       }
     }
     puts "timing: crossings of $instance bounded between [get_name $core_clock] and xclk"
+  }
+}
+
+# Paths between each partition's two trees in shift
+# The partition's shift constraints drop the hold check between cclk and
+# xclk, because no chain passes from one tree to the other and such a path
+# ends at a D pin that shift does not use. Timed flat, each instance needs
+# the same.
+if {$mode eq "shift" && [llength $partitions] > 0} {
+  foreach instance [lsort $partitions] {
+    set core_clock [core_clock $instance]
+    set_false_path -hold -from $core_clock -to [get_clocks xclk]
+    set_false_path -hold -from [get_clocks xclk] -to $core_clock
+    puts "timing: shift hold of $instance dropped between [get_name $core_clock] and xclk"
   }
 }
 
