@@ -70,3 +70,23 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - n/a
      - 11,427 cells, 548.7 x 182.9 um
      - r04_upright_floorplan.rst
+   * - r06
+     - rxb_port
+     - sign-off
+     - +23.5
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 2,589 um2 of cells in a 4,049 um2 die
+     - r06_partition_signoff.rst
+   * - r07
+     - rxb_top
+     - routed, GDS
+     - +39.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 548.7 x 182.9 um
+     - r07_top_route.rst
