@@ -77,8 +77,8 @@ build/rxb_port/2_place.check: build/rxb_port/2_place.odb flow/lib/check_placed.t
 check-placed-rxb_port: build/rxb_port/2_place.check
 
 # Continuous integration
-# Function, then the partition through placement with its checks, the
-# equivalence of the placed netlist, the early sign-off of both levels and
+# Function (the bench, its coverage and mutants), then the partition through
+# placement with its checks, the equivalence of the placed netlist, the early sign-off of both levels and
 # the floorplan check with its bad cases.
 CI_OUT := build/signoff/ci
 
@@ -90,7 +90,7 @@ ci: ci-function ci-flow ci-checks
 ci-function:
 	python3 -m pytest -q tests/test_model.py
 	BUILD_DIR=build/fifo_test bash tests/fifo/run.sh
-	signoff run signoff/rxb_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function -j $(THREADS)
+	signoff run signoff/rxb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(THREADS)
 	signoff run signoff/rxb_port.toml --only lock,design --out $(CI_OUT)/port_design
 
 ci-flow:
