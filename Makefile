@@ -113,6 +113,18 @@ doc-picture: $(PNR_BUILD)/rxb_top/2_place.odb
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
 	convert $(PNR_BUILD)/rxb_top/readme.png -resize 900x doc/img/rxb_top_place.png
 
+# Routed pictures of both levels, the partition turned on its side
+.PHONY: doc-pictures
+doc-pictures: doc-picture $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_port/final.odb
+	DESIGN_NAME=rxb_top RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/rxb_top STAGE=final \
+	PICTURE_STRAPS=0 PICTURE_RESOLUTION=0.5 PICTURE_FILE=$(CURDIR)/$(PNR_BUILD)/rxb_top/routed.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
+	convert $(PNR_BUILD)/rxb_top/routed.png -resize 1000x doc/img/rxb_top_routed.png
+	DESIGN_NAME=rxb_port RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/rxb_port STAGE=final \
+	PICTURE_STRAPS=0 PICTURE_RESOLUTION=0.05 PICTURE_FILE=$(CURDIR)/$(PNR_BUILD)/rxb_port/routed.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
+	convert $(PNR_BUILD)/rxb_port/routed.png -rotate -90 -resize 1000x doc/img/rxb_port_routed.png
+
 # Sign-off of both levels
 # Builds the partition, then the top, to GDS, judges each level whole with
 # the sign-off command, one after the other, and runs the own checks. Every

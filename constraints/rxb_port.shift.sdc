@@ -76,6 +76,13 @@ set_input_delay -clock cclk -min 0 [get_ports rd_ready]
 set_input_delay -clock cclk -max 385 [get_ports crst_n]
 set_input_delay -clock cclk -min 0 [get_ports crst_n]
 
+# Core reset into its synchronizer
+# crst_n is asynchronous to cclk in every mode, as in the functional one.
+# Timed with hold here, it took a chain of hold buffers that the functional
+# setup bound to the first synchronizer stage then had to carry.
+set_max_delay 909.09 -ignore_clock_latency -from [get_ports crst_n]
+set_false_path -hold -from [get_ports crst_n]
+
 # Scan chains 0 and 1
 set_input_delay {*}$xclk_at -max 3020 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay {*}$xclk_at -min 0 [get_ports {scan_in[0] scan_in[1]}]

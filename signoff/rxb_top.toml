@@ -180,241 +180,709 @@ reason = "the snapshot registers load once per request and then hold; the fabric
 # beneath it, taken from build/rxb_top/final.def.
 [power]
 sources.VDD = [
+  ["M7", 32.012, 6.993],
+  ["M7", 32.012, 16.449],
+  ["M7", 32.012, 25.905],
+  ["M7", 28.412, 6.993],
+  ["M7", 28.412, 16.449],
+  ["M7", 28.412, 25.905],
   ["M7", 24.812, 6.993],
   ["M7", 24.812, 16.449],
   ["M7", 24.812, 25.905],
+  ["M7", 21.212, 6.993],
+  ["M7", 21.212, 16.449],
+  ["M7", 21.212, 25.905],
+  ["M7", 17.612, 6.993],
+  ["M7", 17.612, 16.449],
+  ["M7", 17.612, 25.905],
   ["M7", 132.812, 6.993],
   ["M7", 132.812, 16.449],
   ["M7", 132.812, 25.905],
+  ["M7", 129.212, 6.993],
+  ["M7", 129.212, 16.449],
+  ["M7", 129.212, 25.905],
+  ["M7", 125.612, 6.993],
+  ["M7", 125.612, 16.449],
+  ["M7", 125.612, 25.905],
   ["M7", 122.012, 6.993],
   ["M7", 122.012, 16.449],
   ["M7", 122.012, 25.905],
+  ["M7", 118.412, 6.993],
+  ["M7", 118.412, 16.449],
+  ["M7", 118.412, 25.905],
+  ["M7", 114.812, 6.993],
+  ["M7", 114.812, 16.449],
+  ["M7", 114.812, 25.905],
+  ["M7", 233.612, 6.993],
+  ["M7", 233.612, 16.449],
+  ["M7", 233.612, 25.905],
   ["M7", 230.012, 6.993],
   ["M7", 230.012, 16.449],
   ["M7", 230.012, 25.905],
+  ["M7", 226.412, 6.993],
+  ["M7", 226.412, 16.449],
+  ["M7", 226.412, 25.905],
+  ["M7", 222.812, 6.993],
+  ["M7", 222.812, 16.449],
+  ["M7", 222.812, 25.905],
   ["M7", 219.212, 6.993],
   ["M7", 219.212, 16.449],
   ["M7", 219.212, 25.905],
+  ["M7", 215.612, 6.993],
+  ["M7", 215.612, 16.449],
+  ["M7", 215.612, 25.905],
+  ["M7", 330.812, 6.993],
+  ["M7", 330.812, 16.449],
+  ["M7", 330.812, 25.905],
   ["M7", 327.212, 6.993],
   ["M7", 327.212, 16.449],
   ["M7", 327.212, 25.905],
+  ["M7", 323.612, 6.993],
+  ["M7", 323.612, 16.449],
+  ["M7", 323.612, 25.905],
+  ["M7", 320.012, 6.993],
+  ["M7", 320.012, 16.449],
+  ["M7", 320.012, 25.905],
   ["M7", 316.412, 6.993],
   ["M7", 316.412, 16.449],
   ["M7", 316.412, 25.905],
+  ["M7", 431.612, 6.993],
+  ["M7", 431.612, 16.449],
+  ["M7", 431.612, 25.905],
+  ["M7", 428.012, 6.993],
+  ["M7", 428.012, 16.449],
+  ["M7", 428.012, 25.905],
   ["M7", 424.412, 6.993],
   ["M7", 424.412, 16.449],
   ["M7", 424.412, 25.905],
+  ["M7", 420.812, 6.993],
+  ["M7", 420.812, 16.449],
+  ["M7", 420.812, 25.905],
+  ["M7", 417.212, 6.993],
+  ["M7", 417.212, 16.449],
+  ["M7", 417.212, 25.905],
   ["M7", 532.412, 6.993],
   ["M7", 532.412, 16.449],
   ["M7", 532.412, 25.905],
+  ["M7", 528.812, 6.993],
+  ["M7", 528.812, 16.449],
+  ["M7", 528.812, 25.905],
+  ["M7", 525.212, 6.993],
+  ["M7", 525.212, 16.449],
+  ["M7", 525.212, 25.905],
   ["M7", 521.612, 6.993],
   ["M7", 521.612, 16.449],
   ["M7", 521.612, 25.905],
+  ["M7", 518.012, 6.993],
+  ["M7", 518.012, 16.449],
+  ["M7", 518.012, 25.905],
+  ["M7", 82.412, 56.993],
+  ["M7", 82.412, 66.449],
+  ["M7", 82.412, 75.905],
   ["M7", 78.812, 56.993],
   ["M7", 78.812, 66.449],
   ["M7", 78.812, 75.905],
+  ["M7", 75.212, 56.993],
+  ["M7", 75.212, 66.449],
+  ["M7", 75.212, 75.905],
+  ["M7", 71.612, 56.993],
+  ["M7", 71.612, 66.449],
+  ["M7", 71.612, 75.905],
   ["M7", 68.012, 56.993],
   ["M7", 68.012, 66.449],
   ["M7", 68.012, 75.905],
+  ["M7", 183.212, 56.993],
+  ["M7", 183.212, 66.449],
+  ["M7", 183.212, 75.905],
+  ["M7", 179.612, 56.993],
+  ["M7", 179.612, 66.449],
+  ["M7", 179.612, 75.905],
   ["M7", 176.012, 56.993],
   ["M7", 176.012, 66.449],
   ["M7", 176.012, 75.905],
+  ["M7", 172.412, 56.993],
+  ["M7", 172.412, 66.449],
+  ["M7", 172.412, 75.905],
+  ["M7", 168.812, 56.993],
+  ["M7", 168.812, 66.449],
+  ["M7", 168.812, 75.905],
   ["M7", 165.212, 56.993],
   ["M7", 165.212, 66.449],
   ["M7", 165.212, 75.905],
   ["M7", 284.012, 56.993],
   ["M7", 284.012, 66.449],
   ["M7", 284.012, 75.905],
+  ["M7", 280.412, 56.993],
+  ["M7", 280.412, 66.449],
+  ["M7", 280.412, 75.905],
+  ["M7", 276.812, 56.993],
+  ["M7", 276.812, 66.449],
+  ["M7", 276.812, 75.905],
   ["M7", 273.212, 56.993],
   ["M7", 273.212, 66.449],
   ["M7", 273.212, 75.905],
+  ["M7", 269.612, 56.993],
+  ["M7", 269.612, 66.449],
+  ["M7", 269.612, 75.905],
+  ["M7", 266.012, 56.993],
+  ["M7", 266.012, 66.449],
+  ["M7", 266.012, 75.905],
   ["M7", 381.212, 56.993],
   ["M7", 381.212, 66.449],
   ["M7", 381.212, 75.905],
+  ["M7", 377.612, 56.993],
+  ["M7", 377.612, 66.449],
+  ["M7", 377.612, 75.905],
+  ["M7", 374.012, 56.993],
+  ["M7", 374.012, 66.449],
+  ["M7", 374.012, 75.905],
   ["M7", 370.412, 56.993],
   ["M7", 370.412, 66.449],
   ["M7", 370.412, 75.905],
+  ["M7", 366.812, 56.993],
+  ["M7", 366.812, 66.449],
+  ["M7", 366.812, 75.905],
+  ["M7", 482.012, 56.993],
+  ["M7", 482.012, 66.449],
+  ["M7", 482.012, 75.905],
   ["M7", 478.412, 56.993],
   ["M7", 478.412, 66.449],
   ["M7", 478.412, 75.905],
+  ["M7", 474.812, 56.993],
+  ["M7", 474.812, 66.449],
+  ["M7", 474.812, 75.905],
+  ["M7", 471.212, 56.993],
+  ["M7", 471.212, 66.449],
+  ["M7", 471.212, 75.905],
   ["M7", 467.612, 56.993],
   ["M7", 467.612, 66.449],
   ["M7", 467.612, 75.905],
+  ["M7", 32.012, 106.993],
+  ["M7", 32.012, 116.449],
+  ["M7", 32.012, 125.905],
+  ["M7", 28.412, 106.993],
+  ["M7", 28.412, 116.449],
+  ["M7", 28.412, 125.905],
   ["M7", 24.812, 106.993],
   ["M7", 24.812, 116.449],
   ["M7", 24.812, 125.905],
+  ["M7", 21.212, 106.993],
+  ["M7", 21.212, 116.449],
+  ["M7", 21.212, 125.905],
+  ["M7", 17.612, 106.993],
+  ["M7", 17.612, 116.449],
+  ["M7", 17.612, 125.905],
   ["M7", 132.812, 106.993],
   ["M7", 132.812, 116.449],
   ["M7", 132.812, 125.905],
+  ["M7", 129.212, 106.993],
+  ["M7", 129.212, 116.449],
+  ["M7", 129.212, 125.905],
+  ["M7", 125.612, 106.993],
+  ["M7", 125.612, 116.449],
+  ["M7", 125.612, 125.905],
   ["M7", 122.012, 106.993],
   ["M7", 122.012, 116.449],
   ["M7", 122.012, 125.905],
+  ["M7", 118.412, 106.993],
+  ["M7", 118.412, 116.449],
+  ["M7", 118.412, 125.905],
+  ["M7", 114.812, 106.993],
+  ["M7", 114.812, 116.449],
+  ["M7", 114.812, 125.905],
+  ["M7", 233.612, 106.993],
+  ["M7", 233.612, 116.449],
+  ["M7", 233.612, 125.905],
   ["M7", 230.012, 106.993],
   ["M7", 230.012, 116.449],
   ["M7", 230.012, 125.905],
+  ["M7", 226.412, 106.993],
+  ["M7", 226.412, 116.449],
+  ["M7", 226.412, 125.905],
+  ["M7", 222.812, 106.993],
+  ["M7", 222.812, 116.449],
+  ["M7", 222.812, 125.905],
   ["M7", 219.212, 106.993],
   ["M7", 219.212, 116.449],
   ["M7", 219.212, 125.905],
+  ["M7", 215.612, 106.993],
+  ["M7", 215.612, 116.449],
+  ["M7", 215.612, 125.905],
+  ["M7", 330.812, 106.993],
+  ["M7", 330.812, 116.449],
+  ["M7", 330.812, 125.905],
   ["M7", 327.212, 106.993],
   ["M7", 327.212, 116.449],
   ["M7", 327.212, 125.905],
+  ["M7", 323.612, 106.993],
+  ["M7", 323.612, 116.449],
+  ["M7", 323.612, 125.905],
+  ["M7", 320.012, 106.993],
+  ["M7", 320.012, 116.449],
+  ["M7", 320.012, 125.905],
   ["M7", 316.412, 106.993],
   ["M7", 316.412, 116.449],
   ["M7", 316.412, 125.905],
+  ["M7", 431.612, 106.993],
+  ["M7", 431.612, 116.449],
+  ["M7", 431.612, 125.905],
+  ["M7", 428.012, 106.993],
+  ["M7", 428.012, 116.449],
+  ["M7", 428.012, 125.905],
   ["M7", 424.412, 106.993],
   ["M7", 424.412, 116.449],
   ["M7", 424.412, 125.905],
+  ["M7", 420.812, 106.993],
+  ["M7", 420.812, 116.449],
+  ["M7", 420.812, 125.905],
+  ["M7", 417.212, 106.993],
+  ["M7", 417.212, 116.449],
+  ["M7", 417.212, 125.905],
   ["M7", 532.412, 106.993],
   ["M7", 532.412, 116.449],
   ["M7", 532.412, 125.905],
+  ["M7", 528.812, 106.993],
+  ["M7", 528.812, 116.449],
+  ["M7", 528.812, 125.905],
+  ["M7", 525.212, 106.993],
+  ["M7", 525.212, 116.449],
+  ["M7", 525.212, 125.905],
   ["M7", 521.612, 106.993],
   ["M7", 521.612, 116.449],
   ["M7", 521.612, 125.905],
+  ["M7", 518.012, 106.993],
+  ["M7", 518.012, 116.449],
+  ["M7", 518.012, 125.905],
+  ["M7", 82.412, 156.993],
+  ["M7", 82.412, 166.449],
+  ["M7", 82.412, 175.905],
   ["M7", 78.812, 156.993],
   ["M7", 78.812, 166.449],
   ["M7", 78.812, 175.905],
+  ["M7", 75.212, 156.993],
+  ["M7", 75.212, 166.449],
+  ["M7", 75.212, 175.905],
+  ["M7", 71.612, 156.993],
+  ["M7", 71.612, 166.449],
+  ["M7", 71.612, 175.905],
   ["M7", 68.012, 156.993],
   ["M7", 68.012, 166.449],
   ["M7", 68.012, 175.905],
+  ["M7", 183.212, 156.993],
+  ["M7", 183.212, 166.449],
+  ["M7", 183.212, 175.905],
+  ["M7", 179.612, 156.993],
+  ["M7", 179.612, 166.449],
+  ["M7", 179.612, 175.905],
   ["M7", 176.012, 156.993],
   ["M7", 176.012, 166.449],
   ["M7", 176.012, 175.905],
+  ["M7", 172.412, 156.993],
+  ["M7", 172.412, 166.449],
+  ["M7", 172.412, 175.905],
+  ["M7", 168.812, 156.993],
+  ["M7", 168.812, 166.449],
+  ["M7", 168.812, 175.905],
   ["M7", 165.212, 156.993],
   ["M7", 165.212, 166.449],
   ["M7", 165.212, 175.905],
   ["M7", 284.012, 156.993],
   ["M7", 284.012, 166.449],
   ["M7", 284.012, 175.905],
+  ["M7", 280.412, 156.993],
+  ["M7", 280.412, 166.449],
+  ["M7", 280.412, 175.905],
+  ["M7", 276.812, 156.993],
+  ["M7", 276.812, 166.449],
+  ["M7", 276.812, 175.905],
   ["M7", 273.212, 156.993],
   ["M7", 273.212, 166.449],
   ["M7", 273.212, 175.905],
+  ["M7", 269.612, 156.993],
+  ["M7", 269.612, 166.449],
+  ["M7", 269.612, 175.905],
+  ["M7", 266.012, 156.993],
+  ["M7", 266.012, 166.449],
+  ["M7", 266.012, 175.905],
   ["M7", 381.212, 156.993],
   ["M7", 381.212, 166.449],
   ["M7", 381.212, 175.905],
+  ["M7", 377.612, 156.993],
+  ["M7", 377.612, 166.449],
+  ["M7", 377.612, 175.905],
+  ["M7", 374.012, 156.993],
+  ["M7", 374.012, 166.449],
+  ["M7", 374.012, 175.905],
   ["M7", 370.412, 156.993],
   ["M7", 370.412, 166.449],
   ["M7", 370.412, 175.905],
+  ["M7", 366.812, 156.993],
+  ["M7", 366.812, 166.449],
+  ["M7", 366.812, 175.905],
+  ["M7", 482.012, 156.993],
+  ["M7", 482.012, 166.449],
+  ["M7", 482.012, 175.905],
   ["M7", 478.412, 156.993],
   ["M7", 478.412, 166.449],
   ["M7", 478.412, 175.905],
+  ["M7", 474.812, 156.993],
+  ["M7", 474.812, 166.449],
+  ["M7", 474.812, 175.905],
+  ["M7", 471.212, 156.993],
+  ["M7", 471.212, 166.449],
+  ["M7", 471.212, 175.905],
   ["M7", 467.612, 156.993],
   ["M7", 467.612, 166.449],
   ["M7", 467.612, 175.905],
 ]
 sources.VSS = [
+  ["M7", 81.740, 6.993],
+  ["M7", 81.740, 16.449],
+  ["M7", 81.740, 25.905],
   ["M7", 78.140, 6.993],
   ["M7", 78.140, 16.449],
   ["M7", 78.140, 25.905],
+  ["M7", 74.540, 6.993],
+  ["M7", 74.540, 16.449],
+  ["M7", 74.540, 25.905],
+  ["M7", 70.940, 6.993],
+  ["M7", 70.940, 16.449],
+  ["M7", 70.940, 25.905],
   ["M7", 67.340, 6.993],
   ["M7", 67.340, 16.449],
   ["M7", 67.340, 25.905],
+  ["M7", 182.540, 6.993],
+  ["M7", 182.540, 16.449],
+  ["M7", 182.540, 25.905],
+  ["M7", 178.940, 6.993],
+  ["M7", 178.940, 16.449],
+  ["M7", 178.940, 25.905],
   ["M7", 175.340, 6.993],
   ["M7", 175.340, 16.449],
   ["M7", 175.340, 25.905],
+  ["M7", 171.740, 6.993],
+  ["M7", 171.740, 16.449],
+  ["M7", 171.740, 25.905],
+  ["M7", 168.140, 6.993],
+  ["M7", 168.140, 16.449],
+  ["M7", 168.140, 25.905],
   ["M7", 283.340, 6.993],
   ["M7", 283.340, 16.449],
   ["M7", 283.340, 25.905],
+  ["M7", 279.740, 6.993],
+  ["M7", 279.740, 16.449],
+  ["M7", 279.740, 25.905],
+  ["M7", 276.140, 6.993],
+  ["M7", 276.140, 16.449],
+  ["M7", 276.140, 25.905],
   ["M7", 272.540, 6.993],
   ["M7", 272.540, 16.449],
   ["M7", 272.540, 25.905],
+  ["M7", 268.940, 6.993],
+  ["M7", 268.940, 16.449],
+  ["M7", 268.940, 25.905],
+  ["M7", 265.340, 6.993],
+  ["M7", 265.340, 16.449],
+  ["M7", 265.340, 25.905],
   ["M7", 380.540, 6.993],
   ["M7", 380.540, 16.449],
   ["M7", 380.540, 25.905],
+  ["M7", 376.940, 6.993],
+  ["M7", 376.940, 16.449],
+  ["M7", 376.940, 25.905],
+  ["M7", 373.340, 6.993],
+  ["M7", 373.340, 16.449],
+  ["M7", 373.340, 25.905],
   ["M7", 369.740, 6.993],
   ["M7", 369.740, 16.449],
   ["M7", 369.740, 25.905],
+  ["M7", 366.140, 6.993],
+  ["M7", 366.140, 16.449],
+  ["M7", 366.140, 25.905],
+  ["M7", 481.340, 6.993],
+  ["M7", 481.340, 16.449],
+  ["M7", 481.340, 25.905],
   ["M7", 477.740, 6.993],
   ["M7", 477.740, 16.449],
   ["M7", 477.740, 25.905],
+  ["M7", 474.140, 6.993],
+  ["M7", 474.140, 16.449],
+  ["M7", 474.140, 25.905],
+  ["M7", 470.540, 6.993],
+  ["M7", 470.540, 16.449],
+  ["M7", 470.540, 25.905],
   ["M7", 466.940, 6.993],
   ["M7", 466.940, 16.449],
   ["M7", 466.940, 25.905],
+  ["M7", 31.340, 56.993],
+  ["M7", 31.340, 66.449],
+  ["M7", 31.340, 75.905],
+  ["M7", 27.740, 56.993],
+  ["M7", 27.740, 66.449],
+  ["M7", 27.740, 75.905],
   ["M7", 24.140, 56.993],
   ["M7", 24.140, 66.449],
   ["M7", 24.140, 75.905],
+  ["M7", 20.540, 56.993],
+  ["M7", 20.540, 66.449],
+  ["M7", 20.540, 75.905],
+  ["M7", 16.940, 56.993],
+  ["M7", 16.940, 66.449],
+  ["M7", 16.940, 75.905],
   ["M7", 132.140, 56.993],
   ["M7", 132.140, 66.449],
   ["M7", 132.140, 75.905],
+  ["M7", 128.540, 56.993],
+  ["M7", 128.540, 66.449],
+  ["M7", 128.540, 75.905],
+  ["M7", 124.940, 56.993],
+  ["M7", 124.940, 66.449],
+  ["M7", 124.940, 75.905],
   ["M7", 121.340, 56.993],
   ["M7", 121.340, 66.449],
   ["M7", 121.340, 75.905],
+  ["M7", 117.740, 56.993],
+  ["M7", 117.740, 66.449],
+  ["M7", 117.740, 75.905],
+  ["M7", 232.940, 56.993],
+  ["M7", 232.940, 66.449],
+  ["M7", 232.940, 75.905],
   ["M7", 229.340, 56.993],
   ["M7", 229.340, 66.449],
   ["M7", 229.340, 75.905],
+  ["M7", 225.740, 56.993],
+  ["M7", 225.740, 66.449],
+  ["M7", 225.740, 75.905],
+  ["M7", 222.140, 56.993],
+  ["M7", 222.140, 66.449],
+  ["M7", 222.140, 75.905],
   ["M7", 218.540, 56.993],
   ["M7", 218.540, 66.449],
   ["M7", 218.540, 75.905],
+  ["M7", 214.940, 56.993],
+  ["M7", 214.940, 66.449],
+  ["M7", 214.940, 75.905],
+  ["M7", 333.740, 56.993],
+  ["M7", 333.740, 66.449],
+  ["M7", 333.740, 75.905],
+  ["M7", 330.140, 56.993],
+  ["M7", 330.140, 66.449],
+  ["M7", 330.140, 75.905],
   ["M7", 326.540, 56.993],
   ["M7", 326.540, 66.449],
   ["M7", 326.540, 75.905],
+  ["M7", 322.940, 56.993],
+  ["M7", 322.940, 66.449],
+  ["M7", 322.940, 75.905],
+  ["M7", 319.340, 56.993],
+  ["M7", 319.340, 66.449],
+  ["M7", 319.340, 75.905],
   ["M7", 315.740, 56.993],
   ["M7", 315.740, 66.449],
   ["M7", 315.740, 75.905],
+  ["M7", 430.940, 56.993],
+  ["M7", 430.940, 66.449],
+  ["M7", 430.940, 75.905],
+  ["M7", 427.340, 56.993],
+  ["M7", 427.340, 66.449],
+  ["M7", 427.340, 75.905],
   ["M7", 423.740, 56.993],
   ["M7", 423.740, 66.449],
   ["M7", 423.740, 75.905],
+  ["M7", 420.140, 56.993],
+  ["M7", 420.140, 66.449],
+  ["M7", 420.140, 75.905],
+  ["M7", 416.540, 56.993],
+  ["M7", 416.540, 66.449],
+  ["M7", 416.540, 75.905],
   ["M7", 531.740, 56.993],
   ["M7", 531.740, 66.449],
   ["M7", 531.740, 75.905],
+  ["M7", 528.140, 56.993],
+  ["M7", 528.140, 66.449],
+  ["M7", 528.140, 75.905],
+  ["M7", 524.540, 56.993],
+  ["M7", 524.540, 66.449],
+  ["M7", 524.540, 75.905],
   ["M7", 520.940, 56.993],
   ["M7", 520.940, 66.449],
   ["M7", 520.940, 75.905],
+  ["M7", 517.340, 56.993],
+  ["M7", 517.340, 66.449],
+  ["M7", 517.340, 75.905],
+  ["M7", 81.740, 106.993],
+  ["M7", 81.740, 116.449],
+  ["M7", 81.740, 125.905],
   ["M7", 78.140, 106.993],
   ["M7", 78.140, 116.449],
   ["M7", 78.140, 125.905],
+  ["M7", 74.540, 106.993],
+  ["M7", 74.540, 116.449],
+  ["M7", 74.540, 125.905],
+  ["M7", 70.940, 106.993],
+  ["M7", 70.940, 116.449],
+  ["M7", 70.940, 125.905],
   ["M7", 67.340, 106.993],
   ["M7", 67.340, 116.449],
   ["M7", 67.340, 125.905],
+  ["M7", 182.540, 106.993],
+  ["M7", 182.540, 116.449],
+  ["M7", 182.540, 125.905],
+  ["M7", 178.940, 106.993],
+  ["M7", 178.940, 116.449],
+  ["M7", 178.940, 125.905],
   ["M7", 175.340, 106.993],
   ["M7", 175.340, 116.449],
   ["M7", 175.340, 125.905],
+  ["M7", 171.740, 106.993],
+  ["M7", 171.740, 116.449],
+  ["M7", 171.740, 125.905],
+  ["M7", 168.140, 106.993],
+  ["M7", 168.140, 116.449],
+  ["M7", 168.140, 125.905],
   ["M7", 283.340, 106.993],
   ["M7", 283.340, 116.449],
   ["M7", 283.340, 125.905],
+  ["M7", 279.740, 106.993],
+  ["M7", 279.740, 116.449],
+  ["M7", 279.740, 125.905],
+  ["M7", 276.140, 106.993],
+  ["M7", 276.140, 116.449],
+  ["M7", 276.140, 125.905],
   ["M7", 272.540, 106.993],
   ["M7", 272.540, 116.449],
   ["M7", 272.540, 125.905],
+  ["M7", 268.940, 106.993],
+  ["M7", 268.940, 116.449],
+  ["M7", 268.940, 125.905],
+  ["M7", 265.340, 106.993],
+  ["M7", 265.340, 116.449],
+  ["M7", 265.340, 125.905],
   ["M7", 380.540, 106.993],
   ["M7", 380.540, 116.449],
   ["M7", 380.540, 125.905],
+  ["M7", 376.940, 106.993],
+  ["M7", 376.940, 116.449],
+  ["M7", 376.940, 125.905],
+  ["M7", 373.340, 106.993],
+  ["M7", 373.340, 116.449],
+  ["M7", 373.340, 125.905],
   ["M7", 369.740, 106.993],
   ["M7", 369.740, 116.449],
   ["M7", 369.740, 125.905],
+  ["M7", 366.140, 106.993],
+  ["M7", 366.140, 116.449],
+  ["M7", 366.140, 125.905],
+  ["M7", 481.340, 106.993],
+  ["M7", 481.340, 116.449],
+  ["M7", 481.340, 125.905],
   ["M7", 477.740, 106.993],
   ["M7", 477.740, 116.449],
   ["M7", 477.740, 125.905],
+  ["M7", 474.140, 106.993],
+  ["M7", 474.140, 116.449],
+  ["M7", 474.140, 125.905],
+  ["M7", 470.540, 106.993],
+  ["M7", 470.540, 116.449],
+  ["M7", 470.540, 125.905],
   ["M7", 466.940, 106.993],
   ["M7", 466.940, 116.449],
   ["M7", 466.940, 125.905],
+  ["M7", 31.340, 156.993],
+  ["M7", 31.340, 166.449],
+  ["M7", 31.340, 175.905],
+  ["M7", 27.740, 156.993],
+  ["M7", 27.740, 166.449],
+  ["M7", 27.740, 175.905],
   ["M7", 24.140, 156.993],
   ["M7", 24.140, 166.449],
   ["M7", 24.140, 175.905],
+  ["M7", 20.540, 156.993],
+  ["M7", 20.540, 166.449],
+  ["M7", 20.540, 175.905],
+  ["M7", 16.940, 156.993],
+  ["M7", 16.940, 166.449],
+  ["M7", 16.940, 175.905],
   ["M7", 132.140, 156.993],
   ["M7", 132.140, 166.449],
   ["M7", 132.140, 175.905],
+  ["M7", 128.540, 156.993],
+  ["M7", 128.540, 166.449],
+  ["M7", 128.540, 175.905],
+  ["M7", 124.940, 156.993],
+  ["M7", 124.940, 166.449],
+  ["M7", 124.940, 175.905],
   ["M7", 121.340, 156.993],
   ["M7", 121.340, 166.449],
   ["M7", 121.340, 175.905],
+  ["M7", 117.740, 156.993],
+  ["M7", 117.740, 166.449],
+  ["M7", 117.740, 175.905],
+  ["M7", 232.940, 156.993],
+  ["M7", 232.940, 166.449],
+  ["M7", 232.940, 175.905],
   ["M7", 229.340, 156.993],
   ["M7", 229.340, 166.449],
   ["M7", 229.340, 175.905],
+  ["M7", 225.740, 156.993],
+  ["M7", 225.740, 166.449],
+  ["M7", 225.740, 175.905],
+  ["M7", 222.140, 156.993],
+  ["M7", 222.140, 166.449],
+  ["M7", 222.140, 175.905],
   ["M7", 218.540, 156.993],
   ["M7", 218.540, 166.449],
   ["M7", 218.540, 175.905],
+  ["M7", 214.940, 156.993],
+  ["M7", 214.940, 166.449],
+  ["M7", 214.940, 175.905],
+  ["M7", 333.740, 156.993],
+  ["M7", 333.740, 166.449],
+  ["M7", 333.740, 175.905],
+  ["M7", 330.140, 156.993],
+  ["M7", 330.140, 166.449],
+  ["M7", 330.140, 175.905],
   ["M7", 326.540, 156.993],
   ["M7", 326.540, 166.449],
   ["M7", 326.540, 175.905],
+  ["M7", 322.940, 156.993],
+  ["M7", 322.940, 166.449],
+  ["M7", 322.940, 175.905],
+  ["M7", 319.340, 156.993],
+  ["M7", 319.340, 166.449],
+  ["M7", 319.340, 175.905],
   ["M7", 315.740, 156.993],
   ["M7", 315.740, 166.449],
   ["M7", 315.740, 175.905],
+  ["M7", 430.940, 156.993],
+  ["M7", 430.940, 166.449],
+  ["M7", 430.940, 175.905],
+  ["M7", 427.340, 156.993],
+  ["M7", 427.340, 166.449],
+  ["M7", 427.340, 175.905],
   ["M7", 423.740, 156.993],
   ["M7", 423.740, 166.449],
   ["M7", 423.740, 175.905],
+  ["M7", 420.140, 156.993],
+  ["M7", 420.140, 166.449],
+  ["M7", 420.140, 175.905],
+  ["M7", 416.540, 156.993],
+  ["M7", 416.540, 166.449],
+  ["M7", 416.540, 175.905],
   ["M7", 531.740, 156.993],
   ["M7", 531.740, 166.449],
   ["M7", 531.740, 175.905],
+  ["M7", 528.140, 156.993],
+  ["M7", 528.140, 166.449],
+  ["M7", 528.140, 175.905],
+  ["M7", 524.540, 156.993],
+  ["M7", 524.540, 166.449],
+  ["M7", 524.540, 175.905],
   ["M7", 520.940, 156.993],
   ["M7", 520.940, 166.449],
   ["M7", 520.940, 175.905],
+  ["M7", 517.340, 156.993],
+  ["M7", 517.340, 166.449],
+  ["M7", 517.340, 175.905],
 ]
 # End of the generated feed points

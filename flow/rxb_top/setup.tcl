@@ -87,16 +87,19 @@ set ::env(PDN_RAIL_PITCH) 0.54
 set ::env(PDN_M5_WIDTH) 0.12
 set ::env(PDN_M5_SPACING) 0.072
 set ::env(PDN_M5_PITCH) 5.4
-set ::env(PDN_M6_WIDTH) 0.288
+set ::env(PDN_M6_WIDTH) 0.544
 set ::env(PDN_M6_SPACING) 0.096
 set ::env(PDN_M6_PITCH) 5.4
 # The offset keeps every M6 pair clear of the partitions' north and south pin
 # rows (y 179.68 to 179.87 and 3.02 to 3.22 um), which the router reaches
 # only from above; at 1.0 a VSS strap lay over the north row.
 set ::env(PDN_M6_OFFSET) 3.5
+# M6 and M7 straps take the kit's widest allowed width. The partitions feed
+# their whole current into the top's mesh at the middle of their M5 pins, so
+# the M7 pairs stand every 3.6 um to spread it to the bumps.
 set ::env(PDN_M7_WIDTH) 0.544
 set ::env(PDN_M7_SPACING) 0.128
-set ::env(PDN_M7_PITCH) 10.8
+set ::env(PDN_M7_PITCH) 3.6
 set ::env(PDN_SRAM_M5_PITCH) 5.4
 set ::env(PDN_SRAM_M5_OFFSET) 2.0
 
