@@ -11,6 +11,9 @@ module rxb_tb;
   // the bench assumes a port closes within this many core cycles of its reset
   localparam int CLOSE_CYCLES = 16;
 
+  // a closed port waits this many core cycles before it trusts the exchange side's reset
+  localparam int DWELL_CYCLES = 16;
+
   // a writer rewinds over this many accepted words after a reset that flushes its FIFO
   localparam int REWIND_WORDS = 96;
 
@@ -1220,7 +1223,62 @@ module rxb_tb;
       check(first_transfer_cycle[k] >= 0, $sformatf("core %0d: no access seen at reopening", k));
     end
     finish_traffic(20000);
+    short_core_reset(1);
     check_final_status("core resets");
+  endtask
+
+  // A core reset of one core cycle still closes the ports until the exchange side has been flushed,
+  // which takes at least the dwell in CLOSED. Every transfer taken after the reopening must complete.
+  task automatic short_core_reset(int core);
+    int closed_at, opened_at, resume, row;
+    @(posedge cclk[core]);
+    #(DRIVE_DELAY);
+    crst_n[core] = 1'b0;
+    in_reset_window[core] = 1'b1;
+    @(posedge cclk[core]);
+    #(DRIVE_DELAY);
+    crst_n[core] = 1'b1;
+    note($sformatf("crst%0d_n pulsed for one core cycle", core));
+
+    // follow the port cycle by cycle
+    closed_at = -1;
+    opened_at = -1;
+    for (int cycle = 1; cycle <= 300 && opened_at < 0; cycle++) begin
+      @(posedge cclk[core]);
+      #(DRIVE_DELAY);
+      if (closed_at < 0) begin
+        if (!wr_ready[core] && !rq_ready[core] && !rd_valid[core]) closed_at = cycle;
+      end else if (wr_ready[core] || rq_ready[core] || rd_valid[core]) begin
+        opened_at = cycle;
+      end
+    end
+    if (closed_at < 0 || closed_at > CLOSE_CYCLES)
+      fail($sformatf("core %0d: ports not closed within %0d core cycles of a one-cycle crst%0d_n", core,
+                     CLOSE_CYCLES, core));
+    else if (opened_at < 0)
+      fail($sformatf("core %0d: ports not reopened after a one-cycle crst%0d_n", core, core));
+    else if (opened_at - closed_at < DWELL_CYCLES)
+      fail($sformatf("core %0d: ports closed for only %0d core cycles after a one-cycle crst%0d_n, %0d needed",
+                     core, opened_at - closed_at, core, DWELL_CYCLES));
+    else
+      note($sformatf("core %0d closed %0d core cycles after the pulse and reopened %0d later", core, closed_at,
+                     opened_at - closed_at));
+    wait_reopen(core, 100, $sformatf("a one-cycle crst%0d_n", core));
+
+    // post the position again, read the west neighbor's last row, and write a row that the east
+    // neighbor reads through the marks the reset cleared
+    resume = last_position[core];
+    row = traffic_rows;
+    push_position(core, resume, (resume + core) % 16);
+    push_request(core, make_rect(0, traffic_rows - 1, 0, 0, 0, 15, 0));
+    push_kind(core, 1, row, 1'b0);
+    push_request(strip_reader(core, 1), make_rect(strip_side(1), row, 0, 0, 0, 63, 0));
+    wait_writes(core, 400, $sformatf("row %0d after a one-cycle crst%0d_n", row, core));
+    wait_reads(core, 400, $sformatf("row %0d of core %0d after a one-cycle crst%0d_n", traffic_rows - 1,
+                                    core - 1, core));
+    wait_reads(strip_reader(core, 1), 400, $sformatf("row %0d of core %0d after a one-cycle crst%0d_n", row, core,
+                                                     core));
+    note($sformatf("core %0d wrote and read again after a one-cycle crst%0d_n", core, core));
   endtask
 
   task automatic run_reset_fabric();
@@ -1540,6 +1598,12 @@ module rxb_tb;
     push_rows(0, 1, 4, 4);
     expect_write_stall(0, 300, "row 4 while core 1 still reads row 0");
 
+    // A rectangle of row 4 goes between the first and the second position word, so their stamps
+    // differ. Row 4 is written only once the first position is out, which must therefore leave
+    // without waiting for the later stamp.
+    push_request(1, make_rect(0, 4, 0, 0, 0, 3, 0));
+    while (request_queue[1].size() > 0) @(posedge xclk);
+
     // a third position word waits at the head of the FIFO
     push_position(1, 2, 2);
     push_position(1, 3, 3);
@@ -1547,8 +1611,8 @@ module rxb_tb;
     expect_write_stall(1, 300, "data behind a third pending position");
 
     rd_policy[1] = 0;
-    wait_reads(1, 2000, "row 0 behind the position words");
-    note("core 1 read row 0 intact");
+    wait_reads(1, 2000, "rows 0 and 4 behind the position words");
+    note("core 1 read row 0 and then row 4 once its first position was out");
     wait_writes(0, 2000, "row 4 of core 0 after the release");
     wait_writes(1, 2000, "core 1 after the release");
     snapshot(1'b0);
@@ -1941,6 +2005,19 @@ module rxb_tb;
     snapshot(1'b0);
     check_error_flags("after clear", '0, '0);
     note("rows past the plane gave zero words and the request error");
+
+    // chroma rectangles that start at row 32 or later. Their slot words hold written loop-filtered
+    // luma or the next slot's first words, so a word that is read shows. Core 1 asks for single
+    // words only, so its request error comes from the first word alone.
+    push_request(1, make_rect(0, 0, 1'b0, 1'b1, 32, 0, 0));
+    push_request(1, make_rect(1, 1, 1'b0, 1'b1, 63, 0, 3));
+    push_request(2, make_rect(0, 0, 1'b1, 1'b1, 32, 0, 0));
+    push_request(2, make_rect(1, 1, 1'b0, 1'b1, 45, 2, 5));
+    wait_all_reads(1000, "chroma rows from 32 on");
+    snapshot(1'b1);
+    check_error_flags("chroma rows from 32 on", '0, '0);
+    for (int k = 0; k < CORES; k++) expect_rect_error[k] = 1'b0;
+    note("chroma rectangles starting past the plane gave zero words and the request error");
   endtask
 
   function automatic void push_junk(int core, int strip, int row, int word);
