@@ -21,6 +21,11 @@ if {[info exists ::env(PICTURE_STRAPS)] && !$::env(PICTURE_STRAPS)} {
       foreach swire [$net getSWires] {
         odb::dbSWire_destroy $swire
       }
+      foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+          odb::dbBPin_destroy $pin
+        }
+      }
     }
   }
 }
