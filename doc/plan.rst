@@ -827,8 +827,34 @@ Power
 In a partition the supply runs on M1 and M2 rails and M5 straps, and the
 partition's supply pins are on M5. Over the whole die the top adds M6 and M7
 straps, which connect down to the partitions' M5 pins and, through M5 straps
-over each SRAM, to the SRAMs' M4 stripes, and its feed points follow a realistic bump pitch. Each SRAM is counted at 2 mW, so the 18 SRAMs draw
-36 mW. The SRAM model has a typical corner only, so every power and IR figure
+over each SRAM, to the SRAMs' M4 stripes. The feed points are 20 µm bumps
+every 50 µm, VDD and VSS in turns, each feeding the M7 straps of its net
+under its pad. Each SRAM is counted at 2 mW, so the 18 SRAMs draw 36 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Layer
+     - Width, pitch (µm)
+     - Use
+   * - M1, M2
+     - 0.018, 0.54
+     - rails on every row
+   * - M5
+     - 0.12, 5.4
+     - partition straps and pins; top straps in the channels and over the
+       SRAMs
+   * - M6
+     - 0.544, 5.4
+     - top straps, east to west, clear of the partitions' pin rows
+   * - M7
+     - 0.544, 3.6
+     - top straps, north to south, the widest width the kit allows
+
+Each partition's current reaches the top's grid through its four M5 supply
+pins, so the partition centres are the worst points of the top's drop
+(run r09). The SRAM model has a typical corner only, so every power and IR figure
 that includes it is an estimate. The 3% static drop of each rail is shared
 out between the levels because their drops add: 0.5% is allowed in a partition
 and 2.5% at the top.
@@ -1004,4 +1030,17 @@ They also found cases that stay open:
 RTL freeze
 ==========
 
-The commit and the die outline at RTL freeze are recorded here at that point.
+The RTL is frozen at commit a81fa0b, the last commit that changes ``rtl/``.
+At that commit both levels have been routed to GDS and the partition passes
+sign-off whole. The bench passes and covers 100% of the lines and 99.6% of
+the branches of the top's RTL, and every line and branch of the partition's
+(sign-off coverage check, run r08). A later change to ``rtl/`` needs a reason from a sign-off
+report, a review case or a failing test, named in its commit message.
+
+The outline at freeze is the one derived in Die outline from a partition
+utilization of 58%: a partition core of 21.816 × 175.77 µm for 2,220.3 µm²
+of cells with scan flops, four partitions as full-height columns, three gaps
+of 148.32 µm for the bank groups, the west channel and the north, south and
+east strips, which together give a die of 548.694 × 182.898 µm, 100,356 µm²,
+exactly 3:1. That area is the goal for ``die_area_um2`` in the limits of the
+top.

@@ -90,3 +90,23 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - 548.7 x 182.9 um
      - r07_top_route.rst
+   * - r08
+     - rxb_port, core reset asynchronous in shift
+     - sign-off
+     - +11.1
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 2,585 um2 of cells in a 4,049 um2 die
+     - r08_core_reset_in_shift.rst
+   * - r09
+     - rxb_top, denser M6 and M7 mesh
+     - sign-off
+     - +25.7
+     - 0
+     - +6.9
+     - 113 at global route, 0 after
+     - 0
+     - 548.7 x 182.9 um, 2,582 um2 of cells
+     - r09_top_grid_and_signoff.rst
