@@ -191,7 +191,7 @@ fix.
      - The core-side inputs are timed against the partition's ``cclk`` pin
        with a minimum of 0, so the partition covers its own tree
        (specification, Partition port budgets).
-     - partition hold timing, not yet in the runs table
+     - partition hold timing, run r06
    * - R14
      - Turned (R90 and R270), the SRAM pairs left the router no access
        point on any of their 4,662 signal pins.
@@ -200,3 +200,20 @@ fix.
        channels, three pairs of an edge in one row, in the 3:1 outline
        derived from the partition's cell area.
      - runs r03 and r04
+   * - R15
+     - In shift mode the partition timed ``crst_n`` with hold from a
+       minimum input delay of 0, so hold repair put about 430 ps of buffers
+       ahead of the reset synchronizer, and flat timing missed the
+       functional bound on that input by 6 ps.
+     - medium
+     - ``crst_n`` is asynchronous in every mode, bounded by one ``cclk``
+       period with its hold check removed.
+     - flat timing, run r08
+   * - R16
+     - Each partition's current reaches the top's grid at the middle of
+       its M5 supply pins. With M7 pairs every 10.8 µm the top's static
+       drop was 4.5% against its 2.5% share.
+     - high
+     - M7 pairs every 3.6 µm at the widest allowed width and M6 straps
+       widened to the same width.
+     - top sign-off, run r09
