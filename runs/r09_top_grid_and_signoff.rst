@@ -56,3 +56,10 @@ levels check. Power and drop rest on 2 mW per SRAM and the SRAMs' typical
 views, so they are estimates. The VSS drop leaves only 0.02 points of
 margin. Pictures: ``doc/img/rxb_top_routed.png`` and
 ``doc/img/rxb_port_routed.png`` (the partition turned on its side).
+
+A further run added a second set of M6 pairs over each partition, 1.4 um
+above those of the core grid, to cross the partitions' M5 pins more often
+and gain margin on VSS. pdngen then left 32 M5 to M6 crossings without a
+via, and the router's final check kept 924 violations, so the change was
+dropped and the layout above stands.
+
