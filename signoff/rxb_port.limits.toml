@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: a 21.816 x 175.77 um core at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4050

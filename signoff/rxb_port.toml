@@ -2,10 +2,14 @@
 include = "signoff/rxb_port.limits.toml"
 design = "designs/rxb_port.json"
 
+# build folder; -D build=<folder> judges a trial layout elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/rxb_port/synth.v"
-def = "build/rxb_port/final.def"
-gds = "build/rxb_port/final.gds"
+synth = "$build/rxb_port/synth.v"
+def = "$build/rxb_port/final.def"
+gds = "$build/rxb_port/final.gds"
 
 [[mode]]
 name = "func"

@@ -99,3 +99,8 @@ min = 1000
 [[goal]]
 figure = "bench_read_latency_core_cycles"
 max = 22
+
+# outline at RTL freeze: 548.694 x 182.898 um, 3:1, from the partition's 58% column
+[[goal]]
+figure = "die_area_um2"
+max = 100356

@@ -2,10 +2,14 @@
 include = "signoff/rxb_top.limits.toml"
 design = "designs/rxb_top.json"
 
+# build folder; -D build=<folder> judges a trial layout elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/rxb_top/synth.v"
-def = "build/rxb_top/final.def"
-gds = "build/rxb_top/final.gds"
+synth = "$build/rxb_top/synth.v"
+def = "$build/rxb_top/final.def"
+gds = "$build/rxb_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +24,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "rxb_port"
-lef = "build/rxb_port/rxb_port.lef"
-gds = "build/rxb_port/final.gds"
-lib = { slow = "build/rxb_port/rxb_port_SS.lib", typical = "build/rxb_port/rxb_port_TT.lib", fast = "build/rxb_port/rxb_port_FF.lib" }
+lef = "$build/rxb_port/rxb_port.lef"
+gds = "$build/rxb_port/final.gds"
+lib = { slow = "$build/rxb_port/rxb_port_SS.lib", typical = "$build/rxb_port/rxb_port_TT.lib", fast = "$build/rxb_port/rxb_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
