@@ -15,6 +15,9 @@ module rxb_core_read
   output logic                       rq_push,
   input  logic [4:0]                 rq_fifo_count,
   output logic [7:0]                 stamp,
+  output logic [7:0]                 rq_count,
+  input  logic                       position_limit,
+  output logic [7:0]                 delivered_gray,
 
   input  logic                       rd_fifo_empty,
   input  logic [READ_ENTRY_BITS-1:0] rd_fifo_entry,
@@ -26,7 +29,9 @@ module rxb_core_read
   output logic                       rd_last
 );
 
-  logic [7:0] rq_count;
+  logic [7:0] delivered;
+  logic [7:0] delivered_next;
+  logic       last_taken;
   logic       output_clk;
 
   // Accept read requests
@@ -34,9 +39,9 @@ module rxb_core_read
 
   always_ff @(posedge cclk) begin
     if (rq_push) begin
-      rq_ready <= core_open_next & (rq_fifo_count < 5'(FIFO_DEPTH - 1));
+      rq_ready <= core_open_next & !position_limit & (rq_fifo_count < 5'(FIFO_DEPTH - 1));
     end else begin
-      rq_ready <= core_open_next & (rq_fifo_count < 5'(FIFO_DEPTH));
+      rq_ready <= core_open_next & !position_limit & (rq_fifo_count < 5'(FIFO_DEPTH));
     end
   end
 
@@ -77,6 +82,29 @@ module rxb_core_read
       rd_last <= 1'b0;
     end else if (rd_fifo_pop) begin
       rd_last <= rd_fifo_entry[WORD_BITS];
+    end
+  end
+
+  // Count the rectangles handed to the core, in Gray code for the exchange
+  // side, which releases position words against it. The count reads its own
+  // copy of the last flag, so that the output register drives the port alone.
+  always_ff @(posedge cclk) begin
+    if (!core_open_next) begin
+      last_taken <= 1'b0;
+    end else if (rd_fifo_pop) begin
+      last_taken <= rd_fifo_entry[WORD_BITS];
+    end
+  end
+
+  assign delivered_next = delivered + 8'd1;
+
+  always_ff @(posedge cclk) begin
+    if (core_flush) begin
+      delivered <= '0;
+      delivered_gray <= '0;
+    end else if (rd_valid & rd_ready & last_taken) begin
+      delivered <= delivered_next;
+      delivered_gray <= count_to_gray(delivered_next);
     end
   end
 

@@ -26,6 +26,7 @@ module rxb_port
   input  logic         rd_ready,
   output logic [119:0] rd_data,
   output logic         rd_last,
+  output logic         rd_restart,
 
   output logic         wb_wr_valid,
   output logic [1:0]   wb_wr_bank,
@@ -83,13 +84,9 @@ module rxb_port
 );
 
   // Resets and port state
-  logic core_reset;
-  logic core_closed;
   logic core_flush;
-  logic core_restore;
   logic core_open_next;
   logic exchange_reset;
-  logic restore_done;
 
   // Write path
   logic                        wr_fifo_push;
@@ -103,10 +100,14 @@ module rxb_port
   logic                       rq_push;
   logic [4:0]                 rq_fifo_count;
   logic [7:0]                 stamp;
+  logic [7:0]                 rq_count;
   logic                       rq_fifo_pop;
   logic [25:0]                rq_fifo_head;
   logic                       rq_fifo_empty;
-  logic [7:0]                 walker_done;
+  logic                       position_limit;
+  logic [7:0]                 delivered_gray;
+  logic [7:0]                 delivered_gray_sync;
+  logic [7:0]                 delivered;
   logic                       walker_busy;
   logic                       word_valid;
   logic                       word_read;
@@ -134,12 +135,9 @@ module rxb_port
     .xclk           (xclk),
     .crst_n         (crst_n),
     .xrst_n         (xrst_n),
-    .restore_done   (restore_done),
-    .core_reset     (core_reset),
-    .core_closed    (core_closed),
     .core_flush     (core_flush),
-    .core_restore   (core_restore),
     .core_open_next (core_open_next),
+    .core_restart   (rd_restart),
     .exchange_reset (exchange_reset),
     .sb_xreset      (sb_xreset),
     .sb_crst        (sb_crst)
@@ -150,16 +148,14 @@ module rxb_port
     .FIFO_DEPTH (FIFO_DEPTH)
   ) core_write (
     .cclk           (cclk),
-    .core_reset     (core_reset),
-    .core_closed    (core_closed),
-    .core_restore   (core_restore),
     .core_open_next (core_open_next),
-    .restore_done   (restore_done),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
     .wr_data        (wr_data),
     .wr_tag         (wr_tag),
     .stamp          (stamp),
+    .request_count  (rq_count),
+    .position_limit (position_limit),
     .fifo_count     (wr_fifo_count),
     .fifo_push      (wr_fifo_push),
     .fifo_entry     (wr_fifo_entry)
@@ -197,7 +193,7 @@ module rxb_port
     .sb_lim_hold     (sb_lim_hold),
     .sb_lim_en       (sb_lim_en),
     .sb_lim_row      (sb_lim_row),
-    .walker_done     (walker_done),
+    .delivered       (delivered),
     .wb_wr_valid     (wb_wr_valid),
     .wb_wr_bank      (wb_wr_bank),
     .wb_wr_row       (wb_wr_row),
@@ -234,6 +230,9 @@ module rxb_port
     .rq_push        (rq_push),
     .rq_fifo_count  (rq_fifo_count),
     .stamp          (stamp),
+    .rq_count       (rq_count),
+    .position_limit (position_limit),
+    .delivered_gray (delivered_gray),
     .rd_fifo_empty  (rd_fifo_empty),
     .rd_fifo_entry  (rd_fifo_head),
     .rd_fifo_pop    (rd_fifo_pop),
@@ -293,7 +292,6 @@ module rxb_port
     .word_last      (word_last),
     .word_mask      (word_mask),
     .word_offset    (word_offset),
-    .walker_done    (walker_done),
     .sb_err_rect    (sb_err_rect),
     .busy           (walker_busy)
   );
@@ -333,6 +331,18 @@ module rxb_port
     .rdata        (rd_fifo_head),
     .r_empty      (rd_fifo_empty)
   );
+
+  // Bring the count of rectangles taken by the core into the exchange clock
+  rxb_sync #(
+    .WIDTH (8)
+  ) delivered_sync (
+    .clk (xclk),
+    .rst (exchange_reset),
+    .d   (delivered_gray),
+    .q   (delivered_gray_sync)
+  );
+
+  assign delivered = count_from_gray(delivered_gray_sync);
 
   // Register the exchange-side status
   always_ff @(posedge xclk) begin

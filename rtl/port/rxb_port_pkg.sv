@@ -6,8 +6,8 @@ package rxb_port_pkg;
   localparam int LANES     = 12;
   localparam int LANE_BITS = 10;
 
-  // Write FIFO entry: restore flag, tag, data
-  localparam int WRITE_ENTRY_BITS = 1 + 16 + WORD_BITS;
+  // Write FIFO entry: tag, data
+  localparam int WRITE_ENTRY_BITS = 16 + WORD_BITS;
 
   // Read FIFO entry: last flag, data
   localparam int READ_ENTRY_BITS = 1 + WORD_BITS;
@@ -16,6 +16,10 @@ package rxb_port_pkg;
   localparam logic [7:0] FILT_DONE_WORD  = 8'd191;
   localparam logic [7:0] POSITION_WORD   = 8'd255;
   localparam logic [7:0] FIRST_BAD_WORD  = 8'd192;
+
+  // Rectangles that may be accepted after a position word still in the wr
+  // FIFO, so that its 8-bit stamp compares without aliasing
+  localparam logic [7:0] POSITION_SPAN = 8'd127;
 
   // Divide a word number by three
   function automatic logic [7:0] quotient_by_three(input logic [7:0] value);
@@ -66,6 +70,20 @@ package rxb_port_pkg;
   // Compare counts by their signed 8-bit difference
   function automatic logic count_not_before(input logic [7:0] first, input logic [7:0] second);
     return signed'(8'(first - second)) >= 8'sd0;
+  endfunction
+
+  // Convert an 8-bit count to and from its reflected Gray code
+  function automatic logic [7:0] count_to_gray(input logic [7:0] count);
+    return count ^ (count >> 1);
+  endfunction
+
+  function automatic logic [7:0] count_from_gray(input logic [7:0] gray);
+    logic [7:0] count;
+    count[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      count[i] = count[i + 1] ^ gray[i];
+    end
+    return count;
   endfunction
 
   // Lanes that receive a sample after the shift by the offset

@@ -5,18 +5,17 @@ module rxb_reset_ctrl (
   input  logic xclk,
   input  logic crst_n,
   input  logic xrst_n,
-  input  logic restore_done,
-  output logic core_reset,
-  output logic core_closed,
   output logic core_flush,
-  output logic core_restore,
   output logic core_open_next,
+  output logic core_restart,
   output logic exchange_reset,
   output logic sb_xreset,
   output logic sb_crst
 );
 
   logic       core_reset_n_sync;
+  logic       core_reset;
+  logic       core_closed;
   logic       exchange_closing;
   logic       exchange_running;
   logic       closing_sync;
@@ -28,6 +27,7 @@ module rxb_reset_ctrl (
   logic       waiting_next;
   logic [15:0] closed_history;
   logic        dwell_done;
+  logic        exchange_seen;
 
   // Synchronize the core reset
   rxb_sync core_reset_sync (
@@ -64,14 +64,26 @@ module rxb_reset_ctrl (
   assign closing = core_reset | closing_sync;
   assign dwell_done = &closed_history;
   assign closed_next = closing | (core_closed & !core_flush);
-  assign waiting_next = !closing & ((core_closed & core_flush) | (waiting & !(running_sync & restore_done)));
-  assign core_open_next = !closing & ((waiting & running_sync & restore_done) | open);
-  assign core_restore = waiting & running_sync & !closing;
+  assign waiting_next = !closing & ((core_closed & core_flush) | (waiting & !running_sync));
+  assign core_open_next = !closing & ((waiting & running_sync) | open);
 
   always_ff @(posedge cclk) begin
     core_closed <= closed_next;
     waiting <= waiting_next;
     open <= core_open_next;
+  end
+
+  // Flag the first open cycle after an exchange reset to the core
+  always_ff @(posedge cclk) begin
+    if (closing_sync) begin
+      exchange_seen <= 1'b1;
+    end else if (open) begin
+      exchange_seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    core_restart <= core_open_next & !open & exchange_seen;
   end
 
   // The acknowledgement is trusted only after the closed flag has had time

@@ -38,7 +38,6 @@ module rxb_walker
   output logic [LANES-1:0] word_mask,
   output logic [3:0]       word_offset,
 
-  output logic [7:0]       walker_done,
   output logic             sb_err_rect,
   output logic             busy
 );
@@ -249,14 +248,12 @@ module rxb_walker
       word_valid <= 1'b0;
       word_read <= 1'b0;
       sb_err_rect <= 1'b0;
-      walker_done <= '0;
     end else begin
       wb_rd_valid <= issue & !a_zero & !a_side;
       eb_rd_valid <= issue & !a_zero & a_side;
       word_valid <= issue;
       word_read <= issue & !a_zero;
       sb_err_rect <= issue & a_zero;
-      walker_done <= walker_done + {7'b0, a_finish};
     end
   end
 

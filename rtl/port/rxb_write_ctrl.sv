@@ -16,7 +16,7 @@ module rxb_write_ctrl
   input  logic                        sb_lim_hold,
   input  logic                        sb_lim_en,
   input  logic [6:0]                  sb_lim_row,
-  input  logic [7:0]                  walker_done,
+  input  logic [7:0]                  delivered,
 
   output logic                        wb_wr_valid,
   output logic [1:0]                  wb_wr_bank,
@@ -44,7 +44,6 @@ module rxb_write_ctrl
 );
 
   // Head entry fields
-  logic                 head_flag;
   logic [15:0]          head_tag;
   logic [7:0]           head_word;
   logic                 head_gap;
@@ -59,9 +58,7 @@ module rxb_write_ctrl
   logic [WORD_BITS-1:0] d_data;
   logic                 d_position;
   logic                 d_data_ok;
-  logic                 d_restore_ok;
   logic                 d_drop;
-  logic                 d_error;
   logic                 d_mark;
   logic                 d_clk;
 
@@ -89,12 +86,11 @@ module rxb_write_ctrl
   logic [3:0] wb_ready_padded;
   logic [3:0] eb_ready_padded;
 
-  assign head_flag = wr_entry[WRITE_ENTRY_BITS-1];
   assign head_tag = wr_entry[WORD_BITS +: 16];
   assign head_word = head_tag[7:0];
   assign head_gap = head_tag[15] ? sb_nbr_east : sb_nbr_west;
-  assign head_position = !head_flag & (head_word == POSITION_WORD);
-  assign head_data_word = !head_flag & (head_word < FIRST_BAD_WORD);
+  assign head_position = (head_word == POSITION_WORD);
+  assign head_data_word = (head_word < FIRST_BAD_WORD);
 
   assign d_move = to_gap | to_queue | (d_valid & d_drop);
   assign wr_pop = !wr_empty & (!d_valid | d_move);
@@ -121,9 +117,7 @@ module rxb_write_ctrl
     d_data <= wr_entry[WORD_BITS-1:0];
     d_position <= head_position;
     d_data_ok <= head_data_word & head_gap;
-    d_restore_ok <= head_flag & head_gap;
-    d_drop <= !head_position & !(head_data_word & head_gap) & !(head_flag & head_gap);
-    d_error <= !head_flag & !head_position & !(head_data_word & head_gap);
+    d_drop <= !head_position & !(head_data_word & head_gap);
     d_mark <= (head_word == RECON_DONE_WORD) | (head_word == FILT_DONE_WORD);
   end
 
@@ -140,7 +134,7 @@ module rxb_write_ctrl
   assign gap_free[1] = !eb_wr_valid | eb_ready_padded[eb_wr_bank];
   assign d_gap_free = gap_free[d_strip];
 
-  assign to_gap = d_valid & d_gap_free & ((d_data_ok & allowed) | d_restore_ok);
+  assign to_gap = d_valid & d_gap_free & d_data_ok & allowed;
   assign to_queue = d_valid & d_position & !(pq_valid[0] & pq_valid[1]);
   assign load_west = to_gap & !d_strip;
   assign load_east = to_gap & d_strip;
@@ -157,14 +151,14 @@ module rxb_write_ctrl
       eb_wr_mark <= 1'b0;
     end else begin
       if (load_west) begin
-        wb_wr_valid <= d_data_ok;
+        wb_wr_valid <= 1'b1;
         wb_wr_mark <= d_mark;
       end else if (gap_free[0]) begin
         wb_wr_valid <= 1'b0;
         wb_wr_mark <= 1'b0;
       end
       if (load_east) begin
-        eb_wr_valid <= d_data_ok;
+        eb_wr_valid <= 1'b1;
         eb_wr_mark <= d_mark;
       end else if (gap_free[1]) begin
         eb_wr_valid <= 1'b0;
@@ -210,12 +204,13 @@ module rxb_write_ctrl
       sb_err_tag <= 1'b0;
     end else begin
       sb_stall <= d_valid & d_data_ok & !allowed;
-      sb_err_tag <= d_valid & d_error;
+      sb_err_tag <= d_valid & d_drop;
     end
   end
 
-  // Release the oldest position once every earlier rectangle is issued
-  assign release_position = pq_valid[0] & count_not_before(walker_done, pq_stamp[0]);
+  // Release the oldest position once the core has taken every earlier
+  // rectangle whole
+  assign release_position = pq_valid[0] & count_not_before(delivered, pq_stamp[0]);
 
   always_ff @(posedge xclk) begin
     if (exchange_reset) begin
