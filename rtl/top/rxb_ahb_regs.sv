@@ -27,6 +27,7 @@ module rxb_ahb_regs (
   input  logic        snap_ack,
   input  logic [21:0] snap_status [4],
   input  logic [31:0] snap_stall [4],
+  input  logic [31:0] snap_marks [4],
   input  logic [27:0] snap_shadow
 );
   localparam logic [5:0] ADDR_GEOM_SIZE = 6'h00;
@@ -36,6 +37,7 @@ module rxb_ahb_regs (
   localparam logic [5:0] ADDR_SHADOW = 6'h04;
   localparam logic [5:0] ADDR_STATUS = 6'h08;
   localparam logic [5:0] ADDR_STALL = 6'h10;
+  localparam logic [5:0] ADDR_MARKS = 6'h18;
 
   // Answer every transfer at once with OKAY
   logic unused_htrans;
@@ -188,6 +190,7 @@ module rxb_ahb_regs (
   logic        read_clk;
   logic [21:0] read_status [4];
   logic [31:0] read_stall [4];
+  logic [31:0] read_marks [4];
   logic [27:0] read_shadow;
 
   rxb_clock_gate read_gate (
@@ -202,10 +205,12 @@ module rxb_ahb_regs (
       if (!rst_n) begin
         read_status[k] <= 22'd0;
         read_stall[k] <= 32'd0;
+        read_marks[k] <= 32'd0;
       end
       else begin
         read_status[k] <= snap_status[k];
         read_stall[k] <= snap_stall[k];
+        read_marks[k] <= snap_marks[k];
       end
     end
     if (!rst_n) begin
@@ -233,6 +238,10 @@ module rxb_ahb_regs (
       ADDR_STALL + 6'd1: hrdata = read_stall[1];
       ADDR_STALL + 6'd2: hrdata = read_stall[2];
       ADDR_STALL + 6'd3: hrdata = read_stall[3];
+      ADDR_MARKS: hrdata = read_marks[0];
+      ADDR_MARKS + 6'd1: hrdata = read_marks[1];
+      ADDR_MARKS + 6'd2: hrdata = read_marks[2];
+      ADDR_MARKS + 6'd3: hrdata = read_marks[3];
       default: hrdata = 32'd0;
     endcase
   end

@@ -109,7 +109,7 @@ module rxb_bank_side (
   logic [6:0] pend_filt_row_next;
 
   assign mark_rst = ~rst_n | writer_crst;
-  assign mark_take = wr_mark & (~wr_valid | (|wr_take));
+  assign mark_take = wr_mark & (|wr_take);
   assign new_recon = mark_take & ~wr_mark_kind;
   assign new_filt = mark_take & wr_mark_kind;
 
@@ -122,23 +122,34 @@ module rxb_bank_side (
   assign pend_filt_row_next = new_filt ? wr_mark_row : pend_filt_row;
   assign drained = ~|held_valid_next;
 
-  // A mark stays invalid after a reset until the writer's first completion
-  // word or restore of that kind is applied, so no row reads as written.
+  // A pending mark is dropped by an exchange reset, which also drops the
+  // held writes that it waits for.
   always_ff @(posedge xclk) begin
     if (mark_rst) begin
       pend_recon <= 1'b0;
       pend_filt <= 1'b0;
       pend_recon_row <= 7'd0;
       pend_filt_row <= 7'd0;
-      done_recon <= 7'd0;
-      done_filt <= 7'd0;
-      done_valid <= 2'b00;
     end
     else begin
       pend_recon <= pend_recon_next & ~drained;
       pend_filt <= pend_filt_next & ~drained;
       pend_recon_row <= pend_recon_row_next;
       pend_filt_row <= pend_filt_row_next;
+    end
+  end
+
+  // The applied marks describe what the SRAMs hold, so they keep through an
+  // exchange reset, which keeps the SRAM contents. Only the writer's core
+  // reset makes them invalid, until its first completion word of each kind
+  // is applied.
+  always_ff @(posedge xclk) begin
+    if (writer_crst) begin
+      done_recon <= 7'd0;
+      done_filt <= 7'd0;
+      done_valid <= 2'b00;
+    end
+    else if (rst_n) begin
       if (pend_recon_next && drained) begin
         done_recon <= pend_recon_row_next;
         done_valid[0] <= 1'b1;

@@ -21,8 +21,10 @@ module rxb_exchange_regs (
   output logic        clear,
   input  logic [21:0] status [4],
   input  logic [31:0] stall_count [4],
+  input  logic [31:0] marks [4],
   output logic [21:0] snap_status [4],
   output logic [31:0] snap_stall [4],
+  output logic [31:0] snap_marks [4],
   output logic [27:0] snap_shadow
 );
   logic [7:0] frame_height;
@@ -96,6 +98,7 @@ module rxb_exchange_regs (
     for (int k = 0; k < 4; k++) begin
       snap_status[k] <= status[k];
       snap_stall[k] <= stall_count[k];
+      snap_marks[k] <= marks[k];
     end
     snap_shadow <= {core_enable, 1'b0, start_row, 2'b00, tile_width, frame_height};
   end

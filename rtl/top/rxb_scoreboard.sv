@@ -35,7 +35,7 @@ module rxb_scoreboard (
       if (!rst_n) begin
         position[k] <= start_row;
         column[k] <= 5'd0;
-        position_valid[k] <= 1'b1;
+        position_valid[k] <= 1'b0;
       end
       else if (core_reset[k]) begin
         position[k] <= start_row;

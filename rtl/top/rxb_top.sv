@@ -24,6 +24,7 @@ module rxb_top (
   input  logic         rd0_ready,
   output logic [127:0] rd0_data,
   output logic         rd0_last,
+  output logic         rd0_restart,
 
   input  logic         wr1_valid,
   output logic         wr1_ready,
@@ -36,6 +37,7 @@ module rxb_top (
   input  logic         rd1_ready,
   output logic [127:0] rd1_data,
   output logic         rd1_last,
+  output logic         rd1_restart,
 
   input  logic         wr2_valid,
   output logic         wr2_ready,
@@ -48,6 +50,7 @@ module rxb_top (
   input  logic         rd2_ready,
   output logic [127:0] rd2_data,
   output logic         rd2_last,
+  output logic         rd2_restart,
 
   input  logic         wr3_valid,
   output logic         wr3_ready,
@@ -60,6 +63,7 @@ module rxb_top (
   input  logic         rd3_ready,
   output logic [127:0] rd3_data,
   output logic         rd3_last,
+  output logic         rd3_restart,
 
   input  logic         hsel,
   input  logic [7:0]   haddr,
@@ -174,6 +178,7 @@ module rxb_top (
     .rd_ready        (rd0_ready),
     .rd_data         (rd0_data[119:0]),
     .rd_last         (rd0_last),
+    .rd_restart      (rd0_restart),
     .wb_wr_valid     (),
     .wb_wr_bank      (),
     .wb_wr_row       (),
@@ -239,6 +244,7 @@ module rxb_top (
     .rd_ready        (rd1_ready),
     .rd_data         (rd1_data[119:0]),
     .rd_last         (rd1_last),
+    .rd_restart      (rd1_restart),
     .wb_wr_valid     (wb_wr_valid[1]),
     .wb_wr_bank      (wb_wr_bank[1]),
     .wb_wr_row       (wb_wr_row[1]),
@@ -304,6 +310,7 @@ module rxb_top (
     .rd_ready        (rd2_ready),
     .rd_data         (rd2_data[119:0]),
     .rd_last         (rd2_last),
+    .rd_restart      (rd2_restart),
     .wb_wr_valid     (wb_wr_valid[2]),
     .wb_wr_bank      (wb_wr_bank[2]),
     .wb_wr_row       (wb_wr_row[2]),
@@ -369,6 +376,7 @@ module rxb_top (
     .rd_ready        (rd3_ready),
     .rd_data         (rd3_data[119:0]),
     .rd_last         (rd3_last),
+    .rd_restart      (rd3_restart),
     .wb_wr_valid     (wb_wr_valid[3]),
     .wb_wr_bank      (wb_wr_bank[3]),
     .wb_wr_row       (wb_wr_row[3]),
@@ -517,6 +525,18 @@ module rxb_top (
     end
   end
 
+  // Gather the applied marks of the two strips that each core writes
+  logic [31:0] marks [4];
+
+  always_comb begin
+    marks[0] = {wb_done_valid[1][1], wb_done_filt[1], wb_done_valid[1][0], wb_done_recon[1], 16'd0};
+    marks[1] = {wb_done_valid[2][1], wb_done_filt[2], wb_done_valid[2][0], wb_done_recon[2],
+                eb_done_valid[0][1], eb_done_filt[0], eb_done_valid[0][0], eb_done_recon[0]};
+    marks[2] = {wb_done_valid[3][1], wb_done_filt[3], wb_done_valid[3][0], wb_done_recon[3],
+                eb_done_valid[1][1], eb_done_filt[1], eb_done_valid[1][0], eb_done_recon[1]};
+    marks[3] = {16'd0, eb_done_valid[2][1], eb_done_filt[2], eb_done_valid[2][0], eb_done_recon[2]};
+  end
+
   // Exchange side of the register crossings
   logic        apply_req;
   logic        apply_ack;
@@ -529,6 +549,7 @@ module rxb_top (
   logic        snap_ack;
   logic [21:0] snap_status [4];
   logic [31:0] snap_stall [4];
+  logic [31:0] snap_marks [4];
   logic [27:0] snap_shadow;
 
   rxb_exchange_regs exchange_regs (
@@ -550,8 +571,10 @@ module rxb_top (
     .clear        (clear),
     .status       (status),
     .stall_count  (stall_count),
+    .marks        (marks),
     .snap_status  (snap_status),
     .snap_stall   (snap_stall),
+    .snap_marks   (snap_marks),
     .snap_shadow  (snap_shadow)
   );
 
@@ -581,6 +604,7 @@ module rxb_top (
     .snap_ack    (snap_ack),
     .snap_status (snap_status),
     .snap_stall  (snap_stall),
+    .snap_marks  (snap_marks),
     .snap_shadow (snap_shadow)
   );
 endmodule
