@@ -64,8 +64,8 @@ set_output_delay {*}$cclk_at -max 725 [get_ports rq_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports rq_ready]
 
 # Read data port
-set_output_delay {*}$cclk_at -max 725 [get_ports {rd_valid rd_data[*] rd_last}]
-set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last}]
+set_output_delay {*}$cclk_at -max 725 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
+set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
 set_input_delay -clock cclk -max 385 [get_ports rd_ready]
 set_input_delay -clock cclk -min 0 [get_ports rd_ready]
 
@@ -134,3 +134,4 @@ set_max_delay 420 -ignore_clock_latency -from [get_cells {wr_fifo.write_pointer.
 set_max_delay 420 -ignore_clock_latency -from [get_cells {wr_fifo.read_pointer.gray* rq_fifo.read_pointer.gray*}] -to [get_cells {wr_fifo.read_pointer_sync.stage1* rq_fifo.read_pointer_sync.stage1*}]
 set_max_delay 420 -ignore_clock_latency -from [get_cells rd_fifo.write_pointer.gray*] -to [get_cells rd_fifo.write_pointer_sync.stage1*]
 set_max_delay 420 -ignore_clock_latency -from [get_cells rd_fifo.read_pointer.gray*] -to [get_cells rd_fifo.read_pointer_sync.stage1*]
+set_max_delay 420 -ignore_clock_latency -from [get_cells core_read.delivered_gray*] -to [get_cells delivered_sync.stage1*]

@@ -67,8 +67,8 @@ set_output_delay {*}$cclk_at -max 725 [get_ports rq_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports rq_ready]
 
 # Read data port
-set_output_delay {*}$cclk_at -max 725 [get_ports {rd_valid rd_data[*] rd_last}]
-set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last}]
+set_output_delay {*}$cclk_at -max 725 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
+set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
 set_input_delay -clock cclk -max 385 [get_ports rd_ready]
 set_input_delay -clock cclk -min 0 [get_ports rd_ready]
 

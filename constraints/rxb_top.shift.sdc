@@ -71,7 +71,7 @@ foreach k {0 1 2 3} {
     set_output_delay {*}$cclk_at -max 455 [get_ports rq${k}_ready]
     set_output_delay {*}$cclk_at -min 0 [get_ports rq${k}_ready]
 
-    set reads [get_ports "rd${k}_valid rd${k}_data[*] rd${k}_last"]
+    set reads [get_ports "rd${k}_valid rd${k}_data[*] rd${k}_last rd${k}_restart"]
     set_output_delay {*}$cclk_at -max 455 $reads
     set_output_delay {*}$cclk_at -min 0 $reads
     set_input_delay {*}$cclk_at -max 365 [get_ports rd${k}_ready]

@@ -12,7 +12,7 @@ LIMIT_PS = 420.0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Spread of arrivals at the first synchronizer stage of each Gray pointer")
+    parser = argparse.ArgumentParser(description="Spread of arrivals at the first synchronizer stage of each Gray bus")
     timing_run.add_level_arguments(parser)
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--limit-ps", type=float, default=LIMIT_PS)
@@ -34,9 +34,12 @@ def main():
         print(f"FAIL {name} no-figure")
         return 1
 
-    expected = 6 * max(1, int(figures.get("partitions", 0)))
-    if len(buses) != expected or any(bits != 5 for _, bits, _, _, _ in buses):
-        print(f"gray skew: {len(buses)} pointer buses found, {expected} of 5 bits expected")
+    # six 5-bit FIFO pointers and the 8-bit delivered count per partition
+    partitions = max(1, int(figures.get("partitions", 0)))
+    widths = sorted(bits for _, bits, _, _, _ in buses)
+    expected = sorted([5] * 6 * partitions + [8] * partitions)
+    if widths != expected:
+        print(f"gray skew: {len(buses)} buses found of widths {widths}, expected {expected}")
         print(f"FAIL {name} buses={len(buses)}")
         return 1
     print(f"gray skew: {'bus':48s} {'spread':>9s} {'late only':>10s} {'latest':>9s}")

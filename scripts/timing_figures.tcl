@@ -149,6 +149,8 @@ if {$mode eq "func" && [llength $partitions] > 0} {
           -to [get_cells $instance/$fifo.${side}_pointer_sync.stage1*]
       }
     }
+    set_max_delay 420 -ignore_clock_latency -from [get_cells $instance/core_read.delivered_gray*] \
+      -to [get_cells $instance/delivered_sync.stage1*]
     puts "timing: crossings of $instance bounded between [get_name $core_clock] and xclk"
   }
 }
@@ -247,12 +249,13 @@ if {"clocks" in $tasks} {
 
 # Gray pointer buses
 # The spread is the latest late arrival less the earliest early arrival
-# over the five first-stage data pins of one pointer, launch clock included.
+# over the first-stage data pins of one pointer or Gray count, launch clock
+# included.
 if {"gray" in $tasks} {
   set buses 0
-  foreach stage [get_cells -hierarchical *_pointer_sync.stage1*] {
+  foreach stage [get_cells -hierarchical {*_pointer_sync.stage1* *delivered_sync.stage1*}] {
     set name [get_full_name $stage]
-    if {![regexp {^(.*_pointer_sync)\.stage1\[\d+\]} $name all bus]} {
+    if {![regexp {^(.*(_pointer|delivered)_sync)\.stage1\[\d+\]} $name all bus]} {
       puts "UNPARSED synchronizer stage $name"
       exit 4
     }

@@ -252,9 +252,9 @@ reason = "levels of the reset handshake, each held until the other side has answ
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["wr_fifo.write_pointer.gray", "wr_fifo.read_pointer.gray", "rq_fifo.write_pointer.gray", "rq_fifo.read_pointer.gray", "rd_fifo.write_pointer.gray", "rd_fifo.read_pointer.gray"]
+from = ["wr_fifo.write_pointer.gray", "wr_fifo.read_pointer.gray", "rq_fifo.write_pointer.gray", "rq_fifo.read_pointer.gray", "rd_fifo.write_pointer.gray", "rd_fifo.read_pointer.gray", "core_read.delivered_gray"]
 gated_by = ["reset_ctrl.core_flush", "reset_ctrl.closed_to_exchange.stage2"]
-reason = "Gray pointers that change one bit a step; the second stage takes the side's own reset, which the reset handshake orders"
+reason = "Gray pointers and the Gray count of delivered rectangles, which change one bit a step; the second stage takes the side's own reset, which the reset handshake orders"
 
 [[crossing]]
 scheme = "qualified"
