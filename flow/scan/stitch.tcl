@@ -156,6 +156,19 @@ proc serpentine {flops strip} {
   return $order
 }
 
+# Keep the flops behind one clock gate together, in their order of first
+# appearance. A scan input fed from a flop under another gate sees the skew
+# between the two gated trees, and each such hop took hold buffers.
+proc group_by_gate {order} {
+  set groups [dict create]
+  foreach inst $order {
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    set gate [expr {$driver == "NULL" ? "" : [[$driver getInst] getName]}]
+    dict lappend groups $gate $inst
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # Split items into as few groups of at most size as possible, cutting along the longer side
 proc bisect {items size} {
   set count [llength $items]
@@ -256,7 +269,7 @@ foreach clock [lsort -unique [lmap chain $::env(SCAN_CHAINS) {lindex $chain 1}]]
     [dict get $domains $clock]]
   set share [expr {([llength $flops] + [llength $ids] - 1) / [llength $ids]}]
   foreach id $ids {
-    dict set chains $id [serpentine [lrange $flops 0 [expr {$share - 1}]] $strip]
+    dict set chains $id [group_by_gate [serpentine [lrange $flops 0 [expr {$share - 1}]] $strip]]
     set flops [lrange $flops $share end]
   }
 }
