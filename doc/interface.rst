@@ -109,6 +109,11 @@ In this table k runs from 0 to 3.
      - 1
      - ``cclk{k}``
      - last word of a rectangle
+   * - ``rd{k}_restart``
+     - out
+     - 1
+     - ``cclk{k}``
+     - high for one cycle when the ports open again after an exchange reset
    * - ``hsel``
      - in
      - 1
@@ -223,6 +228,11 @@ reads edge k side ``e``.
      - 1, 1, 120, 1
      - ``cclk``
      - read data port, word bits 119 to 0
+   * - ``rd_restart``
+     - out
+     - 1
+     - ``cclk``
+     - first open cycle after an exchange reset
    * - ``{g}_wr_valid``
      - out
      - 1
@@ -405,6 +415,11 @@ Each accepted rectangle returns exactly C+1 words on the read data port, in
 the order of the rectangles and of their rows, with ``rd_last`` high on the
 last word of each rectangle. ``rd_data`` carries the aligned word.
 
+``rd_restart`` is high for one core cycle, the first in which the ports can
+be ready again after an exchange reset, including the one at power-up. It is
+not raised after a core reset alone. After it, the core recovers as the
+specification's Exchange reset alone describes.
+
 Bank interface
 --------------
 
@@ -416,9 +431,7 @@ These rules hold between a partition and the top, on ``xclk``.
   next request. The payload stays stable until then.
 * A completion word is a write with ``{g}_wr_mark`` high and its kind and
   row on ``{g}_wr_mark_kind`` and ``{g}_wr_mark_row``.
-* A mark-only request has ``{g}_wr_mark`` high and ``{g}_wr_valid`` low. It
-  is taken at once, whatever the ready bits, and writes nothing into the
-  SRAMs.
+* ``{g}_wr_mark`` is high only together with ``{g}_wr_valid``.
 * A read request is presented for one cycle with ``{g}_rd_valid`` high. It
   is never refused. Its word appears on ``{g}_rd_data`` two ``xclk`` cycles
   later. No valid comes back, so the partition tracks its own reads.
@@ -507,17 +520,26 @@ of an unmapped address returns 0, and a write to one is ignored.
      - R
      - 0
      - stall counter of core k, 32 bits, saturating
+   * - 0x60 + 4k
+     - MARKS_k
+     - R
+     - 0
+     - applied done marks of the two strips that core k writes: [6:0] west
+       reconstructed row, [7] its valid bit, [14:8] west loop-filtered row,
+       [15] its valid bit, [22:16] east reconstructed row, [23] its valid
+       bit, [30:24] east loop-filtered row, [31] its valid bit. The west half
+       of MARKS_0 and the east half of MARKS_3 read 0
 
 APPLY and SNAP read busy from the write that starts the handshake until its
 acknowledge has dropped again. While APPLY is busy, writes to GEOM_SIZE,
 GEOM_START and APPLY are ignored. While SNAP is busy, writes to SNAP are
-ignored. SHADOW, STATUS_k and STALL_k show the last snapshot and read 0 after
+ignored. SHADOW, STATUS_k, STALL_k and MARKS_k show the last snapshot and read 0 after
 a fabric reset until the next snapshot completes.
 
 To change the geometry, you write GEOM_SIZE and GEOM_START, write 1 to
 APPLY, and poll APPLY until bit 0 reads 0. To read status, you write 1 (or
 3, to clear) to SNAP, poll SNAP until bit 0 reads 0, and then read SHADOW,
-STATUS_k and STALL_k.
+STATUS_k, STALL_k and MARKS_k.
 
 Outcomes where requests meet
 ============================
@@ -543,8 +565,8 @@ Outcomes where requests meet
        of a kind written after that kind's completion word is not covered:
        the read may return the old or the new data.
    * - a position word and queued reads
-     - The position reaches the scoreboard only after every rectangle
-       accepted before it has been issued (stamp release). The data words
+     - The position reaches the scoreboard only after the core has taken
+       ``rd_last`` of every rectangle accepted before it (stamp release). The data words
        behind it go on. Two position words can wait in the pending queue. A
        third waits at the wr FIFO head, and the words behind it wait too.
    * - two writes to one word
@@ -568,11 +590,11 @@ Outcomes where requests meet
      - New core enables act on the scoreboard from the first ``xclk`` cycle
        after the shadow is loaded, and reach the partitions' limits one
        cycle later. A new start row is used only at the next reset that sets
-       positions and marks. Released columns are checked against the new
+       positions. Released columns are checked against the new
        tile width from the cycle after the load, and earlier columns are not
        checked again. The frame height changes nothing in the exchange.
    * - a snapshot during traffic
-     - Every STATUS_k, STALL_k and SHADOW value comes from one ``xclk``
+     - Every STATUS_k, STALL_k, MARKS_k and SHADOW value comes from one ``xclk``
        cycle. With the clear, every stall cycle and error event is counted
        exactly once, either in the captured values or after the clear.
    * - ``xrst_n`` alone
@@ -580,10 +602,11 @@ Outcomes where requests meet
        transfer is accepted until it opens again. The top resets only after
        every partition has closed, even after a pulse of one ``xclk``
        cycle. Every word and request in flight in the exchange is
-       discarded, positions restart from the start row, every done mark
-       becomes invalid, the shadow returns to its reset values, and each
-       core side replays its last accepted marks and position before it
-       opens. The SRAM contents are kept. An apply or a snapshot in progress
+       discarded, positions restart from the start row with their valid
+       bits clear, pending marks are dropped, and the shadow returns to its
+       reset values. The SRAM contents and the applied done marks are kept.
+       Each partition raises ``rd_restart`` for one core cycle as its ports
+       open, and nothing is replayed. An apply or a snapshot in progress
        completes after the reset.
    * - ``crst{k}_n`` alone
      - Partition k closes its ports, flushes its FIFOs, walker, pending
@@ -612,14 +635,14 @@ them gets undefined data or can deadlock the exchange.
   for this core's position.
 * A core writes a kind's completion word (95 or 191) after every other word
   of that kind, row and strip.
-* A core has fewer than 128 rectangles accepted between the acceptance of a
-  position word and its release to the scoreboard. Note that a position word
-  queued behind stalled data words in the wr FIFO is not yet released, so a
-  core that keeps reading while its writes stall must count from the
-  position word on.
+* A core does not make its writes wait on reads of its own. While a
+  position word waits in the wr FIFO, ``rq_ready`` falls once 127 rectangles
+  have been accepted after it, and rises again when the position word moves
+  on.
 * A core keeps valid and the payload stable on ``wr_*`` and ``rq_*`` until
   the transfer.
-* After an exchange reset, a core rewrites the rows whose writes it cannot
-  confirm and reissues every rectangle whose ``rd_last`` it has not seen.
-  The exchange replays only the last accepted position and completion marks,
-  and words accepted but not yet written before the reset are lost.
+* After ``rd_restart``, a core posts again the last position that it had
+  posted before its oldest rectangle whose ``rd_last`` it has not seen,
+  reissues those rectangles in order, and writes again, for each strip and
+  kind, every row after the applied mark that MARKS_k shows (every row of
+  its ring where the mark is not valid).

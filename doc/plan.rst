@@ -247,7 +247,7 @@ the second. Both are budgets until those runs report.
 Write
 -----
 
-The wr FIFO entry (an internal flag, the tag and data bits 119 to 0) and its
+The wr FIFO entry (the tag and data bits 119 to 0) and its
 pointer are registered at C0. After the pointer synchronizer the write
 controller looks at the FIFO head:
 
@@ -255,7 +255,6 @@ controller looks at the FIFO head:
   into its gap's request register when that register is empty or is being
   taken in the same cycle.
 * A position word moves into the pending queue (see Position release).
-* A restore entry becomes a mark-only request on its gap (see Resets).
 * A bad word is dropped and ``sb_err_tag`` is pulsed.
 
 The request register presents one write per gap per cycle on ``{g}_wr_*``.
@@ -295,7 +294,7 @@ a column c_k (5 bits) and a position-valid bit v_k.
    * - Event
      - Effect
    * - exchange reset
-     - p_k = start row, c_k = 0, v_k = 1, for every k
+     - p_k = start row, c_k = 0, v_k = 0, for every k
    * - core k's reset (``sb_crst`` of partition k high)
      - v_k = 0, p_k = start row
    * - position released by partition k
@@ -305,8 +304,11 @@ Core k may write row R when, for each enabled neighbor n (k-1 and k+1 where
 present), v_n = 1 and signed7(R - p_n) <= 3. A disabled neighbor
 holds nobody back, and a writer with no enabled neighbor has no limit. A slot
 is therefore reused only after both neighbors have passed its row, and after
-a core reset the enabled neighbors' writers wait, whatever their row, until
-that core posts a position again.
+any reset the enabled neighbors' writers wait, whatever their row, until
+that core posts a position again. An exchange reset clears every valid bit,
+because the cores go on from wherever they were, and a position at the start
+row would compare through the 7-bit wrap with a writer 64 or more rows
+further on.
 
 The top computes each writer's limit and registers it into three signals:
 
@@ -350,25 +352,32 @@ Errors and counters
 Position release
 ----------------
 
-A position word must not reach the scoreboard before the walker has issued
-the reads that its core requested earlier, or a neighbor could overwrite the
-rows that those reads still need. The core side counts accepted read
+A position word must not reach the scoreboard before the core has received
+every rectangle that it requested earlier, or a neighbor could overwrite the
+rows that those reads still need. Issue alone is not enough: words that have
+left the SRAM but not yet reached the core are lost by an exchange reset, and
+the core could then not read them again. The core side counts accepted read
 requests in ``rq_count`` (8 bits). When a position word is accepted, it is
 stamped with ``rq_count``: the FIFO entry carries the stamp in data bits 15 to
 8 and the column in bits 4 to 0, and its other data bits are zero.
 
-The exchange side counts, in ``walker_done`` (8 bits), the rectangles whose
-last word the walker has issued. A position word at the wr FIFO head moves in
-one cycle into a 2-entry pending queue, which pops the FIFO, so the data words
-behind it go on. When the queue is full, the position word stays at the head.
-The entry at the front of the queue goes out on ``sb_pos_valid``, ``sb_pos_row`` and
-``sb_pos_col`` (a registered one-cycle pulse) once
-(``walker_done`` - stamp) mod 256 < 128, that is once every rectangle
-accepted before it has been issued.
+The core side also counts, in ``delivered`` (8 bits), the rectangles whose
+``rd_last`` the core has taken. The count passes to the exchange side in Gray
+code through a 2-flop synchronizer. A position word at the wr FIFO head moves
+in one cycle into a 2-entry pending queue, which pops the FIFO, so the data
+words behind it go on. When the queue is full, the position word stays at the
+head. The entry at the front of the queue goes out on ``sb_pos_valid``,
+``sb_pos_row`` and ``sb_pos_col`` (a registered one-cycle pulse) once
+(``delivered`` - stamp) mod 256 < 128, that is once every rectangle accepted
+before it has been delivered.
 
-The comparison is modulo 256, so it holds only while a position word sees
-fewer than 128 rectangles accepted after it before it is released (see
-Limitations).
+The comparison is modulo 256, so it holds only while fewer than 128
+rectangles are accepted after a position word before it reaches the pending
+queue. The core side therefore keeps the stamps of the words in its wr FIFO,
+as far as its synchronized read pointer shows them, and holds ``rq_ready``
+low while any position word among them has 127 rectangles accepted after
+it. Once in the queue a position word is compared in every cycle, and
+``delivered`` never passes it by more than a few counts before it goes out.
 
 Read-after-write hold
 =====================
@@ -392,13 +401,15 @@ first cycle that ends with all three of the side's held entries empty.
 The hold works only if the core writes each completion word after all other
 words of its kind, row and strip.
 
-The valid bits of every side are cleared by the top's exchange reset, and
-those of the two sides that core k writes also by core k's reset (``sb_crst``
-of partition k), for as long as it lasts. A valid bit is set when the first
-completion word of its kind after the reset, or a restore of that kind (see
-Exchange reset alone), is applied. While a valid bit is clear the mark's row
-means nothing, so after any reset no row reads as written, whatever its
-distance from the start row. Partition 0's ``wb_done_valid`` and partition 3's
+The applied marks and their valid bits describe what the SRAMs hold, so an
+exchange reset, which keeps the SRAM contents, keeps them too. It drops only
+the pending marks, together with the held writes that they wait for. The
+valid bits of the two sides that core k writes are cleared by core k's reset
+(``sb_crst`` of partition k), for as long as it lasts, and at power-up, when
+the core resets are asserted with ``xrst_n``. A valid bit is set when the
+first completion word of its kind after that reset is applied. While a valid
+bit is clear the mark's row means nothing, so no row of that side reads as
+written, whatever its distance from the start row. Partition 0's ``wb_done_valid`` and partition 3's
 ``eb_done_valid`` are tied low, which holds nothing, because the words of an
 absent neighbor are zero words.
 
@@ -459,10 +470,10 @@ has three states:
        the synchronized ``x_closing`` are both deasserted, to WAIT
    * - WAIT
      - ports still closed, ``c_closed`` = 0
-     - synchronized ``x_running`` high and restore entries (if any) written,
-       to OPEN
+     - synchronized ``x_running`` high, to OPEN
    * - OPEN
-     - ports in normal operation
+     - ports in normal operation. In the first cycle of OPEN after a close
+       that saw the synchronized ``x_closing``, ``rd_restart`` is high
      - the synchronized core reset or the synchronized ``x_closing`` is
        asserted, to CLOSED
 
@@ -489,32 +500,36 @@ Exchange reset alone
 
 ``xrst_n`` resets the whole exchange domain in the order given above. Each
 partition closes its ports and resets its exchange side, and then the top's
-exchange logic resets: positions, limits, held entries, stall counters,
-sticky errors and the geometry shadow go to their reset values, and every
-done mark becomes invalid. Every word and request in flight in the exchange
-is discarded: a write not yet in an SRAM is lost, and a rectangle not fully
-returned returns no more words. No port accepts a transfer while the top is
-in reset. The SRAM contents are kept. The shadow returns to its reset
-geometry (height 68, width 30, start row 0, all cores enabled), and an apply
-in progress completes after the reset.
+exchange logic resets: positions, limits, held entries, pending marks, stall
+counters, sticky errors and the geometry shadow go to their reset values, and
+every position-valid bit is cleared. Every word and request in flight in the
+exchange is discarded: a write not yet in an SRAM is lost, and a rectangle
+not fully returned returns no more words. No port accepts a transfer while
+the top is in reset. The SRAM contents and the applied done marks are kept.
+The shadow returns to its reset geometry (height 68, width 30, start row 0,
+all cores enabled), and an apply in progress completes after the reset.
 
-Because the cores are not reset, they go on where they were, typically rows
-past the start row. To avoid a deadlock of all write ports, the core side
-keeps, in ``cclk`` registers that only the core reset clears, the last
-accepted position (row, column, valid) and four last completion marks (west
-reconstructed, west filtered, east reconstructed, east filtered, each a row
-and a valid bit). A mark register is loaded whenever the port accepts a
-completion word (95 or 191) for its strip. When the core side reopens after an
-exchange reset, and before it raises ``wr_ready``, it first queues in the wr
-FIFO a restore entry for each valid mark, and then, if valid, the last
-position as an ordinary position word with the stamp ``rq_count``, which is 0
-at that point. Restore entries carry the FIFO entry's internal flag bit. At
-the head, the write controller sends each as a mark-only request to its
-strip's gap (``{g}_wr_mark`` high with ``{g}_wr_valid`` low), which the top
-takes at once and which sets its done mark and valid bit. A writer that holds
-no valid mark leaves the side invalid, so its neighbor's reads wait for its
-first completion word after the reset. The replay restores the last accepted
-marks and position, not the last written ones (see Limitations).
+The cores are not reset and go on from where they were. The exchange replays
+nothing for them, because only the core knows which of its requests and words
+were lost. When its ports open again, each partition raises ``rd_restart``
+for one core cycle. The core then does the following, in this order:
+
+1. It posts again the last position that it had posted before its oldest
+   rectangle whose ``rd_last`` it has not seen, or its last position if
+   every rectangle is complete. Its neighbors' writers wait until it does.
+2. It reissues every rectangle whose ``rd_last`` it has not seen, in the
+   order of its first requests, each after the position that preceded it.
+3. For each strip and kind it writes again every row after the applied done
+   mark (MARKS_k in the register block), or every row of its ring if the
+   mark is not valid. Software reads the marks through a status snapshot
+   after the reset and passes them to the core.
+
+Step 1 is safe because a position is released only after every rectangle
+accepted before it has been delivered (see Position release). No position
+past the oldest incomplete rectangle reached the scoreboard, so the rows that
+the reissued rectangles read were not overwritten. The kept marks hold reads
+of the rows that step 3 writes again until their completion words reach the
+SRAM, so a reissued rectangle never returns a lost word as valid data.
 
 Core reset alone
 ----------------
@@ -949,14 +964,17 @@ Limitations
 
 The exchange is built with these known limits:
 
-* A position word is released correctly only while fewer than 128
-  rectangles are accepted between its acceptance and its release, because
-  the stamp is compared modulo 256 (see Position release).
-* After an exchange reset the core side replays the last accepted position
-  and completion marks, not the last written ones. Words accepted but not yet
-  written into an SRAM before the reset are lost. The core must rewrite the
-  rows that it cannot confirm as written and reissue every rectangle whose
-  ``rd_last`` it has not seen.
+* While a position word waits in the wr FIFO behind data words that the
+  scoreboard stalls, the core can have at most 127 rectangles accepted
+  after it. ``rq_ready`` then stays low until the position word reaches the
+  pending queue. A core whose writes wait on a neighbor that waits on this
+  core's reads therefore stops reading too, which the core duties exclude.
+* Recovery from an exchange reset rests on the core and on software. The
+  exchange tells the core of the reset by ``rd_restart`` and shows the
+  applied marks only through the status snapshot (MARKS_k). A core that
+  does not write the lost rows again leaves its neighbors' reads of them
+  waiting, and a core that does not post its position again leaves its
+  neighbors' writers waiting.
 * A new exchange reset request that arrives while all four partitions still
   acknowledge the previous one is taken as acknowledged at once. The top
   then resets for one cycle, and the partitions see an ``xrst_n`` pulse that
