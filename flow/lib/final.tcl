@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source [level_file setup.tcl]
-open_stage_corners 5_route
+open_stage_corners 6_eco
 
 # fill every gap in the rows and tie the fill to the supplies
 filler_placement $::env(FILL_CELLS)
