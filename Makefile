@@ -21,6 +21,7 @@ help:
 	@echo "make early        signoff --early on both levels, placed DEF if any, else netlist"
 	@echo "make own-checks   the project's own checks on the routed views of both levels"
 	@echo "make signoff      both levels to GDS, the sign-off of each, then the own checks"
+	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/<level>/"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 
 synth: build/rxb_port/synth.v build/rxb_top/synth.v

@@ -38,6 +38,13 @@ foreach corner $::env(TIMING_CORNERS) {
 }
 set ::env(RC_RULES) $platform/rcx_patterns.rules
 
+# timing views of the routed top, one corner a session
+set ::env(MODEL_LIB_FILES) [dict create]
+foreach corner {SS TT FF} {
+  dict set ::env(MODEL_LIB_FILES) $corner [concat [string map [list _SS_ _${corner}_] $::env(LIB_FILES)] \
+    [list $platform/lib/NLDM/fakeram_256x128.lib $partition_dir/rxb_port_${corner}.lib]]
+}
+
 # floorplan
 # The SRAMs stand upright (16.72 x 84 um, pins on the west edge in R0), as
 # no access point was found on the pins of turned ones. A gap holds three
