@@ -29,7 +29,7 @@ define pnr_stage
 endef
 
 .PHONY: floorplan place $(addprefix floorplan-,$(PNR_LEVELS)) $(addprefix place-,$(PNR_LEVELS)) \
-	cts-rxb_port grt-rxb_port route-rxb_port final-rxb_port views-rxb_port gds-rxb_port \
+	cts-rxb_port grt-rxb_port route-rxb_port eco-rxb_port final-rxb_port views-rxb_port gds-rxb_port \
 	abstract-rxb_port model-rxb_port picture-rxb_port picture-rxb_top check-floorplan check-floorplan-fails
 
 floorplan: $(addprefix floorplan-,$(PNR_LEVELS))
@@ -40,6 +40,7 @@ place-rxb_port: $(PNR_BUILD)/rxb_port/2_place.odb
 cts-rxb_port: $(PNR_BUILD)/rxb_port/3_cts.odb
 grt-rxb_port: $(PNR_BUILD)/rxb_port/4_grt.odb
 route-rxb_port: $(PNR_BUILD)/rxb_port/5_route.odb
+eco-rxb_port: $(PNR_BUILD)/rxb_port/6_eco.odb
 final-rxb_port: $(PNR_BUILD)/rxb_port/final.odb
 views-rxb_port: $(PNR_BUILD)/rxb_port/rxb_port.lef $(foreach corner,$(PORT_CORNERS),$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib)
 gds-rxb_port: $(PNR_BUILD)/rxb_port/final.gds views-rxb_port
@@ -75,8 +76,15 @@ $(PNR_BUILD)/rxb_port/5_route.odb: $(PNR_BUILD)/rxb_port/4_grt.odb flow/rxb_port
 	$(call pnr_stage,rxb_port,flow/lib/route.tcl,5_route)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_port/5_route.log | tail -4 || true
 
+# timing repair on the extracted routes; with nothing to repair the routes stay
+$(PNR_BUILD)/rxb_port/6_eco.odb: $(PNR_BUILD)/rxb_port/5_route.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
+		flow/rxb_port/setup.tcl flow/rxb_port/eco.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_port,flow/lib/eco.tcl,6_eco)
+	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_port/6_eco.log | tail -4 || true
+	@cat $(PNR_BUILD)/rxb_port/6_eco.rpt
+
 # fill, checks, netlist and extracted parasitics
-$(PNR_BUILD)/rxb_port/final.odb: $(PNR_BUILD)/rxb_port/5_route.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
+$(PNR_BUILD)/rxb_port/final.odb: $(PNR_BUILD)/rxb_port/6_eco.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
 		flow/rxb_port/setup.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/final.tcl,final)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_port/final.log | tail -4 || true
@@ -136,11 +144,12 @@ $(PNR_BUILD)/rxb_top/2_place.odb: $(PNR_BUILD)/rxb_top/1_floorplan.odb \
 		flow/rxb_top/setup.tcl flow/scan/stitch.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/place.tcl,2_place)
 
-.PHONY: cts-rxb_top grt-rxb_top route-rxb_top final-rxb_top gds-rxb_top
+.PHONY: cts-rxb_top grt-rxb_top route-rxb_top eco-rxb_top final-rxb_top gds-rxb_top
 
 cts-rxb_top: $(PNR_BUILD)/rxb_top/3_cts.odb
 grt-rxb_top: $(PNR_BUILD)/rxb_top/4_grt.odb
 route-rxb_top: $(PNR_BUILD)/rxb_top/5_route.odb
+eco-rxb_top: $(PNR_BUILD)/rxb_top/6_eco.odb
 final-rxb_top: $(PNR_BUILD)/rxb_top/final.odb
 gds-rxb_top: $(PNR_BUILD)/rxb_top/final.gds
 
@@ -163,8 +172,15 @@ $(PNR_BUILD)/rxb_top/5_route.odb: $(PNR_BUILD)/rxb_top/4_grt.odb flow/rxb_top/se
 	$(call pnr_stage,rxb_top,flow/lib/route.tcl,5_route)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_top/5_route.log | tail -4 || true
 
+# timing repair on the extracted routes; with nothing to repair the routes stay
+$(PNR_BUILD)/rxb_top/6_eco.odb: $(PNR_BUILD)/rxb_top/5_route.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
+		flow/rxb_top/setup.tcl flow/rxb_top/eco.tcl $(PNR_LIB)
+	$(call pnr_stage,rxb_top,flow/lib/eco.tcl,6_eco)
+	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_top/6_eco.log | tail -4 || true
+	@cat $(PNR_BUILD)/rxb_top/6_eco.rpt
+
 # fill, checks, netlist and extracted parasitics
-$(PNR_BUILD)/rxb_top/final.odb: $(PNR_BUILD)/rxb_top/5_route.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
+$(PNR_BUILD)/rxb_top/final.odb: $(PNR_BUILD)/rxb_top/6_eco.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
 		flow/rxb_top/setup.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/final.tcl,final)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_top/final.log | tail -4 || true
@@ -241,3 +257,55 @@ check-floorplan-fails:
 	    echo "ok: $$file.def rejected by rule $$rule"; \
 	  else cat $$report; echo "FAIL: $$file.def not rejected by rule $$rule"; exit 1; fi; \
 	done
+
+# Hand-off views of both levels
+# Each view is taken or written from the level's final database alone, so
+# that integration needs nothing else from the build. The kit's extraction
+# rules hold one model, so the three corners' SPEF are the same file.
+HANDOFF_DIR = $(PNR_BUILD)/handoff
+HANDOFF_MODES := func shift
+
+$(PNR_BUILD)/rxb_top/rxb_top.lef: $(PNR_BUILD)/rxb_top/final.odb flow/rxb_top/setup.tcl flow/lib/abstract.tcl
+	$(call pnr_stage,rxb_top,flow/lib/abstract.tcl,abstract,VIEW_STAGE=final)
+
+$(foreach corner,$(PORT_CORNERS),$(eval \
+$(PNR_BUILD)/rxb_top/rxb_top_$(corner).lib: $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_top/final.spef \
+		$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib flow/rxb_top/setup.tcl flow/lib/timing_model.tcl ; \
+	$$(call pnr_stage,rxb_top,flow/lib/timing_model.tcl,model_$(corner),MODEL_CORNER=$(corner) MODEL_STAGE=final)))
+
+$(foreach level,$(PNR_LEVELS),$(eval \
+$(PNR_BUILD)/$(level)/final_lvs.v: $(PNR_BUILD)/$(level)/final.odb $(PNR_BUILD)/$(level)/final.spef \
+		flow/$(level)/setup.tcl flow/lib/views.tcl ; \
+	$$(call pnr_stage,$(level),flow/lib/views.tcl,views)))
+
+$(foreach level,$(PNR_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval \
+$(PNR_BUILD)/$(level)/final_$(mode).sdc: $(PNR_BUILD)/$(level)/final_lvs.v)))
+
+# copy one view of a level under its hand-off name
+define handoff_view
+$(HANDOFF_DIR)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(2)
+endef
+
+HANDOFF_FILES :=
+$(foreach level,$(PNR_LEVELS),\
+  $(eval $(call handoff_view,$(level),$(level).gds,$(PNR_BUILD)/$(level)/final.gds)) \
+  $(eval $(call handoff_view,$(level),$(level).lef,$(PNR_BUILD)/$(level)/$(level).lef)) \
+  $(eval $(call handoff_view,$(level),$(level).v,$(PNR_BUILD)/$(level)/final.v)) \
+  $(eval $(call handoff_view,$(level),$(level)_lvs.v,$(PNR_BUILD)/$(level)/final_lvs.v)) \
+  $(foreach corner,$(PORT_CORNERS),\
+    $(eval $(call handoff_view,$(level),$(level)_$(corner).lib,$(PNR_BUILD)/$(level)/$(level)_$(corner).lib)) \
+    $(eval $(call handoff_view,$(level),$(level)_$(corner).spef,$(PNR_BUILD)/$(level)/final.spef))) \
+  $(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_view,$(level),$(level).$(mode).sdc,$(PNR_BUILD)/$(level)/final_$(mode).sdc))))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@failed=0; for file in $(HANDOFF_FILES); do \
+	  if [ -s $$file ]; then echo "handoff: $$file $$(stat -c %s $$file) bytes"; \
+	  else echo "handoff: $$file missing or empty"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "handoff: FAILED"; exit 1; fi; \
+	echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR)"
