@@ -9,6 +9,7 @@ module rxb_core_read
   input  logic                       scan_en,
   input  logic                       core_flush,
   input  logic                       core_open_next,
+  input  logic                       exchange_seen,
 
   input  logic                       rq_valid,
   output logic                       rq_ready,
@@ -26,12 +27,14 @@ module rxb_core_read
   output logic                       rd_valid,
   input  logic                       rd_ready,
   output logic [WORD_BITS-1:0]       rd_data,
-  output logic                       rd_last
+  output logic                       rd_last,
+  output logic                       rd_restart
 );
 
   logic [7:0] delivered;
   logic [7:0] delivered_next;
   logic       last_taken;
+  logic       open;
   logic       output_clk;
 
   // Accept read requests
@@ -83,6 +86,14 @@ module rxb_core_read
     end else if (rd_fifo_pop) begin
       rd_last <= rd_fifo_entry[WORD_BITS];
     end
+  end
+
+  // Flag the first open cycle after an exchange reset to the core. The flag
+  // is made here, beside the other read-port outputs, because the reset
+  // controller sits far from the south edge.
+  always_ff @(posedge cclk) begin
+    open <= core_open_next;
+    rd_restart <= core_open_next & !open & exchange_seen;
   end
 
   // Count the rectangles handed to the core, in Gray code for the exchange

@@ -86,6 +86,7 @@ module rxb_port
   // Resets and port state
   logic core_flush;
   logic core_open_next;
+  logic exchange_seen;
   logic exchange_reset;
 
   // Write path
@@ -137,7 +138,7 @@ module rxb_port
     .xrst_n         (xrst_n),
     .core_flush     (core_flush),
     .core_open_next (core_open_next),
-    .core_restart   (rd_restart),
+    .exchange_seen  (exchange_seen),
     .exchange_reset (exchange_reset),
     .sb_xreset      (sb_xreset),
     .sb_crst        (sb_crst)
@@ -225,6 +226,7 @@ module rxb_port
     .scan_en        (scan_en),
     .core_flush     (core_flush),
     .core_open_next (core_open_next),
+    .exchange_seen  (exchange_seen),
     .rq_valid       (rq_valid),
     .rq_ready       (rq_ready),
     .rq_push        (rq_push),
@@ -239,7 +241,8 @@ module rxb_port
     .rd_valid       (rd_valid),
     .rd_ready       (rd_ready),
     .rd_data        (rd_data),
-    .rd_last        (rd_last)
+    .rd_last        (rd_last),
+    .rd_restart     (rd_restart)
   );
 
 

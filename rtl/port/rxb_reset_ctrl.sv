@@ -7,7 +7,7 @@ module rxb_reset_ctrl (
   input  logic xrst_n,
   output logic core_flush,
   output logic core_open_next,
-  output logic core_restart,
+  output logic exchange_seen,
   output logic exchange_reset,
   output logic sb_xreset,
   output logic sb_crst
@@ -27,7 +27,6 @@ module rxb_reset_ctrl (
   logic       waiting_next;
   logic [15:0] closed_history;
   logic        dwell_done;
-  logic        exchange_seen;
 
   // Synchronize the core reset
   rxb_sync core_reset_sync (
@@ -73,17 +72,13 @@ module rxb_reset_ctrl (
     open <= core_open_next;
   end
 
-  // Flag the first open cycle after an exchange reset to the core
+  // Remember an exchange reset until the ports open again
   always_ff @(posedge cclk) begin
     if (closing_sync) begin
       exchange_seen <= 1'b1;
     end else if (open) begin
       exchange_seen <= 1'b0;
     end
-  end
-
-  always_ff @(posedge cclk) begin
-    core_restart <= core_open_next & !open & exchange_seen;
   end
 
   // The acknowledgement is trusted only after the closed flag has had time
