@@ -415,10 +415,13 @@ Each accepted rectangle returns exactly C+1 words on the read data port, in
 the order of the rectangles and of their rows, with ``rd_last`` high on the
 last word of each rectangle. ``rd_data`` carries the aligned word.
 
-``rd_restart`` is high for one core cycle, the first in which the ports can
-be ready again after an exchange reset, including the one at power-up. It is
-not raised after a core reset alone. After it, the core recovers as the
-specification's Exchange reset alone describes.
+``rd_restart`` is high for one core cycle after an exchange reset, including
+the one at power-up, and it is not raised after a core reset alone.
+``wr_ready`` and ``rq_ready`` stay low in that cycle and can rise in the
+next one, after every port opening. From ``rd_restart`` on, the core may
+withdraw or change a transfer that it offered before the reset, as an
+exception to the rule above, and it then recovers as the specification's
+Exchange reset alone describes.
 
 Bank interface
 --------------
@@ -466,7 +469,11 @@ Register map
 ============
 
 Registers are 32 bits wide. Bits not listed read 0 and ignore writes. A read
-of an unmapped address returns 0, and a write to one is ignored.
+of an unmapped address returns 0, and a write to one is ignored. The Access
+column holds for every field of a register unless its Fields entry gives
+the field's own access. R means read only, and a write to such a register is
+ignored. The Reset column gives the whole register after a fabric reset, and
+the reset value of each field is named with the field.
 
 .. list-table::
    :header-rows: 1
@@ -481,32 +488,35 @@ of an unmapped address returns 0, and a write to one is ignored.
      - GEOM_SIZE
      - RW
      - 0x0000_1E44
-     - [7:0] frame height in superblock rows (68), [13:8] tile width in
-       superblocks (30)
+     - [7:0] frame height in superblock rows, reset 68. [13:8] tile width
+       in superblocks, reset 30
    * - 0x04
      - GEOM_START
      - RW
      - 0x0000_0F00
-     - [6:0] start row (0), [11:8] core enables, bit k for core k (0xF)
+     - [6:0] start row, reset 0. [11:8] core enables, bit k for core k,
+       reset 0xF
    * - 0x08
      - APPLY
      - W, R
      - 0
-     - write [0] = 1: copy GEOM_SIZE and GEOM_START into the exchange's
-       shadow. Read [0]: apply busy
+     - [0] written as 1 (W): copy GEOM_SIZE and GEOM_START into the
+       exchange's shadow. Written as 0 it does nothing. [0] read (R): apply
+       busy, reset 0
    * - 0x0C
      - SNAP
      - W, R
      - 0
-     - write [0] = 1: take a status snapshot. Writing [1] = 1 with it zeroes
-       the stall counters and sticky errors once they are captured. Read [0]:
-       snapshot busy
+     - [0] written as 1 (W): take a status snapshot. Written as 0 it does
+       nothing. [1] (W): written as 1 together with [0] = 1, zero the stall
+       counters and sticky errors once they are captured. It has no effect
+       on its own and reads 0. [0] read (R): snapshot busy, reset 0
    * - 0x10
      - SHADOW
      - R
      - 0
      - geometry in effect at the last snapshot: [7:0] height, [13:8] width,
-       [22:16] start row, [27:24] core enables
+       [22:16] start row, [27:24] core enables, each reset 0
    * - 0x20 + 4k
      - STATUS_k
      - R
@@ -514,12 +524,12 @@ of an unmapped address returns 0, and a write to one is ignored.
      - [6:0] position row, [11:7] column, [12] position valid, [13] wr FIFO
        empty, [14] rq FIFO empty, [15] rd FIFO empty, [16] walker busy, [17]
        core in reset, [18] distance error, [19] tag error, [20] request
-       error, [21] column error
+       error, [21] column error, each reset 0
    * - 0x40 + 4k
      - STALL_k
      - R
      - 0
-     - stall counter of core k, 32 bits, saturating
+     - [31:0] stall counter of core k, saturating, reset 0
    * - 0x60 + 4k
      - MARKS_k
      - R
@@ -527,14 +537,15 @@ of an unmapped address returns 0, and a write to one is ignored.
      - applied done marks of the two strips that core k writes: [6:0] west
        reconstructed row, [7] its valid bit, [14:8] west loop-filtered row,
        [15] its valid bit, [22:16] east reconstructed row, [23] its valid
-       bit, [30:24] east loop-filtered row, [31] its valid bit. The west half
-       of MARKS_0 and the east half of MARKS_3 read 0
+       bit, [30:24] east loop-filtered row, [31] its valid bit, each reset
+       0. The west half of MARKS_0 and the east half of MARKS_3 always read
+       0
 
 APPLY and SNAP read busy from the write that starts the handshake until its
-acknowledge has dropped again. While APPLY is busy, writes to GEOM_SIZE,
-GEOM_START and APPLY are ignored. While SNAP is busy, writes to SNAP are
-ignored. SHADOW, STATUS_k, STALL_k and MARKS_k show the last snapshot and read 0 after
-a fabric reset until the next snapshot completes.
+acknowledge has dropped again. SHADOW, STATUS_k, STALL_k and MARKS_k show the
+last snapshot and read 0 after a fabric reset until the next snapshot
+completes. Writes while a handshake is busy and reads during a snapshot are
+given in Outcomes where requests meet.
 
 To change the geometry, you write GEOM_SIZE and GEOM_START, write 1 to
 APPLY, and poll APPLY until bit 0 reads 0. To read status, you write 1 (or
@@ -569,6 +580,46 @@ Outcomes where requests meet
        ``rd_last`` of every rectangle accepted before it (stamp release). The data words
        behind it go on. Two position words can wait in the pending queue. A
        third waits at the wr FIFO head, and the words behind it wait too.
+   * - two position words in flight
+     - They reach the scoreboard in the order in which they were accepted,
+       each as a pulse of its own and each only once every rectangle
+       accepted before it has been delivered. The later one replaces the
+       earlier one's row and column.
+   * - a position word and a data word in the same core cycle
+     - Cannot occur. The write port takes one word per transfer, and words
+       leave the wr FIFO in the order of acceptance. Data words accepted
+       after a position word go on once it has entered the pending queue,
+       so they can reach the SRAM before the position reaches the
+       scoreboard.
+   * - a position word and a rectangle accepted in the same core cycle
+     - The rectangle counts ahead of the position word. The position is
+       stamped with the request count that includes it, so it waits for
+       that rectangle's ``rd_last`` too.
+   * - a released position and a neighbor's write of a row that it frees
+     - The write waits until the neighbor's registered limit has taken the
+       new position. A limit that arrives late is lower than the true one
+       and only stalls the writer.
+   * - a position release of core k during core k's reset
+     - The reset wins. The top holds core k's position-valid bit clear
+       while ``sb_crst`` is high and does not take the position.
+   * - a rectangle accepted in the cycle in which ``rq_ready`` falls at the
+       127-rectangle limit
+     - ``rq_ready`` comes from a flop, so a rectangle is taken at every edge
+       at which ``rq_ready`` and ``rq_valid`` are both high. The rectangle
+       taken at the last such edge is at most the 127th after the waiting
+       position word, and it is returned like any other. ``rq_ready`` then
+       stays low until the position word reaches the pending queue.
+   * - ``rd_ready`` low while ``rd_restart`` is high
+     - ``rd_restart`` does not wait for ``rd_ready``. It is high for one
+       core cycle whatever ``rd_ready`` is, and ``rd_valid`` is low in that
+       cycle, because no rectangle has been accepted since the ports closed.
+   * - a transfer held valid while the ports are closed
+     - No transfer takes place. The readies rise at the earliest one cycle
+       after the ports open, so after an exchange reset the core sees
+       ``rd_restart`` before any transfer and may withdraw the offer, which
+       it must do for a data word or a rectangle that its recovery
+       reorders. After a core reset alone the transfer is taken at the
+       first edge at which its port is ready again.
    * - two writes to one word
      - The later one wins. Within one bank, a core's writes reach the SRAM
        in the order in which they were accepted on ``wr_*``, and a word
@@ -597,6 +648,33 @@ Outcomes where requests meet
      - Every STATUS_k, STALL_k, MARKS_k and SHADOW value comes from one ``xclk``
        cycle. With the clear, every stall cycle and error event is counted
        exactly once, either in the captured values or after the clear.
+   * - a write to GEOM_SIZE or GEOM_START while APPLY is busy
+     - The write is ignored and the register keeps its value. The apply in
+       progress loads the geometry that the registers held at the write to
+       APPLY.
+   * - a write of 1 to APPLY while APPLY is busy
+     - The write is ignored, and no second apply starts.
+   * - a write of 1 to SNAP while SNAP is busy
+     - The write is ignored together with its bit 1, so no second snapshot
+       is taken and nothing is cleared.
+   * - an apply and a snapshot in progress together
+     - The two handshakes are independent, and their order is free. SHADOW
+       shows the geometry before or after the apply's load, whichever is in
+       effect in the snapshot's ``xclk`` cycle.
+   * - a read of SHADOW, STATUS_k, STALL_k or MARKS_k while SNAP is busy
+     - The read returns the previous snapshot until the fabric side takes
+       the new one, and the new one after. All of them change in the same
+       ``fclk`` cycle, but two reads can fall on either side of it, so read
+       them once SNAP reads 0.
+   * - a read of MARKS_k
+     - It returns the marks applied in the snapshot's ``xclk`` cycle. A
+       mark that is still pending then is not shown. The applied marks are
+       kept through an exchange reset, so a snapshot taken after it shows
+       the marks from which core k writes its rows again. A snapshot taken
+       while core k's reset lasts shows the valid bits of both halves clear.
+   * - a read of GEOM_SIZE or GEOM_START after a write to it
+     - The read returns the written value, because the write takes effect
+       in its data phase.
    * - ``xrst_n`` alone
      - Each core port closes once the partition has seen the reset, and no
        transfer is accepted until it opens again. The top resets only after
@@ -615,6 +693,20 @@ Outcomes where requests meet
        the sides core k writes. The other partitions keep running, their writers wait
        for core k's next position, and their reads of core k's strips wait
        for its next completion words.
+   * - ``crst{k}_n`` during an exchange reset
+     - Partition k acknowledges the exchange reset on its own while it is
+       held in its core reset. Its ports open only after both resets have
+       ended, and it raises ``rd_restart`` as they open, because the close
+       saw the exchange reset. The top applies the effects of both, so core
+       k's position and the marks of the sides that it writes are not
+       valid.
+   * - ``xrst_n`` asserted again while every partition still acknowledges
+       the previous reset
+     - The top takes the new request as acknowledged at once and resets for
+       one cycle. The partitions see an ``xrst_n`` pulse that their core
+       clocks can miss. No port is open then and the FIFOs are already
+       flushed, so nothing should be lost, but this case has not been
+       simulated.
    * - ``frst_n`` alone
      - The registers return to their reset values and the exchange keeps
        running with the geometry last applied. An apply cut by the reset
@@ -642,7 +734,10 @@ them gets undefined data or can deadlock the exchange.
 * A core keeps valid and the payload stable on ``wr_*`` and ``rq_*`` until
   the transfer.
 * After ``rd_restart``, a core posts again the last position that it had
-  posted before its oldest rectangle whose ``rd_last`` it has not seen,
-  reissues those rectangles in order, and writes again, for each strip and
-  kind, every row after the applied mark that MARKS_k shows (every row of
-  its ring where the mark is not valid).
+  posted before its oldest rectangle whose ``rd_last`` it has not seen, or
+  its last position if every rectangle is complete. It then reissues those
+  rectangles in the order of its first requests, each after the position
+  that preceded it, and writes again, for each strip and kind, every row
+  after the applied mark that MARKS_k shows (every row of its ring where the
+  mark is not valid). Software reads MARKS_k through a snapshot after the
+  reset and passes it to the core.

@@ -473,7 +473,10 @@ has three states:
      - synchronized ``x_running`` high, to OPEN
    * - OPEN
      - ports in normal operation. In the first cycle of OPEN after a close
-       that saw the synchronized ``x_closing``, ``rd_restart`` is high
+       that saw the synchronized ``x_closing``, ``rd_restart`` is high.
+       ``wr_ready`` and ``rq_ready`` rise at the earliest one cycle after
+       the first cycle of OPEN, so the core can withdraw or change an
+       offered transfer once it sees ``rd_restart``
      - the synchronized core reset or the synchronized ``x_closing`` is
        asserted, to CLOSED
 

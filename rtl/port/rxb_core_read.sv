@@ -42,9 +42,9 @@ module rxb_core_read
 
   always_ff @(posedge cclk) begin
     if (rq_push) begin
-      rq_ready <= core_open_next & !position_limit & (rq_fifo_count < 5'(FIFO_DEPTH - 1));
+      rq_ready <= core_open_next & open & !position_limit & (rq_fifo_count < 5'(FIFO_DEPTH - 1));
     end else begin
-      rq_ready <= core_open_next & !position_limit & (rq_fifo_count < 5'(FIFO_DEPTH));
+      rq_ready <= core_open_next & open & !position_limit & (rq_fifo_count < 5'(FIFO_DEPTH));
     end
   end
 
@@ -88,9 +88,10 @@ module rxb_core_read
     end
   end
 
-  // Flag the first open cycle after an exchange reset to the core. The flag
-  // is made here, beside the other read-port outputs, because the reset
-  // controller sits far from the south edge.
+  // Flag the first open cycle after an exchange reset to the core, one cycle
+  // before either ready can rise. The flag is made here, beside the other
+  // read-port outputs, because the reset controller sits far from the south
+  // edge.
   always_ff @(posedge cclk) begin
     open <= core_open_next;
     rd_restart <= core_open_next & !open & exchange_seen;

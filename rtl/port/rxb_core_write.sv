@@ -22,6 +22,7 @@ module rxb_core_write
 );
 
   logic                 is_position;
+  logic                 open;
   logic [WORD_BITS-1:0] entry_data;
   logic                 queued_position [FIFO_DEPTH];
   logic [7:0]           queued_stamp [FIFO_DEPTH];
@@ -34,12 +35,17 @@ module rxb_core_write
   assign fifo_push = wr_valid & wr_ready;
   assign fifo_entry = {wr_tag, entry_data};
 
-  // Register the ready, counting this cycle's push
+  // Register the ready, counting this cycle's push. It rises one cycle after
+  // the port opens, so that the core sees rd_restart before any transfer.
+  always_ff @(posedge cclk) begin
+    open <= core_open_next;
+  end
+
   always_ff @(posedge cclk) begin
     if (fifo_push) begin
-      wr_ready <= core_open_next & (fifo_count < 5'(FIFO_DEPTH - 1));
+      wr_ready <= core_open_next & open & (fifo_count < 5'(FIFO_DEPTH - 1));
     end else begin
-      wr_ready <= core_open_next & (fifo_count < 5'(FIFO_DEPTH));
+      wr_ready <= core_open_next & open & (fifo_count < 5'(FIFO_DEPTH));
     end
   end
 
