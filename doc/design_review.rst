@@ -6,9 +6,11 @@ The table below lists every fault found in the plan and the design, each
 with a case that shows it, its severity, the fix now in the specification,
 and the testbench run or flow run that checks the fix. Rows R1 to R10 were
 found before design work. Rows C1 to C6 were found later in the revised plan
-and changed its architecture, and all six are fixed in the design. Rows R11
-to R14 were found while the design was built and laid out. Every row has a
-fix.
+and changed its architecture. Rows R11 to R16 were found while the design
+was built and laid out. Rows F1 to F10 were found at RTL freeze by reading
+the specification, the runs and the constraints, and each was then run on
+the design. A row whose fault has no fix in the design says so in its Fix
+column and is marked open.
 
 .. list-table::
    :header-rows: 1

@@ -711,7 +711,14 @@ Outcomes where requests meet
      - The registers return to their reset values and the exchange keeps
        running with the geometry last applied. An apply cut by the reset
        either completes with the geometry written before it or leaves the
-       shadow unchanged. It never loads reset values.
+       shadow unchanged. It never loads reset values. A snapshot cut by the
+       reset may already have cleared the stall counters and sticky errors
+       in the exchange, and its values are then lost, since the fabric
+       copies return to 0.
+   * - ``xrst_n`` during a snapshot
+     - The snapshot completes after the reset. Its STATUS_k, STALL_k and
+       SHADOW values may come from before or after the reset, and its
+       MARKS_k values are the applied marks, which the reset keeps.
 
 Core duties
 ===========

@@ -533,6 +533,11 @@ past the oldest incomplete rectangle reached the scoreboard, so the rows that
 the reissued rectangles read were not overwritten. The kept marks hold reads
 of the rows that step 3 writes again until their completion words reach the
 SRAM, so a reissued rectangle never returns a lost word as valid data.
+Software may take the snapshot at any time after it has asserted
+``xrst_n``. Applied marks only move forward with SRAM writes and the reset
+drops none of them, so a snapshot taken before the top has reset shows
+marks that are at most older than the final ones, and the core then writes
+a few rows more than it needs to.
 
 Core reset alone
 ----------------
