@@ -734,6 +734,9 @@ them gets undefined data or can deadlock the exchange.
   for this core's position.
 * A core writes a kind's completion word (95 or 191) after every other word
   of that kind, row and strip.
+* A core takes read data whether or not its write port is ready. A position
+  word waits for the ``rd_last`` of every earlier rectangle, so a core whose
+  ``rd_ready`` waits for ``wr_ready`` can deadlock the exchange.
 * A core does not make its writes wait on reads of its own. While a
   position word waits in the wr FIFO, ``rq_ready`` falls once 127 rectangles
   have been accepted after it, and rises again when the position word moves

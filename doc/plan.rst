@@ -362,7 +362,8 @@ stamped with ``rq_count``: the FIFO entry carries the stamp in data bits 15 to
 8 and the column in bits 4 to 0, and its other data bits are zero.
 
 The core side also counts, in ``delivered`` (8 bits), the rectangles whose
-``rd_last`` the core has taken. The count passes to the exchange side in Gray
+``rd_last`` the core has taken. Both counts restart whenever the ports
+close, together with the FIFOs. The count passes to the exchange side in Gray
 code through a 2-flop synchronizer. A position word at the wr FIFO head moves
 in one cycle into a 2-entry pending queue, which pops the FIFO, so the data
 words behind it go on. When the queue is full, the position word stays at the
@@ -994,64 +995,71 @@ Model-checking results
 ======================
 
 Two Murphi models, run by ``make model`` outside CI, check the scoreboard
-protocol at a reduced size: rows modulo 16 with a ring of two slots (the
-rule becomes ``R - p <= 1``), stamps modulo 8, three cores. The model of the
-messages (``positions.m``) carries position words through each core's write
-FIFO and pending queue, the scoreboard with its valid bits, the done marks
-with their walker hold, a core reset and an exchange reset with the replay.
-The model of the pipeline (``sb_pipeline.m``) steps the scoreboard path one
-exchange cycle at a time, from the release of a position to the SRAM write
-and the done mark, with a core reset in four phases. What each model leaves
-out is listed in its own README.
+protocol at a reduced size. Rows count modulo 16 in a ring of two slots, so
+the rule becomes ``R - p <= 1``, and stamps count modulo 8 with the
+``rq_ready`` hold at 3. The model of the messages (``positions.m``) has two
+cores that read each other's strip. It carries position words through each
+core's write FIFO and pending queue with release on ``delivered``, the
+scoreboard with its valid bits, the done marks with their walker hold, a
+core reset, and an exchange reset after which the cores recover as Exchange
+reset alone describes. The model of the pipeline (``sb_pipeline.m``) steps
+the scoreboard path one exchange cycle at a time, from the release of a
+position to the SRAM write, the done mark and the read word's return to the
+core, with a core reset in four phases. What each model leaves out is
+listed in its README.
 
 .. list-table::
    :header-rows: 1
 
-   * - model
-     - states
-     - time
-     - result
-   * - ``sb_pipeline.m``
-     - 507,088
-     - 48 s
-     - no error: a late limit only stalls, no position is released ahead of
-       a read accepted before it, no write is taken while its held entry is
-       full, no deadlock
+   * - Model
+     - States
+     - Time
+     - Result
    * - ``positions.m``
-     - 1,127
-     - 0 s
-     - error: an exchange reset drops the rectangles that a core has already
-       had accepted, which is the first limitation above; the model's cores
-       do not yet reissue them, so the run stops there
-   * - ``positions.m`` without an exchange reset
-     - about 46 million
-     - 280 s
-     - no error found, but the search was cut at its time limit
+     - 22,349,888
+     - 112 s
+     - no error
+   * - ``sb_pipeline.m``
+     - 704,197
+     - 74 s
+     - no error
 
-The models decided these rules, which the sections above now state:
+Both figures come from one run of ``make model`` with 4 threads. The models
+decided these rules, which the sections above state:
 
-* Done marks need a valid bit. Without it a mark reset to the start row
-  wraps, and a read of a row 64 or more ahead issues at once.
-* Position words need the pending queue. Without it two cores whose
-  position words each wait for a read of the other's row deadlock.
-* ``{g}_wr_ready[b]`` must equal the empty held entry in the same cycle. A
-  ready one register later takes a second write to a full entry.
-* The registered limit may lag a valid bit cleared by a core reset by one
-  cycle. That write is harmless while the reset core resumes at or above
-  its old position.
+* A position is released on ``delivered``, not on the walker's issue.
+  Released on issue, it lets a neighbor replace a row whose words an
+  exchange reset can still drop.
+* After an exchange reset a core posts again the position from before its
+  oldest rectangle without ``rd_last``. Posting its last position lets a
+  neighbor replace a row that a reissued rectangle reads.
+* An exchange reset clears every position-valid bit. A position left valid
+  at the start row lets a writer pass before its neighbor posts.
+* ``rq_ready`` falls at 127 rectangles after a waiting position word. At
+  128 the stamp wraps and the position is held for good.
+* ``rq_count`` and ``delivered`` restart when the ports close. Kept through
+  an exchange reset, they make the first position posted again wait for a
+  lost rectangle, and the exchange deadlocks.
+* A core takes read data whether or not its write port is ready. A core
+  whose ``rd_ready`` waits for ``wr_ready`` deadlocks once its pending queue
+  waits for that read.
+* Done marks need a valid bit, position words need the pending queue, and
+  ``{g}_wr_ready[b]`` must equal the empty held entry in the same cycle.
 
-They also found cases that stay open:
+These cases stay open:
 
-* After an exchange reset more than 60 rows past the start row, every
-  position is the start row with its valid bit set, so until the replayed
-  positions arrive a writer can pass the limit through the wrapped compare.
-  Clearing the valid bits on an exchange reset would close this, at the
-  cost of holding every writer until each neighbor reports.
-* A position word held while 128 or more later rectangles are issued is not
-  released, and the writers that wait for it stall for good.
+* The drop of held writes with their pending marks at an exchange reset is
+  checked by neither model, since ``positions.m`` writes a row with its mark
+  in one step and ``sb_pipeline.m`` has no exchange reset. The bench's
+  ``reset_x`` run covers it.
+* Three cores were checked only in ``sb_pipeline.m``. A core reset and an
+  exchange reset in the same run, and a second exchange reset, were checked
+  only with one rectangle per core.
+* ``positions.m`` assumes that a delivered position goes out before a
+  rectangle accepted after it returns. ``sb_pipeline.m`` finds no stamp wrap
+  at its faster timing.
 * Where a core resumes after its own reset is the core's choice. The models
-  resumed at the lowest of its own and its neighbors' positions, after
-  posting its last position again, and read no row below it.
+  resume at the lower of its own and its neighbor's released position.
 
 RTL freeze
 ==========

@@ -1,15 +1,8 @@
 -- Scoreboard pipeline, cycle by cycle
 
--- One writer (core 1) writes two words per row, a data word and then the
--- completion word, into its west strip, which core 0 reads. Core 0 and
--- core 2 post positions. One bank stands for the three, so the mark delay
--- behind held entries of other banks is left out. Rows are counted modulo
--- 16 with two slots (limit p + 1), a scaled stand-in for 7-bit rows, four
--- slots and p + 3. Position words cross the clock boundary after a free
--- delay, rectangles at once. Core 2 does not read, so its position words
--- skip the pending queue and reach the release register a cycle after
--- they are posted. The write and request FIFOs hold one entry
--- each, the pending queue two, and each run takes at most one core reset.
+-- Rows count modulo 16 in a ring of two slots and stamps modulo 8, as in
+-- the position model. Core 1 writes, core 0 reads and posts, and core 2
+-- only posts. One bank stands for the three.
 const
   NR: 16;
   HALF: 8;
@@ -19,16 +12,23 @@ const
   QDEPTH: 1;
   PDEPTH: 2;
   SMOD: 8;
+  SPAN: 3;
   WORDS: 2;
+  RETURN_DEPTH: 2;
+  -- rectangles core 0 asks for between two position words; the bound lets
+  -- a stall show as a deadlock, and SPAN is still reached
+  ASKS: 4;
 
   -- true puts a second register behind the held entry's valid flop, so
   -- the ready falls a cycle after the entry fills (a write is then lost)
   READY_LATE: false;
 
-  -- the design's known limit of the stamps, scaled: core 0 accepts fewer
-  -- than SMOD/2 rectangles between a position word and its release; false
-  -- shows the deadlock past the limit
-  STAMP_LIMIT: true;
+  -- rq_ready falls while a position word in the wr FIFO has SPAN
+  -- rectangles accepted after it (127 of 256, scaled)
+  RQ_HOLD: true;
+
+  -- former rule: release once the walker has issued the rectangles
+  RELEASE_ON_ISSUE: false;
 
   -- true also flags the cycles in which the limit still holds a valid bit
   -- that a core reset has just cleared
@@ -40,7 +40,7 @@ type
   diff_t: -HALF..HALF-1;
   reader_t: 0..1;
   stamp_t: 0..SMOD-1;
-  ahead_t: 0..QDEPTH+2;
+  ahead_t: 0..QDEPTH+RETURN_DEPTH+1;
   phase_t: enum { RUN, CRST, BOTH, XRST };
 
   pent_t: record
@@ -70,8 +70,10 @@ var
   pcount: array [reader_t] of 0..PDEPTH;
   pend: array [reader_t] of array [0..PDEPTH-1] of pent_t;
   posreg: array [reader_t] of word_t;
-  wdone: array [reader_t] of stamp_t;
+  delivered: array [reader_t] of stamp_t;
+  issued: array [reader_t] of stamp_t;
   rqcount: array [reader_t] of stamp_t;
+  asked: 0..ASKS;
 
   -- core 0 read path
   qcount: 0..QDEPTH;
@@ -79,6 +81,10 @@ var
   walk: word_t;
   walk_left: 0..WORDS;
   x0: word_t;
+  x0_last: boolean;
+  -- words past X0 (X1 to X3, rd FIFO, output register), oldest first
+  returned: 0..RETURN_DEPTH;
+  returning: array [0..RETURN_DEPTH-1] of wword_t;
 
   -- top scoreboard and limit registers for the writer
   pos: array [reader_t] of row_t;
@@ -130,20 +136,24 @@ begin
   return !lim_hold & (!lim_en | sdiff(r, lim_row) <= 0);
 end;
 
-function few_reads_since_position(): boolean;
+function count_since(now: stamp_t; earlier: stamp_t): stamp_t;
 begin
-  return (forall i: 0..WDEPTH-1 do
-            i < wcount[0] -> (rqcount[0] - wq[0][i].stamp + SMOD) % SMOD < SMOD / 2 - 1
-          end)
-       & (forall i: 0..PDEPTH-1 do
-            i < pcount[0] -> (rqcount[0] - pend[0][i].stamp + SMOD) % SMOD < SMOD / 2 - 1
-          end);
+  return (now + SMOD - earlier) % SMOD;
 end;
 
--- rectangles core 0 accepted and has not seen issued
-function unissued(): ahead_t;
+function rq_open(): boolean;
 begin
-  return qcount + (walk.valid ? 1 : 0);
+  return !RQ_HOLD | forall i: 0..WDEPTH-1 do
+    i < wcount[0] -> count_since(rqcount[0], wq[0][i].stamp) < SPAN
+  end;
+end;
+
+function releasable(n: reader_t; st: stamp_t): boolean;
+begin
+  if RELEASE_ON_ISSUE then
+    return count_since(issued[n], st) < SMOD / 2;
+  endif;
+  return count_since(delivered[n], st) < SMOD / 2;
 end;
 
 -- Write one row into its slot, checking that core 0 no longer needs the old row
@@ -156,6 +166,8 @@ begin
     assert !(walk.valid & walk.row = old) "ownership: slot written under the walker's rectangle";
     assert !(exists i: 0..QDEPTH-1 do i < qcount & qfifo[i] = old end)
       "ownership: slot written under a queued read";
+    assert !(exists i: 0..RETURN_DEPTH-1 do i < returned & returning[i].row = old end)
+      "ownership: slot written under a rectangle without rd_last";
     assert sdiff(old, ppos[0]) < 0
       "ownership: slot written while core 0 may still request its row";
   endif;
@@ -170,7 +182,8 @@ begin
   undefine pend[n];
   posreg[n].valid := false;
   undefine posreg[n].row;
-  wdone[n] := 0;
+  delivered[n] := 0;
+  issued[n] := 0;
   rqcount[n] := 0;
   if n = 0 then
     qcount := 0;
@@ -180,26 +193,31 @@ begin
     walk_left := 0;
     x0.valid := false;
     undefine x0.row;
+    x0_last := false;
+    returned := 0;
+    undefine returning;
+    asked := 0;
   endif;
 end;
 
 -- Rotate rows so that the writer's next row is 0 and stamps so that each
--- walker count is 0; only differences are compared.
+-- delivered count is 0; only differences are compared.
 procedure normalize();
 var sh: row_t;
 var st: stamp_t;
 var old: array [0..SLOTS-1] of slotv_t;
 begin
   for n: reader_t do
-    st := wdone[n];
+    st := delivered[n];
     rqcount[n] := (rqcount[n] + SMOD - st) % SMOD;
+    if RELEASE_ON_ISSUE then issued[n] := (issued[n] + SMOD - st) % SMOD; endif;
     for i: 0..WDEPTH-1 do
       if i < wcount[n] then wq[n][i].stamp := (wq[n][i].stamp + SMOD - st) % SMOD; endif;
     end;
     for i: 0..PDEPTH-1 do
       if i < pcount[n] then pend[n][i].stamp := (pend[n][i].stamp + SMOD - st) % SMOD; endif;
     end;
-    wdone[n] := 0;
+    delivered[n] := 0;
   end;
 
   sh := wrow;
@@ -221,6 +239,9 @@ begin
   end;
   if walk.valid then walk.row := (walk.row + NR - sh) % NR; endif;
   if x0.valid then x0.row := (x0.row + NR - sh) % NR; endif;
+  for i: 0..RETURN_DEPTH-1 do
+    if i < returned then returning[i].row := (returning[i].row + NR - sh) % NR; endif;
+  end;
   lim_row := (lim_row + NR - sh) % NR;
   if !lim_en then lim_row := 0; endif;
   for n: reader_t do
@@ -239,19 +260,19 @@ begin
   end;
 end;
 
-ruleset cb: 0..1 do
-  startstate "frame start"
+-- Power-up: positions not valid until each reader posts
+startstate "power-up"
     for n: reader_t do
       ppos[n] := 0;
       posted[n] := false;
       phase[n] := RUN;
       reset_reader(n);
       pos[n] := 0;
-      pvalid[n] := true;
+      pvalid[n] := false;
     end;
-    lim_hold := false;
-    lim_en := true;
-    lim_row := LIM;
+    lim_hold := true;
+    lim_en := false;
+    lim_row := 0;
     wrow := 0;
     wlast := false;
     undefine wf;
@@ -263,9 +284,8 @@ ruleset cb: 0..1 do
     ready := true;
     done := NR - 1;
     for i: 0..SLOTS-1 do slot[i] := NR; end;
-    crst_left := cb;
+    crst_left := 1;
     for n: reader_t do edge[n] := true; end;
-  end;
 end;
 
 -- One xclk cycle. The core inputs and the crossing delays are free choices:
@@ -273,16 +293,23 @@ end;
 --   rq: core 0 hands a rectangle of row ppos + d
 --   ps: the reader posts its next position word
 --   aw: the reader's oldest position word has crossed to the exchange side
+--   taken: core 0 takes the oldest read word past X0
 ruleset wr: boolean; rq: boolean; d: 0..LIM; ps0: boolean; ps1: boolean;
-        aw0: boolean do
+        aw0: boolean; taken: boolean do
+-- A choice that cannot act in this cycle is taken only as false
 rule "cycle"
-  rq | d = 0
+  (rq | d = 0)
+  & (!rq | (phase[0] = RUN & posted[0] & asked < ASKS))
+  & (!ps0 | phase[0] = RUN)
+  & (!ps1 | phase[1] = RUN)
+  & (!aw0 | (wcount[0] > 0 & (phase[0] = RUN | phase[0] = CRST)))
+  & (!taken | (returned > 0 & (phase[0] = RUN | phase[0] = CRST)))
 ==>
-var n_wdone: array [reader_t] of stamp_t;
 var n_posreg: array [reader_t] of word_t;
 var n_pos: array [reader_t] of row_t;
 var n_pvalid: array [reader_t] of boolean;
 var n_x0: word_t;
+var n_x0_last: boolean;
 var take: boolean;
 var r: row_t;
 var hold: boolean;
@@ -292,6 +319,7 @@ var ps: array [reader_t] of boolean;
 var aw: array [reader_t] of boolean;
 var was_held: boolean;
 var n_done: row_t;
+var gone: boolean;
 begin
   n_done := done;
   ps[0] := ps0; ps[1] := ps1;
@@ -375,9 +403,36 @@ begin
     endif;
   end;
 
+  -- Read return: core 0 takes the oldest word past X0, and rd_last counts
+  if taken & returned > 0 & (phase[0] = RUN | phase[0] = CRST) then
+    if returning[0].last then
+      delivered[0] := (delivered[0] + 1) % SMOD;
+      for i: 0..WDEPTH-1 do
+        if i < wcount[0] then
+          if wq[0][i].ahead > 0 then wq[0][i].ahead := wq[0][i].ahead - 1; endif;
+        endif;
+      end;
+      for i: 0..PDEPTH-1 do
+        if i < pcount[0] then
+          if pend[0][i].ahead > 0 then pend[0][i].ahead := pend[0][i].ahead - 1; endif;
+        endif;
+      end;
+    endif;
+    for i: 0..RETURN_DEPTH-1 do
+      if i + 1 < returned then returning[i] := returning[i+1]; endif;
+    end;
+    returned := returned - 1;
+    undefine returning[returned];
+  endif;
+  if x0.valid then
+    returning[returned].valid := true;
+    returning[returned].row := x0.row;
+    returning[returned].last := x0_last;
+    returned := returned + 1;
+  endif;
+
   -- Readers: release from the pending queue, FIFO head to the queue
   for n: reader_t do
-    n_wdone[n] := wdone[n];
     n_posreg[n].valid := false;
     undefine n_posreg[n].row;
     if n = 1 & (phase[n] = RUN | phase[n] = CRST) then
@@ -389,15 +444,19 @@ begin
         undefine wq[n];
       endif;
     elsif phase[n] = RUN | phase[n] = CRST then
-      if pcount[n] > 0 & (wdone[n] - pend[n][0].stamp + SMOD) % SMOD < SMOD / 2 then
-        assert pend[n][0].ahead = 0 "release: position released ahead of an accepted read";
-        n_posreg[n].valid := true;
-        n_posreg[n].row := pend[n][0].row;
-        for i: 0..PDEPTH-2 do
-          if i + 1 < pcount[n] then pend[n][i] := pend[n][i+1]; endif;
-        end;
-        pcount[n] := pcount[n] - 1;
-        undefine pend[n][pcount[n]];
+      if pcount[n] > 0 then
+        if releasable(n, pend[n][0].stamp) then
+          assert pend[n][0].ahead = 0 "release: position released ahead of a rectangle without rd_last";
+          n_posreg[n].valid := true;
+          n_posreg[n].row := pend[n][0].row;
+          for i: 0..PDEPTH-1 do
+            if i + 1 < pcount[n] then pend[n][i] := pend[n][i+1]; endif;
+          end;
+          pcount[n] := pcount[n] - 1;
+          undefine pend[n][pcount[n]];
+        else
+          assert pend[n][0].ahead > 0 | RELEASE_ON_ISSUE "release: stamp aliased, every rectangle before it is delivered";
+        endif;
       endif;
       if wcount[n] > 0 & aw[n] & pcount[n] < PDEPTH then
         pend[n][pcount[n]] := wq[n][0];
@@ -411,30 +470,21 @@ begin
     endif;
   end;
 
-  -- Walker of core 0: one word a cycle while the done mark allows it
+  -- Walker of core 0: one word a cycle while the done mark and the return
+  -- path allow it
   n_x0.valid := false;
   undefine n_x0.row;
+  n_x0_last := false;
   if phase[0] = RUN | phase[0] = CRST then
     if walk.valid then
-      if sdiff(done, walk.row) >= 0 then
+      if sdiff(done, walk.row) >= 0 & returned < RETURN_DEPTH then
         n_x0 := walk;
         walk_left := walk_left - 1;
         if walk_left = 0 then
+          n_x0_last := true;
           walk.valid := false;
           undefine walk.row;
-          n_wdone[0] := (wdone[0] + 1) % SMOD;
-          for n: reader_t do
-            for i: 0..WDEPTH-1 do
-              if i < wcount[n] then
-                if wq[n][i].ahead > 0 & n = 0 then wq[n][i].ahead := wq[n][i].ahead - 1; endif;
-              endif;
-            end;
-            for i: 0..PDEPTH-1 do
-              if i < pcount[n] then
-                if pend[n][i].ahead > 0 & n = 0 then pend[n][i].ahead := pend[n][i].ahead - 1; endif;
-              endif;
-            end;
-          end;
+          if RELEASE_ON_ISSUE then issued[0] := (issued[0] + 1) % SMOD; endif;
         endif;
       endif;
     elsif qcount > 0 then
@@ -457,10 +507,10 @@ begin
     if wlast then wrow := inc(wrow, 1); endif;
     wlast := !wlast;
   endif;
-  if rq & phase[0] = RUN & posted[0] & qcount < QDEPTH
-     & (few_reads_since_position() | !STAMP_LIMIT) then
+  if rq & phase[0] = RUN & posted[0] & qcount < QDEPTH & asked < ASKS & rq_open() then
     qfifo[qcount] := inc(ppos[0], d);
     qcount := qcount + 1;
+    asked := asked + 1;
     rqcount[0] := (rqcount[0] + 1) % SMOD;
   endif;
   for n: reader_t do
@@ -468,9 +518,10 @@ begin
        & (!posted[n] | sdiff(inc(ppos[n], 1), wrow) <= 0) then
       if posted[n] then ppos[n] := inc(ppos[n], 1); endif;
       posted[n] := true;
+      if n = 0 then asked := 0; endif;
       wq[n][wcount[n]].row := ppos[n];
       wq[n][wcount[n]].stamp := rqcount[n];
-      wq[n][wcount[n]].ahead := (n = 0 ? unissued() : 0);
+      wq[n][wcount[n]].ahead := (n = 0 ? count_since(rqcount[0], delivered[0]) : 0);
       wcount[n] := wcount[n] + 1;
     endif;
   end;
@@ -479,9 +530,9 @@ begin
     pos[n] := n_pos[n];
     pvalid[n] := n_pvalid[n];
     posreg[n] := n_posreg[n];
-    wdone[n] := n_wdone[n];
   end;
   x0 := n_x0;
+  x0_last := n_x0_last;
   done := n_done;
   for n: reader_t do edge[n] := true; end;
   normalize();
