@@ -14,6 +14,8 @@ module rxb_gray_fifo
   input  logic [WIDTH-1:0] wdata,
   output logic [4:0]       w_read_index,
   output logic [4:0]       w_count,
+  output logic [DEPTH-1:0] w_occupied,
+  output logic [DEPTH-1:0][WIDTH-1:0] w_stored,
 
   input  logic             rclk,
   input  logic             rrst,
@@ -89,6 +91,25 @@ module rxb_gray_fifo
   end
 
   assign w_count = ring_distance(w_index, w_read_index, DEPTH);
+
+  // Flag the entries that hold unread words, as the write side sees them
+  logic [4:0] read_offset;
+  logic [4:0] read_entry;
+
+  assign read_offset = w_read_index - ring_first(DEPTH);
+  assign read_entry = (read_offset >= 5'(DEPTH)) ? read_offset - 5'(DEPTH) : read_offset;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (5'(i) >= read_entry) begin
+        w_occupied[i] = (5'(i) - read_entry) < w_count;
+      end else begin
+        w_occupied[i] = (5'(i) + 5'(DEPTH) - read_entry) < w_count;
+      end
+    end
+  end
+
+  assign w_stored = stored;
 
   // Read pointer
   rxb_gray_ptr #(

@@ -17,6 +17,8 @@ module rxb_core_write
   input  logic [7:0]                  request_count,
   output logic                        position_limit,
   input  logic [4:0]                  fifo_count,
+  input  logic [FIFO_DEPTH-1:0]       fifo_occupied,
+  input  logic [FIFO_DEPTH-1:0][WRITE_ENTRY_BITS-1:0] fifo_stored,
   output logic                        fifo_push,
   output logic [WRITE_ENTRY_BITS-1:0] fifo_entry
 );
@@ -24,8 +26,6 @@ module rxb_core_write
   logic                 is_position;
   logic                 open;
   logic [WORD_BITS-1:0] entry_data;
-  logic                 queued_position [FIFO_DEPTH];
-  logic [7:0]           queued_stamp [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] stamp_far;
 
   // Stamp position words with the request count
@@ -49,27 +49,16 @@ module rxb_core_write
     end
   end
 
-  // Track the stamps of the words in the FIFO, newest first. The pointer
-  // count seen here lags the exchange side's reads, so a word is counted
-  // a little longer than it stays, which only holds requests back sooner.
-  always_ff @(posedge cclk) begin
-    if (fifo_push) begin
-      queued_position[0] <= is_position;
-      queued_stamp[0] <= stamp;
-      for (int i = 1; i < FIFO_DEPTH; i++) begin
-        queued_position[i] <= queued_position[i - 1];
-        queued_stamp[i] <= queued_stamp[i - 1];
-      end
-    end
-  end
-
   // Stop requests before a waiting position word's stamp can alias. The
-  // registered count lags this cycle's request by one, so the limit is one
-  // short of the span and the ready that it drives ends exactly at the span.
+  // entries are read where the core side wrote them, and the read pointer
+  // seen here lags the exchange side, so a word counts a little longer than
+  // it stays, which only holds requests back sooner. The registered count
+  // lags this cycle's request by one, so the limit is one short of the span
+  // and the ready that it drives ends exactly at the span.
   always_comb begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      stamp_far[i] = (5'(i) < fifo_count) & queued_position[i]
-                   & (8'(request_count - queued_stamp[i]) >= POSITION_SPAN - 8'd1);
+      stamp_far[i] = fifo_occupied[i] & (fifo_stored[i][WORD_BITS +: 8] == POSITION_WORD)
+                   & (8'(request_count - fifo_stored[i][15:8]) >= POSITION_SPAN - 8'd1);
     end
   end
 

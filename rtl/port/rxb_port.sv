@@ -93,6 +93,8 @@ module rxb_port
   logic                        wr_fifo_push;
   logic [WRITE_ENTRY_BITS-1:0] wr_fifo_entry;
   logic [4:0]                  wr_fifo_count;
+  logic [FIFO_DEPTH-1:0]       wr_fifo_occupied;
+  logic [FIFO_DEPTH-1:0][WRITE_ENTRY_BITS-1:0] wr_fifo_stored;
   logic                        wr_fifo_pop;
   logic [WRITE_ENTRY_BITS-1:0] wr_fifo_head;
   logic                        wr_fifo_empty;
@@ -158,6 +160,8 @@ module rxb_port
     .request_count  (rq_count),
     .position_limit (position_limit),
     .fifo_count     (wr_fifo_count),
+    .fifo_occupied  (wr_fifo_occupied),
+    .fifo_stored    (wr_fifo_stored),
     .fifo_push      (wr_fifo_push),
     .fifo_entry     (wr_fifo_entry)
   );
@@ -174,6 +178,8 @@ module rxb_port
     .wdata        (wr_fifo_entry),
     .w_read_index (wr_read_index),
     .w_count      (wr_fifo_count),
+    .w_occupied   (wr_fifo_occupied),
+    .w_stored     (wr_fifo_stored),
     .rclk         (xclk),
     .rrst         (exchange_reset),
     .pop          (wr_fifo_pop),
@@ -258,6 +264,8 @@ module rxb_port
     .wdata        (rq_rect),
     .w_read_index (rq_read_index),
     .w_count      (rq_fifo_count),
+    .w_occupied   (),
+    .w_stored     (),
     .rclk         (xclk),
     .rrst         (exchange_reset),
     .pop          (rq_fifo_pop),
@@ -328,6 +336,8 @@ module rxb_port
     .wdata        (rd_fifo_entry),
     .w_read_index (rd_read_index),
     .w_count      (rd_fifo_count),
+    .w_occupied   (),
+    .w_stored     (),
     .rclk         (cclk),
     .rrst         (core_flush),
     .pop          (rd_fifo_pop),
