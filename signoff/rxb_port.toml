@@ -116,6 +116,12 @@ output_ns = [0.0, 0.725]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+[[timing.port]]
+name = "rd_restart"
+output_ns = [0.0, 0.725]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # exchange side: flop to flop with the top within one xclk cycle
 [[timing.port]]
 name = "wb_rd_data*"

@@ -123,6 +123,68 @@ proc scan_cell_area {} {
   return [expr {$area / double($dbu * $dbu)}]
 }
 
+# Move the registers that drive the named output ports to their pins
+# A core-side output keeps about 180 ps for clock-to-output, so its register
+# must sit by the pin. Global placement can leave one in the middle of the
+# column, between the logic that feeds it and its scan neighbors. Each one
+# farther than reach from its pin moves beside it, with the buffers and
+# inverters between them, and the detailed placement legalizes them.
+proc pull_port_registers {patterns reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach name [ports_matching $patterns] {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] != "OUTPUT"} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set target_x [expr {max([$core xMin], min($pin_x, [$core xMax]))}]
+    set target_y [expr {max([$core yMin], min($pin_y, [$core yMax]))}]
+    set chain {}
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net != "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver == ""} {
+        break
+      }
+      lappend chain $driver
+      if {[[$driver getMaster] isSequential]} {
+        break
+      }
+      set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} {
+        set chain {}
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {[llength $chain] == 0 || ![[[lindex $chain end] getMaster] isSequential]} {
+      continue
+    }
+    lassign [[lindex $chain end] getLocation] x y
+    if {abs($x - $target_x) + abs($y - $target_y) <= $reach * $dbu} {
+      continue
+    }
+    foreach inst $chain {
+      set master [$inst getMaster]
+      $inst setLocation [expr {min($target_x, [$core xMax] - [$master getWidth])}] \
+        [expr {min($target_y, [$core yMax] - [$master getHeight])}]
+    }
+    puts "place: [[lindex $chain end] getName] moved beside port $name"
+    incr moved
+  }
+  puts "place: $moved port registers moved to their pins"
+}
+
 proc core_area_um2 {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

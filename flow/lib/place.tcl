@@ -13,6 +13,9 @@ if {[info exists ::env(SCAN_CHAINS)]} {
 
 # place again with the chains and the scan enable tree, driven by timing
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -timing_driven
+if {[info exists ::env(PORT_REGISTER_PORTS)]} {
+  pull_port_registers $::env(PORT_REGISTER_PORTS) $::env(PORT_REGISTER_REACH)
+}
 
 # buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -4,33 +4,14 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source [level_file setup.tcl]
 load_design
 
-# solve the column's height from its cell area and the top's 3:1 outline
+# take the column's core as frozen, and report what the netlist fills of it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-read_lef $::env(SRAM_LEF)
-set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
-set sram_width [expr {[$sram getWidth] / double($dbu)}]
-set sram_height [expr {[$sram getHeight] / double($dbu)}]
-foreach lib [[ord::get_db] getLibs] {
-  if {[set site [$lib findSite $::env(PLACE_SITE)]] != "NULL"} {
-    break
-  }
-}
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set site_width [expr {[$site getWidth] / double($dbu)}]
 set cell_area [scan_cell_area]
-set free_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set aspect $::env(OUTLINE_ASPECT)
-set count $::env(PARTITION_COUNT)
 set margin $::env(CORE_MARGIN)
-set gap [gap_width $sram_width]
-set fixed [expr {$::env(WEST_CHANNEL) + ($count - 1) * $gap + $::env(EAST_STRIP) \
-  + 2 * $count * $margin - 2 * $aspect * ($margin + $::env(EDGE_STRIP))}]
-set core_height [expr {($fixed + sqrt($fixed * $fixed + 4 * $aspect * $count * $free_area)) / (2 * $aspect)}]
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-set core_width [expr {ceil($free_area / $core_height / $site_width - 1e-6) * $site_width}]
-puts [format "outline: gap %.3f um, cell area with scan flops %.1f um2, core %.3f x %.3f um" \
-  $gap $cell_area $core_width $core_height]
+set core_width $::env(PARTITION_CORE_WIDTH)
+set core_height $::env(PARTITION_CORE_HEIGHT)
+puts [format "outline: frozen core %.3f x %.3f um" $core_width $core_height]
 
 # draw the outline around the core
 set core_x1 [expr {$margin + $core_width}]
@@ -53,6 +34,9 @@ place_port_band [ports_matching $::env(PIN_EDGE_north)] north $::env(PIN_LAYER_N
 place_port_band [ports_matching $::env(PIN_EDGE_south)] south $::env(PIN_LAYER_NS) 0.5 [expr {$die_width - 0.5}]
 
 # face each bank interface to the SRAM row of its gap
+read_lef $::env(SRAM_LEF)
+set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set row_low [expr {($die_height - $sram_height) / 2 + $::env(PIN_ROW_INSET)}]
 set row_high [expr {($die_height + $sram_height) / 2 - $::env(PIN_ROW_INSET)}]
 place_port_band [ports_matching wb_*] west $::env(PIN_LAYER_EW) $row_low $row_high
@@ -83,5 +67,38 @@ add_pdn_stripe -grid core -layer $::env(PDN_STRAP_LAYER) -width $::env(PDN_STRAP
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $::env(PDN_STRAP_LAYER)]
 pdngen
+
+# cut each supply pin into pieces between the top's M6 pairs
+set pitch [expr {round($::env(PDN_PIN_PITCH) * $dbu)}]
+set offset [expr {round($::env(PDN_PIN_OFFSET) * $dbu)}]
+foreach name {VDD VSS} {
+  set term [$block findBTerm $name]
+  set shapes {}
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $pin
+  }
+  set pieces 0
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    set pin [odb::dbBPin_create $term]
+    set low $y0
+    set cut [expr {$offset + (($y0 - $offset) / $pitch + 1) * $pitch}]
+    if {$cut - $y0 < $pitch / 2} {
+      incr cut $pitch
+    }
+    while {$low < $y1} {
+      set high [expr {$y1 - $cut < $pitch / 2 ? $y1 : min($cut, $y1)}]
+      odb::dbBox_create $pin $layer $x0 $low $x1 $high
+      incr pieces
+      set low $high
+      incr cut $pitch
+    }
+    $pin setPlacementStatus FIRM
+  }
+  puts "supply pin $name: [llength $shapes] straps in $pieces pieces"
+}
 
 save_stage 1_floorplan

@@ -34,8 +34,12 @@ set ::env(RC_RULES) $platform/rcx_patterns.rules
 # n columns, gap width G, west channel Cw, east strip Ce, strips S and margin
 # m, the column's core height h solves
 #   3 (h + 2m + 2S) = Cw + n (A / h + 2m) + (n - 1) G + Ce
-# The floorplan computes A from the netlist, rounds h up to whole rows and
-# the width A / h up to whole sites.
+# At RTL freeze A was 2,223.9 um2, which gave a core of 21.816 x 175.77 um
+# (h rounded up to whole rows, A / h up to whole sites). The outline is a
+# goal of the sign-off from then on, so the core keeps that size and the
+# floorplan reports the utilization that the netlist now gives.
+set ::env(PARTITION_CORE_WIDTH) 21.816
+set ::env(PARTITION_CORE_HEIGHT) 175.77
 source [file join [file dirname [info script]] .. rxb_top outline.tcl]
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(CORE_UTILIZATION) 58
@@ -65,6 +69,13 @@ set ::env(PDN_STRAP_WIDTH) 0.12
 set ::env(PDN_STRAP_SPACING) 0.072
 set ::env(PDN_STRAP_PITCH) 5.4
 set ::env(PDN_STRAP_OFFSET) 1.35
+# The supply pins are cut into pieces one M6 pitch of the top long. The top's
+# IR analysis feeds a macro's current in at the middle of each pin shape, so
+# one shape per strap sent a quarter of the partition's current through one
+# point of each strap. The cuts fall halfway between the top's M6 pairs,
+# which cross the column at 0.744 to 1.928 um above its foot, modulo 5.4.
+set ::env(PDN_PIN_PITCH) 5.4
+set ::env(PDN_PIN_OFFSET) 4.036
 
 # scan
 set ::env(SCAN_FLOP_CELL) SDFHx1_ASAP7_75t_L
@@ -83,6 +94,10 @@ set ::env(SCAN_STRIP_HEIGHT) 2.16
 # placement
 set ::env(PLACE_DENSITY) 0.66
 set ::env(PLACE_BUFFER_PORTS) 1
+# Core-side outputs leave about 180 ps for clock-to-output (specification,
+# Partition port budgets), so their registers go to their pins.
+set ::env(PORT_REGISTER_PORTS) {wr_ready rq_ready rd_*}
+set ::env(PORT_REGISTER_REACH) 20
 # Placement adds about 5 points over the 58%: taps 0.9, port buffers 2.3,
 # the scan enable tree 0.6 and repair about 1.
 set ::env(UTILIZATION_ALLOWANCE) 5

@@ -382,6 +382,60 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
+# Stop when a piece of a partition's supply pin takes no via from M6. The
+# partition cuts its pins halfway between the M6 pairs that this grid draws,
+# and the IR analysis feeds its current in at the middle of each piece, so a
+# piece without a via means that the M6 pitch or offset has moved.
+set crossings [dict create]
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via == "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] == "M5"} {
+        dict lappend crossings [list $name [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set pieces 0
+set bare 0
+foreach inst $partitions {
+  lassign [$inst getLocation] inst_x inst_y
+  foreach name {VDD VSS} {
+    foreach mpin [[$partition_master findMTerm $name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        incr pieces
+        set key [list $name [expr {$inst_x + ([$box xMin] + [$box xMax]) / 2}]]
+        set low [expr {$inst_y + [$box yMin]}]
+        set high [expr {$inst_y + [$box yMax]}]
+        set found 0
+        if {[dict exists $crossings $key]} {
+          foreach y [dict get $crossings $key] {
+            if {$y >= $low && $y <= $high} {
+              set found 1
+              break
+            }
+          }
+        }
+        if {!$found} {
+          incr bare
+        }
+      }
+    }
+  }
+}
+puts "partition supply pins: $pieces pieces, $bare without a via from M6"
+if {$bare} {
+  error "$bare pieces of the partitions' supply pins take no via from M6"
+}
+
 # report whether every SRAM and partition supply joins the grid
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {

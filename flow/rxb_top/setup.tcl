@@ -101,9 +101,11 @@ set ::env(PDN_M6_PITCH) 5.4
 # rows (y 179.68 to 179.87 and 3.02 to 3.22 um), which the router reaches
 # only from above; at 1.0 a VSS strap lay over the north row.
 set ::env(PDN_M6_OFFSET) 3.5
-# M6 and M7 straps take the kit's widest allowed width. The partitions feed
-# their whole current into the top's mesh at the middle of their M5 pins, so
-# the M7 pairs stand every 3.6 um to spread it to the bumps.
+# M6 and M7 straps take the kit's widest allowed width, and the M7 pairs
+# stand every 3.6 um to spread the partitions' current to the bumps. The
+# partitions' M5 supply pins come in pieces, one for each M6 pair that
+# crosses them, so that their current enters the mesh at every crossing;
+# PDN_PIN_OFFSET in the partition's settings follows PDN_M6_OFFSET here.
 set ::env(PDN_M7_WIDTH) 0.544
 set ::env(PDN_M7_SPACING) 0.128
 set ::env(PDN_M7_PITCH) 3.6
