@@ -14,10 +14,17 @@ module rxb_tb;
   // a closed port waits this many core cycles before it trusts the exchange side's reset
   localparam int DWELL_CYCLES = 16;
 
-  // a writer rewinds over this many accepted words after a reset that flushes its FIFO
+  // exchange cycles from xrst_n at the top to x_closing in the partitions: two synchronizer
+  // flops, two distribution stages, the request, the partitions' xrst_n and x_closing
+  localparam int XRST_STAGES = 7;
+
+  // a writer rewinds over this many accepted words after a core reset, which flushes its FIFO
   localparam int REWIND_WORDS = 96;
 
-  localparam int FIFO_DEPTH = 10;
+  localparam int FIFO_DEPTH = 12;
+
+  // rectangles a core may have accepted after a position word still in its wr FIFO
+  localparam int POSITION_SPAN = 127;
 
   localparam logic [7:0] GEOM_SIZE = 8'h00;
   localparam logic [7:0] GEOM_START = 8'h04;
@@ -26,13 +33,16 @@ module rxb_tb;
   localparam logic [7:0] SHADOW = 8'h10;
   localparam logic [7:0] STATUS = 8'h20;
   localparam logic [7:0] STALL = 8'h40;
+  localparam logic [7:0] MARKS = 8'h60;
 
   localparam logic [31:0] SHADOW_RESET = 32'h0F00_1E44;
 
   // Clocks and resets
 
+  localparam real CORE_PERIOD [CORES] = '{0.909, 0.9095, 0.9085, 0.9091};
+
   real xclk_period = 0.84175;
-  real core_period [CORES] = '{0.909, 0.9095, 0.9085, 0.9091};
+  real core_period [CORES] = CORE_PERIOD;
   real fclk_period = 2.5;
 
   logic xclk = 1'b0;
@@ -55,6 +65,7 @@ module rxb_tb;
   logic         rd_ready [CORES] = '{default: 1'b0};
   logic [127:0] rd_data [CORES];
   logic         rd_last [CORES];
+  logic         rd_restart [CORES];
 
   // AHB-Lite
 
@@ -82,15 +93,19 @@ module rxb_tb;
     .wr0_valid(wr_valid[0]), .wr0_ready(wr_ready[0]), .wr0_data(wr_data[0]), .wr0_tag(wr_tag[0]),
     .rq0_valid(rq_valid[0]), .rq0_ready(rq_ready[0]), .rq0_rect(rq_rect[0]),
     .rd0_valid(rd_valid[0]), .rd0_ready(rd_ready[0]), .rd0_data(rd_data[0]), .rd0_last(rd_last[0]),
+    .rd0_restart(rd_restart[0]),
     .wr1_valid(wr_valid[1]), .wr1_ready(wr_ready[1]), .wr1_data(wr_data[1]), .wr1_tag(wr_tag[1]),
     .rq1_valid(rq_valid[1]), .rq1_ready(rq_ready[1]), .rq1_rect(rq_rect[1]),
     .rd1_valid(rd_valid[1]), .rd1_ready(rd_ready[1]), .rd1_data(rd_data[1]), .rd1_last(rd_last[1]),
+    .rd1_restart(rd_restart[1]),
     .wr2_valid(wr_valid[2]), .wr2_ready(wr_ready[2]), .wr2_data(wr_data[2]), .wr2_tag(wr_tag[2]),
     .rq2_valid(rq_valid[2]), .rq2_ready(rq_ready[2]), .rq2_rect(rq_rect[2]),
     .rd2_valid(rd_valid[2]), .rd2_ready(rd_ready[2]), .rd2_data(rd_data[2]), .rd2_last(rd_last[2]),
+    .rd2_restart(rd_restart[2]),
     .wr3_valid(wr_valid[3]), .wr3_ready(wr_ready[3]), .wr3_data(wr_data[3]), .wr3_tag(wr_tag[3]),
     .rq3_valid(rq_valid[3]), .rq3_ready(rq_ready[3]), .rq3_rect(rq_rect[3]),
     .rd3_valid(rd_valid[3]), .rd3_ready(rd_ready[3]), .rd3_data(rd_data[3]), .rd3_last(rd_last[3]),
+    .rd3_restart(rd_restart[3]),
     .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite), .hsize(hsize), .hwdata(hwdata),
     .hready(hready), .hrdata(hrdata), .hreadyout(hreadyout), .hresp(hresp),
     .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
@@ -108,6 +123,7 @@ module rxb_tb;
 
   initial forever #(fclk_period / 2.0) fclk = ~fclk;
 
+  // a core clock follows its period from the next half cycle, as a droop would stretch it
   for (genvar k = 0; k < CORES; k++) begin : core_clock
     initial begin
       real next_edge;
@@ -121,7 +137,9 @@ module rxb_tb;
 
   // Bench state
 
+  // a sample word's data comes from its tag when it is offered; junk and positions carry theirs
   typedef struct packed {
+    logic        literal;
     logic        row_end;
     logic [15:0] generation;
     logic [15:0] row;
@@ -129,24 +147,49 @@ module rxb_tb;
     logic [127:0] data;
   } write_item_t;
 
-  write_item_t write_queue [CORES][$];
-  logic [25:0] request_queue [CORES][$];
-  logic [128:0] expect_queue [CORES][$];
-  longint      rect_accept_cycle [CORES][$];
+  // a rectangle waits until the core has had this many position words accepted
+  typedef struct {
+    logic [25:0] rect;
+    int          gate;
+  } request_item_t;
+
+  // an accepted rectangle and the position the core had posted before it
+  typedef struct {
+    logic [25:0] rect;
+    int          row;
+    int          column;
+  } issued_t;
+
+  // the strip, kind and row that a read word comes from; writer -1 for a zero word
+  typedef struct {
+    int writer;
+    int strip;
+    int kind;
+    int row;
+    int epoch;
+  } source_t;
+
+  write_item_t   write_queue [CORES][$];
+  request_item_t request_queue [CORES][$];
+  logic [128:0]  expect_queue [CORES][$];
+  source_t       expect_source [CORES][$];
+  issued_t       outstanding [CORES][$];
+  longint        rect_accept_cycle [CORES][$];
 
   longint xclk_cycles = 0;
   longint core_cycles [CORES] = '{default: 0};
   longint writes_accepted [CORES] = '{default: 0};
   longint data_accepted [CORES] = '{default: 0};
+  longint positions_accepted [CORES] = '{default: 0};
   longint requests_accepted [CORES] = '{default: 0};
   longint reads_accepted [CORES] = '{default: 0};
+  longint rects_delivered [CORES] = '{default: 0};
   longint write_blocked [CORES] = '{default: 0};
-  // wr FIFO entries since the port last closed, without restore entries
-  int     fifo_entries [CORES] = '{default: 0};
   longint read_idle [CORES] = '{default: 0};
 
   int  rd_policy [CORES] = '{default: 0};
-  bit  port_closed [CORES] = '{default: 1'b0};
+  bit  port_closed [CORES] = '{default: 1'b1};
+  bit  core_paused [CORES] = '{default: 1'b0};
   bit  measure_latency = 1'b0;
   int  latency_max = 0;
   int  latency_count = 0;
@@ -159,19 +202,42 @@ module rxb_tb;
   int  first_transfer_cycle [CORES] = '{default: -1};
   longint reopen_cycle [CORES] = '{default: -1};
 
+  // rd_restart: due from each exchange reset, including power-up, until the port opens again
+  bit  restart_watch = 1'b0;
+  bit  restart_due [CORES] = '{default: 1'b1};
+  bit  restart_closed [CORES] = '{default: 1'b0};
+  int  restart_count [CORES] = '{default: 0};
+
+  // exchange cycle counts of the last xrst_n edges, release -1 while asserted
+  longint xrst_assert_x = 0;
+  longint xrst_release_x = -1;
+
   // rows that a writer has had accepted completely, and when
   int  rows_done [CORES] = '{default: 0};
   real row_complete_time [CORES][128];
   logic [15:0] generation [CORES] = '{default: '0};
   int  accepted_rows [CORES][$];
+  int  top_row [CORES] = '{default: -1};
+
+  // done marks per writer, strip and kind: the newest completion row accepted since the
+  // writer's last core reset, and the newest row known to be applied (-1 for none)
+  int  mark_accepted [CORES][2][2];
+  int  mark_floor [CORES][2][2];
+  int  mark_epoch [CORES] = '{default: 0};
 
   // sticky error flags the exchange should report
   bit  expect_tag_error [CORES] = '{default: 1'b0};
   bit  expect_rect_error [CORES] = '{default: 1'b0};
   int  geometry_width = 30;
 
+  // cores and MARKS_k fields, counted in variables so that the loops of the checks called from
+  // many places are not unrolled at each call
+  int core_count = CORES;
+  int mark_fields = 4 * CORES;
+
   int  errors = 0;
   bit  bench_ready = 1'b0;
+  bit  ahb_busy = 1'b0;
   string test_name = "workload";
   real watchdog_ns = 30000.0;
 
@@ -193,6 +259,11 @@ module rxb_tb;
 
   function automatic void check(bit condition, string text);
     if (!condition) fail(text);
+  endfunction
+
+  function automatic int signed7(int value);
+    value = value & 127;
+    return value >= 64 ? value - 128 : value;
   endfunction
 
   // Sample data
@@ -250,11 +321,12 @@ module rxb_tb;
 
   function automatic write_item_t data_item(int core, int strip, int row, int word, bit row_end);
     write_item_t item;
+    item.literal = 1'b0;
     item.row_end = row_end;
     item.generation = generation[core];
     item.row = 16'(row);
     item.tag = make_tag(strip, row, word);
-    item.data = {8'($urandom), sample_word(core, strip, row, word)};
+    item.data = {8'($urandom), 120'd0};
     return item;
   endfunction
 
@@ -262,6 +334,7 @@ module rxb_tb;
     write_item_t item;
     logic [127:0] junk;
     junk = {$urandom, $urandom, $urandom, $urandom};
+    item.literal = 1'b1;
     item.row_end = 1'b0;
     item.generation = generation[core];
     item.row = 16'(row);
@@ -304,7 +377,18 @@ module rxb_tb;
   endfunction
 
   function automatic void push_request(int core, logic [25:0] rect);
-    request_queue[core].push_back(rect);
+    request_item_t item;
+    item.rect = rect;
+    item.gate = 0;
+    request_queue[core].push_back(item);
+  endfunction
+
+  // offered only once the core has had the given number of position words accepted
+  function automatic void push_request_after(int core, logic [25:0] rect, int gate);
+    request_item_t item;
+    item.rect = rect;
+    item.gate = gate;
+    request_queue[core].push_back(item);
   endfunction
 
   // request every word of a row as one rectangle per plane
@@ -319,8 +403,9 @@ module rxb_tb;
 
   function automatic void expect_rect(int core, logic [25:0] rect);
     int side, row, first, count, offset, neighbor, strip, rows, sample_row;
-    bit filtered, chroma, present;
+    bit filtered, chroma, present, offset_ok;
     logic [119:0] value;
+    source_t source;
     side = int'(rect[25]);
     row = int'(rect[24:18]);
     filtered = rect[17];
@@ -332,17 +417,56 @@ module rxb_tb;
     strip = side != 0 ? 0 : 1;
     present = neighbor >= 0 && neighbor < CORES;
     rows = chroma ? 32 : 64;
-    if (!present || first + count >= rows || offset >= (chroma ? 6 : 12))
+    offset_ok = offset < (chroma ? 6 : 12);
+    if (!present || first + count >= rows || !offset_ok)
       expect_rect_error[core] = 1'b1;
     for (int i = 0; i <= count; i++) begin
       sample_row = first + i;
-      if (!present || sample_row >= rows)
+      source.writer = -1;
+      if (!present || sample_row >= rows) begin
         value = '0;
-      else
+      end else begin
         value = align_word(sample_word(neighbor, strip, row, plane_base(filtered, chroma) + sample_row),
                            offset, chroma);
+        if (offset_ok) begin
+          source.writer = neighbor;
+          source.strip = strip;
+          source.kind = int'(filtered);
+          source.row = row;
+          source.epoch = mark_epoch[neighbor];
+        end
+      end
       expect_queue[core].push_back({i == count, 8'h00, value});
+      expect_source[core].push_back(source);
     end
+  endfunction
+
+  // Done marks
+
+  function automatic void forget_marks(int core);
+    for (int strip = 0; strip < 2; strip++)
+      for (int kind = 0; kind < 2; kind++) begin
+        mark_accepted[core][strip][kind] = -1;
+        mark_floor[core][strip][kind] = -1;
+      end
+    mark_epoch[core]++;
+  endfunction
+
+  // every accepted completion word has reached its SRAM
+  function automatic void settle_marks();
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        for (int kind = 0; kind < 2; kind++)
+          mark_floor[k][strip][kind] = mark_accepted[k][strip][kind];
+  endfunction
+
+  // a word handed to the core was released by a mark at or past its row
+  function automatic void mark_read(source_t source);
+    int floor;
+    if (source.writer < 0 || source.epoch != mark_epoch[source.writer]) return;
+    floor = mark_floor[source.writer][source.strip][source.kind];
+    if (floor < 0 || signed7(source.row - floor) > 0)
+      mark_floor[source.writer][source.strip][source.kind] = source.row;
   endfunction
 
   // Accepted writes
@@ -356,12 +480,17 @@ module rxb_tb;
     if (word == POSITION_WORD) begin
       last_position[core] = row;
       last_column[core] = int'(item.data[4:0]);
+      positions_accepted[core]++;
       return;
     end
-    if (word >= WORDS || (core == 0 && strip == 0) || (core == CORES - 1 && strip == 1))
+    if (word >= WORDS || !strip_present(core, strip))
       expect_tag_error[core] = 1'b1;
     if (word >= WORDS) return;
     data_accepted[core]++;
+    if (strip_present(core, strip)) begin
+      if (top_row[core] < 0 || row > top_row[core]) top_row[core] = row;
+      if (word == WORDS / 2 - 1 || word == WORDS - 1) mark_accepted[core][strip][word / (WORDS / 2)] = row;
+    end
     accepted_rows[core].push_back(row);
     if (accepted_rows[core].size() > REWIND_WORDS) void'(accepted_rows[core].pop_front());
     if (item.row_end && item.generation == generation[core]) begin
@@ -375,20 +504,62 @@ module rxb_tb;
   for (genvar k = 0; k < CORES; k++) begin : core_port
     always @(posedge cclk[k]) begin
       core_cycles[k] = core_cycles[k] + 1;
+
+      // closed ports and rd_restart, from once the resets have acted
+      if (restart_watch) begin
+        if (port_closed[k]) begin
+          if (wr_ready[k] || rq_ready[k] || rd_valid[k])
+            fail($sformatf("core %0d: port open while closed (wr_ready %0b rq_ready %0b rd_valid %0b)",
+                           k, wr_ready[k], rq_ready[k], rd_valid[k]));
+          if (restart_due[k]) restart_closed[k] = 1'b1;
+        end
+        if (rd_restart[k] !== 1'b0) begin
+          if (rd_restart[k] !== 1'b1 || !restart_due[k] || !restart_closed[k] || wr_ready[k] || rq_ready[k]
+              || rd_valid[k])
+            fail($sformatf("core %0d: rd_restart %0b outside the first open cycle after an exchange reset (due %0b closed %0b wr_ready %0b rq_ready %0b rd_valid %0b)",
+                           k, rd_restart[k], restart_due[k], restart_closed[k], wr_ready[k], rq_ready[k],
+                           rd_valid[k]));
+          restart_due[k] = 1'b0;
+          restart_closed[k] = 1'b0;
+          restart_count[k]++;
+
+          // the core withdraws what it offered before the reset and starts its recovery
+          close_core(k);
+        end else if (restart_due[k] && restart_closed[k] && !port_closed[k] && (wr_ready[k] || rq_ready[k])) begin
+          fail($sformatf("core %0d: ports open again after an exchange reset without rd_restart", k));
+          restart_due[k] = 1'b0;
+          restart_closed[k] = 1'b0;
+        end
+      end
+
       // outputs mean nothing before the first reset has acted
       if (bench_ready) begin
         if (wr_valid[k] && !wr_ready[k] && !in_reset_window[k]) write_blocked[k]++;
         if (rd_ready[k] && !rd_valid[k] && !in_reset_window[k]) read_idle[k]++;
 
-        if (port_closed[k]) begin
-          if (wr_ready[k] || rq_ready[k] || rd_valid[k])
-            fail($sformatf("core %0d: port open while closed (wr_ready %0b rq_ready %0b rd_valid %0b)",
-                           k, wr_ready[k], rq_ready[k], rd_valid[k]));
-        end else if (crst_n[k] && xrst_n) begin
+        if (!port_closed[k] && crst_n[k] && xrst_n) begin
           if (first_transfer_cycle[k] < 0 && reopen_cycle[k] >= 0 && (wr_ready[k] || rq_ready[k])) begin
             first_transfer_cycle[k] = int'(core_cycles[k] - reopen_cycle[k]);
             note($sformatf("core %0d reopened %0d core cycles after release: wr %0b/%0b rq %0b/%0b",
                            k, first_transfer_cycle[k], wr_valid[k], wr_ready[k], rq_valid[k], rq_ready[k]));
+          end
+        end
+
+        // request port, ahead of a position word taken in the same cycle
+        if (rq_valid[k] && rq_ready[k]) begin
+          if (request_queue[k].size() == 0) begin
+            fail($sformatf("core %0d: request accepted with an empty queue", k));
+          end else begin
+            issued_t issued;
+            request_item_t taken;
+            taken = request_queue[k].pop_front();
+            issued.rect = taken.rect;
+            issued.row = last_position[k];
+            issued.column = last_column[k];
+            expect_rect(k, issued.rect);
+            outstanding[k].push_back(issued);
+            rect_accept_cycle[k].push_back(core_cycles[k]);
+            requests_accepted[k]++;
           end
         end
 
@@ -398,18 +569,6 @@ module rxb_tb;
             fail($sformatf("core %0d: write accepted with an empty queue", k));
           else
             write_accepted(k, write_queue[k].pop_front());
-          fifo_entries[k]++;
-        end
-
-        // request port
-        if (rq_valid[k] && rq_ready[k]) begin
-          if (request_queue[k].size() == 0) begin
-            fail($sformatf("core %0d: request accepted with an empty queue", k));
-          end else begin
-            expect_rect(k, request_queue[k].pop_front());
-            rect_accept_cycle[k].push_back(core_cycles[k]);
-            requests_accepted[k]++;
-          end
         end
 
         // read data
@@ -435,23 +594,32 @@ module rxb_tb;
           end else begin
             logic [128:0] expected;
             expected = expect_queue[k].pop_front();
+            mark_read(expect_source[k].pop_front());
             if ({rd_last[k], rd_data[k]} !== expected)
               fail($sformatf("core %0d: read word %0d: got %0b %032h, expected %0b %032h", k,
                              reads_accepted[k], rd_last[k], rd_data[k], expected[128], expected[127:0]));
           end
+          if (rd_last[k]) begin
+            rects_delivered[k]++;
+            if (outstanding[k].size() > 0) void'(outstanding[k].pop_front());
+          end
         end
 
+        // a paused core withdraws its offers
         #(DRIVE_DELAY);
-        wr_valid[k] = write_queue[k].size() > 0;
-        if (write_queue[k].size() > 0) begin
-          wr_data[k] = write_queue[k][0].data;
+        wr_valid[k] = write_queue[k].size() > 0 && !core_paused[k];
+        if (wr_valid[k]) begin
           wr_tag[k] = write_queue[k][0].tag;
+          wr_data[k] = write_queue[k][0].data;
+          if (!write_queue[k][0].literal)
+            wr_data[k][119:0] = sample_word(k, int'(wr_tag[k][15]), int'(write_queue[k][0].row), int'(wr_tag[k][7:0]));
         end else begin
           wr_data[k] = {$urandom, $urandom, $urandom, $urandom};
           wr_tag[k] = 16'($urandom);
         end
-        rq_valid[k] = request_queue[k].size() > 0;
-        rq_rect[k] = (request_queue[k].size() > 0) ? request_queue[k][0] : 26'($urandom);
+        rq_valid[k] = request_queue[k].size() > 0 && !core_paused[k]
+                      && positions_accepted[k] >= longint'(request_queue[k][0].gate);
+        rq_rect[k] = rq_valid[k] ? request_queue[k][0].rect : 26'($urandom);
         case (rd_policy[k])
           0: rd_ready[k] = 1'b1;
           1: rd_ready[k] = 1'b0;
@@ -527,48 +695,89 @@ module rxb_tb;
 
   // AHB-Lite master
 
-  task automatic ahb_transfer(logic [7:0] address, bit write, logic [31:0] write_data,
-                              output logic [31:0] read_data);
+  // the position monitor and the run share the bus, one sequence at a time
+  task automatic bus_take();
+    while (ahb_busy) @(posedge fclk);
+    ahb_busy = 1'b1;
+  endtask
+
+  function automatic void bus_give();
+    ahb_busy = 1'b0;
+  endfunction
+
+  // One bus master runs every transfer. A single transfer, or an APPLY write whose data phase
+  // overlaps the address phase of a GEOM_SIZE write.
+  localparam int BUS_SINGLE = 0;
+  localparam int BUS_APPLY_THEN_SIZE = 1;
+
+  bit          bus_go = 1'b0;
+  int          bus_kind;
+  logic [7:0]  bus_address;
+  bit          bus_write;
+  logic [2:0]  bus_size;
+  logic [31:0] bus_data;
+  logic [31:0] bus_result;
+
+  initial forever begin
+    wait (bus_go);
     @(posedge fclk);
     #(AHB_DELAY);
     hsel = 1'b1;
     htrans = 2'b10;
-    haddr = address;
-    hwrite = write;
-    hsize = 3'd2;
+    haddr = bus_address;
+    hwrite = bus_write;
+    hsize = bus_size;
     do @(posedge fclk); while (!hreadyout);
     #(AHB_DELAY);
+    if (bus_kind == BUS_APPLY_THEN_SIZE) begin
+      hwdata = 32'd1;
+      haddr = GEOM_SIZE;
+      hsize = 3'd2;
+      do @(posedge fclk); while (!hreadyout);
+      #(AHB_DELAY);
+    end
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
+    hsize = 3'd2;
     haddr = 8'($urandom);
-    hwdata = write ? write_data : 32'($urandom);
+    hwdata = bus_write ? bus_data : 32'($urandom);
     do @(posedge fclk); while (!hreadyout);
-    read_data = hrdata;
-    if (hresp !== 1'b0) fail($sformatf("AHB %02h: hresp %0b", address, hresp));
+    bus_result = hrdata;
+    if (hresp !== 1'b0) fail($sformatf("AHB %02h size %0d: hresp %0b", bus_address, bus_size, hresp));
+    bus_go = 1'b0;
+  end
+
+  task automatic bus_run(int kind, logic [7:0] address, bit write, logic [2:0] size, logic [31:0] write_data,
+                         output logic [31:0] read_data);
+    bus_kind = kind;
+    bus_address = address;
+    bus_write = write;
+    bus_size = size;
+    bus_data = write_data;
+    bus_go = 1'b1;
+    wait (!bus_go);
+    read_data = bus_result;
+  endtask
+
+  task automatic ahb_cycle(logic [7:0] address, bit write, logic [31:0] write_data,
+                           output logic [31:0] read_data);
+    bus_run(BUS_SINGLE, address, write, 3'd2, write_data, read_data);
+  endtask
+
+  task automatic ahb_transfer(logic [7:0] address, bit write, logic [31:0] write_data,
+                              output logic [31:0] read_data);
+    bus_take();
+    ahb_cycle(address, write, write_data, read_data);
+    bus_give();
   endtask
 
   // transfer a byte or halfword, with the data on the lanes that the address selects
   task automatic ahb_narrow(logic [7:0] address, logic [2:0] size, bit write, logic [31:0] write_data,
                             output logic [31:0] read_data);
-    @(posedge fclk);
-    #(AHB_DELAY);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = address;
-    hwrite = write;
-    hsize = size;
-    do @(posedge fclk); while (!hreadyout);
-    #(AHB_DELAY);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hsize = 3'd2;
-    haddr = 8'($urandom);
-    hwdata = write ? write_data : 32'($urandom);
-    do @(posedge fclk); while (!hreadyout);
-    read_data = hrdata;
-    if (hresp !== 1'b0) fail($sformatf("AHB %02h size %0d: hresp %0b", address, size, hresp));
+    bus_take();
+    bus_run(BUS_SINGLE, address, write, size, write_data, read_data);
+    bus_give();
   endtask
 
   task automatic ahb_write(logic [7:0] address, logic [31:0] value);
@@ -588,15 +797,15 @@ module rxb_tb;
                      value, mask));
   endtask
 
-  // wait for the busy bit of APPLY or SNAP, which must be set by the request
+  // wait for the busy bit of APPLY or SNAP, which must be set by the request; the caller holds the bus
   task automatic wait_busy(logic [7:0] address, string what);
     logic [31:0] data;
     int polls;
-    ahb_read(address, data);
+    ahb_cycle(address, 1'b0, '0, data);
     if (!data[0]) fail($sformatf("%s: busy not set after the request", what));
     polls = 0;
     while (data[0] && polls < 40) begin
-      ahb_read(address, data);
+      ahb_cycle(address, 1'b0, '0, data);
       polls++;
     end
     if (data[0]) fail($sformatf("%s: still busy after %0d polls", what, polls));
@@ -604,49 +813,42 @@ module rxb_tb;
 
   // pipelined: the GEOM_SIZE data phase follows the APPLY data phase directly
   task automatic apply_then_write(logic [31:0] size);
-    @(posedge fclk);
-    #(AHB_DELAY);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = APPLY;
-    hwrite = 1'b1;
-    hsize = 3'd2;
-    do @(posedge fclk); while (!hreadyout);
-    #(AHB_DELAY);
-    hwdata = 32'd1;
-    haddr = GEOM_SIZE;
-    do @(posedge fclk); while (!hreadyout);
-    #(AHB_DELAY);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = size;
-    do @(posedge fclk); while (!hreadyout);
-    if (hresp !== 1'b0) fail("AHB: hresp set in a pipelined write");
+    logic [31:0] unused;
+    bus_take();
+    bus_run(BUS_APPLY_THEN_SIZE, APPLY, 1'b1, 3'd2, size, unused);
+    bus_give();
   endtask
 
   task automatic apply_geometry(int height, int width, int start_row, int enables);
-    ahb_write(GEOM_SIZE, {18'd0, 6'(width), 8'(height)});
-    ahb_write(GEOM_START, {20'd0, 4'(enables), 1'b0, 7'(start_row)});
-    ahb_write(APPLY, 32'd1);
+    logic [31:0] unused;
+    bus_take();
+    ahb_cycle(GEOM_SIZE, 1'b1, {18'd0, 6'(width), 8'(height)}, unused);
+    ahb_cycle(GEOM_START, 1'b1, {20'd0, 4'(enables), 1'b0, 7'(start_row)}, unused);
+    ahb_cycle(APPLY, 1'b1, 32'd1, unused);
     wait_busy(APPLY, "apply");
+    bus_give();
     geometry_width = width;
   endtask
 
   logic [31:0] snap_shadow;
   logic [31:0] snap_status [CORES];
   logic [31:0] snap_stall [CORES];
+  logic [31:0] snap_marks [CORES];
   real snap_time;
 
   task automatic snapshot(bit clear);
-    ahb_write(SNAP, clear ? 32'd3 : 32'd1);
+    logic [31:0] unused;
+    bus_take();
+    ahb_cycle(SNAP, 1'b1, clear ? 32'd3 : 32'd1, unused);
     snap_time = $realtime;
     wait_busy(SNAP, "snapshot");
-    ahb_read(SHADOW, snap_shadow);
-    for (int k = 0; k < CORES; k++) begin
-      ahb_read(STATUS + 8'(4 * k), snap_status[k]);
-      ahb_read(STALL + 8'(4 * k), snap_stall[k]);
+    ahb_cycle(SHADOW, 1'b0, '0, snap_shadow);
+    for (int k = 0; k < core_count; k++) begin
+      ahb_cycle(STATUS + 8'(4 * k), 1'b0, '0, snap_status[k]);
+      ahb_cycle(STALL + 8'(4 * k), 1'b0, '0, snap_stall[k]);
+      ahb_cycle(MARKS + 8'(4 * k), 1'b0, '0, snap_marks[k]);
     end
+    bus_give();
   endtask
 
   function automatic int status_row(int core);
@@ -660,9 +862,49 @@ module rxb_tb;
                      core, s[6:0], s[11:7], s[12], s[16:13], s[17], s[18], s[19], s[20], s[21], snap_stall[core]);
   endfunction
 
+  // applied mark of one strip and kind in the last snapshot: valid bit and row
+  function automatic logic [7:0] snap_mark(int core, int strip, int kind);
+    return snap_marks[core][16 * strip + 8 * kind +: 8];
+  endfunction
+
+  function automatic string marks_text(int core);
+    return $sformatf("core %0d marks west recon %0d/%0b filt %0d/%0b east recon %0d/%0b filt %0d/%0b", core,
+                     snap_marks[core][6:0], snap_marks[core][7], snap_marks[core][14:8], snap_marks[core][15],
+                     snap_marks[core][22:16], snap_marks[core][23], snap_marks[core][30:24], snap_marks[core][31]);
+  endfunction
+
+  // MARKS_k against the writes: exact once every accepted completion word is in its SRAM,
+  // else between the newest row read back and the newest accepted
+  function automatic void check_marks(string what, bit exact);
+    for (int i = 0; i < mark_fields; i++) begin
+      logic [7:0] field;
+      int k, strip, kind, accepted, floor, row;
+      string name;
+      k = i / 4;
+      strip = (i / 2) % 2;
+      kind = i % 2;
+      field = snap_mark(k, strip, kind);
+      row = int'(field[6:0]);
+      accepted = mark_accepted[k][strip][kind];
+      floor = exact ? accepted : mark_floor[k][strip][kind];
+      if (kind != 0) name = $sformatf("%s: MARKS_%0d %s filt", what, k, strip != 0 ? "east" : "west");
+      else name = $sformatf("%s: MARKS_%0d %s recon", what, k, strip != 0 ? "east" : "west");
+      if (!strip_present(k, strip)) begin
+        if (field !== 8'd0) fail($sformatf("%s of an absent strip reads %02h", name, field));
+      end else if (accepted < 0) begin
+        if (field[7] !== 1'b0)
+          fail($sformatf("%s valid at row %0d with no completion word since the core's reset", name, row));
+      end else if (floor >= 0 && field[7] !== 1'b1) begin
+        fail($sformatf("%s not valid, row %0d applied", name, floor));
+      end else if (field[7] === 1'b1 && ((floor >= 0 && signed7(row - floor) < 0) || signed7(accepted - row) < 0)) begin
+        fail($sformatf("%s at row %0d, expected %0d to %0d", name, row, floor, accepted));
+      end
+    end
+  endfunction
+
   // compare the sticky error flags of every core, with the distance and column flags given
   task automatic check_error_flags(string what, bit [CORES-1:0] distance, bit [CORES-1:0] column);
-    for (int k = 0; k < CORES; k++) begin
+    for (int k = 0; k < core_count; k++) begin
       logic [31:0] s;
       s = snap_status[k];
       if (s[18] !== distance[k] || s[19] !== expect_tag_error[k] || s[20] !== expect_rect_error[k]
@@ -675,7 +917,7 @@ module rxb_tb;
 
   task automatic clear_errors();
     snapshot(1'b1);
-    for (int k = 0; k < CORES; k++) begin
+    for (int k = 0; k < core_count; k++) begin
       expect_tag_error[k] = 1'b0;
       expect_rect_error[k] = 1'b0;
     end
@@ -683,10 +925,17 @@ module rxb_tb;
 
   // idle status: position valid, no core reset, walker idle and every FIFO empty
   task automatic check_idle_status(string what);
-    for (int k = 0; k < CORES; k++) begin
+    for (int k = 0; k < core_count; k++) begin
       if (snap_status[k][17:12] !== 6'b001111)
         fail($sformatf("%s: %s", what, status_text(k)));
     end
+  endtask
+
+  // every core posts a position ahead of its data once its ports open
+  task automatic post_start_positions();
+    for (int k = 0; k < CORES; k++) push_position(k, 0, k);
+    wait_all_writes(200, "start positions");
+    wait_core(0, 40);
   endtask
 
   // Traffic of all four cores
@@ -701,14 +950,15 @@ module rxb_tb;
   bit  traffic_stop = 1'b0;
   bit  writer_rewind [CORES] = '{default: 1'b0};
   int  writer_rewind_row [CORES];
+  int  writer_skip [CORES][2][2];
   bit  reader_resume [CORES] = '{default: 1'b0};
   int  reader_resume_row [CORES];
   int  reader_row [CORES] = '{default: 0};
+  int  reader_position [CORES] = '{default: -1};
   bit  writer_done [CORES] = '{default: 1'b0};
   bit  reader_done [CORES] = '{default: 1'b0};
   bit  in_reset_window [CORES] = '{default: 1'b0};
   bit  writer_hold [CORES] = '{default: 1'b0};
-  int  rewound_row [CORES] = '{default: 0};
 
   function automatic int strip_of_pass(int core, int pass);
     if (core == 0) return 1;
@@ -732,12 +982,33 @@ module rxb_tb;
     return 1'b1;
   endfunction
 
+  // after an exchange reset a writer leaves out the kinds that the kept marks show written
+  function automatic bit write_skipped(int core, int strip, int row, int word);
+    int skip;
+    skip = writer_skip[core][strip][word / (WORDS / 2)];
+    return skip >= 0 && row <= skip;
+  endfunction
+
+  // the last word that a writer writes of a row: pass and word, pass -1 for none
+  function automatic void row_end_of(int core, int row, output int end_pass, output int end_word);
+    end_pass = -1;
+    end_word = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int kind = 0; kind < 2; kind++)
+        if (!write_skipped(core, strip_of_pass(core, pass), row, kind * WORDS / 2)) begin
+          end_pass = pass;
+          end_word = (kind + 1) * WORDS / 2 - 1;
+        end
+  endfunction
+
   // write both strips of each row, the edge cores their one strip twice
   task automatic writer_process(int core);
-    int row, pass, word;
+    int row, pass, word, end_pass, end_word;
     row = 0;
     pass = 0;
     word = 0;
+    end_pass = 1;
+    end_word = WORDS - 1;
     forever begin
       if (writer_rewind[core]) begin
         row = writer_rewind_row[core];
@@ -756,8 +1027,16 @@ module rxb_tb;
         @(posedge xclk);
         continue;
       end
-      write_queue[core].push_back(data_item(core, strip_of_pass(core, pass), row, word,
-                                            pass == 1 && word == WORDS - 1));
+      if (pass == 0 && word == 0) begin
+        row_end_of(core, row, end_pass, end_word);
+        if (end_pass < 0) begin
+          rows_done[core] = row + 1;
+          row_complete_time[core][row % 128] = $realtime;
+        end
+      end
+      if (!write_skipped(core, strip_of_pass(core, pass), row, word))
+        write_queue[core].push_back(data_item(core, strip_of_pass(core, pass), row, word,
+                                              pass == end_pass && word == end_word));
       word++;
       if (word == WORDS) begin
         word = 0;
@@ -789,17 +1068,19 @@ module rxb_tb;
         @(posedge xclk);
         continue;
       end
-      if (!row_ready(core, row) || request_queue[core].size() > 0) begin
+      if (!row_ready(core, row) || request_queue[core].size() > 0 || core_paused[core]) begin
         @(posedge xclk);
         continue;
       end
       if (!started) begin
         wait_core(core, READER_SLACK);
         started = 1'b1;
+        continue;
       end
 
       // post the row once every earlier request is accepted
       push_position(core, row, (row + core) % 16);
+      reader_position[core] = row;
       for (int chunk = 0; chunk < 12 && !reader_resume[core]; chunk++) begin
         for (int slot = 0; slot < 2 && !reader_resume[core]; slot++) begin
           bit filtered, chroma;
@@ -807,7 +1088,7 @@ module rxb_tb;
           filtered = chunk >= 6;
           chroma = (chunk % 6) >= 4;
           first = chroma ? 16 * (chunk % 6 - 4) : 16 * (chunk % 6);
-          while (request_queue[core].size() >= 2 && !reader_resume[core]) @(posedge xclk);
+          while ((request_queue[core].size() >= 2 || core_paused[core]) && !reader_resume[core]) @(posedge xclk);
           if (!reader_resume[core])
             push_request(core, make_rect(side_of_slot(core, slot), row, filtered, chroma, first, 15,
                                          chroma ? $urandom % 6 : $urandom % 12));
@@ -820,6 +1101,7 @@ module rxb_tb;
   task automatic start_traffic(int rows);
     traffic_rows = rows;
     traffic_stop = 1'b0;
+    for (int k = 0; k < CORES; k++) push_position(k, 0, k);
     fork
       writer_process(0);
       writer_process(1);
@@ -850,14 +1132,11 @@ module rxb_tb;
                    reads_accepted[0], reads_accepted[1], reads_accepted[2], reads_accepted[3]));
   endtask
 
-  function automatic int signed7(int value);
-    value = value & 127;
-    return value >= 64 ? value - 128 : value;
-  endfunction
-
-  // check positions against what each core posted, while traffic runs
-  int monitor_row [CORES] = '{default: 0};
-  int monitor_snapshots = 0;
+  // check positions against what each core posted, while traffic runs; after a reset a core's
+  // position reads not valid until its next position is out
+  int  monitor_row [CORES] = '{default: 0};
+  bit  position_fresh [CORES] = '{default: 1'b1};
+  int  monitor_snapshots = 0;
 
   task automatic position_monitor(real interval_ns);
     while (!traffic_stop) begin
@@ -865,30 +1144,33 @@ module rxb_tb;
       if (traffic_stop) break;
       snapshot(1'b0);
       monitor_snapshots++;
-      for (int k = 0; k < CORES; k++) begin
+      for (int k = 0; k < core_count; k++) begin
         int row;
         row = status_row(k);
         if (in_reset_window[k]) continue;
         if (!snap_status[k][12]) begin
-          fail($sformatf("position monitor: %s", status_text(k)));
+          if (!position_fresh[k]) fail($sformatf("position monitor: %s", status_text(k)));
           continue;
         end
-        if (signed7(row - monitor_row[k]) < 0 || signed7(last_position[k] - row) < 0)
+        if ((!position_fresh[k] && signed7(row - monitor_row[k]) < 0) || signed7(last_position[k] - row) < 0)
           fail($sformatf("position monitor: core %0d at row %0d after %0d, last posted %0d", k, row,
                          monitor_row[k], last_position[k]));
-        if (last_position[k] >= 0 && int'(snap_status[k][11:7]) != (row + k) % 16 && row != 0)
+        if (last_position[k] >= 0 && int'(snap_status[k][11:7]) != (row + k) % 16)
           fail($sformatf("position monitor: core %0d row %0d has column %0d", k, row, snap_status[k][11:7]));
         monitor_row[k] = row;
+        position_fresh[k] = 1'b0;
       end
     end
   endtask
 
-  // positions at the end must be the last posted ones, with no error and every FIFO empty
+  // positions at the end must be the last posted ones, with no error, every FIFO empty and
+  // every accepted completion word applied
   task automatic check_final_status(string what);
     wait_core(0, 100);
     snapshot(1'b0);
-    for (int k = 0; k < CORES; k++) begin
+    for (int k = 0; k < core_count; k++) begin
       note(status_text(k));
+      note(marks_text(k));
       if (last_position[k] >= 0 && (status_row(k) != last_position[k]
                                     || int'(snap_status[k][11:7]) != last_column[k]))
         fail($sformatf("%s: core %0d position %0d col %0d, last posted %0d col %0d", what, k, status_row(k),
@@ -896,9 +1178,10 @@ module rxb_tb;
     end
     check_idle_status(what);
     check_error_flags(what, '0, '0);
+    check_marks(what, 1'b1);
   endtask
 
-  // Resets in traffic
+  // Core resets in traffic
 
   function automatic int rewind_row_of(int core);
     int row;
@@ -908,87 +1191,34 @@ module rxb_tb;
     return row;
   endfunction
 
-  // words accepted shortly before a reset may be lost, so the writer writes them again
-  function automatic void rewind_writer(int core);
-    int row;
-    row = rewind_row_of(core);
+  function automatic void restart_writer(int core, int row);
     generation[core]++;
     for (int r = row; r < 128; r++) row_complete_time[core][r] = 1.0e12;
     rows_done[core] = row;
-    rewound_row[core] = row;
     accepted_rows[core].delete();
     writer_rewind_row[core] = row;
     writer_rewind[core] = 1'b1;
+  endfunction
+
+  // words accepted shortly before a core reset may be lost, so the writer writes them again
+  function automatic void rewind_writer(int core);
+    int row;
+    row = rewind_row_of(core);
+    for (int strip = 0; strip < 2; strip++)
+      for (int kind = 0; kind < 2; kind++) writer_skip[core][strip][kind] = -1;
+    restart_writer(core, row);
     note($sformatf("core %0d writes again from row %0d", core, row));
   endfunction
 
-  function automatic void drop_reads(int core, bit keep_head);
-    logic [25:0] head;
-    bit keep;
-    keep = keep_head && request_queue[core].size() > 0;
-    if (keep) head = request_queue[core][0];
+  function automatic void drop_reads(int core);
     request_queue[core].delete();
-    if (keep) request_queue[core].push_back(head);
+    outstanding[core].delete();
     expect_queue[core].delete();
+    expect_source[core].delete();
     rect_accept_cycle[core].delete();
     in_rect[core] = 1'b0;
     rd_waiting[core] = 1'b0;
   endfunction
-
-  // the exchange flushes every FIFO but keeps and replays each core's last position
-  task automatic close_for_exchange_reset(int core);
-    write_item_t head;
-    bit keep;
-    int resume, closing;
-    closing = 0;
-    while ((wr_ready[core] || rq_ready[core]) && closing < CLOSE_CYCLES) begin
-      @(posedge cclk[core]);
-      closing++;
-    end
-    note($sformatf("core %0d ports closed %0d core cycles after xrst_n", core, closing));
-    wait_core(core, CLOSE_CYCLES - closing);
-    port_closed[core] = 1'b1;
-    fifo_entries[core] = 0;
-    drop_reads(core, 1'b1);
-    keep = write_queue[core].size() > 0;
-    if (keep) head = write_queue[core][0];
-    write_queue[core].delete();
-    if (keep) write_queue[core].push_back(head);
-    rewind_writer(core);
-    writer_hold[core] = 1'b1;
-    resume = last_position[core] < 0 ? 0 : last_position[core];
-    if (keep && int'(head.tag[7:0]) == POSITION_WORD) resume = int'(head.row);
-    reader_resume_row[core] = resume;
-    reader_resume[core] = 1'b1;
-    note($sformatf("core %0d closed, reads again from row %0d", core, resume));
-  endtask
-
-  task automatic exchange_reset_pulse(int hold_cycles);
-    @(posedge xclk);
-    #(DRIVE_DELAY);
-    xrst_n = 1'b0;
-    for (int k = 0; k < CORES; k++) in_reset_window[k] = 1'b1;
-    note("xrst_n asserted");
-    fork
-      close_for_exchange_reset(0);
-      close_for_exchange_reset(1);
-      close_for_exchange_reset(2);
-      close_for_exchange_reset(3);
-      wait_xclk(hold_cycles);
-    join
-    @(posedge xclk);
-    #(DRIVE_DELAY);
-    xrst_n = 1'b1;
-    note("xrst_n released");
-
-    // the partitions see the release through four exchange flops
-    wait_xclk(4);
-    for (int k = 0; k < CORES; k++) begin
-      port_closed[k] = 1'b0;
-      reopen_cycle[k] = core_cycles[k];
-      first_transfer_cycle[k] = -1;
-    end
-  endtask
 
   task automatic wait_reopen(int core, int limit_cycles, string what);
     longint start;
@@ -1000,9 +1230,10 @@ module rxb_tb;
     in_reset_window[core] = 1'b0;
   endtask
 
-  // a core reset flushes the core's own queues; it posts its position before any data
+  // a core reset flushes the core's own queues and its marks; it posts its position before any data
   task automatic core_reset_in_traffic(int core, bit check_status);
-    int resume;
+    int resume, restarts;
+    restarts = restart_count[core];
     @(posedge cclk[core]);
     #(DRIVE_DELAY);
     crst_n[core] = 1'b0;
@@ -1010,9 +1241,10 @@ module rxb_tb;
     note($sformatf("crst%0d_n asserted", core));
     wait_core(core, CLOSE_CYCLES);
     port_closed[core] = 1'b1;
-    fifo_entries[core] = 0;
-    drop_reads(core, 1'b0);
+    drop_reads(core);
     write_queue[core].delete();
+    forget_marks(core);
+    position_fresh[core] = 1'b1;
     rewind_writer(core);
     resume = last_position[core] < 0 ? 0 : last_position[core];
     push_position(core, resume, (resume + core) % 16);
@@ -1021,8 +1253,10 @@ module rxb_tb;
     if (check_status) begin
       snapshot(1'b0);
       note(status_text(core));
+      note(marks_text(core));
       if (!snap_status[core][17] || snap_status[core][12] || status_row(core) != 0)
         fail($sformatf("core %0d in reset: %s", core, status_text(core)));
+      check_marks($sformatf("crst%0d_n", core), 1'b0);
     end else begin
       wait_core(core, 40);
     end
@@ -1033,7 +1267,191 @@ module rxb_tb;
     reopen_cycle[core] = core_cycles[core];
     first_transfer_cycle[core] = -1;
     note($sformatf("crst%0d_n released, reads again from row %0d", core, resume));
+    wait_reopen(core, 300, $sformatf("crst%0d_n released", core));
+    check(restart_count[core] == restarts, $sformatf("core %0d: rd_restart after crst%0d_n alone", core, core));
   endtask
+
+  // Exchange resets
+
+  // rd_restart: the core withdraws its offers, forgets the words in flight and keeps its record of
+  // what it sent, which its recovery follows
+  function automatic void close_core(int core);
+    core_paused[core] = 1'b1;
+    writer_hold[core] = 1'b1;
+    write_queue[core].delete();
+    expect_queue[core].delete();
+    expect_source[core].delete();
+    rect_accept_cycle[core].delete();
+    in_rect[core] = 1'b0;
+    rd_waiting[core] = 1'b0;
+  endfunction
+
+  // follow one port through the close and find the earliest cycle at which it may open again
+  task automatic follow_close(int core);
+    longint seen;
+    int closing, closed_at;
+    closing = 0;
+    closed_at = -1;
+    seen = -1;
+    while (closing < CLOSE_CYCLES) begin
+      @(posedge cclk[core]);
+      closing++;
+      if (seen < 0 && xclk_cycles >= xrst_assert_x + XRST_STAGES) seen = core_cycles[core];
+      if (closed_at < 0 && !wr_ready[core] && !rq_ready[core]) closed_at = closing;
+    end
+    port_closed[core] = 1'b1;
+    note($sformatf("core %0d ports closed %0d core cycles after xrst_n", core, closed_at));
+
+    // the partition sees xrst_n through the top's stages, and its port then stays closed for the
+    // synchronizer and the dwell at least
+    if (seen < 0) begin
+      wait (xclk_cycles >= xrst_assert_x + XRST_STAGES);
+      seen = core_cycles[core];
+    end
+    wait (core_cycles[core] >= seen + 2 + DWELL_CYCLES);
+    wait (xrst_release_x >= 0 && xclk_cycles >= xrst_release_x + XRST_STAGES + 1);
+    port_closed[core] = 1'b0;
+    reopen_cycle[core] = core_cycles[core];
+    first_transfer_cycle[core] = -1;
+  endtask
+
+  // xrst_n low for the given exchange cycles, optionally once more after a gap; every port must
+  // close, open again and raise rd_restart exactly once, except one held in its core reset
+  task automatic exchange_reset(int low_cycles, int gap_cycles, int again_cycles, int held = -1);
+    int restarts [CORES];
+    for (int k = 0; k < CORES; k++) restarts[k] = restart_count[k];
+    @(posedge xclk);
+    #(DRIVE_DELAY);
+    xrst_n = 1'b0;
+    xrst_assert_x = xclk_cycles;
+    xrst_release_x = -1;
+    for (int k = 0; k < CORES; k++) begin
+      in_reset_window[k] = 1'b1;
+      restart_due[k] = 1'b1;
+      position_fresh[k] = 1'b1;
+    end
+    note($sformatf("xrst_n asserted for %0d exchange cycles", low_cycles));
+    fork
+      follow_close(0);
+      follow_close(1);
+      follow_close(2);
+      follow_close(3);
+      begin
+        wait_xclk(low_cycles);
+        #(DRIVE_DELAY);
+        xrst_n = 1'b1;
+        xrst_release_x = xclk_cycles;
+        note("xrst_n released");
+        if (gap_cycles > 0) begin
+          wait_xclk(gap_cycles);
+          #(DRIVE_DELAY);
+          xrst_n = 1'b0;
+          xrst_release_x = -1;
+          note($sformatf("xrst_n asserted again %0d exchange cycles after its release", gap_cycles));
+          wait_xclk(again_cycles);
+          #(DRIVE_DELAY);
+          xrst_n = 1'b1;
+          xrst_release_x = xclk_cycles;
+          note($sformatf("xrst_n released after %0d exchange cycles", again_cycles));
+        end
+      end
+    join
+    for (int k = 0; k < CORES; k++)
+      if (k != held) wait_reopen(k, 400, "xrst_n released");
+    for (int k = 0; k < CORES; k++) begin
+      if (k == held) continue;
+      check(first_transfer_cycle[k] >= 0, $sformatf("core %0d: no access seen at reopening", k));
+      check(restart_count[k] == restarts[k] + 1,
+            $sformatf("core %0d: %0d rd_restart pulses for one exchange reset", k, restart_count[k] - restarts[k]));
+    end
+    note($sformatf("ports open again with one rd_restart each (%0d %0d %0d %0d so far)", restart_count[0],
+                   restart_count[1], restart_count[2], restart_count[3]));
+  endtask
+
+  // software's view right after the reopening, before any core has posted: the top in its reset
+  // state with the applied marks kept
+  task automatic check_after_exchange_reset(string what);
+    snapshot(1'b0);
+    check(snap_shadow === SHADOW_RESET, $sformatf("%s: shadow %08h, expected %08h", what, snap_shadow, SHADOW_RESET));
+    for (int k = 0; k < core_count; k++) begin
+      note(status_text(k));
+      note(marks_text(k));
+      check(snap_status[k][21:12] === {4'b0000, !crst_n[k], 5'b01110} && status_row(k) == 0
+            && snap_status[k][11:7] == 0, $sformatf("%s: status not at reset: %s", what, status_text(k)));
+      check(snap_stall[k] === 32'd0, $sformatf("%s: stall counter %0d is %0d", what, k, snap_stall[k]));
+      expect_tag_error[k] = 1'b0;
+      expect_rect_error[k] = 1'b0;
+    end
+    check_marks(what, 1'b0);
+    geometry_width = 30;
+  endtask
+
+  // After rd_restart: post the last position from before the oldest incomplete rectangle, then
+  // reissue the incomplete rectangles in order, each after the position that preceded it, and
+  // the rectangles not yet accepted after the position the core meant for them
+  function automatic int restart_reads(int core);
+    issued_t pending [$];
+    request_item_t later [$];
+    int row, column, posted;
+    pending = outstanding[core];
+    later = request_queue[core];
+    outstanding[core].delete();
+    request_queue[core].delete();
+    posted = 0;
+    row = pending.size() > 0 ? pending[0].row : last_position[core];
+    column = pending.size() > 0 ? pending[0].column : last_column[core];
+    if (row >= 0) begin
+      push_position(core, row, column);
+      posted++;
+    end
+    foreach (pending[i]) begin
+      if (pending[i].row != row && pending[i].row >= 0) begin
+        row = pending[i].row;
+        push_position(core, row, pending[i].column);
+        posted++;
+      end
+      push_request_after(core, pending[i].rect, int'(positions_accepted[core]) + posted);
+    end
+    if (later.size() > 0 && reader_position[core] >= 0 && reader_position[core] != row) begin
+      row = reader_position[core];
+      push_position(core, row, (row + core) % 16);
+      posted++;
+    end
+    foreach (later[i]) push_request_after(core, later[i].rect, int'(positions_accepted[core]) + posted);
+    note($sformatf("core %0d posts row %0d again and reissues %0d rectangles, %0d more to come", core,
+                   pending.size() > 0 ? pending[0].row : last_position[core], pending.size(), later.size()));
+    return pending.size();
+  endfunction
+
+  // the first row and the kinds that a writer writes again, from the marks in the last snapshot:
+  // every row after a valid mark, every row of its ring after an invalid one
+  function automatic void rewind_to_marks(int core);
+    int first, ring;
+    first = -1;
+    ring = top_row[core] < 3 ? 0 : top_row[core] - 3;
+    for (int strip = 0; strip < 2; strip++)
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [7:0] field;
+        int from;
+        field = snap_mark(core, strip, kind);
+        writer_skip[core][strip][kind] = -1;
+        if (!strip_present(core, strip)) continue;
+        if (field[7]) begin
+          writer_skip[core][strip][kind] = top_row[core] < 0 ? int'(field[6:0])
+                                           : top_row[core] + signed7(int'(field[6:0]) - top_row[core]);
+          from = writer_skip[core][strip][kind] + 1;
+        end else begin
+          from = ring;
+        end
+        if (first < 0 || from < first) first = from;
+      end
+    for (int row = rows_done[core]; row < first; row++)
+      if (row_complete_time[core][row % 128] > 1.0e11) row_complete_time[core][row % 128] = $realtime;
+    restart_writer(core, first);
+    note($sformatf("core %0d writes again from row %0d, skipping recon/filt up to rows %0d/%0d west and %0d/%0d east",
+                   core, first, writer_skip[core][0][0], writer_skip[core][0][1], writer_skip[core][1][0],
+                   writer_skip[core][1][1]));
+  endfunction
 
   // Directed core resets
 
@@ -1045,12 +1463,15 @@ module rxb_tb;
     note($sformatf("crst%0d_n asserted", core));
     wait_core(core, CLOSE_CYCLES);
     port_closed[core] = 1'b1;
-    fifo_entries[core] = 0;
-    drop_reads(core, 1'b0);
+    drop_reads(core);
     write_queue[core].delete();
+    forget_marks(core);
+    position_fresh[core] = 1'b1;
   endtask
 
   task automatic release_core_reset(int core);
+    int restarts;
+    restarts = restart_count[core];
     @(posedge cclk[core]);
     #(DRIVE_DELAY);
     crst_n[core] = 1'b1;
@@ -1059,9 +1480,9 @@ module rxb_tb;
     first_transfer_cycle[core] = -1;
     note($sformatf("crst%0d_n released", core));
     wait_reopen(core, 300, $sformatf("crst%0d_n released", core));
+    check(restart_count[core] == restarts, $sformatf("core %0d: rd_restart after crst%0d_n alone", core, core));
   endtask
 
-  // Runs
 
   task automatic run_workload();
     longint write_start [CORES], write_cycles [CORES], read_start [CORES], read_cycles [CORES];
@@ -1127,6 +1548,7 @@ module rxb_tb;
   endtask
 
   task automatic run_latency();
+    post_start_positions();
     fill_rows(0, 1);
     note("rows 0 and 1 written on every strip");
     measure_latency = 1'b1;
@@ -1154,8 +1576,55 @@ module rxb_tb;
     return (data_accepted[core] % (2 * WORDS)) >= 150 && (data_accepted[core] % (2 * WORDS)) < 330;
   endfunction
 
+  task automatic wait_mid_rows(int rows);
+    wait (rows_done[0] >= rows && rows_done[1] >= rows && rows_done[2] >= rows && rows_done[3] >= rows);
+    wait_core(0, $urandom % 100);
+    while (!(mid_row(0) && mid_row(1) && mid_row(2) && mid_row(3))) @(posedge xclk);
+  endtask
+
+  // Each core recovers as an exchange reset asks of it. Software reads the marks through a
+  // snapshot first; the writers wait for them while the readers reissue. Rectangles of rows at or
+  // below the kept marks must complete with the writers still held.
+  task automatic restart_traffic(string what, int kept_reads);
+    int eligible [CORES];
+    longint delivered [CORES];
+    int total;
+    check_after_exchange_reset(what);
+    total = 0;
+    for (int k = 0; k < CORES; k++) begin
+      eligible[k] = 0;
+      foreach (outstanding[k][i]) begin
+        logic [7:0] field;
+        int neighbor, strip;
+        neighbor = outstanding[k][i].rect[25] ? k + 1 : k - 1;
+        strip = outstanding[k][i].rect[25] ? 0 : 1;
+        if (neighbor < 0 || neighbor >= CORES) break;
+        field = snap_mark(neighbor, strip, int'(outstanding[k][i].rect[17]));
+        if (!field[7] || signed7(int'(field[6:0]) - int'(outstanding[k][i].rect[24:18])) < 0) break;
+        eligible[k]++;
+      end
+      delivered[k] = rects_delivered[k];
+      total += eligible[k];
+    end
+    for (int k = 0; k < CORES; k++) begin
+      void'(restart_reads(k));
+      core_paused[k] = 1'b0;
+    end
+    wait_core(0, 400);
+    for (int k = 0; k < CORES; k++)
+      check(rects_delivered[k] - delivered[k] >= longint'(eligible[k]),
+            $sformatf("%s: core %0d got %0d of %0d reissued rectangles below the kept marks with its writers held", what,
+                      k, rects_delivered[k] - delivered[k], eligible[k]));
+    note($sformatf("%s: %0d reissued rectangles below the kept marks read with the writers held", what, total));
+    check(total >= kept_reads, $sformatf("%s: only %0d reissued rectangles below the kept marks, %0d wanted", what,
+                                         total, kept_reads));
+    for (int k = 0; k < CORES; k++) begin
+      rewind_to_marks(k);
+      writer_hold[k] = 1'b0;
+    end
+  endtask
+
   task automatic run_reset_exchange();
-    logic [31:0] value;
     apply_geometry(70, 29, 0, 'hF);
     snapshot(1'b0);
     check(snap_shadow === 32'h0F00_1D46, $sformatf("shadow %08h after apply", snap_shadow));
@@ -1163,53 +1632,49 @@ module rxb_tb;
     fork
       position_monitor(900.0);
     join_none
-    wait (rows_done[0] >= 6 && rows_done[1] >= 6 && rows_done[2] >= 6 && rows_done[3] >= 6);
 
-    // reset in the middle of a row, so that every reader is a row behind the rewritten words
-    wait_core(0, $urandom % 100);
-    while (!(mid_row(0) && mid_row(1) && mid_row(2) && mid_row(3))) @(posedge xclk);
-    exchange_reset_pulse(40);
-    for (int k = 0; k < CORES; k++) wait_reopen(k, 300, "xrst_n released");
-    for (int k = 0; k < CORES; k++)
-      check(first_transfer_cycle[k] >= 0, $sformatf("core %0d: no access seen at reopening", k));
-
-    // with the writers held, rows finished before the reset are read through the replayed marks
-    begin
-      longint reads_before [CORES];
-      int checked;
-      for (int k = 0; k < CORES; k++) reads_before[k] = reads_accepted[k];
-      wait_core(0, 400);
-      checked = 0;
-      for (int k = 0; k < CORES; k++) begin
-        bit eligible;
-        eligible = 1'b1;
-        for (int slot = 0; slot < 2; slot++) begin
-          int neighbor;
-          neighbor = side_of_slot(k, slot) != 0 ? k + 1 : k - 1;
-          if (reader_resume_row[k] >= rewound_row[neighbor]) eligible = 1'b0;
-        end
-        if (!eligible) continue;
-        checked++;
-        check(reads_accepted[k] - reads_before[k] >= 16,
-              $sformatf("core %0d read %0d words of row %0d with its writers held; marks not replayed?", k,
-                        reads_accepted[k] - reads_before[k], reader_resume_row[k]));
-      end
-      note($sformatf("%0d readers read rows finished before xrst_n while the writers were held", checked));
-      check(checked >= 2, "too few readers behind the rewound rows to check the replayed marks");
-      for (int k = 0; k < CORES; k++) writer_hold[k] = 1'b0;
-    end
-
-    // the shadow returns to its reset values and the positions are replayed
-    snapshot(1'b0);
-    check(snap_shadow === SHADOW_RESET, $sformatf("shadow %08h after xrst_n, expected %08h", snap_shadow,
-                                                  SHADOW_RESET));
-    for (int k = 0; k < CORES; k++) begin
-      note(status_text(k));
-      check(snap_status[k][12] === 1'b1, $sformatf("core %0d position not valid after xrst_n", k));
-    end
+    // in the middle of a row, so that every reader is a row behind the rewritten words
+    wait_mid_rows(4);
+    exchange_reset(40, 0, 0);
+    restart_traffic("xrst_n of 40 cycles", 2);
     ahb_expect(GEOM_SIZE, 32'h3FFF, 32'h1D46, "fabric geometry kept over xrst_n");
-    geometry_width = 30;
-    finish_traffic(20000);
+
+    // a pulse of one exchange cycle resets the top too: shadow, positions, errors and stalls
+    wait_mid_rows(7);
+    apply_geometry(66, 28, 0, 'hF);
+    push_junk(1, 0, 3, 200);
+    wait (expect_tag_error[1]);
+    snapshot(1'b0);
+    check(snap_shadow === 32'h0F00_1C42 && snap_status[1][19] === 1'b1,
+          $sformatf("shadow %08h and %s before the one-cycle xrst_n", snap_shadow, status_text(1)));
+    wait_mid_rows(7);
+    note("F5 (a): xrst_n for one exchange cycle");
+    exchange_reset(1, 0, 0);
+    restart_traffic("F5 (a) one-cycle xrst_n", 0);
+
+    // a new request while every partition still acknowledges the last one
+    wait_mid_rows(10);
+    note("F5 (b): xrst_n again while the four acknowledgements of the last one are high");
+    exchange_reset(40, 2, 1);
+    restart_traffic("F5 (b) xrst_n during the acknowledgements", 0);
+
+    // core clocks apart, and core 1 drooping to 850 MHz as xrst_n arrives
+    wait_mid_rows(12);
+    note("F5 (c): core clocks at 1,000, 1,100, 950 and 1,100 MHz, core 1 down to 850 MHz at xrst_n");
+    core_period = '{1.0, 0.90909, 1.05263, 0.90909};
+    wait_core(2, 200);
+    wait_mid_rows(13);
+    fork
+      exchange_reset(40, 0, 0);
+      begin
+        wait_xclk(2);
+        core_period[1] = 1.17647;
+      end
+    join
+    restart_traffic("F5 (c) stretched core clocks", 0);
+    finish_traffic(25000);
+    core_period = CORE_PERIOD;
+    check(monitor_snapshots >= 3, "position monitor took too few snapshots");
     check_final_status("xrst_n");
   endtask
 
@@ -1219,18 +1684,54 @@ module rxb_tb;
       wait (rows_done[k] >= 3 + 3 * k);
       wait_core(k, 50 + $urandom % 300);
       core_reset_in_traffic(k, 1'b1);
-      wait_reopen(k, 300, $sformatf("crst%0d_n released", k));
       check(first_transfer_cycle[k] >= 0, $sformatf("core %0d: no access seen at reopening", k));
     end
     finish_traffic(20000);
     short_core_reset(1);
+    core_reset_over_exchange_reset(2);
     check_final_status("core resets");
+  endtask
+
+  // A partition held in its core reset acknowledges an exchange reset on its own and raises
+  // rd_restart only when its ports open after both resets
+  task automatic core_reset_over_exchange_reset(int core);
+    int restarts;
+    note($sformatf("core %0d held in crst%0d_n through an exchange reset", core, core));
+    assert_core_reset(core);
+    restarts = restart_count[core];
+    exchange_reset(40, 0, 0, core);
+    check_after_exchange_reset($sformatf("xrst_n with core %0d in its reset", core));
+    for (int k = 0; k < CORES; k++) begin
+      if (k == core) continue;
+      void'(restart_reads(k));
+      core_paused[k] = 1'b0;
+      writer_hold[k] = 1'b0;
+    end
+    wait_core(core, 100);
+    check(restart_count[core] == restarts, $sformatf("core %0d: rd_restart while in its core reset", core));
+    @(posedge cclk[core]);
+    #(DRIVE_DELAY);
+    crst_n[core] = 1'b1;
+    port_closed[core] = 1'b0;
+    reopen_cycle[core] = core_cycles[core];
+    first_transfer_cycle[core] = -1;
+    note($sformatf("crst%0d_n released", core));
+    wait_reopen(core, 300, $sformatf("crst%0d_n released after xrst_n", core));
+    check(restart_count[core] == restarts + 1,
+          $sformatf("core %0d: %0d rd_restart pulses after its core reset and an exchange reset", core,
+                    restart_count[core] - restarts));
+    core_paused[core] = 1'b0;
+    writer_hold[core] = 1'b0;
+    push_position(core, last_position[core], last_column[core]);
+    wait_all_writes(200, "positions after xrst_n");
+    note($sformatf("core %0d opened once both resets had ended, with one rd_restart", core));
   endtask
 
   // A core reset of one core cycle still closes the ports until the exchange side has been flushed,
   // which takes at least the dwell in CLOSED. Every transfer taken after the reopening must complete.
   task automatic short_core_reset(int core);
-    int closed_at, opened_at, resume, row;
+    int closed_at, opened_at, resume, row, restarts;
+    restarts = restart_count[core];
     @(posedge cclk[core]);
     #(DRIVE_DELAY);
     crst_n[core] = 1'b0;
@@ -1263,7 +1764,10 @@ module rxb_tb;
     else
       note($sformatf("core %0d closed %0d core cycles after the pulse and reopened %0d later", core, closed_at,
                      opened_at - closed_at));
+    forget_marks(core);
+    position_fresh[core] = 1'b1;
     wait_reopen(core, 100, $sformatf("a one-cycle crst%0d_n", core));
+    check(restart_count[core] == restarts, $sformatf("core %0d: rd_restart after a one-cycle crst%0d_n", core, core));
 
     // post the position again, read the west neighbor's last row, and write a row that the east
     // neighbor reads through the marks the reset cleared
@@ -1293,9 +1797,15 @@ module rxb_tb;
     fabric_reset_pulse();
     ahb_expect(GEOM_SIZE, 32'h3FFF, 32'h1E44, "GEOM_SIZE after frst_n");
     ahb_expect(GEOM_START, 32'h0F7F, 32'h0F00, "GEOM_START after frst_n");
+    ahb_expect(SHADOW, '1, '0, "SHADOW before a snapshot after frst_n");
+    for (int k = 0; k < CORES; k++) begin
+      ahb_expect(STATUS + 8'(4 * k), '1, '0, $sformatf("STATUS_%0d before a snapshot after frst_n", k));
+      ahb_expect(STALL + 8'(4 * k), '1, '0, $sformatf("STALL_%0d before a snapshot after frst_n", k));
+      ahb_expect(MARKS + 8'(4 * k), '1, '0, $sformatf("MARKS_%0d before a snapshot after frst_n", k));
+    end
     snapshot(1'b0);
     check(snap_shadow === 32'h0F05_1F48, $sformatf("shadow %08h after one apply and frst_n", snap_shadow));
-    note("shadow kept after one apply and frst_n");
+    note("shadow kept after one apply and frst_n, snapshot registers read 0 until the next snapshot");
 
     // two applies, then the fabric reset
     apply_geometry(66, 29, 3, 'hF);
@@ -1314,6 +1824,7 @@ module rxb_tb;
   // the first access goes into the first fabric cycle after the 2-flop synchronizer releases
   task automatic fabric_reset_pulse();
     logic [31:0] value;
+    bus_take();
     @(posedge fclk);
     #(AHB_DELAY);
     frst_n = 1'b0;
@@ -1335,6 +1846,7 @@ module rxb_tb;
     hwrite = 1'b0;
     hwdata = 32'h0000_0A15;
     do @(posedge fclk); while (!hreadyout);
+    bus_give();
     note("frst_n released, GEOM_START written in the first cycle");
     ahb_expect(GEOM_START, 32'h0F7F, 32'h0A15, "write in the first cycle after frst_n");
     ahb_write(GEOM_START, 32'h0000_0F00);
@@ -1345,6 +1857,7 @@ module rxb_tb;
     int stall_before;
 
     // R3: core 0 reports late, so core 1 writes rows 0 to 3 and holds row 4
+    post_start_positions();
     push_position(2, 6, 2);
     wait_writes(2, 100, "core 2 position");
     push_rows(1, 0, 0, 4);
@@ -1428,11 +1941,107 @@ module rxb_tb;
             $sformatf("core %0d held %0d and %0d words past its limit at two FIFO pointer phases", k,
                       probe_held[0][k], probe_held[1][k]));
     for (int a = 0; a < CORES - 1; a++) distance_pair(a);
+    reset_near_row_70();
+  endtask
+
+  // Every core at row 70 with start row 0: after an exchange reset a position at the start row
+  // would let row 74 pass the limit through the 7-bit wrap and overwrite row 70 in its slot.
+  // The cores come back in the order 2, 1, then 0 and 3, so that writer 2 must hold its first
+  // word, of row 71, for both neighbors and then for its east one, and writer 1 for its west one.
+  task automatic reset_near_row_70();
+    note("F4: exchange reset with every core at row 70");
     apply_geometry(68, 30, 0, 'hF);
-    for (int k = 0; k < CORES; k++) push_position(k, 72, k);
-    wait_all_writes(200, "final positions");
+    for (int k = 0; k < CORES; k++) push_position(k, 70, k);
+    wait_all_writes(200, "positions at row 70");
     wait_core(0, 40);
+    fill_rows(70, 70);
+    settle_marks();
+
+    // each reader keeps row 70 of both neighbors incomplete with rd_ready low
+    for (int k = 0; k < CORES; k++) begin
+      rd_policy[k] = 1;
+      for (int slot = 0; slot < (k == 0 || k == CORES - 1 ? 1 : 2); slot++)
+        push_request(k, make_rect(side_of_slot(k, slot), 70, 0, 0, 0, 63, 0));
+    end
+    for (int k = 0; k < CORES; k++)
+      while (request_queue[k].size() > 0) @(posedge xclk);
+
+    // row 74 reuses the slot of row 70 and waits at the limit of row 73
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip)) push_kind(k, strip, 74, 1'b0);
+    fork
+      expect_write_stall(0, 150, "row 74 past the limit of row 73");
+      expect_write_stall(1, 150, "row 74 past the limit of row 73");
+      expect_write_stall(2, 150, "row 74 past the limit of row 73");
+      expect_write_stall(3, 150, "row 74 past the limit of row 73");
+    join
+
+    exchange_reset(40, 0, 0);
+    check_after_exchange_reset("F4");
+    for (int k = 0; k < CORES; k++) rd_policy[k] = 0;
+
+    fork
+      reset_near_row_70_core(2, 0);
+      reset_near_row_70_core(1, 300);
+      reset_near_row_70_core(0, 600);
+      reset_near_row_70_core(3, 600);
+      begin
+        longint restarted [CORES];
+        longint start;
+        start = core_cycles[1];
+        wait_core(2, 30);
+        restarted[2] = data_accepted[2];
+        expect_write_stall(2, 150, "its first word, of row 71, while cores 1 and 3 have not posted again");
+        wait (core_cycles[1] >= start + 330);
+        wait_core(1, 30);
+        restarted[1] = data_accepted[1];
+        fork
+          expect_write_stall(1, 150, "its first word, of row 71, while core 0 has not posted again");
+          expect_write_stall(2, 150, "its first word, of row 71, while core 3 has not posted again");
+        join
+        for (int k = 1; k <= 2; k++)
+          check(data_accepted[k] - restarted[k] <= longint'(FIFO_DEPTH + 4),
+                $sformatf("F4: core %0d had %0d words of row 71 accepted before its neighbors posted again", k,
+                          data_accepted[k] - restarted[k]));
+        note("F4: writers 1 and 2 hold row 71 while a neighbor on either side has not posted again");
+      end
+    join
+    wait_all_writes(3000, "rows 71 and 74 after the exchange reset");
+    wait_all_reads(3000, "row 70 reissued after the exchange reset");
+    note("F4: row 70 read intact, so row 74 waited for the positions after the reset");
+
+    // rows 71 and 74 as written after the reset
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip)) begin
+          push_request(strip_reader(k, strip), make_rect(strip_side(strip), 71, 0, 0, 0, 63, 0));
+          push_request(strip_reader(k, strip), make_rect(strip_side(strip), 74, 0, 1, 0, 31, 0));
+        end
+    wait_all_reads(3000, "rows 71 and 74");
+    wait_core(0, 60);
+    settle_marks();
     snapshot(1'b1);
+    for (int k = 0; k < CORES; k++) begin
+      note(status_text(k));
+      check(status_row(k) == 71 && snap_status[k][12] === 1'b1,
+            $sformatf("F4: after the recovery: %s", status_text(k)));
+    end
+    check_marks("F4", 1'b1);
+    note("F4: every writer waited for its neighbors' positions after the reset");
+  endtask
+
+  // one core's recovery: position and reads again, row 71, then its next position and row 74
+  task automatic reset_near_row_70_core(int core, int delay);
+    if (delay > 0) wait_core(core, delay);
+    void'(restart_reads(core));
+    core_paused[core] = 1'b0;
+    for (int strip = 0; strip < 2; strip++)
+      if (strip_present(core, strip)) push_kind(core, strip, 71, 1'b0);
+    while (request_queue[core].size() > 0) @(posedge xclk);
+    push_position(core, 71, core);
+    for (int strip = 0; strip < 2; strip++)
+      if (strip_present(core, strip)) push_kind(core, strip, 74, 1'b0);
   endtask
 
   // the strip each writer fills in a limit round
@@ -1578,6 +2187,7 @@ module rxb_tb;
 
   task automatic run_position();
     // R2: core 1 queues all of row 0 of core 0 and posts row 1 with rd_ready low
+    post_start_positions();
     push_rows(0, 1, 0, 3);
     push_position(2, 10, 2);
     wait_writes(0, 4 * WORDS + 300, "rows 0 to 3 of core 0");
@@ -1622,6 +2232,79 @@ module rxb_tb;
     wait_reads(1, 2000, "row 4 of core 0");
     wait_reads(0, 4000, "rows 0 to 3 of core 1");
     note("positions released in order");
+    position_behind_held_data();
+  endtask
+
+  // Core 1's wr FIFO holds a data word past its limit and a position word behind it while its
+  // read side goes on. rq_ready must fall once 127 rectangles are accepted after the position, and
+  // the position must go out once the held word may go, so that both neighbors' writers go on.
+  task automatic position_behind_held_data();
+    longint base;
+    int position_count;
+    note("F3: position word behind held data while 130 one-word rectangles are issued");
+    push_position(0, 25, 0);
+    push_position(1, 20, 1);
+    push_position(2, 20, 2);
+    push_position(3, 25, 3);
+    wait_all_writes(200, "positions at rows 20 and 25");
+    push_kind(0, 1, 22, 1'b0);
+    push_kind(2, 0, 22, 1'b0);
+    wait_writes(0, 400, "row 22 of core 0");
+    wait_writes(2, 400, "row 22 of core 2");
+    wait_core(1, 60);
+
+    // row 24 is past core 1's limit of row 23, which core 2 sets
+    push_write(1, 0, 24, 0);
+    push_position(1, 22, 6);
+    wait_writes(1, 200, "row 24 word 0 and the position of row 22");
+    position_count = int'(positions_accepted[1]);
+    base = requests_accepted[1];
+    for (int i = 0; i < 130; i++)
+      push_request_after(1, make_rect(i % 2, 22, 0, 0, i % 64, 0, 0), position_count);
+    begin
+      longint settled;
+      int rounds;
+      rounds = 0;
+      do begin
+        settled = requests_accepted[1];
+        wait_core(1, 150);
+        rounds++;
+      end while (requests_accepted[1] != settled && rounds < 40);
+    end
+    note($sformatf("F3: %0d rectangles accepted after the position word, rq_ready %0b", requests_accepted[1] - base,
+                   rq_ready[1]));
+    check(requests_accepted[1] - base == longint'(POSITION_SPAN),
+          $sformatf("F3: %0d rectangles accepted after a position word still in the wr FIFO, %0d allowed",
+                    requests_accepted[1] - base, POSITION_SPAN));
+    check(rq_valid[1] && !rq_ready[1], "F3: rq_ready high with the position word still waiting");
+    check(expect_queue[1].size() == 0, "F3: the accepted rectangles are not all delivered");
+    snapshot(1'b0);
+    note(status_text(1));
+    check(status_row(1) == 20 && snap_status[1][14:13] === 2'b10,
+          $sformatf("F3: core 1 released its position or emptied its wr FIFO: %s", status_text(1)));
+
+    // core 0's row 24 needs core 1 at row 21
+    push_kind(0, 1, 24, 1'b0);
+    expect_write_stall(0, 150, "row 24 while core 1's position waits behind its held word");
+    check(requests_accepted[1] - base == longint'(POSITION_SPAN), "F3: rq_ready rose while the position word waited");
+
+    // core 2 lets core 1's row 24 go, then writes its own row 24, which needs core 1 too
+    push_position(2, 21, 2);
+    push_kind(2, 0, 24, 1'b0);
+    wait_writes(1, 400, "core 1's row 24 once core 2 has moved on");
+    wait_reads(1, 1000, "the last three one-word rectangles");
+    check(requests_accepted[1] - base == 130, "F3: not every one-word rectangle accepted after the release");
+    wait_writes(0, 1000, "core 0's row 24 after core 1's position");
+    wait_writes(2, 1000, "core 2's row 24 after core 1's position");
+    wait_core(1, 60);
+    snapshot(1'b0);
+    note(status_text(1));
+    check(status_row(1) == 22 && snap_status[1][11:7] == 6 && snap_status[1][12] === 1'b1,
+          $sformatf("F3: core 1's position after the release: %s", status_text(1)));
+    push_request(1, make_rect(0, 24, 0, 0, 0, 63, 0));
+    push_request(1, make_rect(1, 24, 0, 1, 0, 31, 0));
+    wait_reads(1, 1000, "row 24 of both neighbors");
+    note("F3: rq_ready fell after 127 rectangles and both neighbors' writers went on after the release");
   endtask
 
   bit stream_stop = 1'b0;
@@ -1688,6 +2371,7 @@ module rxb_tb;
   endfunction
 
   task automatic run_banks();
+    post_start_positions();
     fill_rows(0, 1);
     note("rows 0 and 1 written on every strip");
 
@@ -1780,6 +2464,7 @@ module rxb_tb;
 
   task automatic run_hold();
     // C1: a mark starts one row before the start row, so row 0 waits for its completion word
+    post_start_positions();
     push_request(1, make_rect(0, 0, 0, 0, 0, 7, 3));
     expect_no_read(1, 300, "row 0 before any write");
     for (int word = 0; word < 95; word++) push_write(0, 1, 0, word);
@@ -1828,6 +2513,7 @@ module rxb_tb;
 
     hold_every_strip();
     hold_restore();
+    hold_lost_completion();
   endtask
 
   // C1 on every strip: row 3 waits while only row 2 is complete
@@ -1875,31 +2561,19 @@ module rxb_tb;
   endtask
 
   // exchange reset with the queues empty
-  task automatic exchange_reset_idle(int hold_cycles);
-    @(posedge xclk);
-    #(DRIVE_DELAY);
-    xrst_n = 1'b0;
-    for (int k = 0; k < CORES; k++) in_reset_window[k] = 1'b1;
-    note("xrst_n asserted");
-    wait_xclk(hold_cycles);
+
+  // an exchange reset with every queue empty; the cores post their last positions again
+  task automatic exchange_reset_idle(int hold_cycles, string what);
+    exchange_reset(hold_cycles, 0, 0);
+    check_after_exchange_reset(what);
     for (int k = 0; k < CORES; k++) begin
-      port_closed[k] = 1'b1;
-      fifo_entries[k] = 0;
+      void'(restart_reads(k));
+      core_paused[k] = 1'b0;
+      writer_hold[k] = 1'b0;
     end
-    @(posedge xclk);
-    #(DRIVE_DELAY);
-    xrst_n = 1'b1;
-    note("xrst_n released");
-    wait_xclk(4);
-    for (int k = 0; k < CORES; k++) begin
-      port_closed[k] = 1'b0;
-      reopen_cycle[k] = core_cycles[k];
-      first_transfer_cycle[k] = -1;
-    end
-    for (int k = 0; k < CORES; k++) wait_reopen(k, 300, "xrst_n released");
   endtask
 
-  // C3: after an exchange reset exactly the completed marks come back, per strip and kind
+  // C3: an exchange reset keeps the applied marks exactly, per strip and kind
   task automatic hold_restore();
     // reconstructed mark at row 3 and filtered mark at row 2 on every strip
     for (int k = 0; k < CORES; k++)
@@ -1916,15 +2590,18 @@ module rxb_tb;
     push_kind(2, 0, 2, 1'b1);
     wait_all_writes(800, "core 2's west strip after its reset");
     wait_core(0, 60);
+    settle_marks();
 
-    exchange_reset_idle(40);
+    exchange_reset_idle(40, "xrst_n with the queues empty");
+    wait_all_writes(200, "positions after xrst_n");
     wait_core(0, 60);
     snapshot(1'b0);
     for (int k = 0; k < CORES; k++) begin
       note(status_text(k));
       check(status_row(k) == 1 && int'(snap_status[k][11:7]) == 5 + k && snap_status[k][12] === 1'b1,
-            $sformatf("position not replayed after xrst_n: %s", status_text(k)));
+            $sformatf("position not posted again after xrst_n: %s", status_text(k)));
     end
+    check_marks("marks over xrst_n", 1'b1);
 
     // marks that were complete release their rows at once
     for (int k = 0; k < CORES; k++)
@@ -1933,8 +2610,8 @@ module rxb_tb;
           push_request(strip_reader(k, strip), make_rect(strip_side(strip), 3, 0, 0, 0, 15, 0));
           push_request(strip_reader(k, strip), make_rect(strip_side(strip), 2, 1, 1, 0, 15, 3));
         end
-    wait_all_reads(300, "rows of the replayed marks");
-    note("replayed marks released reconstructed row 3 and filtered row 2");
+    wait_all_reads(300, "rows of the kept marks");
+    note("kept marks released reconstructed row 3 and filtered row 2");
 
     // the next filtered row waits on every strip, and core 2's east strip waits for both kinds
     for (int k = 0; k < CORES; k++)
@@ -1958,10 +2635,63 @@ module rxb_tb;
             wait_reads(reader, 400, $sformatf("filtered row 3 of core %0d strip %0d", k, strip));
           end
         end
-    note("rows past the replayed marks waited for their completion words");
+    note("rows past the kept marks waited for their completion words");
+  endtask
+
+  // Core 0's completion word of row 40 on side e0-w is accepted but waits in the wr FIFO behind
+  // a word of row 41, which is past its limit, when xrst_n comes. The applied mark stays at row
+  // 39, so core 1's reissued rectangle of row 40 must wait until core 0 writes row 40 again; the
+  // slot still holds row 36's word 95.
+  task automatic hold_lost_completion();
+    longint reads_before;
+    note("F1: completion word of row 40 lost in an exchange reset");
+    for (int k = 0; k < CORES; k++) push_position(k, 37, k);
+    wait_all_writes(200, "positions at row 37");
+    push_rows(0, 1, 36, 39);
+    wait_writes(0, 4 * WORDS + 300, "rows 36 to 39 of core 0");
+    wait_core(0, 60);
+    settle_marks();
+
+    push_request(1, make_rect(0, 40, 0, 1, 0, 31, 0));
+    for (int word = 0; word < WORDS / 2 - 1; word++) push_write(0, 1, 40, word);
+    push_write(0, 1, 41, 0);
+    push_write(0, 1, 40, WORDS / 2 - 1);
+    wait_writes(0, 400, "row 40 words 0 to 94, row 41 word 0 and row 40 word 95");
+    note("F1: core 0's word 95 of row 40 accepted behind row 41's word 0");
+    exchange_reset_idle(40, "F1");
+    check(snap_marks[0][31:16] === {1'b1, 7'd39, 1'b1, 7'd39},
+          $sformatf("F1: after xrst_n %s, expected row 39 for both kinds of the east strip", marks_text(0)));
+    expect_no_read(1, 300, "F1: reissued row 40 while its word 95 is lost");
+
+    // software has read MARKS_0 at row 39; core 1 must get nothing before the new word 95
+    reads_before = reads_accepted[1];
+    push_kind(0, 1, 40, 1'b0);
+    while (write_queue[0].size() > 0) begin
+      @(posedge cclk[0]);
+      if (reads_accepted[1] != reads_before) begin
+        fail("F1: core 1 read row 40 before core 0 wrote its word 95 again");
+        break;
+      end
+    end
+    wait_reads(1, 600, "F1: row 40 after core 0 wrote it again");
+    note("F1: core 1 read row 40 only after core 0 wrote it again, with the new data");
+
+    // row 41 waits until core 1 has moved on
+    push_kind(0, 1, 41, 1'b0);
+    expect_write_stall(0, 150, "F1: row 41 past the limit of row 40");
+    push_position(1, 38, 1);
+    wait_writes(0, 400, "F1: row 41 after core 1's position");
+    push_request(1, make_rect(0, 41, 0, 0, 0, 15, 0));
+    wait_reads(1, 600, "F1: row 41");
+    wait_core(0, 60);
+    settle_marks();
+    snapshot(1'b0);
+    note(marks_text(0));
+    check_marks("F1", 1'b1);
   endtask
 
   task automatic run_align();
+    post_start_positions();
     fill_rows(0, 1);
     clear_errors();
     rd_policy[1] = 2;
@@ -2023,11 +2753,13 @@ module rxb_tb;
   function automatic void push_junk(int core, int strip, int row, int word);
     write_item_t item;
     item = data_item(core, strip, row, word, 1'b0);
+    item.literal = 1'b1;
     item.data = {$urandom, $urandom, $urandom, $urandom};
     write_queue[core].push_back(item);
   endfunction
 
   task automatic run_edges();
+    post_start_positions();
     fill_rows(0, 0);
     clear_errors();
 
@@ -2083,14 +2815,22 @@ module rxb_tb;
     ahb_expect(8'h1C, '1, '0, "unmapped 1C");
     ahb_expect(8'h30, '1, '0, "unmapped 30");
     ahb_expect(8'h50, '1, '0, "unmapped 50");
+    ahb_expect(8'h5C, '1, '0, "unmapped 5C");
+    ahb_expect(8'h70, '1, '0, "unmapped 70");
     ahb_expect(8'hFC, '1, '0, "unmapped FC");
+    for (int k = 0; k < CORES; k++)
+      ahb_expect(MARKS + 8'(4 * k), '1, '0, $sformatf("MARKS_%0d before the first snapshot", k));
+
+    // every position and every mark starts not valid
     snapshot(1'b0);
     check(snap_shadow === SHADOW_RESET, $sformatf("shadow %08h after reset", snap_shadow));
     for (int k = 0; k < CORES; k++) begin
-      check(snap_status[k][21:0] === 22'h00F000, $sformatf("status after reset: %s", status_text(k)));
+      check(snap_status[k][21:0] === 22'h00E000, $sformatf("status after reset: %s", status_text(k)));
       check(snap_stall[k] === 32'd0, $sformatf("stall counter %0d is %0d after reset", k, snap_stall[k]));
+      check(snap_marks[k] === 32'd0, $sformatf("after reset: %s", marks_text(k)));
     end
     note("reset values read back");
+    post_start_positions();
 
     // fields
     ahb_write(GEOM_SIZE, '1);
@@ -2263,6 +3003,14 @@ module rxb_tb;
     snapshot(1'b0);
     check(snap_status[0][16:13] === 4'b0111, $sformatf("core 0 idle after its reads: %s", status_text(0)));
 
+    // marks of the rows written above: core 0's east strip at row 0, core 1's west strip at row 1
+    // after row 4, as the newest completion word sets them
+    settle_marks();
+    for (int k = 0; k < CORES; k++) note(marks_text(k));
+    check(snap_marks[0] === 32'h8080_0000 && snap_marks[1] === 32'h0000_8181 && snap_marks[2] === 32'd0
+          && snap_marks[3] === 32'd0, "MARKS_k do not show the rows written");
+    check_marks("registers", 1'b1);
+
     // core resets flush the rectangles still waiting on marks
     assert_core_reset(1);
     assert_core_reset(2);
@@ -2271,6 +3019,9 @@ module rxb_tb;
     for (int k = 1; k < CORES; k++)
       check(snap_status[k][17] === 1'b1 && snap_status[k][16:13] === 4'b0111,
             $sformatf("core %0d in reset: %s", k, status_text(k)));
+    check(snap_marks[0] === 32'h8080_0000 && snap_marks[1] === 32'd0,
+          $sformatf("core 1's reset: %s, %s", marks_text(0), marks_text(1)));
+    check_marks("core resets", 1'b1);
     rd_policy[2] = 0;
     for (int k = 1; k < CORES; k++) begin
       release_core_reset(k);
@@ -2283,8 +3034,15 @@ module rxb_tb;
   // Main
 
   initial begin
-    for (int k = 0; k < CORES; k++)
+    for (int k = 0; k < CORES; k++) begin
       for (int r = 0; r < 128; r++) row_complete_time[k][r] = 1.0e12;
+      for (int strip = 0; strip < 2; strip++)
+        for (int kind = 0; kind < 2; kind++) begin
+          writer_skip[k][strip][kind] = -1;
+          mark_accepted[k][strip][kind] = -1;
+          mark_floor[k][strip][kind] = -1;
+        end
+    end
     if ($value$plusargs("period_ns=%f", xclk_period)) ;
     if ($value$plusargs("test=%s", test_name)) ;
     begin
@@ -2293,27 +3051,43 @@ module rxb_tb;
     end
     $display("test %s, xclk period %0.5f ns", test_name, xclk_period);
 
-    // every clock runs while the resets are asserted
+    // every clock runs while the resets are asserted; power-up counts as an exchange reset
     repeat (20) @(posedge fclk);
+    restart_watch = 1'b1;
     frst_n = 1'b1;
     #(1.3);
     for (int k = 0; k < CORES; k++) crst_n[k] = 1'b1;
     #(2.1);
     xrst_n = 1'b1;
-    for (int k = 0; k < CORES; k++) wait_reopen(k, 400, "the first reset");
+    xrst_release_x = xclk_cycles;
+    begin
+      longint released [CORES];
+      for (int k = 0; k < CORES; k++) released[k] = core_cycles[k];
+      wait_xclk(XRST_STAGES + 1);
+      for (int k = 0; k < CORES; k++) begin
+        wait (core_cycles[k] >= released[k] + 2 + DWELL_CYCLES);
+        port_closed[k] = 1'b0;
+      end
+    end
+    for (int k = 0; k < CORES; k++) begin
+      wait_reopen(k, 400, "the first reset");
+      check(restart_count[k] == 1, $sformatf("core %0d: %0d rd_restart pulses at power-up", k, restart_count[k]));
+      core_paused[k] = 1'b0;
+      writer_hold[k] = 1'b0;
+    end
     bench_ready = 1'b1;
-    note("ports open");
+    note("ports open, one rd_restart each");
 
     case (test_name)
       "workload":    begin watchdog_ns = 20000.0; run_workload(); end
       "latency":     begin watchdog_ns = 10000.0; run_latency(); end
-      "reset_x":     begin watchdog_ns = 30000.0; run_reset_exchange(); end
+      "reset_x":     begin watchdog_ns = 60000.0; run_reset_exchange(); end
       "reset_core":  begin watchdog_ns = 30000.0; run_reset_core(); end
       "reset_fabric": begin watchdog_ns = 20000.0; run_reset_fabric(); end
-      "scoreboard":  begin watchdog_ns = 60000.0; run_scoreboard(); end
-      "position":    begin watchdog_ns = 20000.0; run_position(); end
+      "scoreboard":  begin watchdog_ns = 80000.0; run_scoreboard(); end
+      "position":    begin watchdog_ns = 30000.0; run_position(); end
       "banks":       begin watchdog_ns = 40000.0; run_banks(); end
-      "hold":        begin watchdog_ns = 30000.0; run_hold(); end
+      "hold":        begin watchdog_ns = 40000.0; run_hold(); end
       "align":       begin watchdog_ns = 20000.0; run_align(); end
       "edges":       begin watchdog_ns = 20000.0; run_edges(); end
       "registers":   begin watchdog_ns = 20000.0; run_registers(); end
