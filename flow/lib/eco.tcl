@@ -44,7 +44,30 @@ proc eco_figures {} {
       [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
   }
   set_mode func
+  free_held_ports
+  dict set figures free limits [list [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  hold_free_ports
   return $figures
+}
+
+# Free and hold again the ports that the functional mode holds constant
+# The timer computes no slew on a net that case analysis holds, but the
+# sign-off judges the slew of every net, and at the top a scan enable
+# branch of 220 um read 0.43 ns against 0.32. Limits are therefore also
+# counted and repaired with these ports free.
+proc free_held_ports {} {
+  set_mode func
+  foreach {port value} $::env(ECO_HELD_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+proc hold_free_ports {} {
+  set_mode func
+  foreach {port value} $::env(ECO_HELD_PORTS) {
+    set_case_analysis $value [get_ports $port]
+  }
 }
 
 # Report lines of one set of figures: setup at SS, hold at SS and FF
@@ -61,6 +84,9 @@ proc figure_lines {phase figures} {
     lappend lines [format "6_eco %-6s %-5s limits: %d slew, %d capacitance, %d fanout violations" \
       $phase $mode $slew $cap $fanout]
   }
+  lassign [dict get $figures free limits] slew cap fanout
+  lappend lines [format "6_eco %-6s func with {%s} free, limits: %d slew, %d capacitance, %d fanout violations" \
+    $phase [dict keys $::env(ECO_HELD_PORTS)] $slew $cap $fanout]
   return $lines
 }
 
@@ -113,7 +139,7 @@ lappend lines {*}[figure_lines before $before]
 set setup_ends [dict size [dict get $before ends setup]]
 set hold_ends [dict get $before ends hold]
 set limit_violations 0
-foreach mode {func shift} {
+foreach mode {func shift free} {
   incr limit_violations [tcl::mathop::+ {*}[dict get $before $mode limits]]
 }
 
@@ -135,7 +161,9 @@ set pins [net_pins]
 # repair limits, setup and hold on the extracted wires
 global_route -start_incremental
 if {$limit_violations > 0} {
+  free_held_ports
   repair_design
+  hold_free_ports
 }
 if {$setup_ends > 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

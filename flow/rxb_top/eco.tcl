@@ -11,3 +11,6 @@ foreach {name value} $margins {
     set ::env($name) $value
   }
 }
+
+# ports held constant in the functional mode, with their values there
+set ::env(ECO_HELD_PORTS) {scan_en 0}

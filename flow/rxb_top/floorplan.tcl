@@ -345,6 +345,46 @@ while {[llength $clock_nets]} {
 }
 puts "fenced $fenced fabric registers and clock gates into the west channel"
 
+# Fence the logic that feeds only fenced cells as well. Left free, the placer
+# put some of the register's write logic east of partition 0, and its net
+# back over the partition, where no buffer can stand, missed the slew limit.
+set logic 0
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] != "NULL" || [$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    set loads 0
+    set inside 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] == "NULL"} {
+        continue
+      }
+      if {[llength [[$output getNet] getBTerms]] > 0} {
+        set inside 0
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load getInst] == $inst} {
+          continue
+        }
+        incr loads
+        if {[[$load getInst] getGroup] != $fabric_group} {
+          set inside 0
+        }
+      }
+    }
+    if {$inside && $loads > 0} {
+      $fabric_group addInst $inst
+      incr logic
+      set added 1
+    }
+  }
+}
+puts "fenced $logic cells of logic that feeds only the fabric registers"
+
 # insert taps and end caps beside the blocks
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_Y)
