@@ -128,12 +128,13 @@ doc-pictures: doc-picture $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_port/f
 
 # Sign-off of both levels
 # Builds the partition, then the top, to GDS, judges each level whole with
-# the sign-off command, one after the other, and runs the own checks. Every
-# step runs even after an earlier one failed, so the summary lists them all.
+# the sign-off command, one after the other, runs the own checks and writes
+# the hand-off views. Every step runs even after an earlier one failed, so
+# the summary lists them all.
 # The router's thread count is pinned because its results depend on it. The
 # sub-make is named through a variable so that make -n only prints the loop.
 SIGNOFF_NUM_CORES := 8
-SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks
+SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks handoff
 SIGNOFF_LOGS := $(PNR_BUILD)/signoff_steps
 SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_NUM_CORES)
 
