@@ -7,10 +7,10 @@ with a case that shows it, its severity, the fix now in the specification,
 and the testbench run or flow run that checks the fix. Rows R1 to R10 were
 found before design work. Rows C1 to C6 were found later in the revised plan
 and changed its architecture. Rows R11 to R16 were found while the design
-was built and laid out. Rows F1 to F10 were found at RTL freeze by reading
+was built and laid out. Rows F1 to F9 were found at RTL freeze by reading
 the specification, the runs and the constraints, and each was then run on
-the design. A row whose fault has no fix in the design says so in its Fix
-column and is marked open.
+the design; F10 and F11 were found while fixing them. Rows O1 to O4 are
+faults that stay open, with the reason in their Fix column.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +133,11 @@ column and is marked open.
        words that would free it are queued behind that data, so all write
        ports hang.
      - high
-     - The core side keeps its last position and completion marks through
-       an exchange reset and replays them before it opens its ports.
+     - The core side kept its last position and completion marks through
+       an exchange reset and replayed them before it opened its ports. That
+       replay was itself a fault (F1, F10) and is gone: positions are
+       cleared, each core posts its position again after ``rd_restart``, and
+       position words pass data words that wait on the limit.
      - reset_x
    * - C4
      - Core 1 queues four 64-row reads and then a position word and write
@@ -161,8 +164,7 @@ column and is marked open.
      - high
      - The exchange side resets only after the core side has acknowledged,
        through a synchronizer, that its ports are closed.
-     - reset_x (core clocks near 1,100 MHz; a stretched core clock is not
-       simulated)
+     - reset_x (sub-case F5 c, core clocks from 850 to 1,100 MHz)
    * - R11
      - The top's exchange logic reset as soon as the pipelined ``xrst_n``
        arrived, while each port closed only after its handshake. In that
@@ -173,17 +175,17 @@ column and is marked open.
        ``sb_xreset``, drives the partitions' ``xrst_n`` from it, and resets
        its own exchange logic only from the request and all four
        acknowledgements together.
-     - reset_x (a 40-cycle pulse; a pulse of one ``xclk`` cycle is not
-       simulated)
+     - reset_x (a 40-cycle pulse, and a pulse of one ``xclk`` cycle in
+       sub-case F5 a)
    * - R12
      - Done marks reset to start row - 1. A row 64 or more ahead of that
        mark gives a non-negative signed7 difference, so after a reset such
        a row looked written before any write.
      - high
-     - A valid bit per mark, cleared by the exchange reset and by the
-       writer's core reset, and set by the first completion word or
-       restore of its kind. The walker holds a word while its kind's bit is
-       clear.
+     - A valid bit per mark, cleared by the writer's core reset and set by
+       the first completion word of its kind. The walker holds a word while
+       its kind's bit is clear. An exchange reset keeps applied marks
+       (F1).
      - hold (the start row after a core reset; no run reads a row 64 ahead)
    * - R13
      - The partition's core-side inputs had a minimum input delay of
@@ -219,3 +221,125 @@ column and is marked open.
      - M7 pairs every 3.6 µm at the widest allowed width and M6 straps
        widened to the same width.
      - top sign-off, run r09
+   * - F1
+     - Core 0's completion word of row 40 is accepted, and ``xrst_n`` comes
+       before its SRAM write. The core side replayed row 40 as the last
+       accepted mark, so core 1's reissued read of row 40 issued at once
+       and returned the slot's older contents as valid data.
+     - high
+     - Applied marks describe the SRAM contents and are kept through an
+       exchange reset; pending marks are dropped with their held writes.
+       Nothing is replayed. The core learns of the reset by ``rd_restart``
+       and writes again every row after the marks that MARKS_k shows.
+     - hold (sub-case F1), reset_x
+   * - F2
+     - The message model stopped on purpose at an exchange reset, because
+       its cores did not reissue rectangles, and its run without one was
+       cut at its time limit with no verdict.
+     - medium
+     - Both models follow the specified core rules, and the message model
+       is cut to two cores and one reset a run. Each run ends without an
+       error within two minutes. What the cut leaves out is listed in the
+       models' README and below (row O4).
+     - ``make model``
+   * - F3
+     - Core 1's wr FIFO is held by the scoreboard with a position word
+       behind the held data while its read side issues 130 rectangles. The
+       8-bit stamp wraps, the position is never released, and both
+       neighbors' writers wait for good.
+     - high
+     - The core side holds ``rq_ready`` low once 127 rectangles have been
+       accepted after a position word that is still in its wr FIFO.
+     - position (sub-case F3), ``sb_pipeline.m``
+   * - F4
+     - Every core is near row 70 when ``xrst_n`` pulses. Positions returned
+       to the start row with their valid bits set, so a writer's row 70
+       compared as allowed through the 7-bit wrap.
+     - high
+     - An exchange reset clears every position-valid bit. Each writer waits
+       until its enabled neighbors post again.
+     - scoreboard (sub-case F4), ``positions.m``
+   * - F5
+     - A one-cycle ``xrst_n`` (R11), a second request while the four
+       acknowledgements of the last are high, and the close handshake with
+       a stretched core clock (C6) rested on reasoning.
+     - medium
+     - None needed in the design. All three are simulated with traffic,
+       with core clocks of 850 to 1,100 MHz.
+     - reset_x (sub-cases F5 a to c)
+   * - F6
+     - Two partition mutants (walker lane mask, write controller stamp
+       write) were called equivalent on proofs run outside the repository.
+     - low
+     - A committed proof, run by ``make mutant-proof`` outside CI.
+     - ``make mutant-proof`` (see the README for its result)
+   * - F7
+     - This table said that every row had a fix, while the specification's
+       limitations and the models' open cases had none.
+     - low
+     - Faults without a fix in the design have rows O1 to O4, marked open.
+     - this table
+   * - F8
+     - The flow had no ECO stage, although the last violations belong in
+       one.
+     - medium
+     - ``6_eco`` on each level times the routed database on its extracted
+       wires at every corner and repairs setup, hold and limits, rerouting
+       the changed nets.
+     - runs r10 and r11
+   * - F9
+     - The top's VSS drop was 2.48% of its 2.5% share, because each
+       partition's current entered the top's grid at one node per M5 pin.
+     - medium
+     - The partition's M5 supply pins are cut at every M6 crossing of the
+       top, so the current enters at each via.
+     - top sign-off (IR), run r10
+   * - F10
+     - A position was released once the walker had issued the rectangles
+       before it. Core 1's words of row 9 are read but still in its FIFOs
+       when ``xrst_n`` comes; its position 10 already let core 0 write row
+       13 over them, so the reissued rectangle returns row 13 as row 9.
+     - high
+     - Positions are released against the count of rectangles whose
+       ``rd_last`` the core has taken, passed to the exchange side in Gray
+       code.
+     - position, reset_x, ``positions.m``
+   * - F11
+     - A core that offered a data word before an exchange reset had to keep
+       it offered, so the reopened port took it before the core could post
+       its position again. Two neighbors doing so wait on each other.
+     - high
+     - The readies rise one cycle after ``rd_restart``, and the core may
+       withdraw an offer once it sees ``rd_restart``.
+     - reset_x (the ``rd_restart`` monitor)
+   * - O1
+     - Recovery from an exchange reset rests on the core and on software.
+       A core that does not write the lost rows again leaves its
+       neighbors' reads waiting, and one that does not post again leaves
+       their writers waiting.
+     - medium
+     - Open. The exchange cannot rewrite data that it has lost; it marks
+       the reset (``rd_restart``) and shows what is written (MARKS_k).
+     - reset_x, hold, scoreboard
+   * - O2
+     - A core whose writes wait on the limit while a position word waits
+       behind them stops reading after 127 rectangles. If the neighbor's
+       write that would free it waits on this core's reads, both stop.
+     - low
+     - Open. The core duties exclude it (a core does not make its writes
+       wait on reads of its own).
+     - position (sub-case F3)
+   * - O3
+     - MARKS_k is read through the fabric, so a core's recovery waits for
+       software after every exchange reset.
+     - low
+     - Open. A core-side view of the marks would add 32 outputs a core.
+     - hold (sub-case F1)
+   * - O4
+     - The models leave out the drop of held writes with their pending
+       marks, a core reset and an exchange reset in one run with more than
+       one rectangle a core, and three cores in the message model.
+     - low
+     - Open. The bench covers the first; the others are beyond the
+       five-minute bound.
+     - ``make model``, reset_x

@@ -199,8 +199,9 @@ again, and its neighbors' writers wait for a position that it does not post.
 
 If ``xrst_n`` is asserted again while all four partitions still acknowledge
 the previous reset, the top resets for a single cycle, and the partitions see
-an ``xrst_n`` pulse that their core clocks can miss. That case rests on
-reasoning and has not been simulated (see Limitations in the specification).
+an ``xrst_n`` pulse that their core clocks can miss. No port is open then,
+so nothing is lost; the bench simulates the case with traffic (see
+Limitations in the specification).
 
 Recovery after an exchange reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -705,8 +705,8 @@ Outcomes where requests meet
      - The top takes the new request as acknowledged at once and resets for
        one cycle. The partitions see an ``xrst_n`` pulse that their core
        clocks can miss. No port is open then and the FIFOs are already
-       flushed, so nothing should be lost, but this case has not been
-       simulated.
+       flushed, so nothing is lost. Every port closes and reopens as after
+       any exchange reset, with one ``rd_restart`` pulse a core.
    * - ``frst_n`` alone
      - The registers return to their reset values and the exchange keeps
        running with the geometry last applied. An apply cut by the reset

@@ -988,8 +988,8 @@ The exchange is built with these known limits:
   acknowledge the previous one is taken as acknowledged at once. The top
   then resets for one cycle, and the partitions see an ``xrst_n`` pulse that
   their core clocks can miss. No port is open at that time and the FIFOs are
-  already flushed, so nothing should be lost, but this case rests on
-  reasoning and has not been simulated.
+  already flushed, so nothing is lost. The bench's ``reset_x`` run
+  simulates this case with traffic.
 
 Model-checking results
 ======================
