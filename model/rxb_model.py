@@ -245,7 +245,7 @@ class Scoreboard:
     def reset_exchange(self):
         self.positions = [self.start_row & ROW_MASK] * CORES
         self.columns = [0] * CORES
-        self.valid = [True] * CORES
+        self.valid = [False] * CORES
 
     def reset_core(self, core):
         self.positions[core] = self.start_row & ROW_MASK
@@ -303,9 +303,17 @@ def limit_allows(limit, row):
     return not limit.enabled or signed7(row - limit.row) <= 0
 
 
-def position_released(walker_done, stamp):
-    """A pending position word leaves once every earlier rectangle has been issued."""
-    return ((walker_done - stamp) & 0xFF) < 128
+def position_released(delivered, stamp):
+    """A pending position word leaves once every earlier rectangle has been delivered."""
+    return ((delivered - stamp) & 0xFF) < 128
+
+
+STAMP_SPAN = 127
+
+
+def request_ready_after(request_count, waiting_stamps):
+    """Whether another rectangle may be accepted while these position words wait in the wr FIFO."""
+    return all(((request_count - stamp) & 0xFF) < STAMP_SPAN for stamp in waiting_stamps)
 
 
 # Done marks

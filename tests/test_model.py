@@ -128,10 +128,26 @@ def test_slot_reuse_aliases_rows_four_apart():
 
 # Scoreboard
 
-def test_scoreboard_reset_limits_to_four_rows():
+def test_exchange_reset_holds_every_writer_until_its_neighbors_report():
     board = m.Scoreboard()
     for core in range(m.CORES):
+        assert not any(board.may_write(core, row) for row in range(128))
+    for core in range(m.CORES):
+        board.release(core, 0, 0)
+    for core in range(m.CORES):
         assert [board.may_write(core, row) for row in range(6)] == [True] * 4 + [False] * 2
+
+
+def test_exchange_reset_far_past_the_start_row_lets_no_writer_pass():
+    board = m.Scoreboard()
+    for core in range(m.CORES):
+        board.release(core, 70, 0)
+    board.reset_exchange()
+    for core in range(m.CORES):
+        assert not board.may_write(core, 70) and not board.may_write(core, 74)
+    board.release(0, 70, 0)
+    board.release(2, 70, 0)
+    assert board.may_write(1, 73) and not board.may_write(1, 74)
 
 
 def test_late_core_holds_writer_until_it_reports():
@@ -187,6 +203,7 @@ def test_rows_compare_across_the_wrap():
 
 def test_distance_and_column_errors():
     board = m.Scoreboard()
+    board.release(1, 0, 0)
     board.release(0, 60, 29)
     assert board.distance_error == [False] * 4 and board.column_error == [False] * 4
     board.release(0, 61, 30)
@@ -208,6 +225,19 @@ def test_position_release_waits_for_earlier_rectangles():
     assert not m.position_released(4, 5)
     assert m.position_released(2, 250)
     assert not m.position_released(250, 2)
+
+
+def test_stamp_span_stops_requests_before_the_compare_wraps():
+    assert m.request_ready_after(126, [0])
+    assert not m.request_ready_after(127, [0])
+    assert m.request_ready_after(3, [140])
+    assert not m.request_ready_after(11, [140])
+    for stamp in range(256):
+        count = stamp
+        while m.request_ready_after(count, [stamp]):
+            count = (count + 1) & 0xFF
+        assert m.position_released((stamp + (count - stamp) % 256) & 0xFF, stamp)
+        assert (count - stamp) % 256 == m.STAMP_SPAN
 
 
 # Done marks
