@@ -134,6 +134,9 @@ doc-pictures: doc-picture $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_port/f
 # The router's thread count is pinned because its results depend on it. The
 # sub-make is named through a variable so that make -n only prints the loop.
 SIGNOFF_NUM_CORES := 8
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
+# the figures; the file is then committed with the run's record.
+SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks handoff
 SIGNOFF_LOGS := $(PNR_BUILD)/signoff_steps
 SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_NUM_CORES)
@@ -143,7 +146,7 @@ signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  case $$step in \
-	    signoff-*) signoff run signoff/$${step#signoff-}.toml -j $(THREADS) ;; \
+	    signoff-*) signoff run signoff/$${step#signoff-}.toml -j $(THREADS) $(SIGNOFF_RECORD) ;; \
 	    *) $(SIGNOFF_MAKE) $$step ;; \
 	  esac > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
 	  status=$$?; tail -n 15 $(SIGNOFF_LOGS)/$$step.log; \

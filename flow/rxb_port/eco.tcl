@@ -2,11 +2,13 @@
 
 # repair margins, in ps
 # Ends under these margins on the extracted wires are repaired up to them.
-# They lie below the earlier stages' 15 ps, which cover the error of the
-# wire estimates: on the routed r08 layout the flow's extracted worst setup
-# and hold came within 0.6 ps of sign-off's. Each yields to an environment
-# variable of the same name.
-set margins {ECO_SETUP_MARGIN 5 ECO_HOLD_MARGIN 2}
+# Setup keeps 12 ps because the write port's inputs lose more in flat timing
+# than the partition's budget allows: the top's port buffer and wire took
+# 24 ps of the 20 ps that the 430 ps input budget leaves, and with 5 ps
+# here flat timing missed by 1.7 ps. Hold keeps 2 ps: on the routed r08
+# layout the flow's extracted worst hold came within 0.6 ps of sign-off's.
+# Each yields to an environment variable of the same name.
+set margins {ECO_SETUP_MARGIN 12 ECO_HOLD_MARGIN 2}
 foreach {name value} $margins {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
