@@ -2233,6 +2233,8 @@ module rxb_tb;
     wait_reads(0, 4000, "rows 0 to 3 of core 1");
     note("positions released in order");
     position_behind_held_data();
+    release_after_delivery();
+    stamp_limit_ring();
   endtask
 
   // Core 1's wr FIFO holds a data word past its limit and a position word behind it while its
@@ -2305,6 +2307,183 @@ module rxb_tb;
     push_request(1, make_rect(1, 24, 0, 1, 0, 31, 0));
     wait_reads(1, 1000, "row 24 of both neighbors");
     note("F3: rq_ready fell after 127 rectangles and both neighbors' writers went on after the release");
+  endtask
+
+  // Stamp limit and release at every wr FIFO entry
+
+  int ring_base [CORES];
+
+  // the side through which each core reads a neighbor that writes row 81 of the facing strip
+  function automatic int ring_side(int core);
+    return core == 0 ? 1 : 0;
+  endfunction
+
+  // wr FIFO entry of the next word, counted from the last core reset, which starts both pointers
+  // at entry 0
+  function automatic int ring_entry(int core);
+    return int'(writes_accepted[core] - longint'(ring_base[core])) % FIFO_DEPTH;
+  endfunction
+
+  function automatic int ring_wrap(int value);
+    return ((value % FIFO_DEPTH) + FIFO_DEPTH) % FIFO_DEPTH;
+  endfunction
+
+  // every core starts over from a core reset, posts row 80 and writes row 81 of each strip it has
+  task automatic ring_start(string what);
+    fork
+      assert_core_reset(0);
+      assert_core_reset(1);
+      assert_core_reset(2);
+      assert_core_reset(3);
+    join
+    for (int k = 0; k < CORES; k++) release_core_reset(k);
+    for (int k = 0; k < CORES; k++) begin
+      ring_base[k] = int'(writes_accepted[k]);
+      push_position(k, 80, k);
+    end
+    wait_all_writes(200, $sformatf("positions, %s", what));
+    wait_core(0, 40);
+    for (int k = 0; k < CORES; k++)
+      for (int strip = 0; strip < 2; strip++)
+        if (strip_present(k, strip)) push_kind(k, strip, 81, 1'b0);
+    wait_all_writes(800, $sformatf("row 81, %s", what));
+  endtask
+
+  // The held word can leave the wr FIFO for the partition's own registers, which moves the read
+  // pointer on. Count how many words a held row takes beyond the FIFO's 12.
+  task automatic ring_measure(output int absorbed [CORES]);
+    int start_words [CORES];
+    ring_start("held words");
+    for (int k = 0; k < CORES; k++) begin
+      start_words[k] = int'(writes_accepted[k]);
+      for (int word = 0; word < 3 * FIFO_DEPTH; word++) push_write(k, limit_strip(k), 84, word);
+    end
+    fork
+      expect_write_stall(0, 150, "row 84 with the neighbors at row 80");
+      expect_write_stall(1, 150, "row 84 with the neighbors at row 80");
+      expect_write_stall(2, 150, "row 84 with the neighbors at row 80");
+      expect_write_stall(3, 150, "row 84 with the neighbors at row 80");
+    join
+    for (int k = 0; k < CORES; k++) begin
+      absorbed[k] = int'(writes_accepted[k]) - start_words[k] - FIFO_DEPTH;
+      note($sformatf("core %0d holds %0d words of row 84, %0d of them past the wr FIFO", k,
+                     absorbed[k] + FIFO_DEPTH, absorbed[k]));
+      check(absorbed[k] >= 0 && absorbed[k] < FIFO_DEPTH,
+            $sformatf("core %0d holds %0d words past its limit, the wr FIFO holds %0d", k,
+                      absorbed[k] + FIFO_DEPTH, FIFO_DEPTH));
+      if (absorbed[k] < 0) absorbed[k] = 0;
+    end
+  endtask
+
+  // Each core writes a held word of row 84, a number of words behind it and then a position word
+  // into the given wr FIFO entry, and offers 130 one-word rectangles after it. rq_ready must fall
+  // after exactly 127. With a full FIFO the position word is the newest entry, just behind the
+  // read pointer.
+  task automatic ring_round(int entry, bit full, int absorbed [CORES]);
+    int fill [CORES];
+    int read_entry [CORES];
+    int gate [CORES];
+    longint base [CORES];
+    string what;
+    what = $sformatf("position word at wr FIFO entry %0d%s", entry, full ? " of a full FIFO" : "");
+    ring_start(what);
+
+    // words ahead, the held word, the words behind it, the position
+    for (int k = 0; k < CORES; k++) begin
+      int held_entry, ahead;
+      fill[k] = full ? FIFO_DEPTH - 2 + absorbed[k] : (3 * entry) % (FIFO_DEPTH - 1 + absorbed[k]);
+      held_entry = ring_wrap(entry - 1 - fill[k]);
+      read_entry[k] = ring_wrap(held_entry + (fill[k] + 1 < absorbed[k] ? fill[k] + 1 : absorbed[k]));
+      ahead = ring_wrap(held_entry - ring_entry(k));
+      for (int word = 0; word < ahead; word++) push_write(k, limit_strip(k), 81, word);
+      for (int word = 0; word <= fill[k]; word++) push_write(k, limit_strip(k), 84, word);
+      push_position(k, 80, entry + 1);
+      gate[k] = int'(positions_accepted[k]) + 1;
+      base[k] = requests_accepted[k];
+      for (int i = 0; i < 130; i++)
+        push_request_after(k, make_rect(ring_side(k), 81, 0, 0, i % 64, 0, 0), gate[k]);
+    end
+
+    // wait for the accepted rectangles to settle
+    begin
+      longint settled, total;
+      int rounds;
+      rounds = 0;
+      total = 0;
+      for (int k = 0; k < CORES; k++) total += requests_accepted[k];
+      do begin
+        settled = total;
+        wait_core(0, 150);
+        total = 0;
+        for (int k = 0; k < CORES; k++) total += requests_accepted[k];
+        rounds++;
+      end while (total != settled && rounds < 40);
+    end
+
+    for (int k = 0; k < CORES; k++) begin
+      string where;
+      where = $sformatf("%s, core %0d reads from entry %0d", what, k, read_entry[k]);
+      check(int'(positions_accepted[k]) >= gate[k], $sformatf("%s: position word not accepted", where));
+      check(requests_accepted[k] - base[k] == longint'(POSITION_SPAN),
+            $sformatf("%s: %0d rectangles accepted after the waiting position word, %0d allowed", where,
+                      requests_accepted[k] - base[k], POSITION_SPAN));
+      check(rq_valid[k] && !rq_ready[k], $sformatf("%s: rq_ready high with the position word waiting", where));
+      check(expect_queue[k].size() == 0, $sformatf("%s: the accepted rectangles are not all delivered", where));
+    end
+    note($sformatf("%s: rq_ready fell after %0d rectangles in every partition", what, POSITION_SPAN));
+  endtask
+
+  task automatic stamp_limit_ring();
+    int absorbed [CORES];
+    note("stamp limit with the position word at every wr FIFO entry");
+    ring_measure(absorbed);
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) ring_round(entry, entry % 2 == 0, absorbed);
+    ring_start("end of the stamp limit rounds");
+  endtask
+
+  // A position word must not reach the scoreboard before the rd_last of every rectangle requested
+  // ahead of it has been taken, and must reach it soon after. Sixteen steps of one rectangle each
+  // pass the delivered count through every residue modulo 8 in every partition.
+  task automatic release_after_delivery();
+    note("position release against the delivered count, one rectangle per step");
+    ring_start("release steps");
+    for (int step = 0; step < 16; step++) begin
+      int column;
+      column = 16 + step;
+
+      // a rectangle held at rd_ready, then the position
+      for (int k = 0; k < CORES; k++) begin
+        rd_policy[k] = 1;
+        push_request(k, make_rect(ring_side(k), 81, 0, 0, step, 0, 0));
+      end
+      for (int k = 0; k < CORES; k++) begin
+        longint start;
+        start = core_cycles[k];
+        while (request_queue[k].size() > 0 && core_cycles[k] - start < 200) @(posedge xclk);
+        check(request_queue[k].size() == 0, $sformatf("step %0d: core %0d did not take its rectangle", step, k));
+      end
+      for (int k = 0; k < CORES; k++) push_position(k, 80, column);
+      wait_all_writes(200, $sformatf("position of step %0d", step));
+      wait_core(0, 60);
+      snapshot(1'b0);
+      for (int k = 0; k < CORES; k++) begin
+        check(expect_queue[k].size() != 0, $sformatf("step %0d: core %0d took its word with rd_ready low", step, k));
+        check(!(snap_status[k][12] && snap_status[k][11:7] == 5'(column)),
+              $sformatf("step %0d: position out before the rd_last of rectangle %0d was taken: %s", step,
+                        step + 1, status_text(k)));
+      end
+
+      // take the word, then the position must follow
+      for (int k = 0; k < CORES; k++) rd_policy[k] = 0;
+      wait_all_reads(200, $sformatf("rectangle of step %0d", step));
+      wait_core(0, 40);
+      snapshot(1'b0);
+      for (int k = 0; k < CORES; k++)
+        check(snap_status[k][12] && status_row(k) == 80 && snap_status[k][11:7] == 5'(column),
+              $sformatf("step %0d: position not out 40 core cycles after the rd_last of rectangle %0d: %s", step,
+                        step + 1, status_text(k)));
+    end
+    note("every position went out after the rd_last of its rectangles and not before");
   endtask
 
   bit stream_stop = 1'b0;
@@ -3085,7 +3264,7 @@ module rxb_tb;
       "reset_core":  begin watchdog_ns = 30000.0; run_reset_core(); end
       "reset_fabric": begin watchdog_ns = 20000.0; run_reset_fabric(); end
       "scoreboard":  begin watchdog_ns = 80000.0; run_scoreboard(); end
-      "position":    begin watchdog_ns = 30000.0; run_position(); end
+      "position":    begin watchdog_ns = 80000.0; run_position(); end
       "banks":       begin watchdog_ns = 40000.0; run_banks(); end
       "hold":        begin watchdog_ns = 40000.0; run_hold(); end
       "align":       begin watchdog_ns = 20000.0; run_align(); end
