@@ -110,3 +110,23 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - 548.7 x 182.9 um, 2,582 um2 of cells
      - r09_top_grid_and_signoff.rst
+   * - r10
+     - both levels, changed RTL, ECO stage
+     - layout checks of the sign-off
+     - +11.3 partition, +27.3 top
+     - 0
+     - +4.3 partition, +5.4 top
+     - 0
+     - 0
+     - 4,049 um2 partition die, 548.7 x 182.9 um top
+     - r10_reset_recovery_and_closure.rst
+   * - r11
+     - both levels, release run from a clean checkout
+     - sign-off, own checks, hand-off views
+     - +13.0 partition, +33.2 top
+     - 0
+     - +4.3 partition, +7.5 top
+     - 0
+     - 0
+     - 4,049.2 um2 partition die, 100,355 um2 top
+     - r11_release_signoff.rst
