@@ -876,9 +876,13 @@ under its pad. Each SRAM is counted at 2 mW, so the 18 SRAMs draw 36 mW.
      - 0.544, 3.6
      - top straps, north to south, the widest width the kit allows
 
-Each partition's current reaches the top's grid through its four M5 supply
-pins, so the partition centres are the worst points of the top's drop
-(run r09). The SRAM model has a typical corner only, so every power and IR figure
+The sign-off's IR analysis of the top feeds a hardened block's current in at
+the middle of each of its pin shapes. The partition's M5 supply pins are
+therefore cut into 5.4 µm pieces, one for each M6 pair of the top, so that a
+partition's current enters the top's grid at every crossing. With one pin per
+strap the partition centres were the worst points of the top (2.48% on VSS,
+run r09); with the pieces the top's drop is about 1% and its worst points are
+its own cells (run r10). The SRAM model has a typical corner only, so every power and IR figure
 that includes it is an estimate. The 3% static drop of each rail is shared
 out between the levels because their drops add: 0.5% is allowed in a partition
 and 2.5% at the top.
@@ -1077,4 +1081,43 @@ of cells with scan flops, four partitions as full-height columns, three gaps
 of 148.32 µm for the bank groups, the west channel and the north, south and
 east strips, which together give a die of 548.694 × 182.898 µm, 100,356 µm²,
 exactly 3:1. That area is the goal for ``die_area_um2`` in the limits of the
-top.
+top, and the partition's die of 4,049.16 µm² the goal in its own.
+
+Changes after freeze
+--------------------
+
+The RTL changed after freeze for review rows F1, F3, F4, F10 and F11 (see
+the review table): done marks kept through an exchange reset, no replay,
+``rd_restart`` and MARKS_k, position-valid bits cleared by an exchange reset,
+positions released on delivery, the 127-rectangle stamp limit read from the
+wr FIFO's own entries, and readies that rise one cycle after ``rd_restart``.
+The partition keeps its frozen core of 21.816 × 175.77 µm, which its cells
+now fill to 58.4% at the floorplan (2,238.6 µm² with scan flops), and the
+outline is unchanged.
+
+The size as built, at ``FIFO_DEPTH`` 12, against the statement of work's
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Placed cells, routed (run r11)
+   * - ``rxb_port``
+     - 24,000
+     - 9,512
+     - 12,818
+   * - ``rxb_top`` alone
+     - 16,000
+     - 11,777
+     - 20,107
+   * - all levels (four partitions and the top)
+     - 112,000 placed
+     - 49,825
+     - 71,379
+
+The function is complete at this size, so the estimates are not a target to
+pad to. Placed counts include the clock trees, buffers and hold buffers, and
+leave out fill and tap cells.

@@ -11,81 +11,102 @@ levels: the port partition `rxb_port`, hardened four times, and the top
 `rxb_top` with 18 SRAMs in three bank groups, the bank arbiters, the scoreboard
 and the AHB-Lite registers.
 
-![Placed top: four partitions as full-height columns, three bank groups of upright SRAM pairs](doc/img/rxb_top_place.png)
+![Routed top: four partitions as full-height columns, three bank groups of upright SRAM pairs](doc/img/rxb_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review table of the
-plan is [doc/design_review.rst](doc/design_review.rst).
+are in [doc/interface.rst](doc/interface.rst), the review table is
+[doc/design_review.rst](doc/design_review.rst), and the chip team's notes,
+with the hand-off views, are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels are routed to GDS and pass the sign-off command whole: the
-partition with SIGNOFF PASS (run r08) and the top with SIGNOFF PASS (run
-r09), in both modes at SS and FF with the extracted parasitics. The
-project's own checks pass on the routed views of both levels. The RTL is
-frozen at commit a81fa0b (see RTL freeze in the specification). Figures
-below come from commit 883f881 unless a row names another; those that rest
-on the kit's typical-only SRAM views are estimates.
+Release 1.0. Both levels are routed to GDS and pass the sign-off command
+whole with SIGNOFF PASS, the partition with 26 checks passed and the top
+with 28, in both modes at SS and FF on the extracted parasitics. Every own
+check passes on the routed views. All figures below come from one
+`make signoff` run from a clean checkout of commit 9fd49e7 with an empty
+build folder and 8 router threads (run r11); figures that rest on the kit's
+typical-only SRAM views are estimates.
 
-| target (specification) | limit | measured | run | commit |
-|---|---|---|---|---|
-| write throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 | bench `workload`, r09 | 883f881 |
-| read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 | bench `workload`, r09 | 883f881 |
-| uncontended read latency | 22 core cycles | 12 | bench `latency`, r09 | 883f881 |
-| read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL, 155 reads) | own check, r09 | 883f881 |
-| setup, partition, SS | 0 ps | +11.1 (`wr_data[3]` to a position register) | sign-off r08 | d01bbfd |
-| hold, partition, SS and FF | 0 ps | +2.4 | sign-off r08 | d01bbfd |
-| setup, top, SS (estimate: SRAM views) | 0 ps | +25.7 (a scoreboard stall counter) | sign-off r09 | 883f881 |
-| hold, top, SS and FF (estimate: SRAM views) | 0 ps | +6.9 | sign-off r09 | 883f881 |
-| setup and hold, flat across both levels | 0 ps | func +4.8 / +2.3, shift +6,540 / +6.0 | own check, r09 | 883f881 |
-| partition utilization at start | 58% | 58.0% at the floorplan (2,223.9 um2 of cells with scan flops) | r08 | d01bbfd |
-| outline | 3:1 | 548.694 x 182.898 um, 100,356 um2 | r04 | 270f231 |
-| SLVT share per level | 28% | 0% at both levels | own check, r09 | 883f881 |
-| `xclk` skew / insertion, flat | 100 / 600 ps | 49.7 / 410.8 ps at SS, SRAMs 40.5 ps early | own check, r09 | 883f881 |
-| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 31.7 / 244.1 ps at SS | own check, r09 | 883f881 |
-| partition `cclk` tree insertion | 250 ps | 176 to 205 ps at SS | r08 | d01bbfd |
-| `fclk` skew / insertion | 80 / 350 ps | 12.8 / 187.2 ps at SS | own check, r09 | 883f881 |
-| hold buffers, partition / top | 8% / 10% of cell area | 6.88% / 8.41% | own check, r09 | 883f881 |
-| Gray-bus bit-to-bit skew, partition / flat | 420 ps | 55.3 / 76.1 ps | own check, r09 | 883f881 |
-| static IR drop, partition | 0.5% | 0.23% VDD, 0.25% VSS | sign-off r08 | d01bbfd |
-| static IR drop, top (estimate: 2 mW per SRAM) | 2.5% | 1.89% VDD, 2.48% VSS | sign-off r09 | 883f881 |
-| power on the workload, TT (estimate) | none | 5.81 mW partition, 129.4 mW top | sign-off r08, r09 | 883f881 |
-| scan shift through every chain | all chains | 4 chains of 4,783 flops; 19 chains of 22,507 flops flat | own check, r09 | 883f881 |
-| control outputs known after reset, four states | none unknown | 110 of 110, RTL and netlist | own check, r09 | 883f881 |
+| target (specification) | limit | measured |
+|---|---|---|
+| write throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 (bench `workload`) |
+| read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 (bench `workload`) |
+| uncontended read latency | 22 core cycles | 12 (bench `latency`) |
+| read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL, 147 reads; own check) |
+| setup, partition, SS | 0 ps | +13.0 |
+| hold, partition, SS and FF | 0 ps | +4.3 |
+| setup, top, SS (estimate: SRAM views) | 0 ps | +33.2 |
+| hold, top, SS and FF (estimate: SRAM views) | 0 ps | +7.5 |
+| setup and hold, flat across both levels | 0 ps | func +4.1 / +4.3 (own check) |
+| outline, top | 100,356 um2, 3:1 | 548.694 x 182.898 um, 100,355 um2 |
+| outline, partition | 4,050 um2 | 22.896 x 176.85 um, 4,049.2 um2, 58.4% filled at the floorplan |
+| SLVT share per level | 28% | 0% at both levels (own check) |
+| `xclk` skew / insertion, flat | 100 / 600 ps | 61.5 / 410.5 ps at SS, SRAMs 66.5 ps early (own check) |
+| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 27.9 / 258.9 ps at SS (own check) |
+| `fclk` skew / insertion | 80 / 350 ps | 8.5 / 213.4 ps at SS (own check) |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.36% / 6.24% (own check) |
+| Gray-bus bit-to-bit skew, partition / flat | 420 ps | 118.2 / 121.2 ps (own check) |
+| static IR drop, partition | 0.5% | 0.23% VDD, 0.18% VSS |
+| static IR drop, top (estimate: 2 mW per SRAM) | 2.5% | 0.95% VDD, 0.87% VSS |
+| power on the workload, TT (estimate) | none | 5.87 mW partition, 129.5 mW top |
+| scan shift through every chain | all chains | 4 chains of 4,750 flops; 19 chains of 22,631 flops flat (own check) |
+| control outputs known after reset, four states | none unknown | 110 of 110, RTL and netlist (own check) |
+| coverage of the top's RTL / the partition's | 90% | 100% lines, 99.57% branches / 100%, 100% |
+| mutants caught, partition / top | 85% all, 70% control | 29 of 30 and 19 of 20 / 100% and 100% |
 
-Cell counts against the specification's estimates (synthesis):
+Cell counts against the statement of work's estimates (sign-off report of
+run r11; placed counts include clock trees, buffers and hold buffers, and
+leave out fill and tap cells):
 
-| level | estimate | synthesized | difference |
+| level | estimate | synthesized | placed |
 |---|---|---|---|
-| `rxb_port` (FIFO depth 12) | 24,000 | 9,339 | 61% below |
-| `rxb_top` alone | 16,000 | 11,427 | 29% below |
-| all levels (four partitions and the top) | 112,000 placed | 48,783 synthesized | 56% below |
+| `rxb_port` (FIFO depth 12) | 24,000 | 9,512 | 12,818 |
+| `rxb_top` alone | 16,000 | 11,777 | 20,107 |
+| all levels (four partitions and the top) | 112,000 placed | 49,825 | 71,379 |
 
 `FIFO_DEPTH` is 12, the largest accepted value and the nearest to the
 estimate; the design was neither padded nor cut to meet a count.
 
 What stays open or weak:
 
-- The counts miss the estimates by the amounts above.
-- The partition's mutation check leaves two mutants alive (29 of 30 and 19
-  of 20 caught, above its bars). Both were shown to change no port once a
-  reset has run: the lane-mask mutant of the walker only alters a mask that
-  an offset error already forces to zero, and the stamp-write mutant of the
-  write controller only writes a queue entry that is not valid. The reasoning
-  was checked by a sequential equivalence proof and a k-induction proof run
-  outside the repository; no committed check repeats them.
-- The top's static drop on VSS, 2.48%, lies 0.02 points under its 2.5%
-  share. The partitions' current reaches the top's grid at one node on each
-  of their M5 supply pins, which makes the partition centres the worst points.
+- The counts miss the estimates by the amounts above (all levels 36% below
+  112,000 placed).
+- Two partition mutants survive the mutation check (29 of 30 and 19 of 20
+  caught, above the bars). `make mutant-proof`, outside CI, proves the
+  walker's lane-mask mutant equivalent after reset (PDR, 146 s). The
+  stamp-write mutant of the pending position queue is not proved: the proof
+  is undecided after 960 s, so the target fails, and reasoning says it is
+  not equivalent (with two positions waiting, the first would be released
+  only after the second one's rectangle). No bench check catches it yet.
+- Recovery from an exchange reset rests on the core and on software
+  (`rd_restart`, MARKS_k through the fabric); see rows O1 to O4 of the
+  review table for this and the models' open cases.
 - The top's DRC ran the kit's deck on 209 of the die's 1,045 windows, as the
   sign-off command samples them; the SRAMs are black boxes taken as their LEF
   pins. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only.
 - The read round trip is measured on the RTL; the Gray-bus skew and the
   clock figures are the own scripts' flat timing, not the sign-off command's.
-- The Murphi position model fails on purpose on an exchange reset that drops
-  accepted rectangles (see Model-checking results in the specification).
+- The release run's lock check had nothing to compare in a checkout outside
+  the project's work area, so it reads N/A there; CI compares it.
 - [signoff/pending](signoff/pending) is empty: no sign-off check and no own
-  check misses.
+  check misses. The failing `make mutant-proof` is outside the sign-off.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. It contains the RTL of both levels, the
+testbench and reference and protocol models, the constraints of both modes,
+the layout flow with its ECO stage, the sign-off configurations, the
+documents and the run records. `make signoff` rebuilds both levels from
+these files and writes the hand-off views (GDS, LEF, Liberty at SS, TT and
+FF, netlists with and without fill, SPEF, SDC of both modes) into
+`build/handoff/`. Its figures are the table above, from run r11 on commit
+9fd49e7; the release commit differs from it only in documents, run records,
+the pictures and the mutant proof, none of which `make signoff` reads.
+Against the sign-off of the previous layouts this release fixes the exchange
+reset's recovery (review rows F1, F4, F10, F11), the position stamp's wrap
+(F3) and the top's supply margin (F9), and adds the post-route ECO stage
+(F8). Its open items are listed above.
 
 ## Build and test
 
@@ -99,13 +120,20 @@ through placement with its legality, supply and constraint checks; the
 equivalence of the placed netlist with the RTL; the early sign-off of both
 levels; and the floorplan check with its bad cases.
 
-`make signoff` builds both levels to GDS with the hand-off views (LEF,
-Liberty per corner, netlist, SPEF, SDC), runs the whole sign-off of the
-partition and then of the top, and runs the own checks (`make own-checks`;
-`make own-checks-fails` shows each of them failing on a bad input). It takes
-about 90 minutes on 8 threads. Other targets: `make synth`, `make place`,
+`make signoff` builds both levels to GDS (synthesis, floorplan, placement,
+clock trees, global and detailed routing, the post-route ECO stage `6_eco`,
+fill and checks), runs the whole sign-off of the partition and then of the
+top, runs the own checks (`make own-checks`; `make own-checks-fails` shows
+each of them failing on a bad input) and writes the hand-off views
+(`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists with and
+without fill, SPEF per corner and SDC per mode in `build/handoff/<level>/`,
+listed in the integration notes). It took 1 h 11 min on 8 threads (run
+r11); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change
+that moves the figures. Other targets: `make synth`, `make place`,
 `make check-floorplan`, `make model` (the protocol models, outside CI),
-`make doc-picture` and `make doc-pictures`. The supply feed points in
+`make mutant-proof` and `make mutant-proof-fails` (the equivalence proof of
+the surviving mutants, outside CI), `make doc-picture` and
+`make doc-pictures`. The supply feed points in
 `signoff/rxb_top.toml` are written by `scripts/bumps.py` from the routed
 top.
 
