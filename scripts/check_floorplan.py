@@ -191,14 +191,16 @@ def check_utilization(check, design, macros, settings):
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[2] for r in rows), max(r[3] for r in rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
-    block_area = cell_area = tap_area = 0.0
-    for component in design["components"].values():
+    block_area = cell_area = tap_area = spare_area = 0.0
+    for name, component in design["components"].items():
         macro = macros[component["master"]]
         area = macro["size"][0] * macro["size"][1]
         if macro["class"].startswith("BLOCK"):
             block_area += area
         elif "WELLTAP" in macro["class"] or macro["class"].startswith("CORE SPACER"):
             tap_area += area
+        elif name.startswith("spare_"):
+            spare_area += area
         else:
             cell_area += area
     free_area = core_area - block_area
@@ -206,8 +208,42 @@ def check_utilization(check, design, macros, settings):
     limit = float(settings["CORE_UTILIZATION"]) + float(settings["UTILIZATION_ALLOWANCE"])
     check.result("utilization", utilization <= limit,
                  f"{utilization:.1f}% of {free_area:.1f} um2 free core ({cell_area:.1f} um2 cells, "
-                 f"{tap_area:.1f} um2 taps), limit {limit:.1f}%")
+                 f"{tap_area:.1f} um2 taps), limit {limit:.1f}%; spare cells counted apart, "
+                 f"{spare_area:.1f} um2 ({100 * spare_area / free_area:.1f}%)")
     return core
+
+
+def check_spares(check, design, macros, settings):
+    # every configured group holds a tie cell and logic, and nothing else
+    # carries the spare prefix
+    groups = [tcl_list(entry)[0] for entry in tcl_list(settings.get("SPARE_GROUPS", ""))]
+    if not groups:
+        check.result("spares", True, "no spare groups set for this level")
+        return
+    counts = {group: {"tie": 0, "logic": 0, "flop": 0} for group in groups}
+    strays = []
+    for name, component in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        group = next((g for g in groups if name.startswith(f"spare_{g}_")), None)
+        if group is None:
+            strays.append(name)
+            continue
+        master = component["master"]
+        if master.startswith("TIE"):
+            counts[group]["tie"] += 1
+        elif re.match(settings["SCAN_FLOP_PATTERN"], master):
+            counts[group]["flop"] += 1
+        else:
+            counts[group]["logic"] += 1
+    problems = [f"group {g} has no {kind}" for g in groups for kind in ("tie", "logic")
+                if counts[g][kind] == 0]
+    problems += [f"{name} belongs to no group" for name in strays[:3]]
+    total = sum(sum(c.values()) for c in counts.values())
+    flops = sum(c["flop"] for c in counts.values())
+    check.result("spares", not problems,
+                 "; ".join(problems) if problems else
+                 f"{len(groups)} groups, {total} cells of which {flops} scan flops")
 
 
 def check_macros(check, design, macros, settings):
@@ -526,6 +562,7 @@ def main():
     check_macros(check, design, macros, settings)
     check_keepouts(check, design, macros, settings, core)
     check_pins(check, design, settings)
+    check_spares(check, design, macros, settings)
     if "SCAN_CHAINS" in settings:
         check_scan(check, design, macros, settings)
     else:

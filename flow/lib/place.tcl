@@ -7,6 +7,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # spread the cells once to give the scan chains their order
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED)
+
+# add the spare cell groups where their units now lie, ahead of the chains
+# The groups stay fixed through the second placement, which would otherwise
+# pull them apart along their scan links.
+if {[info exists ::env(SPARE_GROUPS)]} {
+  source $::env(FLOW_DIR)/lib/spares.tcl
+}
 if {[info exists ::env(SCAN_CHAINS)]} {
   source $::env(FLOW_DIR)/scan/stitch.tcl
 }
@@ -28,6 +35,13 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# free the spare cells again for the later stages
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # join the supplies of the cells added since the floorplan
 global_connect

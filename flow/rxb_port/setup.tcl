@@ -84,12 +84,28 @@ set ::env(SCAN_INVERTER_CELL) INVx2_ASAP7_75t_L
 set ::env(SCAN_BUFFER_CELL) BUFx4_ASAP7_75t_L
 set ::env(SCAN_CLOCK_GATE_PATTERN) {^ICGx}
 set ::env(SCAN_ENABLE) scan_en
-set ::env(SCAN_ENABLE_FANOUT) 24
+# The enable changes only between shift and capture, and a BUFx4 drives 32
+# enable pins well within the slew limit; fewer buffers leave more of the
+# frozen core to the function.
+set ::env(SCAN_ENABLE_FANOUT) 32
 set ::env(SCAN_CHAINS) {{0 xclk} {1 xclk} {2 cclk} {3 cclk}}
 set ::env(SCAN_IN) scan_in
 set ::env(SCAN_OUT) scan_out
 set ::env(SCAN_ASYNC_INPUTS) {crst_n}
 set ::env(SCAN_STRIP_HEIGHT) 2.16
+
+# spare cells
+# One group for each unit, at the middle of the registers that the pattern
+# names, on the given clock only where a FIFO's two sides share the unit's
+# name. The core-side ports include their FIFOs' core sides.
+set ::env(SPARE_GROUPS) {
+  {write_control {^write_ctrl\.} {}}
+  {walker {^walker\.} {}}
+  {aligner {^aligner\.} {}}
+  {core_write {^(core_write|wr_fifo)\.} cclk}
+  {core_read {^(core_read|rd_fifo)\.} cclk}
+  {reset_control {^reset_ctrl\.} {}}
+}
 
 # placement
 set ::env(PLACE_DENSITY) 0.66

@@ -132,6 +132,22 @@ set ::env(SCAN_OUT) scan_out
 set ::env(SCAN_ASYNC_INPUTS) {xrst_n crst0_n crst1_n crst2_n crst3_n frst_n}
 set ::env(SCAN_STRIP_HEIGHT) 2.16
 
+# spare cells
+# One group beside each side's bank arbiters in every gap, and one at each
+# other unit, at the middle of the registers that the pattern names.
+set ::env(SPARE_GROUPS) {
+  {edge0_w {^g_edge\[0\]\.side_w\.g_bank} {}}
+  {edge0_e {^g_edge\[0\]\.side_e\.g_bank} {}}
+  {edge1_w {^g_edge\[1\]\.side_w\.g_bank} {}}
+  {edge1_e {^g_edge\[1\]\.side_e\.g_bank} {}}
+  {edge2_w {^g_edge\[2\]\.side_w\.g_bank} {}}
+  {edge2_e {^g_edge\[2\]\.side_e\.g_bank} {}}
+  {scoreboard {^scoreboard\.} {}}
+  {exchange_regs {^exchange_regs\.} {}}
+  {ahb_regs {^ahb_regs\.} {}}
+  {resets {^resets\.} {}}
+}
+
 # placement
 set ::env(PLACE_DENSITY) 0.60
 set ::env(PLACE_BUFFER_PORTS) 1

@@ -6,59 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_master [$db findMaster $::env(SCAN_FLOP_CELL)]
 set buffer_master [$db findMaster $::env(SCAN_BUFFER_CELL)]
 
-proc instance_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc only_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
-}
-
-# Follow a clock pin back through buffers and clock gates to its port
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net == "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] == "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [net_driver $net]
-    if {$driver == "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp $::env(SCAN_CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      set iterm [only_input $inst]
-      if {$iterm == "NULL"} {
-        return ""
-      }
-    }
-  }
-  return ""
-}
-
 # Follow a data pin back through buffers and inverters to a flop or a port
 proc data_source {iterm} {
   for {set depth 0} {$depth < 8} {incr depth} {
