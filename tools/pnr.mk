@@ -235,6 +235,7 @@ FLOORPLAN_BAD_CASES := \
 	rxb_port:floorplan_small:floorplan_pin_sides:pin_sides \
 	rxb_port:floorplan_small:floorplan_scan_chains:scan_chains \
 	rxb_port:floorplan_small:floorplan_utilization:utilization \
+	rxb_port:floorplan_spares:floorplan_good:spares \
 	rxb_top:floorplan_top_small:floorplan_macro_orientation:macro_orientation \
 	rxb_top:floorplan_top_small:floorplan_macro_pairs:macro_pairs \
 	rxb_top:floorplan_top_small:floorplan_outline:outline \
