@@ -126,6 +126,27 @@ doc-pictures: doc-picture $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_port/f
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
 	convert $(PNR_BUILD)/rxb_port/routed.png -rotate -90 -resize 1000x doc/img/rxb_port_routed.png
 
+# Pictures of both levels with their spare groups marked
+# Each level is drawn from its routed DEF where that is newer than the placed
+# one, else from the placed DEF. The marks are drawn by the GUI alone, so it
+# runs offscreen here. The partition stays upright, with a wide margin for
+# the group labels.
+spare_picture_stage = $(if $(shell test $(PNR_BUILD)/$(1)/final.def -nt $(PNR_BUILD)/$(1)/2_place.def && echo routed),final,2_place)
+
+.PHONY: doc-spare-pictures
+doc-spare-pictures:
+	rm -f $(PNR_BUILD)/rxb_top/spares.png $(PNR_BUILD)/rxb_port/spares.png
+	DESIGN_NAME=rxb_top RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/rxb_top STAGE=$(call spare_picture_stage,rxb_top) \
+	PICTURE_STRAPS=0 PICTURE_SPARES=1 PICTURE_MARGIN=4 PICTURE_RESOLUTION=0.5 \
+	PICTURE_FILE=$(CURDIR)/$(PNR_BUILD)/rxb_top/spares.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -exit flow/lib/picture.tcl
+	convert $(PNR_BUILD)/rxb_top/spares.png -resize 1000x doc/img/rxb_top_spares.png
+	DESIGN_NAME=rxb_port RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/rxb_port STAGE=$(call spare_picture_stage,rxb_port) \
+	PICTURE_STRAPS=0 PICTURE_SPARES=1 PICTURE_MARGIN=16 PICTURE_RESOLUTION=0.2 \
+	PICTURE_FILE=$(CURDIR)/$(PNR_BUILD)/rxb_port/spares.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -exit flow/lib/picture.tcl
+	convert $(PNR_BUILD)/rxb_port/spares.png -resize x1000 doc/img/rxb_port_spares.png
+
 # Sign-off of both levels
 # Builds the partition, then the top, to GDS, judges each level whole with
 # the sign-off command, one after the other, runs the own checks and writes

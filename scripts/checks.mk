@@ -260,4 +260,32 @@ mutant-proof-fails:
 	  echo "FAIL mutant-proof-fails: failed for another reason"; exit 1; fi; \
 	echo "ok: mutant_status_inverted caught"
 
+# Spare cells of both routed levels
+# The listing reads each routed DEF as it stands. A routed DEF older than
+# the placed one belongs to an earlier run, so that level fails.
+SPARE_LEVELS := rxb_port rxb_top
+
+.PHONY: spares spares-fails
+
+# List each level, then print the summaries
+spares:
+	@failed=""; for level in $(SPARE_LEVELS); do \
+	  def=$(PNR_BUILD)/$$level/final.def; listing=$(PNR_BUILD)/$$level/spares.txt; rm -f $$listing; \
+	  if [ $$def -ot $(PNR_BUILD)/$$level/2_place.def ]; then \
+	    echo "spares: $$def is missing or older than the placed DEF"; failed="$$failed $$level"; continue; fi; \
+	  if python3 scripts/spares.py list --level $$level --def $$def > $$listing.new; then \
+	    mv $$listing.new $$listing; grep "^group [^ ]*:\|^total " $$listing; \
+	  else failed="$$failed $$level"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spares: failed:$$failed"; exit 1; fi; \
+	echo "spares: listings in $(PNR_BUILD)/<level>/spares.txt"
+
+# Ask the partition for requests that no free spare meets: a flop on a clock
+# that it does not have, and more NAND2 than it holds
+spares-fails:
+	$(call expect_fail,spares_no_clock,python3 scripts/spares.py pick --level rxb_port \
+	  --def $(PNR_BUILD)/rxb_port/final.def --type SDFH --clock fclk --at 0 0,^spares: no free SDFH on clock fclk in rxb_port)
+	$(call expect_fail,spares_too_many,python3 scripts/spares.py pick --level rxb_port \
+	  --def $(PNR_BUILD)/rxb_port/final.def --type NAND2 --count 1000 --at 0 0,^spares: only [0-9]+ free NAND2 in rxb_port)
+
 endif

@@ -39,5 +39,58 @@ set image [stage_path $::env(STAGE) png]
 if {[info exists ::env(PICTURE_FILE)]} {
   set image $::env(PICTURE_FILE)
 }
-save_image -resolution $resolution $image
+
+# mark the spare groups, cells highlighted and a label beside each group
+# Highlights and labels exist only while the GUI runs (openroad -gui), and
+# there the picture needs its area given.
+set area {}
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+  gui::set_display_controls "Layers/*" visible false
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    }
+  }
+
+  # put the labels of neighbouring groups above and below by turns, to
+  # keep them apart
+  set index 0
+  foreach group $::env(SPARE_GROUPS) {
+    set name [lindex $group 0]
+    set right {}
+    set bottom {}
+    set top {}
+    foreach inst $spares {
+      if {![string match spare_${name}_* [$inst getName]]} {
+        continue
+      }
+      gui::highlight_inst [$inst getName] 0
+      set box [$inst getBBox]
+      lappend right [$box xMax]
+      lappend bottom [$box yMin]
+      lappend top [$box yMax]
+    }
+    if {$right eq ""} {
+      error "picture: no spare cells in group $name"
+    }
+    set x [expr {[tcl::mathfunc::max {*}$right] / double($dbu) + 0.5}]
+    if {$index % 2 == 0} {
+      gui::add_label $x [expr {[tcl::mathfunc::max {*}$top] / double($dbu)}] $name "bottom left" white
+    } else {
+      gui::add_label $x [expr {[tcl::mathfunc::min {*}$bottom] / double($dbu)}] $name "top left" white
+    }
+    incr index
+  }
+  set margin 0
+  if {[info exists ::env(PICTURE_MARGIN)]} {
+    set margin $::env(PICTURE_MARGIN)
+  }
+  set die [$block getDieArea]
+  set area [list -area [list [expr {[$die xMin] / double($dbu) - $margin}] [expr {[$die yMin] / double($dbu) - $margin}] \
+    [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + $margin}]]]
+}
+save_image {*}$area -resolution $resolution $image
 puts "picture in $image"
