@@ -84,7 +84,16 @@ module rxb_tb;
   logic [18:0] scan_in = '0;
   logic [18:0] scan_out;
 
-  assign hready = hreadyout;
+  // The bus returns the hreadyout of the subordinate that owns the data phase: this slave's, or
+  // that of another subordinate, which inserts the wait states asked of it at its address phase
+  bit          other_phase = 1'b0;
+  int          other_waits = 0;
+  int          other_wait_request = 0;
+
+  assign hready = other_phase ? other_waits == 0 : hreadyout;
+
+  // the scan inputs are free while scan_en is low
+  always @(posedge fclk) scan_in <= 19'($urandom);
 
   rxb_top dut (
     .xclk(xclk), .cclk0(cclk[0]), .cclk1(cclk[1]), .cclk2(cclk[2]), .cclk3(cclk[3]), .fclk(fclk),
@@ -187,7 +196,10 @@ module rxb_tb;
   longint write_blocked [CORES] = '{default: 0};
   longint read_idle [CORES] = '{default: 0};
 
+  // rd_ready: 0 takes every word, 1 none, 2 at random, 3 up to rd_budget words read in all
   int  rd_policy [CORES] = '{default: 0};
+  longint rd_budget [CORES] = '{default: 0};
+  real last_taken_time [CORES] = '{default: 0.0};
   bit  port_closed [CORES] = '{default: 1'b1};
   bit  core_paused [CORES] = '{default: 1'b0};
   bit  measure_latency = 1'b0;
@@ -601,6 +613,7 @@ module rxb_tb;
           end
           if (rd_last[k]) begin
             rects_delivered[k]++;
+            last_taken_time[k] = $realtime;
             if (outstanding[k].size() > 0) void'(outstanding[k].pop_front());
           end
         end
@@ -620,9 +633,11 @@ module rxb_tb;
         rq_valid[k] = request_queue[k].size() > 0 && !core_paused[k]
                       && positions_accepted[k] >= longint'(request_queue[k][0].gate);
         rq_rect[k] = rq_valid[k] ? request_queue[k][0].rect : 26'($urandom);
+        // rd_ready is random while no word is offered, which takes nothing
         case (rd_policy[k])
-          0: rd_ready[k] = 1'b1;
+          0: rd_ready[k] = rd_valid[k] || 1'($urandom);
           1: rd_ready[k] = 1'b0;
+          3: rd_ready[k] = reads_accepted[k] < rd_budget[k];
           default: rd_ready[k] = ($urandom % 4) != 0;
         endcase
       end
@@ -718,31 +733,94 @@ module rxb_tb;
   logic [31:0] bus_data;
   logic [31:0] bus_result;
 
+  // what the master drives in one bus cycle
+  typedef struct packed {
+    logic        select;
+    logic [1:0]  kind;
+    logic [7:0]  address;
+    logic        write;
+    logic [2:0]  size;
+    logic [31:0] data;
+  } bus_cycle_t;
+
+  // Now and then a transfer to the other subordinate goes first and stretches its data phase. A
+  // planned stretch drives the planned cycles while hready is low, else they are random.
+  bit          bus_stretch = 1'b1;
+  bus_cycle_t  stretch_plan [$];
+  longint      stretch_cycles = 0;
+  longint      stretch_selects = 0;
+
+  always @(posedge fclk) begin
+    if (hready) begin
+      other_phase <= !hsel;
+      other_waits <= !hsel && htrans[1] ? other_wait_request : 0;
+    end else begin
+      other_waits <= other_waits - 1;
+    end
+  end
+
+  function automatic bus_cycle_t random_cycle();
+    bus_cycle_t cycle;
+    cycle = 47'({$urandom, $urandom});
+    cycle.size = 3'($urandom % 3);
+    return cycle;
+  endfunction
+
+  function automatic void drive_cycle(bus_cycle_t cycle);
+    hsel = cycle.select;
+    htrans = cycle.kind;
+    haddr = cycle.address;
+    hwrite = cycle.write;
+    hsize = cycle.size;
+    hwdata = cycle.data;
+  endfunction
+
   initial forever begin
     wait (bus_go);
     @(posedge fclk);
     #(AHB_DELAY);
+
+    // a transfer to the other subordinate, which then holds hready low
+    if (stretch_plan.size() > 0 || (bus_stretch && $urandom % 3 == 0)) begin
+      bus_cycle_t other;
+      other = random_cycle();
+      other.select = 1'b0;
+      other.kind = {1'b1, 1'($urandom)};
+      other_wait_request = stretch_plan.size() > 0 ? stretch_plan.size() : 1 + $urandom % 4;
+      drive_cycle(other);
+      do @(posedge fclk); while (!hready);
+      #(AHB_DELAY);
+    end
+    while (!hready) begin
+      drive_cycle(stretch_plan.size() > 0 ? stretch_plan.pop_front() : random_cycle());
+      stretch_cycles++;
+      if (hsel && htrans[1]) stretch_selects++;
+      @(posedge fclk);
+      #(AHB_DELAY);
+    end
+
+    // NONSEQ or SEQ, which the slave takes alike
     hsel = 1'b1;
-    htrans = 2'b10;
+    htrans = {1'b1, 1'($urandom)};
     haddr = bus_address;
     hwrite = bus_write;
     hsize = bus_size;
-    do @(posedge fclk); while (!hreadyout);
+    hwdata = $urandom;
+    do @(posedge fclk); while (!hready);
     #(AHB_DELAY);
     if (bus_kind == BUS_APPLY_THEN_SIZE) begin
-      hwdata = 32'd1;
+      hwdata = {31'($urandom), 1'b1};
       haddr = GEOM_SIZE;
       hsize = 3'd2;
-      do @(posedge fclk); while (!hreadyout);
+      do @(posedge fclk); while (!hready);
       #(AHB_DELAY);
     end
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hsize = 3'd2;
-    haddr = 8'($urandom);
+
+    // the data phase, beside an IDLE or BUSY address phase for either subordinate
+    drive_cycle(random_cycle());
+    htrans[1] = 1'b0;
     hwdata = bus_write ? bus_data : 32'($urandom);
-    do @(posedge fclk); while (!hreadyout);
+    do @(posedge fclk); while (!hready);
     bus_result = hrdata;
     if (hresp !== 1'b0) fail($sformatf("AHB %02h size %0d: hresp %0b", bus_address, bus_size, hresp));
     bus_go = 1'b0;
@@ -760,9 +838,10 @@ module rxb_tb;
     read_data = bus_result;
   endtask
 
+  // a word transfer, of any size from a word up, which the slave takes as a word
   task automatic ahb_cycle(logic [7:0] address, bit write, logic [31:0] write_data,
                            output logic [31:0] read_data);
-    bus_run(BUS_SINGLE, address, write, 3'd2, write_data, read_data);
+    bus_run(BUS_SINGLE, address, write, 3'(2 + $urandom % 6), write_data, read_data);
   endtask
 
   task automatic ahb_transfer(logic [7:0] address, bit write, logic [31:0] write_data,
@@ -797,11 +876,143 @@ module rxb_tb;
                      value, mask));
   endtask
 
+  // Register model
+
+  // The model follows the bus as the slave sees it. A transfer starts only on an address phase
+  // with hsel, hready and htrans[1] high, and a write takes hwdata in the data phase after it.
+  // Once APPLY or SNAP has started, its busy bit may read either value until it reads 0.
+  localparam int HANDSHAKE_IDLE = 0;
+  localparam int HANDSHAKE_OPEN = 1;
+
+  // fabric cycles after the start of an apply in which a geometry write is surely ignored: the
+  // acknowledge needs two fclk edges to return through its synchronizer
+  localparam int APPLY_SURE_BUSY = 2;
+
+  logic [31:0] model_size = 32'h0000_1E44;
+  logic [31:0] model_start = 32'h0000_0F00;
+  bit          model_size_known = 1'b1;
+  bit          model_start_known = 1'b1;
+  int          apply_state = HANDSHAKE_IDLE;
+  int          snap_state = HANDSHAKE_IDLE;
+  longint      apply_start = -100;
+  longint      fclk_cycles = 0;
+  bit          model_phase = 1'b0;
+  bit          model_write;
+  logic [7:0]  model_address;
+  logic [3:0]  model_lanes;
+  logic [1:0]  model_reset = 2'b00;
+  longint      ahb_transfers = 0;
+
+  function automatic logic [3:0] byte_lanes(logic [2:0] size, logic [7:0] address);
+    case (size)
+      3'd0: return 4'b0001 << address[1:0];
+      3'd1: return address[1] ? 4'b1100 : 4'b0011;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] merge_lanes(logic [31:0] value, logic [31:0] fields, logic [31:0] mask);
+    return ((value & ~mask) | (hwdata & mask)) & fields;
+  endfunction
+
+  // the state of a handshake after a read of its busy bit
+  function automatic int model_busy(string name, int state);
+    if (hrdata[31:1] !== '0) fail($sformatf("AHB: %s reads %08h", name, hrdata));
+    if (state == HANDSHAKE_IDLE && hrdata[0] !== 1'b0)
+      fail($sformatf("AHB: %s reads busy with no write of 1 in a data phase since it last read 0", name));
+    return hrdata[0] === 1'b0 ? HANDSHAKE_IDLE : state;
+  endfunction
+
+  function automatic void model_data_phase();
+    logic [7:0] word;
+    logic [31:0] mask;
+    word = {model_address[7:2], 2'b00};
+    mask = {{8{model_lanes[3]}}, {8{model_lanes[2]}}, {8{model_lanes[1]}}, {8{model_lanes[0]}}};
+    if (model_write) begin
+      case (word)
+        GEOM_SIZE, GEOM_START: begin
+          // the field lanes all written make a register known again
+          if (apply_state == HANDSHAKE_IDLE) begin
+            if (word == GEOM_SIZE) begin
+              model_size = merge_lanes(model_size, 32'h0000_3FFF, mask);
+              model_size_known = model_size_known || (32'h0000_3FFF & ~mask) == '0;
+            end else begin
+              model_start = merge_lanes(model_start, 32'h0000_0F7F, mask);
+              model_start_known = model_start_known || (32'h0000_0F7F & ~mask) == '0;
+            end
+          end else if (fclk_cycles - apply_start > longint'(APPLY_SURE_BUSY)) begin
+            if (word == GEOM_SIZE) model_size_known = 1'b0;
+            else model_start_known = 1'b0;
+          end
+        end
+        APPLY: begin
+          if (model_lanes[0] && hwdata[0] && apply_state == HANDSHAKE_IDLE) begin
+            apply_state = HANDSHAKE_OPEN;
+            apply_start = fclk_cycles;
+          end
+        end
+        SNAP: if (model_lanes[0] && hwdata[0]) snap_state = HANDSHAKE_OPEN;
+        default: ;
+      endcase
+    end else begin
+      case (word)
+        GEOM_SIZE: begin
+          if (model_size_known && hrdata !== model_size)
+            fail($sformatf("AHB: GEOM_SIZE reads %08h, the model holds %08h", hrdata, model_size));
+        end
+        GEOM_START: begin
+          if (model_start_known && hrdata !== model_start)
+            fail($sformatf("AHB: GEOM_START reads %08h, the model holds %08h", hrdata, model_start));
+        end
+        APPLY: apply_state = model_busy("APPLY", apply_state);
+        SNAP: snap_state = model_busy("SNAP", snap_state);
+        SHADOW: if ((hrdata & 32'hF080_C000) !== '0) fail($sformatf("AHB: SHADOW reads %08h", hrdata));
+        STATUS, STATUS + 8'h4, STATUS + 8'h8, STATUS + 8'hC: begin
+          if (hrdata[31:22] !== '0) fail($sformatf("AHB: STATUS at %02h reads %08h", word, hrdata));
+        end
+        STALL, STALL + 8'h4, STALL + 8'h8, STALL + 8'hC, MARKS, MARKS + 8'h4, MARKS + 8'h8, MARKS + 8'hC: ;
+        default: if (hrdata !== '0) fail($sformatf("AHB: unmapped %02h reads %08h", word, hrdata));
+      endcase
+    end
+  endfunction
+
+  always @(posedge fclk) begin
+    fclk_cycles++;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("AHB: hreadyout %0b hresp %0b, the slave must answer at once with OKAY", hreadyout, hresp));
+
+    // the reset of the 2-flop synchronizer; a handshake idle at the reset stays idle, since both of
+    // its levels restart low
+    if (!model_reset[1]) begin
+      model_size = 32'h0000_1E44;
+      model_start = 32'h0000_0F00;
+      model_size_known = 1'b1;
+      model_start_known = 1'b1;
+      model_phase = 1'b0;
+    end else begin
+      if (model_phase && hready) model_data_phase();
+      if (hready) begin
+        model_phase = hsel && htrans[1];
+        model_write = hwrite;
+        model_address = haddr;
+        model_lanes = byte_lanes(hsize, haddr);
+        if (model_phase) ahb_transfers++;
+      end
+    end
+    model_reset = {model_reset[0], frst_n};
+  end
+
   // wait for the busy bit of APPLY or SNAP, which must be set by the request; the caller holds the bus
   task automatic wait_busy(logic [7:0] address, string what);
     logic [31:0] data;
     int polls;
+    bit stretch;
+
+    // the first poll goes without wait states, to fall inside the shortest handshake
+    stretch = bus_stretch;
+    bus_stretch = 1'b0;
     ahb_cycle(address, 1'b0, '0, data);
+    bus_stretch = stretch;
     if (!data[0]) fail($sformatf("%s: busy not set after the request", what));
     polls = 0;
     while (data[0] && polls < 40) begin
@@ -822,9 +1033,9 @@ module rxb_tb;
   task automatic apply_geometry(int height, int width, int start_row, int enables);
     logic [31:0] unused;
     bus_take();
-    ahb_cycle(GEOM_SIZE, 1'b1, {18'd0, 6'(width), 8'(height)}, unused);
-    ahb_cycle(GEOM_START, 1'b1, {20'd0, 4'(enables), 1'b0, 7'(start_row)}, unused);
-    ahb_cycle(APPLY, 1'b1, 32'd1, unused);
+    ahb_cycle(GEOM_SIZE, 1'b1, {18'($urandom), 6'(width), 8'(height)}, unused);
+    ahb_cycle(GEOM_START, 1'b1, {20'($urandom), 4'(enables), 1'($urandom), 7'(start_row)}, unused);
+    ahb_cycle(APPLY, 1'b1, {31'($urandom), 1'b1}, unused);
     wait_busy(APPLY, "apply");
     bus_give();
     geometry_width = width;
@@ -836,11 +1047,8 @@ module rxb_tb;
   logic [31:0] snap_marks [CORES];
   real snap_time;
 
-  task automatic snapshot(bit clear);
-    logic [31:0] unused;
-    bus_take();
-    ahb_cycle(SNAP, 1'b1, clear ? 32'd3 : 32'd1, unused);
-    snap_time = $realtime;
+  // read a snapshot once it has been requested; the caller holds the bus
+  task automatic snapshot_collect();
     wait_busy(SNAP, "snapshot");
     ahb_cycle(SHADOW, 1'b0, '0, snap_shadow);
     for (int k = 0; k < core_count; k++) begin
@@ -848,6 +1056,14 @@ module rxb_tb;
       ahb_cycle(STALL + 8'(4 * k), 1'b0, '0, snap_stall[k]);
       ahb_cycle(MARKS + 8'(4 * k), 1'b0, '0, snap_marks[k]);
     end
+  endtask
+
+  task automatic snapshot(bit clear);
+    logic [31:0] unused;
+    bus_take();
+    ahb_cycle(SNAP, 1'b1, {30'($urandom), clear, 1'b1}, unused);
+    snap_time = $realtime;
+    snapshot_collect();
     bus_give();
   endtask
 
@@ -1839,13 +2055,13 @@ module rxb_tb;
     haddr = GEOM_START;
     hwrite = 1'b1;
     hsize = 3'd2;
-    do @(posedge fclk); while (!hreadyout);
+    do @(posedge fclk); while (!hready);
     #(AHB_DELAY);
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
     hwdata = 32'h0000_0A15;
-    do @(posedge fclk); while (!hreadyout);
+    do @(posedge fclk); while (!hready);
     bus_give();
     note("frst_n released, GEOM_START written in the first cycle");
     ahb_expect(GEOM_START, 32'h0F7F, 32'h0A15, "write in the first cycle after frst_n");
@@ -2234,6 +2450,7 @@ module rxb_tb;
     note("positions released in order");
     position_behind_held_data();
     release_after_delivery();
+    for (int k = 0; k < CORES; k++) two_pending_positions(k);
     stamp_limit_ring();
   endtask
 
@@ -2484,6 +2701,138 @@ module rxb_tb;
                         step + 1, status_text(k)));
     end
     note("every position went out after the rd_last of its rectangles and not before");
+  endtask
+
+  // Two waiting positions
+
+  // exchange cycles from the rd_last edge to the position in STATUS_k: the delivered count's Gray
+  // register changes at that edge and crosses a 2-flop synchronizer (2 to 3 cycles), the compare at
+  // the front of the pending queue drives the registered sb_pos_valid (1), and the scoreboard takes
+  // the position at the next edge (1)
+  localparam int RELEASE_CYCLES = 5;
+
+  task automatic wait_requests(int core, int limit_cycles, string what);
+    longint start;
+    start = core_cycles[core];
+    while (request_queue[core].size() > 0 && core_cycles[core] - start < longint'(limit_cycles)) @(posedge xclk);
+    if (request_queue[core].size() > 0)
+      fail($sformatf("core %0d: %s not accepted after %0d core cycles", core, what, limit_cycles));
+  endtask
+
+  // Take the rd_last word of the oldest undelivered rectangle at the last core edge that lies
+  // RELEASE_CYCLES - 2 exchange cycles or more before the data phase of a SNAP write, then read
+  // the snapshot. The request's 2-flop synchronizer and the load put the capture at the third
+  // exchange edge after that data phase, so more than RELEASE_CYCLES after the rd_last edge.
+  task automatic snapshot_after_rd_last(int core, string what);
+    int words;
+    longint start;
+    real data_phase, latest;
+
+    // every word of the rectangle but the last
+    words = 0;
+    while (words < expect_queue[core].size() && !expect_queue[core][words][128]) words++;
+    rd_budget[core] = reads_accepted[core] + longint'(words);
+    start = core_cycles[core];
+    while (!(reads_accepted[core] == rd_budget[core] && rd_valid[core] && rd_last[core])
+           && core_cycles[core] - start < 200) @(posedge cclk[core]);
+    if (!(rd_valid[core] && rd_last[core])) fail($sformatf("%s: no rd_last word waiting", what));
+
+    bus_take();
+    @(posedge fclk);
+    data_phase = $realtime + 2.0 * fclk_period;
+    latest = data_phase - real'(RELEASE_CYCLES - 2) * xclk_period;
+    fork
+      begin
+        do @(posedge cclk[core]); while ($realtime + 2.0 * core_period[core] <= latest);
+        rd_budget[core]++;
+      end
+      begin
+        #(AHB_DELAY);
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = SNAP;
+        hwrite = 1'b1;
+        hsize = 3'd2;
+        @(posedge fclk);
+        #(AHB_DELAY);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        hwdata = 32'd1;
+        @(posedge fclk);
+      end
+    join
+    snap_time = $realtime;
+    if (last_taken_time[core] > latest + 0.001 || last_taken_time[core] < latest - core_period[core] - 0.001)
+      fail($sformatf("%s: rd_last taken at %0.3f ns, wanted in the core cycle before %0.3f ns", what,
+                     last_taken_time[core], latest));
+    snapshot_collect();
+    bus_give();
+  endtask
+
+  // Two position words wait in the pending queue together, with rectangles accepted before,
+  // between and after them. Each must go out within RELEASE_CYCLES of the rd_last of the last
+  // rectangle accepted before it, and not earlier, whatever the rectangles behind it.
+  task automatic two_pending_positions(int core);
+    logic [25:0] rects [3];
+    int rows [2];
+    int columns [2];
+    int before_row, before_column, errors_before;
+    string what;
+    what = $sformatf("two waiting positions, core %0d", core);
+    errors_before = errors;
+    note(what);
+    rows = '{82, 83};
+    columns = '{8 + core, 12 + core};
+    rects[0] = make_rect(ring_side(core), 81, 0, 0, 0, 3, 0);
+    rects[1] = make_rect(ring_side(core), 81, 0, 0, 8, 4, 1);
+    rects[2] = make_rect(ring_side(core), 81, 0, 1, 0, 2, 2);
+    before_row = last_position[core];
+    before_column = last_column[core];
+    rd_budget[core] = reads_accepted[core];
+    rd_policy[core] = 3;
+
+    // rectangle, position, rectangle, position, rectangle, each accepted before the next is offered
+    for (int i = 0; i < 3; i++) begin
+      push_request(core, rects[i]);
+      wait_requests(core, 100, $sformatf("%s: rectangle %0d", what, i + 1));
+      if (i < 2) begin
+        push_position(core, rows[i], columns[i]);
+        wait_writes(core, 100, $sformatf("%s: position of row %0d", what, rows[i]));
+      end
+    end
+    wait_core(core, 60);
+    snapshot(1'b0);
+    note(status_text(core));
+    check(status_row(core) == before_row && int'(snap_status[core][11:7]) == before_column,
+          $sformatf("%s: a position out with no rectangle delivered: %s", what, status_text(core)));
+
+    // the first position waits for the first rectangle alone
+    snapshot_after_rd_last(core, what);
+    note(status_text(core));
+    check(snap_status[core][12] && status_row(core) == rows[0] && int'(snap_status[core][11:7]) == columns[0],
+          $sformatf("%s: row %0d not in the scoreboard %0d exchange cycles after the rd_last of the rectangle accepted before it, with the rectangle behind it undelivered: %s",
+                    what, rows[0], RELEASE_CYCLES, status_text(core)));
+    wait_core(core, 100);
+    snapshot(1'b0);
+    if (status_row(core) == rows[1])
+      fail($sformatf("%s: row %0d out before the rd_last of the rectangle accepted ahead of it: %s", what, rows[1],
+                     status_text(core)));
+    else if (status_row(core) != rows[0] || int'(snap_status[core][11:7]) != columns[0])
+      fail($sformatf("%s: row %0d still not in the scoreboard 100 core cycles after the rd_last of the rectangle accepted before it: %s",
+                     what, rows[0], status_text(core)));
+
+    // the second one waits for the second rectangle, not for the third
+    snapshot_after_rd_last(core, what);
+    note(status_text(core));
+    check(snap_status[core][12] && status_row(core) == rows[1] && int'(snap_status[core][11:7]) == columns[1],
+          $sformatf("%s: row %0d not in the scoreboard %0d exchange cycles after the rd_last of the rectangle accepted before it, with the rectangle behind it undelivered: %s",
+                    what, rows[1], RELEASE_CYCLES, status_text(core)));
+    rd_policy[core] = 0;
+    wait_reads(core, 400, $sformatf("%s: the last rectangle", what));
+    if (errors == errors_before)
+      note($sformatf("%s: each went out within %0d exchange cycles of its own rectangles' rd_last", what,
+                     RELEASE_CYCLES));
   endtask
 
   bit stream_stop = 1'b0;
@@ -3208,6 +3557,57 @@ module rxb_tb;
       wait_writes(k, 100, $sformatf("position of core %0d", k));
     end
     note("status bits follow the FIFOs, the walker and the core reset");
+    registers_under_wait_states();
+  endtask
+
+  // While another subordinate holds hready low, the slave must ignore every cycle whatever hsel
+  // and htrans show, and then take its own transfer in the cycle in which hready is high
+  task automatic registers_under_wait_states();
+    logic [7:0] targets [4] = '{GEOM_SIZE, GEOM_START, APPLY, SNAP};
+    logic [31:0] value, size, start, shadow;
+    note("writes of ones to every register while another subordinate holds hready low");
+    clear_errors();
+    push_junk(1, 0, 1, 200);
+    wait_writes(1, 100, "a bad word of core 1");
+    wait_core(1, 60);
+    snapshot(1'b0);
+    shadow = snap_shadow;
+    check_error_flags("bad word before the wait states", '0, '0);
+
+    // geometry written but not applied, so that an apply would change SHADOW
+    size = 32'h0000_2B17;
+    start = 32'h0000_0536;
+    ahb_write(GEOM_SIZE, size);
+    ahb_write(GEOM_START, start);
+
+    // hsel 0 and 1 with each htrans on one register, then reads of APPLY and SNAP
+    foreach (targets[t]) begin
+      for (int i = 0; i < 8; i++) begin
+        bus_cycle_t cycle;
+        cycle = random_cycle();
+        cycle.select = 1'(i / 4);
+        cycle.kind = 2'(i % 4);
+        cycle.address = targets[t];
+        cycle.write = 1'b1;
+        cycle.data = '1;
+        stretch_plan.push_back(cycle);
+      end
+      ahb_read(APPLY, value);
+      check(value === 32'd0, $sformatf("APPLY reads %08h after writes of ones to %02h while hready was low", value,
+                                       targets[t]));
+      ahb_read(SNAP, value);
+      check(value === 32'd0, $sformatf("SNAP reads %08h after writes of ones to %02h while hready was low", value,
+                                       targets[t]));
+    end
+    ahb_expect(GEOM_SIZE, '1, size, "GEOM_SIZE after writes of ones while hready was low");
+    ahb_expect(GEOM_START, '1, start, "GEOM_START after writes of ones while hready was low");
+    snapshot(1'b0);
+    check(snap_shadow === shadow, $sformatf("SHADOW %08h after writes of 1 to APPLY while hready was low, %08h before",
+                                            snap_shadow, shadow));
+    check_error_flags("writes of 3 to SNAP while hready was low", '0, '0);
+    ahb_write(GEOM_SIZE, 32'h0000_1E44);
+    ahb_write(GEOM_START, 32'h0000_0F00);
+    note("every write while hready was low ignored");
   endtask
 
   // Main
@@ -3278,6 +3678,8 @@ module rxb_tb;
         fail($sformatf("core %0d: %0d words, %0d requests and %0d writes left at the end", k,
                        expect_queue[k].size(), request_queue[k].size(), write_queue[k].size()));
     end
+    note($sformatf("AHB: %0d transfers, %0d cycles with hready low, %0d of them with hsel and NONSEQ or SEQ",
+                   ahb_transfers, stretch_cycles, stretch_selects));
     $display("FIGURE cycles %0d", xclk_cycles);
     note($sformatf("%0d errors", errors));
     if (errors == 0) $display("BENCH PASS");
