@@ -452,7 +452,11 @@ Tie-offs
      - low when the fabric does not address the exchange
 
 The unused bank interfaces of partitions 0 and 3 and the partitions'
-neighbor inputs are tied inside the top and need nothing from you.
+neighbor inputs are tied inside the top and need nothing from you. So are
+the partitions' spare inputs (``sb_spare_in``), each bit by a tie cell of its
+own beside its pin. They and the spare outputs are reserved for a metal-only
+change and carry nothing in this release. The spare cells of both levels are
+listed by ``make spares`` (see Spare cells in the specification).
 
 Hand-off views
 ==============

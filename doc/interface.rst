@@ -375,6 +375,18 @@ reads edge k side ``e``.
      - 1, 1
      - static
      - a neighbor exists on that side, tied at the top
+   * - ``sb_spare_in``
+     - in
+     - 4
+     - ``xclk``
+     - reserved for a metal-only change, read by nothing; tied low at the
+       top by tie cells of each partition's own
+   * - ``sb_spare_out``
+     - out
+     - 2
+     - ``xclk``
+     - reserved for a metal-only change, driven low from a tie cell; left
+       open at the top
    * - ``scan_en``
      - in
      - 1
@@ -386,8 +398,8 @@ reads edge k side ``e``.
      - all
      - chains 0 and 1 on ``xclk``, 2 and 3 on ``cclk``
 
-Every ``wb_``, ``eb_`` and ``sb_`` output of the partition and every
-core-side output comes straight from a flop. The top drives the partition's
+Every ``wb_``, ``eb_`` and ``sb_`` output of the partition but
+``sb_spare_out``, and every core-side output, comes straight from a flop. The top drives the partition's
 inputs from flops. ``scan_out`` is tied low in the RTL and is driven by the
 chains once they are stitched. At the top, P0's ``wb_`` and P3's ``eb_``
 inputs are tied low, including their ready, marks and mark valid bits, and

@@ -30,6 +30,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL only declares the scan ports"
 
+# Spare ports, reserved for a metal-only change
+[[allow]]
+what = "unread_input"
+names = ["sb_spare_in"]
+reason = "spare inputs on the scoreboard band, read by nothing until a metal-only change connects them to spare cells"
+
+[[allow]]
+what = "constant_output"
+names = ["sb_spare_out"]
+reason = "spare outputs on the scoreboard band, driven low from a tie cell until a metal-only change drives them from spare cells"
+
 # Port budgets derived from the top's (see the partition SDC). Core-side
 # inputs get the top's budget and the strip buffer, counted from the cclk pin
 # so that the partition's tree lies inside their hold window. An entry's

@@ -74,6 +74,11 @@ module rxb_port
   output logic [3:0]   sb_status,
   input  logic         sb_nbr_west,
   input  logic         sb_nbr_east,
+  // Reserved for metal-only changes, read and driven by nothing yet
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]   sb_spare_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]   sb_spare_out,
 
   input  logic         scan_en,
   // Scan chains are stitched after synthesis.
@@ -362,6 +367,7 @@ module rxb_port
     sb_status <= {walker_busy, (rd_fifo_count == 5'd0), rq_fifo_empty, wr_fifo_empty};
   end
 
+  assign sb_spare_out = '0;
   assign scan_out = '0;
 
 endmodule

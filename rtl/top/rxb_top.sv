@@ -223,6 +223,8 @@ module rxb_top (
     .sb_status       (sb_status[0]),
     .sb_nbr_west     (1'b0),
     .sb_nbr_east     (1'b1),
+    .sb_spare_in     (4'b0000),
+    .sb_spare_out    (),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0])
@@ -289,6 +291,8 @@ module rxb_top (
     .sb_status       (sb_status[1]),
     .sb_nbr_west     (1'b1),
     .sb_nbr_east     (1'b1),
+    .sb_spare_in     (4'b0000),
+    .sb_spare_out    (),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:4]),
     .scan_out        (scan_out[7:4])
@@ -355,6 +359,8 @@ module rxb_top (
     .sb_status       (sb_status[2]),
     .sb_nbr_west     (1'b1),
     .sb_nbr_east     (1'b1),
+    .sb_spare_in     (4'b0000),
+    .sb_spare_out    (),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8])
@@ -421,6 +427,8 @@ module rxb_top (
     .sb_status       (sb_status[3]),
     .sb_nbr_west     (1'b1),
     .sb_nbr_east     (1'b0),
+    .sb_spare_in     (4'b0000),
+    .sb_spare_out    (),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12])
