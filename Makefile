@@ -149,16 +149,16 @@ doc-spare-pictures:
 
 # Sign-off of both levels
 # Builds the partition, then the top, to GDS, judges each level whole with
-# the sign-off command, one after the other, runs the own checks and writes
-# the hand-off views. Every step runs even after an earlier one failed, so
-# the summary lists them all.
+# the sign-off command, one after the other, runs the own checks, lists the
+# spare cells and writes the hand-off views. Every step runs even after an
+# earlier one failed, so the summary lists them all.
 # The router's thread count is pinned because its results depend on it. The
 # sub-make is named through a variable so that make -n only prints the loop.
 SIGNOFF_NUM_CORES := 8
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
 # the figures; the file is then committed with the run's record.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks handoff
+SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks spares handoff
 SIGNOFF_LOGS := $(PNR_BUILD)/signoff_steps
 SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_NUM_CORES)
 

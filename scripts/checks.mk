@@ -230,7 +230,7 @@ check-round-trip-fails:
 # Unbounded equivalence of the surviving partition mutants, outside CI
 MUTANT_PROOF_BUILD ?= build/mutant_proof
 MUTANT_PROOF_TIMEOUT ?= 900
-MUTANT_PROOF_CASES := mutant_lane_mask_offset mutant_stamp_entry
+MUTANT_PROOF_CASES := mutant_lane_mask_offset mutant_stamp_second
 
 .PHONY: mutant-proof mutant-proof-fails
 

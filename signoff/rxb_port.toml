@@ -30,6 +30,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL only declares the scan ports"
 
+# With two positions waiting, the first goes out once the rectangles before
+# it are delivered; a queue that keeps only the newest stamp holds it for the
+# second one's rectangles, which the bench's two-position case must see
+[[fault]]
+patch = "tests/cases/stamp_slot_zero.patch"
+fails = "bench"
+
 # Spare ports, reserved for a metal-only change
 [[allow]]
 what = "unread_input"
