@@ -228,37 +228,50 @@ check-round-trip-fails:
 	  --probe scripts/round_trip_probe.sv --out $(CHECK_BAD)/round_trip_slow_return,^FAIL round_trip_rtl xclk_cycles=)
 
 # Unbounded equivalence of the surviving partition mutants, outside CI
+# A case is a patch, and after a colon the module to prove it in where the
+# whole partition is too large for the proof: the stamp survivor was still
+# undecided after an hour there, and is proved in the write controller.
 MUTANT_PROOF_BUILD ?= build/mutant_proof
 MUTANT_PROOF_TIMEOUT ?= 900
-MUTANT_PROOF_CASES := mutant_lane_mask_offset mutant_stamp_second
+MUTANT_PROOF_CASES := mutant_lane_mask_offset mutant_stamp_second:rxb_write_ctrl
 
 .PHONY: mutant-proof mutant-proof-fails
 
 # Prove each survivor equivalent; anything else fails the target
 mutant-proof:
 	@status=0; for case in $(MUTANT_PROOF_CASES); do \
-	  echo "mutant proof: $$case"; \
-	  python3 scripts/mutant_proof.py --patch tests/cases/$$case.patch \
-	    --out $(MUTANT_PROOF_BUILD)/$$case --timeout $(MUTANT_PROOF_TIMEOUT) || status=1; \
+	  patch=$${case%%:*}; module=$${case#$$patch}; module=$${module#:}; \
+	  echo "mutant proof: $$patch$${module:+ in $$module}"; \
+	  python3 scripts/mutant_proof.py --patch tests/cases/$$patch.patch \
+	    $${module:+--module $$module --reset-steps 2} \
+	    --out $(MUTANT_PROOF_BUILD)/$$patch --timeout $(MUTANT_PROOF_TIMEOUT) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL mutant-proof: a survivor is not proved equivalent"; exit 1; fi; \
 	echo "ok: mutant-proof, every survivor proved equivalent"
 
-# Check that a mutant that changes an output ends in not equivalent
-# The bad input inverts one bit of the registered status, which every
-# step after the reset shows.
+# Check that a mutant that changes an output ends in not equivalent, in the
+# partition and in one module
+# The partition's bad input inverts one bit of the registered status, which
+# every step after the reset shows. The module's puts every position stamp
+# into slot 0, which holds the first of two waiting positions too long.
+MUTANT_PROOF_BAD := mutant_status_inverted stamp_slot_zero:rxb_write_ctrl
+
 mutant-proof-fails:
 	@mkdir -p $(MUTANT_PROOF_BUILD)
-	@echo "bad input: mutant_status_inverted"
-	@report=$(MUTANT_PROOF_BUILD)/mutant_status_inverted.txt; \
-	{ python3 scripts/mutant_proof.py --patch tests/cases/mutant_status_inverted.patch \
-	  --out $(MUTANT_PROOF_BUILD)/mutant_status_inverted --timeout $(MUTANT_PROOF_TIMEOUT); \
-	  echo $$? > $$report.status; } 2>&1 | tee $$report; \
-	status=$$(cat $$report.status); \
-	if [ $$status -ne 1 ]; then echo "FAIL mutant-proof-fails: exit $$status, not 1"; exit 1; fi; \
-	if ! tail -n 1 $$report | grep -q ": FAIL not equivalent,"; then \
-	  echo "FAIL mutant-proof-fails: failed for another reason"; exit 1; fi; \
-	echo "ok: mutant_status_inverted caught"
+	@for case in $(MUTANT_PROOF_BAD); do \
+	  patch=$${case%%:*}; module=$${case#$$patch}; module=$${module#:}; \
+	  echo "bad input: $$patch$${module:+ in $$module}"; \
+	  report=$(MUTANT_PROOF_BUILD)/$$patch.txt; \
+	  { python3 scripts/mutant_proof.py --patch tests/cases/$$patch.patch \
+	    $${module:+--module $$module --reset-steps 2} \
+	    --out $(MUTANT_PROOF_BUILD)/$$patch --timeout $(MUTANT_PROOF_TIMEOUT); \
+	    echo $$? > $$report.status; } 2>&1 | tee $$report; \
+	  status=$$(cat $$report.status); \
+	  if [ $$status -ne 1 ]; then echo "FAIL mutant-proof-fails: $$patch exit $$status, not 1"; exit 1; fi; \
+	  if ! tail -n 1 $$report | grep -q ": FAIL not equivalent,"; then \
+	    echo "FAIL mutant-proof-fails: $$patch failed for another reason"; exit 1; fi; \
+	  echo "ok: $$patch caught"; \
+	done
 
 # Spare cells of both routed levels
 # The listing reads each routed DEF as it stands. A routed DEF older than

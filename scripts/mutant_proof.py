@@ -23,6 +23,13 @@ and the miter flags any step where an output port differs. The proof thus
 covers every state that the reset leaves the original in, and any later
 reset, but not a state that only the mutant's reset could reach.
 
+With --module, the miter holds one module of the partition instead, whose
+clock is xclk and whose synchronous reset is the input exchange_reset. An
+output of that module that equals the original's for every input sequence
+after its reset leaves the partition's outputs equal too, since the module
+sees nothing but its inputs. The proof then covers every state that the
+module's own reset leaves it in, whatever the partition's other state.
+
 Exit status: 0 equivalent, 1 not equivalent, 2 undecided or failed.
 """
 
@@ -38,6 +45,10 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GATE_MODEL = "tb/cells/ICGx1_ASAP7_75t_L.v"
 GATE_CELL = "ICGx1_ASAP7_75t_L"
+
+# Clock inputs and reset inputs with their asserted level
+CLOCKS = ("xclk", "cclk")
+RESETS = {"xrst_n": 0, "crst_n": 0, "exchange_reset": 1}
 
 
 def say(text):
@@ -67,7 +78,7 @@ def copy_rtl(out, patch):
     return tree
 
 
-def build_copy(out, tree, name, design, timeout):
+def build_copy(out, tree, name, design, top, timeout):
     # Flatten one copy with its clock gates kept as cells
     files = [os.path.join(tree, f) for f in design["files"]]
     stub = os.path.join(out, "clock_gate_cell.v")
@@ -78,10 +89,10 @@ def build_copy(out, tree, name, design, timeout):
     script = os.path.join(out, f"{name}.ys")
     with open(script, "w") as handle:
         handle.write(f"read_verilog -lib {stub}\n")
-        handle.write(f"read_slang {' '.join(files)} --top {design['top']}\n")
-        handle.write(f"hierarchy -top {design['top']}\n")
+        handle.write(f"read_slang {' '.join(files)} --top {top}\n")
+        handle.write(f"hierarchy -top {top}\n")
         handle.write("proc\nflatten\nmemory -nomap\nmemory_map\nopt_clean\n")
-        handle.write(f"rename {design['top']} port_{name}\n")
+        handle.write(f"rename {top} port_{name}\n")
         handle.write(f"select port_{name}\nwrite_rtlil -selected {name}.il\nselect -clear\n")
         handle.write(f"write_json -selected {name}.json\n")
     run(["yosys", "-q", "-s", script], os.path.join(out, f"{name}.log"), timeout)
@@ -94,11 +105,13 @@ def write_wrapper(out, ports, reset_steps):
     # Write the miter top around both copies
     inputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "input"]
     outputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "output"]
-    forced = {"xclk", "cclk", "xrst_n", "crst_n"}
+    resets = [n for n, _ in inputs if n in RESETS]
+    if not resets:
+        raise RuntimeError("the design has no known reset input")
     lines = ["// Mutant miter", "", "module mutant_miter ("]
     decl = ["  input wire clock", "  input wire x_tick_free", "  input wire c_tick_free"]
     for n, w in inputs:
-        suffix = "_free" if n in ("xrst_n", "crst_n") else ""
+        suffix = "_free" if n in resets else ""
         decl.append(f"  input wire [{w - 1}:0] {n}{suffix}")
     decl.append("  output wire differ")
     lines.append(",\n".join(decl))
@@ -111,8 +124,11 @@ def write_wrapper(out, ports, reset_steps):
     lines.append("  (* keep *) wire window = in_reset;")
     lines.append("  (* keep *) wire x_tick = in_reset | x_tick_free;")
     lines.append("  (* keep *) wire c_tick = in_reset | c_tick_free;")
-    lines.append("  wire xrst_n = !in_reset & xrst_n_free;")
-    lines.append("  wire crst_n = !in_reset & crst_n_free;")
+    for n in resets:
+        if RESETS[n]:
+            lines.append(f"  wire {n} = in_reset | {n}_free;")
+        else:
+            lines.append(f"  wire {n} = !in_reset & {n}_free;")
     lines.append("  always @(posedge clock) begin")
     lines.append("    if (in_reset) step <= step + 6'd1;")
     lines.append("  end")
@@ -153,10 +169,13 @@ def transform(raw_path, out_path):
     cells = module["cells"]
     nets = module["netnames"]
     top_bit = {}
-    for name in ("clock", "xclk", "cclk", "x_tick", "c_tick", "first", "window"):
-        if name not in nets:
+    for name in ("clock", "x_tick", "c_tick", "first", "window") + CLOCKS:
+        if name in nets:
+            top_bit[name] = nets[name]["bits"][0]
+        elif name not in CLOCKS:
             raise RuntimeError(f"miter has no net {name}")
-        top_bit[name] = nets[name]["bits"][0]
+    if not any(clock in top_bit for clock in CLOCKS):
+        raise RuntimeError("miter has no clock input")
     next_bit = [max(b for n in nets.values() for b in n["bits"] if isinstance(b, int)) + 1]
 
     def fresh(count):
@@ -187,7 +206,8 @@ def transform(raw_path, out_path):
         return y[0]
 
     # Map each clock-gate output to its domain and enable
-    tick_of = {top_bit["xclk"]: top_bit["x_tick"], top_bit["cclk"]: top_bit["c_tick"]}
+    tick_of = {top_bit[clock]: top_bit[tick] for clock, tick in zip(CLOCKS, ("x_tick", "c_tick"))
+               if clock in top_bit}
     gated = {}
     for name in [n for n, c in cells.items() if c["type"] == GATE_CELL]:
         conns = cells.pop(name)["connections"]
@@ -374,10 +394,10 @@ def replay(out, inputs, outputs, frame, timeout):
     differ_at = next((k for k, values in enumerate(steps) if values.get("differ") == "1"), None)
     lines = []
     for k, values in enumerate(steps):
-        shown = [f"x_tick={values.get('x_tick')}", f"c_tick={values.get('c_tick')}",
-                 f"xrst_n={values.get('xrst_n')}", f"crst_n={values.get('crst_n')}"]
+        shown = [f"x_tick={values.get('x_tick')}", f"c_tick={values.get('c_tick')}"]
+        shown += [f"{name}={values.get(name)}" for name in RESETS if name in inputs]
         for name in inputs:
-            if name in ("xclk", "cclk", "xrst_n", "crst_n"):
+            if name in CLOCKS or name in RESETS:
                 continue
             value = to_int(values.get(name))
             if value:
@@ -400,6 +420,7 @@ def main():
     parser.add_argument("--design", default="designs/rxb_port.json")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--module", help="prove this module of the design instead of its top")
     parser.add_argument("--reset-steps", type=int, default=12)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -414,8 +435,9 @@ def main():
         say(f"{name}: applying {args.patch}")
         tree = copy_rtl(out, os.path.join(ROOT, args.patch))
         say(f"{name}: building the original and the mutant")
-        ports = build_copy(out, ROOT, "gold", design, args.timeout)
-        build_copy(out, tree, "gate", design, args.timeout)
+        top = args.module or design["top"]
+        ports = build_copy(out, ROOT, "gold", design, top, args.timeout)
+        build_copy(out, tree, "gate", design, top, args.timeout)
         outputs = write_wrapper(out, ports, args.reset_steps)
         inputs = [n for n, p in ports.items() if p["direction"] == "input"]
         say(f"{name}: building the miter over {len(outputs)} output ports")
