@@ -9,8 +9,10 @@ found before design work. Rows C1 to C6 were found later in the revised plan
 and changed its architecture. Rows R11 to R16 were found while the design
 was built and laid out. Rows F1 to F9 were found at RTL freeze by reading
 the specification, the runs and the constraints, and each was then run on
-the design; F10 and F11 were found while fixing them. Rows O1 to O4 are
-faults that stay open, with the reason in their Fix column.
+the design; F10 and F11 were found while fixing them. Rows G1 to G3 were
+found at release 1.0, and rows H1 to H5 in the plan for spare cells. Rows
+H2, H3 and O1 to O4 are faults that stay open, with the reason in their Fix
+column.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +314,93 @@ faults that stay open, with the reason in their Fix column.
      - The readies rise one cycle after ``rd_restart``, and the core may
        withdraw an offer once it sees ``rd_restart``.
      - reset_x (the ``rd_restart`` monitor)
+   * - G1
+     - The write controller's stamp-write mutant of the pending position
+       queue survived the mutation check, and its proof stayed undecided.
+       The proof had been given a different mutant (every stamp into slot
+       0), which the bench already catches; the survivor writes slot 1's
+       stamp whenever a position enters slot 0, which is never read, since
+       slot 1 is empty then.
+     - medium
+     - No design change. The survivor stays because it is equivalent: slot
+       1 only ever fills while slot 0 is full, so a stamp written into an
+       empty slot 1 is overwritten before it is read. ``make mutant-proof``
+       proves it in the write controller (4 s), where the whole partition
+       stayed undecided after 3,600 s. The bench now checks the stamp rule
+       with two positions waiting and rectangles before, between and after
+       them, each release against the cycle of the ``rd_last`` before it,
+       and the partition's sign-off plants the slot-0 variant as a fault
+       that the bench must catch.
+     - position (two waiting positions), partition sign-off (faults),
+       ``make mutant-proof``
+   * - G2
+     - The bench tied ``hready`` to the slave's own ``hreadyout``, so an
+       address phase under another subordinate's wait state never ran, and
+       a slave that took it would take a transfer twice or the wrong write
+       data.
+     - low
+     - No design change was needed. Every run now stretches data phases of
+       an imaginary second subordinate with random ``hsel``, ``htrans``,
+       ``haddr``, ``hwrite``, ``hsize`` and ``hwdata``, and a register model
+       checks every access. Other inputs that were held still (``hsize``
+       above a word, SEQ transfers, unused write data bits, ``rd_ready``
+       while no word is offered, ``scan_in``) now vary.
+     - every run, registers (writes under wait states); top coverage 100%
+       of branches
+   * - G3
+     - Release 1.0 had no spare cells, so any fix after tape-out needed new
+       base layers at both levels.
+     - medium
+     - Spare groups in both levels' base layers, one in each unit's region,
+       and spare ports on each partition (see Spare cells in the
+       specification).
+     - floorplan check (spares), ``make spares``, both levels' sign-off,
+       run r12
+   * - H1
+     - A spare flop with every input tied sits on no chain, so the floorplan
+       check and the scan shift report it, and a plain DFF fails the scan
+       swap check.
+     - high
+     - Spares are made after the first global placement and before the
+       stitching. Spare flops are SDFHx1 on their unit's clocks and join
+       their clock's chains; only their data pin is tied.
+     - floorplan check (scan chains), scan shift of both levels, run r12
+   * - H2
+     - ``make`` resynthesizes from ``rtl/``, and routed databases are not
+       committed. Once a change edits the RTL in place, the released layout
+       can no longer be rebuilt as the start of the frozen check, and a
+       change built in the same folder overwrites its start.
+     - high
+     - Open until the first metal-only change. The released RTL,
+       constraints and scripts stay as they are; a change is a patch in
+       ``eco/`` applied to a copy, with its own configuration and build
+       folder (Metal-only changes in the specification).
+     - the first change's frozen check from a clean checkout
+   * - H3
+     - The ECO stage repairs timing and places cells, and its input has no
+       fill, so every fill cell and repair would count as a base-layer
+       change in the frozen check.
+     - high
+     - Open until the first metal-only change. A metal-only script for each
+       level starts from the released final database with fill, and only
+       reconnects and reroutes.
+     - the first change's frozen check (base layers)
+   * - H4
+     - The partitions have no input from the registers, and a metal-only
+       change cannot add pins, so no change that software drives could
+       reach a walker or an aligner, nor differ between the four instances.
+     - medium
+     - Each partition has ``sb_spare_in`` (4) and ``sb_spare_out`` (2) on its
+       scoreboard band. At the top every spare input has a tie cell of its
+       own beside its pin.
+     - floorplan check (pin sides), both levels' sign-off (structure
+       lists the spare ports), run r12
+   * - H5
+     - The kit has no mux cell, so a group that names a 2:1 mux fails when
+       it is made.
+     - low
+     - An AO22 stands in for the mux.
+     - ``make spares`` (every group complete)
    * - O1
      - Recovery from an exchange reset rests on the core and on software.
        A core that does not write the lost rows again leaves its

@@ -927,6 +927,149 @@ Threshold voltages
 Flops and clock buffers are LVT, and logic is LVT or RVT. SLVT goes only where
 a path cannot close without it, and never on more than 28% of a level's cells.
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a functional fix
+after tape-out can be made in metal only. The spares stand in groups, each
+inside the placed region of the unit that it would serve, and each group can
+build a small function of up to four inputs and one register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 42 18
+
+   * - Level
+     - Group
+     - Placed among the registers of
+     - Spare flops
+   * - ``rxb_port``
+     - ``write_control``
+     - the write controller
+     - ``xclk``
+   * - ``rxb_port``
+     - ``walker``
+     - the rectangle walker
+     - ``xclk``
+   * - ``rxb_port``
+     - ``aligner``
+     - the aligner
+     - ``xclk``
+   * - ``rxb_port``
+     - ``core_write``
+     - the core-side write port and the wr FIFO's core side
+     - ``cclk``
+   * - ``rxb_port``
+     - ``core_read``
+     - the core-side read port and the rd FIFO's core side
+     - ``cclk``
+   * - ``rxb_port``
+     - ``reset_control``
+     - the reset control
+     - ``xclk``, ``cclk``
+   * - ``rxb_top``
+     - ``edge{e}_w``, ``edge{e}_e``
+     - the bank arbiters of side w or side e of edge e, in gap G{e}
+     - ``xclk``
+   * - ``rxb_top``
+     - ``scoreboard``
+     - the scoreboard
+     - ``xclk``
+   * - ``rxb_top``
+     - ``exchange_regs``
+     - the exchange-side registers
+     - ``xclk``
+   * - ``rxb_top``
+     - ``ahb_regs``
+     - the AHB-Lite registers, inside the fabric fence
+     - ``fclk``
+   * - ``rxb_top``
+     - ``resets``
+     - the reset block
+     - ``xclk``, ``fclk``
+
+Each group holds three NAND2x1, three NOR2x1, four INVx2, two AOI22x1, two
+OAI22x1, two AO22x1, one XOR2x1 and two BUFx2, all LVT, and one SDFHx1 for
+each clock of its unit's registers. The kit has no mux cell, so a 2:1 mux is
+an AO22 with an inverter on its select. Every logic input is tied low by one
+of the group's TIELOx1 cells, which serve at most 12 pins each, every spare
+flop's data pin by a tie cell of its own, and every logic output is open. A
+group is 25 cells (27 with two flops), and every spare instance is named
+``spare_`` followed by its group. The top has no register on a core clock,
+so none of its groups has a ``cclk`` flop; a change on a core clock belongs
+in a partition.
+
+The groups are built after the first global placement, when the units'
+regions are known, and before the scan chains are stitched. Each group's
+logic is centred on the median position of its unit's registers, found by
+name, and each spare flop on the median of the unit's registers on its
+clock, since a unit can span clocks that lie apart (the top's reset block
+has its fabric synchronizers in the fabric fence). The cells go on the free
+sites nearest those points. They stay fixed through
+the second, timing-driven placement, which would otherwise pull them apart
+along their scan links, and are free in every later step. A spare flop is
+connected to its clock port before the trees are built, so the tree builder
+balances it with the unit's registers, and the stitching puts it on its
+clock's chains like every other flop. A flop that a change uses is therefore
+already tested by scan, and no flop stays off a chain. No spare cell is
+dont_touch, since a dont_touch flop stops the tree builder. Only the tie
+nets are, because the repair would otherwise give every tied pin a tie cell
+of its own.
+
+Each partition also has spare ports on its west scoreboard band:
+``sb_spare_in`` (4 bits) and ``sb_spare_out`` (2 bits), with the budgets of
+the other ``sb_`` ports. Nothing inside reads the inputs yet, and the outputs
+are driven low from a tie cell. At the top, every spare input of every
+partition has a tie cell of its own beside its pin, apart from the
+exchange-register logic, so that a change can drive one partition's input
+from the registers without touching the other partitions. The outputs are
+left open at the top.
+
+The spares are counted apart from the function's cells, and the figures
+compared with the statement of work's estimates leave them out. The
+floorplan check also counts their area apart from the utilization.
+``make spares`` lists the free spares of both routed databases by group,
+type, clock and location, and ``scripts/spares.py pick`` finds the nearest
+free spare of a type to a point.
+
+Metal-only changes
+------------------
+
+A change may use the free spare cells and spare ports and the routing
+layers of its level (M2 to M5 in a partition, M2 to M7 at the top). It may
+not add, move or resize a cell, change a clock tree, the power grid, a pin or
+the outline. Pick spares from the group of the unit that the change touches,
+because a spare from another unit's region adds wire that the timing has not
+allowed for. A change whose timing cannot be met with the group's buffers,
+inverters and new wires is not a metal-only change.
+
+A change to the function that software drives reaches a partition through
+the top's registers. Build the new register bit from a spare flop of the
+``exchange_regs`` group, and replace the tie cell of the partition's
+``sb_spare_in`` bit by a wire from that flop. Inside the partition, the
+spare input reaches its unit through that unit's spare gates.
+
+A change is made as an ECO on the released layout:
+
+#. Leave the released RTL, constraints and scripts as they are, so that
+   ``make`` rebuilds the released layout, which is the change's start.
+#. Write the RTL and test changes as a patch in ``eco/``. Make applies it to
+   a copy of the repository and synthesizes the copy as the reference for
+   the equivalence check.
+#. A metal-only script for each level opens the released final database,
+   fill included, connects the spare cells and ports to the changed nets,
+   removes the wires of the touched nets and routes them again
+   incrementally. It repairs nothing, runs no detailed placement and adds no
+   fill, and it writes into a build folder of its own, so that it never
+   overwrites its start.
+#. Sign off the change with a configuration of its own, with the same limits
+   and its own targets. Its ``[frozen]`` table names the released final
+   database as the start and keeps the base layers, the placement, the clock
+   trees, the pins and the outline.
+
+Release 1.1 carries the spares but no change. The first metal-only change
+will show whether this procedure holds (review rows H2 and H3).
+
 Targets
 =======
 

@@ -130,3 +130,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - 4,049.2 um2 partition die, 100,355 um2 top
      - r11_release_signoff.rst
+   * - r12
+     - both levels with spare cells and spare ports
+     - sign-off (top: record only failed)
+     - +15.5 partition, +27.4 top
+     - 0
+     - +4.6 partition, +7.2 top
+     - 0
+     - 0
+     - 152 and 252 spare cells; 4,049.2 um2 partition die, 100,355 um2 top
+     - r12_spare_cells.rst
