@@ -1114,6 +1114,9 @@ FF, in both modes.
    * - throughput
      - 1,000 write words and 1,000 read words per 1,000 core cycles on the
        weakest port, with neighbors within three rows
+   * - spare cells
+     - about 1% of each level's placed cells, counted apart from the
+       function's cells
 
 Limitations
 ===========
@@ -1238,8 +1241,10 @@ The partition keeps its frozen core of 21.816 × 175.77 µm, which its cells
 now fill to 58.4% at the floorplan (2,238.6 µm² with scan flops), and the
 outline is unchanged.
 
-The size as built, at ``FIFO_DEPTH`` 12, against the statement of work's
-estimates:
+Release 1.1 added the spare ports ``sb_spare_in`` and ``sb_spare_out`` to the
+partition, which no logic reads or drives (see Spare cells), and no other
+RTL change. The size as built, at ``FIFO_DEPTH`` 12, against the statement
+of work's estimates, with the spare cells counted apart:
 
 .. list-table::
    :header-rows: 1
@@ -1247,20 +1252,25 @@ estimates:
    * - Level
      - Estimate
      - Synthesized cells
-     - Placed cells, routed (run r11)
+     - Placed function cells, routed (run r13)
+     - Placed spare cells
    * - ``rxb_port``
      - 24,000
-     - 9,512
-     - 12,818
+     - 9,516
+     - 12,803
+     - 152
    * - ``rxb_top`` alone
      - 16,000
-     - 11,777
-     - 20,107
+     - 11,774
+     - 20,603
+     - 252
    * - all levels (four partitions and the top)
      - 112,000 placed
-     - 49,825
-     - 71,379
+     - 49,838
+     - 71,815
+     - 860
 
 The function is complete at this size, so the estimates are not a target to
-pad to. Placed counts include the clock trees, buffers and hold buffers, and
-leave out fill and tap cells.
+pad to, and the spares are not counted toward them. Placed counts include
+the clock trees, buffers and hold buffers, and leave out fill and tap
+cells.

@@ -140,3 +140,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - 152 and 252 spare cells; 4,049.2 um2 partition die, 100,355 um2 top
      - r12_spare_cells.rst
+   * - r13
+     - both levels, release 1.1 run from a clean checkout
+     - sign-off, own checks, spare listing, hand-off views
+     - +15.5 partition, +27.4 top
+     - 0
+     - +4.6 partition, +7.2 top
+     - 0
+     - 0
+     - 4,049.2 um2 partition die, 100,355 um2 top; 152 and 252 spare cells
+     - r13_release_1_1_signoff.rst

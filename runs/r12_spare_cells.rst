@@ -109,5 +109,5 @@ than release 1.0, and the floorplan check first read 63.0% against its
 limit of 63.0% with the spares counted in. The check now counts the spare
 cells apart, as the cell counts do (15.5 µm², 0.4% of the free core), and
 the scan enable takes 32 pins a buffer instead of 24 (155 buffers instead of
-209), which left the function's cells at 62.98%. That margin is small: a
+209), which left the function's cells at 62.96%. That margin is small: a
 later change that adds logic to the partition must find room elsewhere.

@@ -1,11 +1,10 @@
 Sign-off excerpts
 =================
 
-The verdicts of the release run r11 (``make signoff`` from a clean
-checkout of commit 9fd49e7) for both levels, and a few items of each
-report, copied from the sign-off command's output and its report. The line
-of the lock check, which had nothing to compare outside the project's work
-area (see r11), is left out.
+The verdicts of the release run r13 (``make signoff`` from a clean
+checkout of commit 7e51390 beside the working checkout) for both levels, and
+a few items of each report, copied from the sign-off command's output and
+its report.
 
 Partition
 ---------
@@ -13,48 +12,52 @@ Partition
 .. code-block:: text
 
    signoff 1.6d: rxb_port (block, asap7); logs in build/signoff/rxb_port
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
    N/A   macros       the layout holds no macro
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 6 s
-   PASS  grid         7 of 7 items passed, 13 s
-   PASS  size         2 of 2 items passed, 16 s
-   PASS  structure    6 of 6 items passed, 17 s
-   PASS  design       14 of 14 items passed, 28 s
-   PASS  equiv        5 of 5 items passed, 31 s
-   PASS  parasitics   3 of 3 items passed, 42 s
-   PASS  electrical   13 of 13 items passed, 43 s
-   PASS  slack        30 of 30 items passed, 43 s
-   PASS  corners      11 of 11 items passed, 43 s
-   PASS  lvs          7 of 7 items passed, 46 s
-   PASS  crossings    6 of 6 items passed, 53 s
-   PASS  routing      5 of 5 items passed, 107 s
-   PASS  constrained  19 of 19 items passed, 181 s
-   PASS  clocks       16 of 16 items passed, 181 s
-   PASS  exceptions   3 of 3 items passed, 181 s
-   PASS  sdc          21 of 21 items passed, 182 s
-   PASS  rtl          5 of 5 items passed, 427 s
-   PASS  bench        16 of 16 items passed, 1015 s
-   PASS  coverage     3 of 3 items passed, 1134 s
-   PASS  gatesim      24 of 24 items passed, 1159 s
-   PASS  drc          3 of 3 items passed, 1171 s
-   PASS  power        4 of 4 items passed, 1182 s
-   PASS  ir           2 of 2 items passed, 1194 s
-   PASS  mutants      2 of 2 items passed, 1236 s
+   PASS  placement    4 of 4 items passed, 8 s
+   PASS  grid         7 of 7 items passed, 15 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    7 of 7 items passed, 19 s
+   PASS  design       14 of 14 items passed, 35 s
+   PASS  lvs          7 of 7 items passed, 55 s
+   PASS  parasitics   3 of 3 items passed, 56 s
+   PASS  electrical   13 of 13 items passed, 56 s
+   PASS  slack        30 of 30 items passed, 57 s
+   PASS  corners      11 of 11 items passed, 58 s
+   PASS  routing      5 of 5 items passed, 121 s
+   PASS  rtl          5 of 5 items passed, 131 s
+   PASS  clocks       16 of 16 items passed, 679 s
+   PASS  exceptions   3 of 3 items passed, 679 s
+   PASS  constrained  19 of 19 items passed, 679 s
+   PASS  sdc          21 of 21 items passed, 680 s
+   PASS  power        4 of 4 items passed, 1029 s
+   PASS  equiv        5 of 5 items passed, 1040 s
+   PASS  coverage     3 of 3 items passed, 1041 s
+   PASS  bench        16 of 16 items passed, 1066 s
+   PASS  crossings    6 of 6 items passed, 1358 s
+   PASS  ir           2 of 2 items passed, 1451 s
+   PASS  drc          3 of 3 items passed, 1484 s
+   PASS  gatesim      24 of 24 items passed, 1552 s
+   PASS  mutants      2 of 2 items passed, 1626 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
+   PASS  faults       1 of 1 items passed, 444 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS rxb_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
 
 .. code-block:: text
 
-   slack/setup/func/SS: 0.013044 ns (at least 0), wr_tag[2] to wr_fifo.g_entry[1].value[122]$_DFF_P_/D
-   slack/output_setup/func/SS: 0.034688 ns (at least 0), core_read.rd_data[48]$_DFF_P_/QN to rd_data[48]
-   slack/hold/func/SS: 0.021513 ns (at least 0), aligner.return_offset[2]$_DFF_P_/QN to aligner.return_mask[6]$_DFF_P_/SI
-   ir/drop/VDD: 0.23429 % (at most 0.5), 1.64 mV at clkbuf_leaf_2_cclk (10.638, 143.37)
-   ir/drop/VSS: 0.18271 % (at most 0.5), 1.28 mV at clkbuf_leaf_0__04778_ (3.672, 3.24)
+   slack/setup/func/SS: 0.015478 ns (at least 0), wr_tag[9] to wr_fifo.g_entry[0].value[129]$_DFF_P_/D
+   slack/output_setup/func/SS: 0.042006 ns (at least 0), core_read.rd_data[2]$_DFF_P_/QN to rd_data[2]
+   slack/hold/func/FF: 0.004648 ns (at least 0), walker.wb_rd_row[1]$_DFFE_PP_/QN to walker.wb_rd_row[0]$_DFFE_PP_/SI
+   ir/drop/VDD: 0.20114 % (at most 0.5), 1.41 mV at core_read.rd_data[25]$_DFF_P_ (5.103, 2.97)
+   ir/drop/VSS: 0.20429 % (at most 0.5), 1.43 mV at clkbuf_leaf_5_cclk (14.742, 76.14)
+   structure/unread_input: 0 unlisted unread inputs
+   structure/constant_output: 0 unlisted constant outputs
+   faults/stamp_slot_zero: caught by bench:run/test=position: BENCH FAIL, after: [4348.1 ns] position: ERROR core 1: rows 0 and 4 behind the position words: 0 requests and 4 words outstanding after 2000 core cycles; see build/signoff/rxb_port/faults/stamp_slot_zero/run/bench/run.test=position.log
    goals/die_area_um2: 4049.2 (at most 4050)
 
 Top
@@ -63,49 +66,51 @@ Top
 .. code-block:: text
 
    signoff 1.6d: rxb_top (block, asap7); logs in build/signoff/rxb_top
-   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 26 s
-   PASS  structure    7 of 7 items passed, 30 s
-   PASS  design       14 of 14 items passed, 44 s
-   PASS  equiv        6 of 6 items passed, 64 s
-   PASS  crossings    10 of 10 items passed, 77 s
-   PASS  placement    4 of 4 items passed, 82 s
-   PASS  parasitics   3 of 3 items passed, 128 s
-   PASS  electrical   13 of 13 items passed, 129 s
-   PASS  slack        36 of 36 items passed, 129 s
-   PASS  corners      11 of 11 items passed, 129 s
-   PASS  grid         7 of 7 items passed, 132 s
-   PASS  lvs          7 of 7 items passed, 300 s
-   PASS  rtl          6 of 6 items passed, 672 s
-   PASS  clocks       16 of 16 items passed, 827 s
-   PASS  exceptions   3 of 3 items passed, 827 s
-   PASS  constrained  19 of 19 items passed, 827 s
-   PASS  sdc          25 of 25 items passed, 830 s
-   PASS  macros       11 of 11 items passed, 990 s
-   PASS  power        8 of 8 items passed, 1124 s
-   PASS  routing      5 of 5 items passed, 1208 s
-   PASS  bench        20 of 20 items passed, 1220 s
-   PASS  coverage     3 of 3 items passed, 1224 s
-   PASS  gatesim      24 of 24 items passed, 1299 s
-   PASS  ir           2 of 2 items passed, 1566 s
-   PASS  mutants      2 of 2 items passed, 1674 s
-   PASS  drc          3 of 3 items passed, 1957 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  design       14 of 14 items passed, 47 s
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 79 s
+   PASS  parasitics   3 of 3 items passed, 89 s
+   PASS  electrical   13 of 13 items passed, 91 s
+   PASS  slack        36 of 36 items passed, 93 s
+   PASS  corners      11 of 11 items passed, 96 s
+   PASS  crossings    10 of 10 items passed, 97 s
+   PASS  rtl          6 of 6 items passed, 119 s
+   PASS  grid         7 of 7 items passed, 140 s
+   PASS  lvs          7 of 7 items passed, 331 s
+   PASS  clocks       16 of 16 items passed, 707 s
+   PASS  exceptions   3 of 3 items passed, 707 s
+   PASS  constrained  19 of 19 items passed, 707 s
+   PASS  sdc          25 of 25 items passed, 710 s
+   PASS  coverage     3 of 3 items passed, 1004 s
+   PASS  macros       11 of 11 items passed, 1133 s
+   PASS  power        8 of 8 items passed, 1157 s
+   PASS  bench        20 of 20 items passed, 1315 s
+   PASS  gatesim      24 of 24 items passed, 1752 s
+   PASS  routing      5 of 5 items passed, 1785 s
+   PASS  ir           2 of 2 items passed, 1967 s
+   PASS  mutants      2 of 2 items passed, 2222 s
+   PASS  drc          3 of 3 items passed, 2382 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        4 of 4 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS rxb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rxb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. code-block:: text
 
-   slack/setup/func/SS: 0.033223 ns (at least 0), wr2_tag[2] to partition2/wr_tag[2]
-   slack/output_setup/func/SS: 0.036835 ns (at least 0), partition0/rd_data[39] to rd0_data[39]
-   slack/hold/func/SS: 0.027408 ns (at least 0), g_edge[1].side_e.g_bank[2].arbiter.held_data[75]$_DFF_P_/QN to g_edge[1].side_e.g_bank[2].arbiter.held_data[78]$_DFF_P_/SI
-   ir/drop/VDD: 0.94814 % (at most 2.5), 6.64 mV at _15642_ (454.572, 52.11)
-   ir/drop/VSS: 0.87386 % (at most 2.5), 6.12 mV at _15642_ (454.572, 51.84)
+   slack/setup/func/SS: 0.027374 ns (at least 0), resets.exchange_rst_n$_DFF_P_/QN to exchange_regs.frame_height[6]$_DFFE_PP_/D
+   slack/output_setup/func/SS: 0.039324 ns (at least 0), partition0/rd_data[71] to rd0_data[71]
+   slack/hold/func/FF: 0.007224 ns (at least 0), resets.xrst_n_pipe[1]$_DFF_P_/QN to resets.xrst_sync.stage2$_DFF_P_/SI
+   ir/drop/VDD: 0.79714 % (at most 2.5), 5.58 mV at rebuffer1558 (273.186, 111.51)
+   ir/drop/VSS: 0.88114 % (at most 2.5), 6.17 mV at _15678_ (454.464, 51.84)
+   coverage/branches: 100 % (at least 90), 233 of 233 covered
    goals/bench_write_words_per_kcycle: 1000 (at least 1000)
    goals/bench_read_words_per_kcycle: 1000 (at least 1000)
    goals/bench_read_latency_core_cycles: 12 (at most 22)
-
+   goals/die_area_um2: 1.0036e+05 (at most 1.0036e+05)

@@ -20,65 +20,80 @@ with the hand-off views, are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0. Both levels are routed to GDS and pass the sign-off command
-whole with SIGNOFF PASS, the partition with 26 checks passed and the top
-with 28, in both modes at SS and FF on the extracted parasitics. Every own
-check passes on the routed views. All figures below come from one
-`make signoff` run from a clean checkout of commit 9fd49e7 with an empty
-build folder and 8 router threads (run r11); figures that rest on the kit's
-typical-only SRAM views are estimates.
+Release 1.1. Both levels are routed to GDS with spare cells in their base
+layers and pass the sign-off command whole with SIGNOFF PASS, the partition
+with 28 checks passed and the top with 29, in both modes at SS and FF on the
+extracted parasitics. Every own check passes on the routed views. All
+figures below come from one `make signoff` run from a clean checkout of
+commit 7e51390 beside the working checkout, with an empty build folder and
+8 router threads (run r13); figures that rest on the kit's typical-only SRAM
+views are estimates.
 
 | target (specification) | limit | measured |
 |---|---|---|
 | write throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 (bench `workload`) |
 | read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 (bench `workload`) |
 | uncontended read latency | 22 core cycles | 12 (bench `latency`) |
-| read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL, 147 reads; own check) |
-| setup, partition, SS | 0 ps | +13.0 |
-| hold, partition, SS and FF | 0 ps | +4.3 |
-| setup, top, SS (estimate: SRAM views) | 0 ps | +33.2 |
-| hold, top, SS and FF (estimate: SRAM views) | 0 ps | +7.5 |
-| setup and hold, flat across both levels | 0 ps | func +4.1 / +4.3 (own check) |
+| read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL, 145 reads; own check) |
+| setup, partition, SS | 0 ps | +15.5 |
+| hold, partition, SS and FF | 0 ps | +4.6 |
+| setup, top, SS (estimate: SRAM views) | 0 ps | +27.4 |
+| hold, top, SS and FF (estimate: SRAM views) | 0 ps | +7.2 |
+| setup and hold, flat across both levels | 0 ps | func +5.5 / +4.7 (own check) |
 | outline, top | 100,356 um2, 3:1 | 548.694 x 182.898 um, 100,355 um2 |
 | outline, partition | 4,050 um2 | 22.896 x 176.85 um, 4,049.2 um2, 58.4% filled at the floorplan |
 | SLVT share per level | 28% | 0% at both levels (own check) |
-| `xclk` skew / insertion, flat | 100 / 600 ps | 61.5 / 410.5 ps at SS, SRAMs 66.5 ps early (own check) |
-| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 27.9 / 258.9 ps at SS (own check) |
-| `fclk` skew / insertion | 80 / 350 ps | 8.5 / 213.4 ps at SS (own check) |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.36% / 6.24% (own check) |
-| Gray-bus bit-to-bit skew, partition / flat | 420 ps | 118.2 / 121.2 ps (own check) |
-| static IR drop, partition | 0.5% | 0.23% VDD, 0.18% VSS |
-| static IR drop, top (estimate: 2 mW per SRAM) | 2.5% | 0.95% VDD, 0.87% VSS |
-| power on the workload, TT (estimate) | none | 5.87 mW partition, 129.5 mW top |
-| scan shift through every chain | all chains | 4 chains of 4,750 flops; 19 chains of 22,631 flops flat (own check) |
+| `xclk` skew / insertion, flat | 100 / 600 ps | 41.9 / 414.4 ps at SS, SRAMs 54.1 ps early (own check) |
+| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 14.2 / 241.8 ps at SS (own check) |
+| `fclk` skew / insertion | 80 / 350 ps | 10.3 / 189.5 ps at SS (own check) |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.33% / 7.91% (own check) |
+| Gray-bus bit-to-bit skew, partition / flat | 420 ps | 98.3 / 117.8 ps (own check) |
+| static IR drop, partition | 0.5% | 0.20% VDD, 0.20% VSS |
+| static IR drop, top (estimate: 2 mW per SRAM) | 2.5% | 0.80% VDD, 0.88% VSS |
+| power on the workload, TT (estimate) | none | 5.90 mW partition, 129.3 mW top |
+| scan shift through every chain | all chains | 4 chains of 4,757 flops; 19 chains of 22,670 flops flat, spare flops included (own check) |
 | control outputs known after reset, four states | none unknown | 110 of 110, RTL and netlist (own check) |
-| coverage of the top's RTL / the partition's | 90% | 100% lines, 99.57% branches / 100%, 100% |
+| coverage of the top's RTL / the partition's | 90% | 100% lines, 100% branches / 100%, 100% |
 | mutants caught, partition / top | 85% all, 70% control | 29 of 30 and 19 of 20 / 100% and 100% |
+| spare cells, partition / top | about 1% of placed cells | 152 (1.2%) in 6 groups / 252 (1.2%) in 10 groups, all free (`make spares`) |
 
 Cell counts against the statement of work's estimates (sign-off report of
-run r11; placed counts include clock trees, buffers and hold buffers, and
-leave out fill and tap cells):
+run r13; placed counts include clock trees, buffers and hold buffers, and
+leave out fill and tap cells). The spare cells are counted apart and are not
+part of the figure compared with the estimates:
 
-| level | estimate | synthesized | placed |
-|---|---|---|---|
-| `rxb_port` (FIFO depth 12) | 24,000 | 9,512 | 12,818 |
-| `rxb_top` alone | 16,000 | 11,777 | 20,107 |
-| all levels (four partitions and the top) | 112,000 placed | 49,825 | 71,379 |
+| level | estimate | synthesized | placed, function | placed, spares |
+|---|---|---|---|---|
+| `rxb_port` (FIFO depth 12) | 24,000 | 9,516 | 12,803 | 152 |
+| `rxb_top` alone | 16,000 | 11,774 | 20,603 | 252 |
+| all levels (four partitions and the top) | 112,000 placed | 49,838 | 71,815 | 860 |
 
 `FIFO_DEPTH` is 12, the largest accepted value and the nearest to the
 estimate; the design was neither padded nor cut to meet a count.
 
+![Spare groups of the top, each a dot beside its unit's registers](doc/img/rxb_top_spares.png)
+
 What stays open or weak:
 
-- The counts miss the estimates by the amounts above (all levels 36% below
-  112,000 placed).
+- The counts miss the estimates by the amounts above (all levels 36%
+  below 112,000 placed).
 - Two partition mutants survive the mutation check (29 of 30 and 19 of 20
-  caught, above the bars). `make mutant-proof`, outside CI, proves the
-  walker's lane-mask mutant equivalent after reset (PDR, 146 s). The
-  stamp-write mutant of the pending position queue is not proved: the proof
-  is undecided after 960 s, so the target fails, and reasoning says it is
-  not equivalent (with two positions waiting, the first would be released
-  only after the second one's rectangle). No bench check catches it yet.
+  caught, above the bars), and both are proved equivalent after reset by
+  `make mutant-proof`, outside CI: the walker's lane-mask mutant in the
+  partition (114 s), and the stamp-write mutant, which writes slot 1's stamp
+  of the pending position queue while slot 1 is empty, in the write
+  controller (4 s). In release 1.0 the proof had been given a different
+  mutant (every stamp into slot 0); the bench catches that one, and the
+  partition's sign-off now plants it as a fault.
+- Metal-only changes are planned but none has been made, so review rows H2
+  and H3 (the rebuild of the released layout as the change's start, and a
+  frozen base-layer check on it) stay open until the first one.
+- The partition's function cells fill 62.96% of its frozen core after
+  placement against the floorplan check's 63%, with the spares counted apart
+  (0.4%). A change that adds logic there must make room first.
+- The top's hold buffers rose from 6.24% to 7.91% of its cell area (budget
+  10%), on the top's register data pins, as its trees came out differently
+  (run r12).
 - Recovery from an exchange reset rests on the core and on software
   (`rd_restart`, MARKS_k through the fabric); see rows O1 to O4 of the
   review table for this and the models' open cases.
@@ -87,26 +102,47 @@ What stays open or weak:
   pins. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only.
 - The read round trip is measured on the RTL; the Gray-bus skew and the
   clock figures are the own scripts' flat timing, not the sign-off command's.
-- The release run's lock check had nothing to compare in a checkout outside
-  the project's work area, so it reads N/A there; CI compares it.
 - [signoff/pending](signoff/pending) is empty: no sign-off check and no own
-  check misses. The failing `make mutant-proof` is outside the sign-off.
+  check misses.
 
-## Release 1.0
+## Release notes
 
-Release 1.0 is the tag `v1.0`. It contains the RTL of both levels, the
+### 1.1
+
+Release 1.1 is the tag `v1.1`; release 1.0 stays buildable from `v1.0`.
+Against 1.0 it adds spare cells and spare ports for metal-only changes and
+closes two gaps of the testbench:
+
+- Spare-cell groups in both levels' base layers, 6 in the partition and 10
+  at the top, each in the region of the unit it serves, made by
+  `flow/lib/spares.tcl` after the first global placement and stitched into
+  the scan chains (review rows G3, H1, H5). `make spares` lists them and
+  `scripts/spares.py pick` finds the nearest free one of a type.
+- Spare ports `sb_spare_in[3:0]` and `sb_spare_out[1:0]` on each partition,
+  tied per instance at the top (H4), listed in the partition's sign-off as
+  an unread input and a constant output.
+- The bench checks two waiting positions against the stamp rule (G1) and
+  runs every AHB-Lite access under another subordinate's wait states, with
+  a register model (G2). The top's branch coverage is now 233 of 233.
+  `make mutant-proof` proves the real stamp-write survivor equivalent in
+  the write controller, so both partition survivors are proved.
+- The specification's Spare cells section says where the groups and spare
+  ports are and how a metal-only change is made and signed off.
+
+Its figures are the table above, from run r13 on commit 7e51390; the
+release commit differs from it only in documents, run records, pictures and
+the mutant proof targets, none of which `make signoff` reads or runs. Its
+open items are listed above.
+
+### 1.0
+
+Release 1.0 is the tag `v1.0`. It holds the RTL of both levels, the
 testbench and reference and protocol models, the constraints of both modes,
 the layout flow with its ECO stage, the sign-off configurations, the
-documents and the run records. `make signoff` rebuilds both levels from
-these files and writes the hand-off views (GDS, LEF, Liberty at SS, TT and
-FF, netlists with and without fill, SPEF, SDC of both modes) into
-`build/handoff/`. Its figures are the table above, from run r11 on commit
-9fd49e7; the release commit differs from it only in documents, run records,
-the pictures and the mutant proof, none of which `make signoff` reads.
-Against the sign-off of the previous layouts this release fixes the exchange
-reset's recovery (review rows F1, F4, F10, F11), the position stamp's wrap
-(F3) and the top's supply margin (F9), and adds the post-route ECO stage
-(F8). Its open items are listed above.
+documents and the run records, and its figures came from run r11 on commit
+9fd49e7. Against the layouts before it, it fixed the exchange reset's
+recovery (review rows F1, F4, F10, F11), the position stamp's wrap (F3) and
+the top's supply margin (F9), and added the post-route ECO stage (F8).
 
 ## Build and test
 
@@ -124,16 +160,18 @@ levels; and the floorplan check with its bad cases.
 clock trees, global and detailed routing, the post-route ECO stage `6_eco`,
 fill and checks), runs the whole sign-off of the partition and then of the
 top, runs the own checks (`make own-checks`; `make own-checks-fails` shows
-each of them failing on a bad input) and writes the hand-off views
+each of them failing on a bad input), lists the spare cells of both levels
+(`make spares`, into `build/<level>/spares.txt`) and writes the hand-off views
 (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists with and
 without fill, SPEF per corner and SDC per mode in `build/handoff/<level>/`,
-listed in the integration notes). It took 1 h 11 min on 8 threads (run
-r11); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change
+listed in the integration notes). It took 1 h 35 min on 8 threads (run
+r13); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change
 that moves the figures. Other targets: `make synth`, `make place`,
 `make check-floorplan`, `make model` (the protocol models, outside CI),
 `make mutant-proof` and `make mutant-proof-fails` (the equivalence proof of
-the surviving mutants, outside CI), `make doc-picture` and
-`make doc-pictures`. The supply feed points in
+the surviving mutants, outside CI), `make spares-fails` (two requests that no
+free spare meets, refused), `make doc-picture`, `make doc-pictures` and
+`make doc-spare-pictures`. The supply feed points in
 `signoff/rxb_top.toml` are written by `scripts/bumps.py` from the routed
 top.
 
