@@ -22,6 +22,7 @@ help:
 	@echo "make own-checks   the project's own checks on the routed views of both levels"
 	@echo "make signoff      both levels to GDS, the sign-off of each, then the own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/<level>/"
+	@echo "make spares       list the spare cells of both routed levels (spares-fails: refused requests)"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 
 synth: build/rxb_port/synth.v build/rxb_top/synth.v

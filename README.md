@@ -130,9 +130,9 @@ closes two gaps of the testbench:
   ports are and how a metal-only change is made and signed off.
 
 Its figures are the table above, from run r13 on commit 7e51390; the
-release commit differs from it only in documents, run records, pictures and
-the mutant proof targets, none of which `make signoff` reads or runs. Its
-open items are listed above.
+release commit differs from it only in documents, run records, pictures,
+the mutant proof targets and the help text of `make help`, none of which
+`make signoff` runs. Its open items are listed above.
 
 ### 1.0
 
