@@ -6,6 +6,13 @@ export OMP_NUM_THREADS := $(THREADS)
 
 .DEFAULT_GOAL := help
 
+# The metal-only change of release 1.2 builds in a folder of its own
+ECO1_BUILD := build/eco1
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCH := eco/snap_errors.patch
+ECO1_FOLDERS := rtl tb model designs constraints
+ECO1_START_DIGEST := eco/rxb_top_1.1.sha256
+
 include tools/synth.mk
 -include tools/pnr.mk
 -include model/murphi/model.mk
@@ -77,6 +84,40 @@ build/rxb_port/2_place.check: build/rxb_port/2_place.odb flow/lib/check_placed.t
 	touch $@
 
 check-placed-rxb_port: build/rxb_port/2_place.check
+
+# Release 1.2: SNAP bit [2] as a metal-only change of the top
+# The change starts from release 1.1's final top, which make rebuilds from the
+# unchanged sources, and refuses a start whose DEF differs from the one that
+# the release run recorded. The patch in eco/ gives a copy of the sources with
+# the new RTL, bench and constraints, which is synthesized as the change's
+# reference and judged by signoff/rxb_top_eco1.toml.
+.PHONY: eco1-src eco1-start eco1-record-start
+
+eco1-src: $(ECO1_BUILD)/rxb_top.json
+
+$(ECO1_BUILD)/rxb_top.json: $(ECO1_PATCH) scripts/eco_copy.py FORCE
+	@mkdir -p $(ECO1_BUILD)
+	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --out $(ECO1_SRC) --design designs/rxb_top.json \
+	  --design-out $@ $(ECO1_FOLDERS)
+
+$(ECO1_SRC)/constraints/rxb_top.func.sdc $(ECO1_SRC)/constraints/rxb_top.shift.sdc: $(ECO1_BUILD)/rxb_top.json
+
+# check the start against the release's digest before every change
+eco1-start: $(ECO1_BUILD)/start.checked
+
+$(ECO1_BUILD)/start.checked: $(PNR_BUILD)/rxb_top/final.def $(ECO1_START_DIGEST)
+	@mkdir -p $(@D)
+	@recorded=$$(grep -v "^#" $(ECO1_START_DIGEST) | cut -c1-64); \
+	found=$$(sha256sum < $(PNR_BUILD)/rxb_top/final.def | cut -c1-64); \
+	if [ "$$recorded" != "$$found" ]; then \
+	  echo "eco1: FAIL the start $(PNR_BUILD)/rxb_top/final.def ($$found) is not release 1.1's ($$recorded)"; exit 1; fi; \
+	echo "eco1: start $(PNR_BUILD)/rxb_top/final.def is release 1.1's final top ($$found)"
+	@sha256sum $(PNR_BUILD)/rxb_top/final.def > $@
+
+# record the digest of the start from a release run's build
+eco1-record-start: $(PNR_BUILD)/rxb_top/final.def
+	{ echo "# SHA-256 of release 1.1's final top DEF, written by make eco1-record-start"; \
+	  sha256sum < $(PNR_BUILD)/rxb_top/final.def | cut -c1-64; } > $(ECO1_START_DIGEST)
 
 # Continuous integration
 # Function (the bench, its coverage and mutants), then the partition through
