@@ -12,7 +12,8 @@ PNR_SDC_DIR ?= constraints
 export PLATFORM_DIR NUM_CORES
 export FLOW_DIR := $(CURDIR)/flow
 
-PNR_LIB := $(wildcard flow/lib/*.tcl)
+# the layout stages' library; the picture script draws and is no input
+PNR_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
 PNR_LEVELS := rxb_port rxb_top
 PORT_CORNERS := SS TT FF
 
@@ -290,17 +291,22 @@ $(HANDOFF_DIR)/$(1)/$(2): $(3)
 HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(2)
 endef
 
+# Release 1.2 hands off release 1.1's partition and the top with its
+# metal-only change
+HANDOFF_SOURCE_rxb_port := $(PNR_BUILD)/rxb_port
+HANDOFF_SOURCE_rxb_top := $(ECO1_BUILD)/rxb_top
+
 HANDOFF_FILES :=
 $(foreach level,$(PNR_LEVELS),\
-  $(eval $(call handoff_view,$(level),$(level).gds,$(PNR_BUILD)/$(level)/final.gds)) \
-  $(eval $(call handoff_view,$(level),$(level).lef,$(PNR_BUILD)/$(level)/$(level).lef)) \
-  $(eval $(call handoff_view,$(level),$(level).v,$(PNR_BUILD)/$(level)/final.v)) \
-  $(eval $(call handoff_view,$(level),$(level)_lvs.v,$(PNR_BUILD)/$(level)/final_lvs.v)) \
+  $(eval $(call handoff_view,$(level),$(level).gds,$(HANDOFF_SOURCE_$(level))/final.gds)) \
+  $(eval $(call handoff_view,$(level),$(level).lef,$(HANDOFF_SOURCE_$(level))/$(level).lef)) \
+  $(eval $(call handoff_view,$(level),$(level).v,$(HANDOFF_SOURCE_$(level))/final.v)) \
+  $(eval $(call handoff_view,$(level),$(level)_lvs.v,$(HANDOFF_SOURCE_$(level))/final_lvs.v)) \
   $(foreach corner,$(PORT_CORNERS),\
-    $(eval $(call handoff_view,$(level),$(level)_$(corner).lib,$(PNR_BUILD)/$(level)/$(level)_$(corner).lib)) \
-    $(eval $(call handoff_view,$(level),$(level)_$(corner).spef,$(PNR_BUILD)/$(level)/final.spef))) \
+    $(eval $(call handoff_view,$(level),$(level)_$(corner).lib,$(HANDOFF_SOURCE_$(level))/$(level)_$(corner).lib)) \
+    $(eval $(call handoff_view,$(level),$(level)_$(corner).spef,$(HANDOFF_SOURCE_$(level))/final.spef))) \
   $(foreach mode,$(HANDOFF_MODES),\
-    $(eval $(call handoff_view,$(level),$(level).$(mode).sdc,$(PNR_BUILD)/$(level)/final_$(mode).sdc))))
+    $(eval $(call handoff_view,$(level),$(level).$(mode).sdc,$(HANDOFF_SOURCE_$(level))/final_$(mode).sdc))))
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
