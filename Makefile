@@ -30,6 +30,8 @@ help:
 	@echo "make signoff      both levels to GDS, the sign-off of each, then the own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/<level>/"
 	@echo "make spares       list the spare cells of both routed levels (spares-fails: refused requests)"
+	@echo "make eco1-all     the metal-only change of release 1.2 on the final top, with GDS and views"
+	@echo "                  (eco1-src: the patched copy alone)"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 
 synth: build/rxb_port/synth.v build/rxb_top/synth.v
@@ -114,6 +116,23 @@ $(ECO1_BUILD)/start.checked: $(PNR_BUILD)/rxb_top/final.def $(ECO1_START_DIGEST)
 	echo "eco1: start $(PNR_BUILD)/rxb_top/final.def is release 1.1's final top ($$found)"
 	@sha256sum $(PNR_BUILD)/rxb_top/final.def > $@
 
+# the whole change: patched copy, its synthesis, the change, GDS and views
+.PHONY: eco1-all own-checks-eco1 spares-eco1
+eco1-all: $(ECO1_BUILD)/synth.v eco1 eco1-gds eco1-views
+
+# own checks on the partition and the changed top, with the patched copy's
+# sources; the reset check also watches the new register and the clear
+own-checks-eco1:
+	$(MAKE) --no-print-directory own-checks TOP_NETLIST=$(ECO1_BUILD)/rxb_top/final.v \
+	  TOP_SPEF=$(ECO1_BUILD)/rxb_top/final.spef CHECK_TOP_RTL="$(addprefix $(ECO1_SRC)/,$(TOP_RTL))" \
+	  CHECK_BENCH=$(ECO1_SRC)/tb/rxb_tb.sv CHECK_SDC_DIR=$(ECO1_SRC)/constraints \
+	  CHECK_RESET_WATCH="ahb_regs.snap_clear_errors exchange_regs.clear_errors" CHECK_BUILD=$(ECO1_BUILD)/own_checks
+
+# spare cells of the changed top, the used ones marked
+spares-eco1: $(ECO1_BUILD)/rxb_top/final.def
+	python3 scripts/spares.py list --level rxb_top --def $< > $(ECO1_BUILD)/rxb_top/spares.txt
+	grep "^group [^ ]*:\|^total \|USED" $(ECO1_BUILD)/rxb_top/spares.txt
+
 # record the digest of the start from a release run's build
 eco1-record-start: $(PNR_BUILD)/rxb_top/final.def
 	{ echo "# SHA-256 of release 1.1's final top DEF, written by make eco1-record-start"; \
@@ -189,10 +208,12 @@ doc-spare-pictures:
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -exit flow/lib/picture.tcl
 	convert $(PNR_BUILD)/rxb_port/spares.png -resize x1000 doc/img/rxb_port_spares.png
 
-# Sign-off of both levels
-# Builds the partition, then the top, to GDS, judges each level whole with
-# the sign-off command, one after the other, runs the own checks, lists the
-# spare cells and writes the hand-off views. Every step runs even after an
+# Sign-off of both levels and of the metal-only change
+# Builds the partition, then the top of release 1.1, to GDS, judges each
+# level whole with the sign-off command, one after the other, makes the
+# metal-only change of release 1.2 on that top and judges it, runs the own
+# checks on the partition and the changed top, lists the spare cells and
+# writes the hand-off views. Every step runs even after an
 # earlier one failed, so the summary lists them all.
 # The router's thread count is pinned because its results depend on it. The
 # sub-make is named through a variable so that make -n only prints the loop.
@@ -200,7 +221,8 @@ SIGNOFF_NUM_CORES := 8
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
 # the figures; the file is then committed with the run's record.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks spares handoff
+SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top eco1-all signoff-rxb_top_eco1 \
+	own-checks-eco1 spares spares-eco1 handoff
 SIGNOFF_LOGS := $(PNR_BUILD)/signoff_steps
 SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_NUM_CORES)
 

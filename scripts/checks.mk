@@ -22,6 +22,14 @@ PORT_SPEF ?= $(PNR_BUILD)/rxb_port/final.spef
 TOP_NETLIST ?= $(PNR_BUILD)/rxb_top/final.v
 TOP_SPEF ?= $(PNR_BUILD)/rxb_top/final.spef
 
+# The top's sources and constraints; the release 1.2 run points them at the
+# patched copy of the metal-only change, and the reset check then also
+# watches the register that the change adds and the errors' clear
+CHECK_TOP_RTL ?= $(TOP_RTL)
+CHECK_BENCH ?= tb/rxb_tb.sv
+CHECK_SDC_DIR ?= constraints
+CHECK_RESET_WATCH ?=
+
 # OpenSTA reads the same Tcl as the router, which can stand in here.
 TIMING_RUN ?= sta -no_init -no_splash -threads $(THREADS) -exit
 export TIMING_RUN
@@ -87,12 +95,12 @@ $(foreach level,$(CHECK_LEVELS),$(eval check-scan-shift-$(level): ; \
 
 # Four-state reset of the top, on its RTL and with the partition's netlist
 check-reset-x-rtl:
-	RESET_SIM='$(CHECK_SIM_RTL)' python3 scripts/reset_x.py --rtl $(TOP_RTL) \
+	RESET_SIM='$(CHECK_SIM_RTL)' python3 scripts/reset_x.py --rtl $(CHECK_TOP_RTL) $(addprefix --watch ,$(CHECK_RESET_WATCH)) \
 	  --model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) --timeout $(CHECK_TIMEOUT) \
 	  --out $(CHECK_BUILD)/reset_x_rtl
 
 check-reset-x-netlist:
-	RESET_SIM='$(CHECK_SIM_NETLIST)' python3 scripts/reset_x.py --rtl $(TOP_RTL) \
+	RESET_SIM='$(CHECK_SIM_NETLIST)' python3 scripts/reset_x.py --rtl $(CHECK_TOP_RTL) $(addprefix --watch ,$(CHECK_RESET_WATCH)) \
 	  --model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) --partition-netlist $(PORT_NETLIST) \
 	  $(addprefix --liberty ,$(CHECK_LIBS)) --name reset_x_netlist --timeout $(CHECK_TIMEOUT) \
 	  --out $(CHECK_BUILD)/reset_x_netlist
@@ -100,12 +108,12 @@ check-reset-x-netlist:
 # Flat timing and clock trees across both levels
 check-flat-timing:
 	python3 scripts/flat_timing.py --top rxb_top --netlist $(TOP_NETLIST) --spef $(TOP_SPEF) \
-	  --sdc constraints/rxb_top.MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
+	  --sdc $(CHECK_SDC_DIR)/rxb_top.MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
 	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/flat_timing
 
 check-clock-tree:
 	python3 scripts/clock_tree.py --top rxb_top --netlist $(TOP_NETLIST) --spef $(TOP_SPEF) \
-	  --sdc constraints/rxb_top.MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
+	  --sdc $(CHECK_SDC_DIR)/rxb_top.MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
 	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/clock_tree
 
 # Per level: SLVT share, hold-buffer area, Gray pointer skew
@@ -118,15 +126,15 @@ $(foreach level,$(CHECK_LEVELS),$(eval check-hold-buffers-$(level): ; \
 
 $(foreach level,$(CHECK_LEVELS),$(eval check-gray-skew-$(level): ; \
 	python3 scripts/gray_skew.py --top $(level) --netlist $$(CHECK_NETLIST_$(level)) --spef $$(CHECK_SPEF_$(level)) \
-	  --sdc constraints/$(level).MODE.sdc $$(CHECK_FLAT_$(level)) --lib-dir $$(CHECK_LIB_DIR) \
+	  --sdc $(if $(filter rxb_top,$(level)),$$(CHECK_SDC_DIR),constraints)/$(level).MODE.sdc $$(CHECK_FLAT_$(level)) --lib-dir $$(CHECK_LIB_DIR) \
 	  --timeout $$(CHECK_TIMEOUT) --out $$(CHECK_BUILD)/gray_skew_$(level)))
 
 # Read round trip, in the top's bench with a probe on the partitions' ports
-ROUND_TRIP_SOURCES = $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL) $(1) tb/rxb_tb.sv
+ROUND_TRIP_SOURCES = $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL) $(1) $(CHECK_BENCH)
 
 check-round-trip:
 	ROUND_TRIP_SIM='$(ROUND_TRIP_SIM)' python3 scripts/round_trip.py \
-	  --sources $(call ROUND_TRIP_SOURCES,$(TOP_RTL)) --probe scripts/round_trip_probe.sv \
+	  --sources $(call ROUND_TRIP_SOURCES,$(CHECK_TOP_RTL)) --probe scripts/round_trip_probe.sv \
 	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/round_trip
 
 # Bad inputs

@@ -31,8 +31,9 @@ def say(text):
     print(f"reset: {text}", flush=True)
 
 
-def write_bench(path, hold_ns, watch_ns, step_ns):
+def write_bench(path, hold_ns, watch_ns, step_ns, watch=()):
     signals = [(name, f"dut.{name}") for name in TOP_CONTROLS]
+    signals += [(name, f"dut.{name}") for name in watch]
     signals += [(f"partition{k}.{name}", f"dut.partition{k}.{name}") for k in range(CORES) for name in PARTITION_CONTROLS]
     lines = ["`timescale 1ns/1ps", "module reset_x_bench;",
              "  reg xclk = 1'b0;", "  reg fclk = 1'b0;", "  reg [3:0] cclk = 4'b0;",
@@ -94,6 +95,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--name", default="reset_x_rtl")
+    parser.add_argument("--watch", action="append", default=[],
+                        help="an inner signal of the top to watch as well, such as ahb_regs.snap_clear")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -124,7 +127,7 @@ def main():
             print(f"FAIL {name} missing-file")
             return 1
     bench = out / "reset_x_bench.sv"
-    signals = write_bench(bench, args.hold_ns, args.watch_ns, args.step_ns)
+    signals = write_bench(bench, args.hold_ns, args.watch_ns, args.step_ns, args.watch)
     files = out / "files.f"
     files.write_text("\n".join(str(path.resolve()) for path in models + sources + [bench]) + "\n")
     say(f"{len(signals)} control signals, sampled every {args.step_ns} ns for {args.watch_ns} ns after release")

@@ -233,6 +233,10 @@ foreach scene $::timing_scenes {
 read_modes
 time_probes released [list $clear $error_keep $column_keep [pin_net $clear_register D]]
 
+# and on placement estimates, which the new paths get before routing
+estimate_parasitics -placement
+time_probes estimate [list $clear $error_keep $column_keep [pin_net $clear_register D]]
+
 # Connect one pin to a net, keeping the names of every net that changes
 set touched [dict create]
 proc connect {inst_name pin_name net} {
@@ -308,7 +312,7 @@ foreach gate $column_gates {
 set touched_names [lsort -dictionary [dict keys $touched]]
 puts "eco: [llength $touched_names] nets touched: $touched_names"
 
-# Time the new paths on estimated wires, before routing
+# Time the new paths on placement estimates, before routing
 estimate_parasitics -placement
 time_probes placed [list $value $next $clear_errors_n $keep_errors]
 

@@ -55,32 +55,35 @@ if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
     }
   }
 
-  # put the labels of neighbouring groups above and below by turns, to
-  # keep them apart
+  # label each group beside the middle of its cells, neighbouring groups
+  # above and below by turns to keep the labels apart
   set index 0
   foreach group $::env(SPARE_GROUPS) {
     set name [lindex $group 0]
+    set xs {}
+    set ys {}
     set right {}
-    set bottom {}
-    set top {}
     foreach inst $spares {
       if {![string match spare_${name}_* [$inst getName]]} {
         continue
       }
       gui::highlight_inst [$inst getName] 0
-      set box [$inst getBBox]
-      lappend right [$box xMax]
-      lappend bottom [$box yMin]
-      lappend top [$box yMax]
+      lassign [instance_center $inst] x y
+      lappend xs $x
+      lappend ys $y
+      lappend right [[$inst getBBox] xMax]
     }
-    if {$right eq ""} {
+    if {$xs eq ""} {
       error "picture: no spare cells in group $name"
     }
-    set x [expr {[tcl::mathfunc::max {*}$right] / double($dbu) + 0.5}]
+    set middle_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set middle_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set x [expr {[tcl::mathfunc::max {*}[lmap edge $right {expr {abs($edge - $middle_x) < 5 * $dbu ? $edge : $middle_x}}]] / double($dbu) + 0.5}]
+    set y [expr {$middle_y / double($dbu)}]
     if {$index % 2 == 0} {
-      gui::add_label $x [expr {[tcl::mathfunc::max {*}$top] / double($dbu)}] $name "bottom left" white
+      gui::add_label $x $y $name "bottom left" white
     } else {
-      gui::add_label $x [expr {[tcl::mathfunc::min {*}$bottom] / double($dbu)}] $name "top left" white
+      gui::add_label $x $y $name "top left" white
     }
     incr index
   }
