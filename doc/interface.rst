@@ -522,7 +522,11 @@ the reset value of each field is named with the field.
      - [0] written as 1 (W): take a status snapshot. Written as 0 it does
        nothing. [1] (W): written as 1 together with [0] = 1, zero the stall
        counters and sticky errors once they are captured. It has no effect
-       on its own and reads 0. [0] read (R): snapshot busy, reset 0
+       on its own and reads 0. [2] (W, added in release 1.2 by a metal-only
+       change): written as 1 together with [0] = 1, zero the sticky errors
+       of every STATUS_k once they are captured and leave the stall
+       counters counting. With [1] it acts as [1]. It has no effect on its
+       own and reads 0. [0] read (R): snapshot busy, reset 0
    * - 0x10
      - SHADOW
      - R
@@ -561,8 +565,10 @@ given in Outcomes where requests meet.
 
 To change the geometry, you write GEOM_SIZE and GEOM_START, write 1 to
 APPLY, and poll APPLY until bit 0 reads 0. To read status, you write 1 (or
-3, to clear) to SNAP, poll SNAP until bit 0 reads 0, and then read SHADOW,
-STATUS_k, STALL_k and MARKS_k.
+3, to clear, or 5, to clear the errors only) to SNAP, poll SNAP until bit 0
+reads 0, and then read SHADOW, STATUS_k, STALL_k and MARKS_k. Software that
+accumulates the stall counters over a frame and reads the errors after every
+superblock row writes 5 after each row and 3 at the end of the frame.
 
 Outcomes where requests meet
 ============================
@@ -659,7 +665,9 @@ Outcomes where requests meet
    * - a snapshot during traffic
      - Every STATUS_k, STALL_k, MARKS_k and SHADOW value comes from one ``xclk``
        cycle. With the clear, every stall cycle and error event is counted
-       exactly once, either in the captured values or after the clear.
+       exactly once, either in the captured values or after the clear. With
+       [2] alone the same holds for the error events, and the stall counters
+       go on from the captured values.
    * - a write to GEOM_SIZE or GEOM_START while APPLY is busy
      - The write is ignored and the register keeps its value. The apply in
        progress loads the geometry that the registers held at the write to
@@ -667,8 +675,8 @@ Outcomes where requests meet
    * - a write of 1 to APPLY while APPLY is busy
      - The write is ignored, and no second apply starts.
    * - a write of 1 to SNAP while SNAP is busy
-     - The write is ignored together with its bit 1, so no second snapshot
-       is taken and nothing is cleared.
+     - The write is ignored together with its bits 1 and 2, so no second
+       snapshot is taken and nothing is cleared.
    * - an apply and a snapshot in progress together
      - The two handshakes are independent, and their order is free. SHADOW
        shows the geometry before or after the apply's load, whichever is in
