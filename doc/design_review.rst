@@ -371,20 +371,21 @@ column.
        can no longer be rebuilt as the start of the frozen check, and a
        change built in the same folder overwrites its start.
      - high
-     - Open until the first metal-only change. The released RTL,
-       constraints and scripts stay as they are; a change is a patch in
-       ``eco/`` applied to a copy, with its own configuration and build
-       folder (Metal-only changes in the specification).
-     - the first change's frozen check from a clean checkout
+     - Closed by release 1.2. The released RTL, constraints and scripts
+       stay as they are; the change is a patch in ``eco/`` applied to a
+       copy, with its own configuration and build folder (Metal-only
+       changes in the specification).
+     - release run r16: frozen check of ``rxb_top_eco1`` from a clean
+       checkout
    * - H3
      - The ECO stage repairs timing and places cells, and its input has no
        fill, so every fill cell and repair would count as a base-layer
        change in the frozen check.
      - high
-     - Open until the first metal-only change. A metal-only script for each
-       level starts from the released final database with fill, and only
-       reconnects and reroutes.
-     - the first change's frozen check (base layers)
+     - Closed by release 1.2. The metal-only script starts from the
+       released final database with fill, and only reconnects and
+       reroutes; no cell is added, removed, moved or resized.
+     - release run r16: frozen check of ``rxb_top_eco1`` (base layers)
    * - H4
      - The partitions have no input from the registers, and a metal-only
        change cannot add pins, so no change that software drives could
@@ -401,6 +402,61 @@ column.
      - low
      - An AO22 stands in for the mux.
      - ``make spares`` (every group complete)
+   * - J1
+     - CI takes 25 minutes against its 20-minute aim; the top's bench,
+       coverage and mutant builds run one after another.
+     - medium
+     - The independent parts run side by side within the machine's cores,
+       and no check is dropped.
+     - CI time in run r16
+   * - J2
+     - The top's hold buffers rose from 6.24% to 7.91% between releases 1.0
+       and 1.1 with no cause shown.
+     - low
+     - The endpoints that took the new buffers, and the cause, are named.
+     - run r14
+   * - J3
+     - The top's spare picture labels the reset group away from its cells.
+     - low
+     - Each group is labelled at the centre of its own cells.
+     - ``doc/img/rxb_top_spares.png`` (release 1.2)
+   * - K1
+     - The frozen start is whatever make last rebuilt, perhaps at another
+       thread count, so the frozen check can pass against a start that
+       differs from the masks of release 1.1.
+     - high
+     - The change's script and patch are no input of the release 1.1
+       stages; the start is rebuilt at the release's thread count, and
+       make refuses a start whose final DEF differs from the digest of
+       run r13 (``eco/rxb_top_1.1.sha256``).
+     - release run r16 (start digest checked)
+   * - K2
+     - The new bit's hold in scan shift is not budgeted: the ``xclk`` tree
+       is longer than the ``fclk`` tree, and a metal-only change can add
+       no hold buffer.
+     - high
+     - ``hwdata[2]`` is taken behind its port buffer. The new paths were
+       timed in both modes at SS and FF before routing; the column errors'
+       clear taps the existing hold chain, and shift hold is met without an
+       exception.
+     - run r15 (before and after slack), the change's sign-off
+   * - K3
+     - The change's sign-off would judge release 1.1's RTL and bench, and
+       its crossing entry would not name the new register.
+     - medium
+     - The change's configuration names the patched copy's description,
+       RTL and bench; its crossing entry names the spare flop as the
+       netlist names it.
+     - the change's sign-off (rtl, bench, coverage, mutants, crossings)
+   * - K4
+     - The tie nets are dont_touch, and the router moves neighbouring
+       wires, while no repair is allowed.
+     - medium
+     - Only the five tie nets that the change uses lose dont_touch. The
+       change routes on M2 to M5 only, where the router moved no untouched
+       wire; the sign-off bounds the rerouted nets at the 22 that the
+       change touches.
+     - the change's frozen figures (nets_rerouted), its hold at FF
    * - O1
      - Recovery from an exchange reset rests on the core and on software.
        A core that does not write the lost rows again leaves its

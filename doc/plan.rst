@@ -1067,8 +1067,149 @@ A change is made as an ECO on the released layout:
    database as the start and keeps the base layers, the placement, the clock
    trees, the pins and the outline.
 
-Release 1.1 carries the spares but no change. The first metal-only change
-will show whether this procedure holds (review rows H2 and H3).
+Release 1.1 carried the spares but no change. Release 1.2 makes the first
+metal-only change, below.
+
+The start must be release 1.1's layout and nothing else. Every layout stage
+depends on every script of the flow's library, so the change's script and
+patch stand outside it (``flow/eco/`` and ``eco/``), the start is rebuilt at
+the release's thread count, and ``make`` refuses a start whose final DEF
+differs from the digest in ``eco/rxb_top_1.1.sha256``, taken from release
+1.1's run r13.
+
+SNAP bit [2] (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software adds up the stall counters over a whole frame, but reads and clears
+the sticky errors after every superblock row, and SNAP [1] zeroes both. Bit
+[2], written as 1 with [0], zeroes only the errors of every STATUS_k once they
+are captured (see the interface document's SNAP row). The partitions do not
+change. In the RTL of ``eco/snap_errors.patch`` the fabric side holds the bit
+as ``snap_clear_errors`` beside ``snap_clear``, and the exchange side clears
+the 15 error registers with ``snap_load & (snap_clear | snap_clear_errors)``
+while the stall counters keep ``snap_load & snap_clear``.
+
+The netlist analysis below was made on release 1.1's final netlist before the
+change was routed. ``flow/eco/snap_errors.tcl`` finds every net named here by
+query from the registers and ports, checks the cell kinds on the way, and
+stops on a netlist that differs.
+
+Today's clear in release 1.1's netlist:
+
+* The snapshot load is ``_07266_``, a NOR2 of the request synchronizer's
+  second stage and the acknowledge, which also enables the snapshot clock
+  gate. The AND2 ``_15339_`` of it and the fabric's clear bit gives today's
+  clear, ``_07267_``.
+* The distance (``pair_error``, 3 bits), tag (4) and request (``rect_error``,
+  4) error registers take the inverted clear on an AO32 each. It leaves
+  ``_07267_`` through a hold cell and the inverter ``_22026_`` (net
+  ``_13928_``), then a hold chain of HB3, HB3 and BUFx2 (``hold8087``,
+  ``hold8088``, ``hold8089``), whose net ``net7958`` reaches exactly those
+  11 AO32s on A2 or A3.
+* The four column error registers take ``~(clear | reset)`` on B2 of their
+  AO32, net ``net4676``, an INVx8 with 64 loads that it shares with the stall
+  counters, behind the OR2 ``_15340_`` of the clear and the exchange reset
+  ``net7388``.
+* The fabric's clear bit is loaded by an AO33 (``_23358_``) of
+  ``reset_n & ~load & value | reset_n & load & hwdata[1]``, with the load
+  ``_15242_``, its inverse ``_15271_`` and the fabric reset ``_03550_``
+  (active high) behind an inverter and a buffer. ``hwdata[2]`` has no hold
+  cells; its only padding is the port buffer ``input4770``, whose net
+  ``net4770`` the change taps.
+
+The spares are the nearest free ones of each kind that ``scripts/spares.py
+pick`` gives at the place where the logic is needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare
+     - picked at
+   * - register of [2]
+     - ``spare_ahb_regs_flop_fclk``
+     - the fabric group's flop
+   * - its value, from QN
+     - ``spare_ahb_regs_inv_1``
+     - the flop
+   * - next value, inverted: ``~(load ? hwdata[2] : value)``
+     - ``spare_ahb_regs_aoi22_0``
+     - the flop
+   * - synchronous reset: ``~(reset | next_n)``
+     - ``spare_ahb_regs_nor2_0``
+     - the flop
+   * - errors' clear, inverted: ``~(load & value | clear)``
+     - ``spare_scoreboard_aoi22_1``
+     - today's clear AND2 (39.9, 167.4 µm)
+   * - errors' clear
+     - ``spare_scoreboard_inv_2``
+     - the hold chain (46.7, 175.2 µm)
+   * - column errors' keep: ``~(clear_errors | reset)``
+     - ``spare_scoreboard_nor2_2``
+     - the column error gates (56, 175.5 µm)
+
+The inverted clear of the errors drives the head of the hold chain in place
+of ``_13928_``, so the 11 registers keep today's hold padding and wire. The
+inverter for the column errors taps the chain ahead of its last cell: taken
+ahead of the chain, the path from the new flop into ``column_error[0]`` in
+scan shift missed hold at FF by 14.5 ps on placement estimates, because the
+``xclk`` tree is about 160 ps longer than the ``fclk`` tree there and that
+path then has only four gates. With the tap it held by 73.5 ps on the same
+estimates, so the change's shift constraints need no exception. The longest
+new wire is the register's value from the fabric group (5.5, 136 µm) to the
+scoreboard group (42, 166 µm), about 67 µm; the others are under 15 µm.
+
+The change touches 22 nets, and only these are routed again: the 6 new nets
+(``eco_snap_clear_errors``, ``eco_snap_clear_errors_next_n``,
+``eco_snap_clear_errors_next``, ``eco_clear_errors_n``, ``eco_clear_errors``,
+``eco_keep_errors``), the 11 whose loads change (``_03550_``, ``_07266_``,
+``_07267_``, ``_13928_``, ``_15242_``, ``_15271_``, ``net4676``, ``net4770``,
+``net7388``, ``net7957`` and the flop's scan output
+``spare_ahb_regs_flop_fclk_scan``), and the 5 tie nets whose pins move
+(``spare_ahb_regs_low_0`` to ``_2``, ``spare_scoreboard_low_1`` and ``_2``).
+The change's sign-off bounds the rerouted nets at 22. Its wires stay on M2
+to M5: with M7 open, the router moved one M7 jog of two untouched nets by a
+track.
+
+The new paths were timed in both modes at SS and FF before routing, on
+placement estimates for every net, which read setup far lower than the
+extracted wires do (today's clear into the error registers: +177.7 ps
+extracted, +0.7 ps estimated). Today's paths on the same estimates are the
+yardstick. Setup in scan shift has more than 7 ns to spare on every one.
+
+.. list-table:: Worst slack through each new net, placement estimates, before routing (ps)
+   :header-rows: 1
+
+   * - path
+     - func SS setup
+     - func FF hold
+     - shift FF hold
+     - today's like path, same estimate
+   * - errors' clear into the 11 registers
+     - −27.2
+     - +184.0
+     - +73.5
+     - +0.7 / +211.3 / +193.2
+   * - column errors' keep into the 4 registers
+     - −21.0
+     - +149.6
+     - +73.5
+     - −143.3 / +188.4 / +178.8 (shared with the stall counters)
+   * - value of [2], fabric to exchange
+     - +180.1
+     - +78.9
+     - +78.9
+     - none
+   * - next value of [2], at the flop
+     - +293.1
+     - +51.9
+     - +51.9
+     - +414.5 / +69.1 / +69.1 (the clear bit's register)
+
+Both setup figures of the new clear lie within 30 ps of today's on the same
+estimates, which clear with more than 150 ps on extracted wires, so the
+change was routed. The slacks on the change's extracted wires are in run
+r15.
 
 Targets
 =======
