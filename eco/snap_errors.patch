@@ -1,8 +1,8 @@
 SNAP bit [2]: clear the sticky errors only (release 1.2)
 
-RTL of the register and the errors clear, the bench run snap_errors with its
-register model, and the run in the design description. make eco1-src applies
-it to a copy of the sources; rtl/ keeps release 1.1.
+RTL of the register and the errors clear, and the bench's checks of it with
+its register model, which the run registers makes after its own. make
+eco1-src applies it to a copy of the sources; rtl/ keeps release 1.1.
 
 diff --git a/rtl/top/rxb_ahb_regs.sv b/rtl/top/rxb_ahb_regs.sv
 index 287800b..18f294e 100644
@@ -702,17 +702,3 @@ index e0fb89f..e5e9995 100644
        default: fail($sformatf("no run named %s", test_name));
      endcase
  
-diff --git a/designs/rxb_top.json b/designs/rxb_top.json
-index 6ada638..82792ca 100644
---- a/designs/rxb_top.json
-+++ b/designs/rxb_top.json
-@@ -108,7 +108,8 @@
-       "+test=hold",
-       "+test=align",
-       "+test=edges",
--      "+test=registers"
-+      "+test=registers",
-+      "+test=snap_errors"
-     ],
-     "timescale": "1ns/1ps"
-   },
