@@ -139,32 +139,98 @@ eco1-record-start: $(PNR_BUILD)/rxb_top/final.def
 	  sha256sum < $(PNR_BUILD)/rxb_top/final.def | cut -c1-64; } > $(ECO1_START_DIGEST)
 
 # Continuous integration
-# Function (the bench, its coverage and mutants), then the partition through
-# placement with its checks, the equivalence of the placed netlist, the early sign-off of both levels and
-# the floorplan check with its bad cases.
+# The parts run side by side under make -j, each with its own log in build/ci
+# and its own sign-off folder under build/signoff/ci, so that no two share a
+# build folder. A part waits only for the parts that it names as
+# prerequisites. The logs are printed in order once every part has ended.
+# Each top's function is split in three sign-off calls, because every call
+# builds the bench anew and one call builds them one at a time.
 CI_OUT := build/signoff/ci
+CI_LOGS := build/ci
 
-.PHONY: ci ci-function ci-flow ci-checks check-placed-rxb_port
+# Thread shares of the parts
+# The six function parts of both tops hold 14 cores when the mutants run.
+# The flow parts take THREADS or CI_EARLY_CORES each and end within two
+# minutes, while the bench builds leave cores idle, as each of them waits
+# over five minutes on the compiler of its one large file.
+CI_BENCH_CORES ?= 2
+CI_COVERAGE_CORES ?= 2
+CI_MUTANT_CORES ?= 3
+CI_EARLY_CORES ?= 2
 
-ci: ci-function ci-flow ci-checks
-	@echo "ci: every check passed"
+CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants \
+	eco1-source eco1-bench eco1-coverage eco1-mutants
+CI_FLOW_PARTS := port-place port-equivalence port-early top-early floorplan-fails
+CI_PARTS := $(CI_FUNCTION_PARTS) $(CI_FLOW_PARTS)
+
+# commands of each part
+ci_model = python3 -m pytest -q tests/test_model.py && BUILD_DIR=build/fifo_test bash tests/fifo/run.sh
+ci_port-design = signoff run signoff/rxb_port.toml --only lock,design --out $(CI_OUT)/port_design -j 1
+
+ci_top-bench = signoff run signoff/rxb_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench -j $(CI_BENCH_CORES)
+ci_top-coverage = signoff run signoff/rxb_top.toml --only coverage --out $(CI_OUT)/top_coverage -j $(CI_COVERAGE_CORES)
+ci_top-mutants = signoff run signoff/rxb_top.toml --only mutants --out $(CI_OUT)/top_mutants -j $(CI_MUTANT_CORES)
+
+ci_eco1-source = $(MAKE) --no-print-directory eco1-src
+ci_eco1-bench = signoff run signoff/rxb_top_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1_bench -j $(CI_BENCH_CORES)
+ci_eco1-coverage = signoff run signoff/rxb_top_eco1.toml --only coverage --out $(CI_OUT)/eco1_coverage -j $(CI_COVERAGE_CORES)
+ci_eco1-mutants = signoff run signoff/rxb_top_eco1.toml --only mutants --out $(CI_OUT)/eco1_mutants -j $(CI_MUTANT_CORES)
+
+ci_port-place = $(MAKE) --no-print-directory place-rxb_port check-placed-rxb_port \
+	&& python3 scripts/check_floorplan.py --level rxb_port --def build/rxb_port/2_place.def
+ci_port-equivalence = $(MAKE) --no-print-directory eq-port EQ_PORT_NETLIST=build/rxb_port/2_place.v
+ci_port-early = signoff run signoff/rxb_port.toml --early build/rxb_port/2_place.def --out $(CI_OUT)/port_early -j $(CI_EARLY_CORES)
+ci_top-early = $(MAKE) --no-print-directory build/rxb_top/synth.v \
+	&& signoff run signoff/rxb_top.toml --early build/rxb_top/synth.v --out $(CI_OUT)/top_early -j $(CI_EARLY_CORES)
+ci_floorplan-fails = $(MAKE) --no-print-directory check-floorplan-fails
+
+ci-part-eco1-bench ci-part-eco1-coverage ci-part-eco1-mutants: ci-part-eco1-source
+ci-part-port-equivalence ci-part-port-early: ci-part-port-place
+
+# run one part into its log, keeping its exit status and time
+$(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); ( $(ci_$*) ) > $(CI_LOGS)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); echo "$$status $$seconds" > $(CI_LOGS)/$*.status; \
+	if [ $$status -eq 0 ]; then echo "ci: $* passed in $$seconds s"; \
+	else echo "ci: $* FAILED (exit $$status) after $$seconds s, log in $(CI_LOGS)/$*.log"; fi; \
+	exit $$status
+
+# run a list of parts, print their logs, and fail on any part that failed or
+# never ran
+define ci_run
+@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+@echo "ci: $(words $(1)) parts side by side, logs in $(CI_LOGS)"
+@start=$$(date +%s); \
+$(MAKE) --no-print-directory -k -j $(words $(1)) $(addprefix ci-part-,$(1)); make_status=$$?; \
+for part in $(1); do \
+  echo; echo "==== $$part"; cat $(CI_LOGS)/$$part.log 2>/dev/null || echo "(no log)"; \
+done; \
+echo; failed=""; \
+for part in $(1); do \
+  if [ ! -f $(CI_LOGS)/$$part.status ]; then failed="$$failed $$part"; \
+    if [ -f $(CI_LOGS)/$$part.log ]; then echo "ci: $$part FAILED, ended without an exit status (killed)"; \
+    else echo "ci: $$part did not run, as a part that it waits for failed"; fi; continue; fi; \
+  read status seconds < $(CI_LOGS)/$$part.status; \
+  if [ "$$status" = 0 ]; then echo "ci: $$part passed in $$seconds s"; \
+  else echo "ci: $$part FAILED (exit $$status) after $$seconds s"; failed="$$failed $$part"; fi; \
+done; \
+echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
+if [ $$make_status -ne 0 ]; then echo "ci: FAILED: make exited with $$make_status"; exit 1; fi; \
+echo "ci: every check passed"
+endef
+
+.PHONY: ci ci-function ci-flow check-placed-rxb_port $(addprefix ci-part-,$(CI_PARTS))
+
+ci:
+	$(call ci_run,$(CI_PARTS))
 
 ci-function:
-	python3 -m pytest -q tests/test_model.py
-	BUILD_DIR=build/fifo_test bash tests/fifo/run.sh
-	signoff run signoff/rxb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function -j $(THREADS)
-	signoff run signoff/rxb_port.toml --only lock,design --out $(CI_OUT)/port_design
+	$(call ci_run,$(CI_FUNCTION_PARTS))
 
 ci-flow:
-	$(MAKE) place-rxb_port check-placed-rxb_port
-	$(MAKE) eq-port EQ_PORT_NETLIST=build/rxb_port/2_place.v
-
-ci-checks: ci-flow
-	signoff run signoff/rxb_port.toml --early build/rxb_port/2_place.def --out $(CI_OUT)/port_early
-	$(MAKE) build/rxb_top/synth.v
-	signoff run signoff/rxb_top.toml --early build/rxb_top/synth.v --out $(CI_OUT)/top_early
-	python3 scripts/check_floorplan.py --level rxb_port --def build/rxb_port/2_place.def
-	$(MAKE) check-floorplan-fails
+	$(call ci_run,$(CI_FLOW_PARTS))
 
 # Layout picture of the README, drawn from the placed top without its supply
 # wires and scaled down

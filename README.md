@@ -151,10 +151,16 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests and the FIFO unit test; the sign-off
-command on the testbench, its coverage and its mutants; the partition's flow
-through placement with its legality, supply and constraint checks; the
-equivalence of the placed netlist with the RTL; the early sign-off of both
-levels; and the floorplan check with its bad cases.
+command on the testbench, its coverage and its mutants, for the top of
+release 1.1 and for the patched copy of the metal-only change
+(`signoff/rxb_top_eco1.toml`); the partition's flow through placement with
+its legality, supply and constraint checks; the equivalence of the placed
+netlist with the RTL; the early sign-off of both levels; and the floorplan
+check with its bad cases. These parts run side by side on about 15 cores,
+each with its own log in `build/ci`, and the logs are printed once all have
+ended, followed by a line for each part that passed or failed. A clean run
+takes about 9 minutes. `make ci-function` and `make ci-flow` run the function
+parts or the flow parts alone.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, placement,
 clock trees, global and detailed routing, the post-route ECO stage `6_eco`,
