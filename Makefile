@@ -128,6 +128,24 @@ own-checks-eco1:
 	  CHECK_BENCH=$(ECO1_SRC)/tb/rxb_tb.sv CHECK_SDC_DIR=$(ECO1_SRC)/constraints \
 	  CHECK_RESET_WATCH="ahb_regs.snap_clear_errors exchange_regs.clear_errors" CHECK_BUILD=$(ECO1_BUILD)/own_checks
 
+# every listed mutant of the new logic is caught by the patched bench; the
+# bad inputs: a site that the RTL lacks, and a mutant that changes nothing
+.PHONY: eco1-mutants eco1-mutants-fails
+ECO1_MUTANTS := tests/eco1_mutants.txt
+ECO1_MUTANT_CORES ?= $(THREADS)
+ECO1_MUTANT_RUN = ECO_MUTANT_BUILD='$(ECO_MUTANT_BUILD)' python3 scripts/eco_mutants.py --src $(ECO1_SRC) \
+	--design $(ECO1_BUILD)/rxb_top.json --model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) \
+	--jobs $(ECO1_MUTANT_CORES)
+
+eco1-mutants: $(ECO1_BUILD)/rxb_top.json
+	$(ECO1_MUTANT_RUN) --list $(ECO1_MUTANTS) --out $(ECO1_BUILD)/mutants
+
+eco1-mutants-fails: $(ECO1_BUILD)/rxb_top.json
+	$(call expect_fail,eco1_mutant_no_site,$(ECO1_MUTANT_RUN) --list tests/eco1_mutants_bad/no_site.txt \
+	  --out $(CHECK_BAD)/eco1_mutant_no_site,^FAIL eco_mutants bad-input: .* found 0 times)
+	$(call expect_fail,eco1_mutant_unchanged,$(ECO1_MUTANT_RUN) --list tests/eco1_mutants_bad/unchanged.txt \
+	  --run +test=registers --out $(CHECK_BAD)/eco1_mutant_unchanged,^FAIL eco_mutants survivors: u1$$)
+
 # spare cells of the changed top, the used ones marked
 spares-eco1: $(ECO1_BUILD)/rxb_top/final.def
 	python3 scripts/spares.py list --level rxb_top --def $< > $(ECO1_BUILD)/rxb_top/spares.txt
@@ -157,9 +175,10 @@ CI_BENCH_CORES ?= 2
 CI_COVERAGE_CORES ?= 2
 CI_MUTANT_CORES ?= 3
 CI_EARLY_CORES ?= 2
+CI_NEW_MUTANT_CORES ?= 2
 
 CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants \
-	eco1-source eco1-bench eco1-coverage eco1-mutants
+	eco1-source eco1-bench eco1-coverage eco1-mutants eco1-new-mutants
 CI_FLOW_PARTS := port-place port-equivalence port-early top-early floorplan-fails
 CI_PARTS := $(CI_FUNCTION_PARTS) $(CI_FLOW_PARTS)
 
@@ -175,6 +194,7 @@ ci_eco1-source = $(MAKE) --no-print-directory eco1-src
 ci_eco1-bench = signoff run signoff/rxb_top_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1_bench -j $(CI_BENCH_CORES)
 ci_eco1-coverage = signoff run signoff/rxb_top_eco1.toml --only coverage --out $(CI_OUT)/eco1_coverage -j $(CI_COVERAGE_CORES)
 ci_eco1-mutants = signoff run signoff/rxb_top_eco1.toml --only mutants --out $(CI_OUT)/eco1_mutants -j $(CI_MUTANT_CORES)
+ci_eco1-new-mutants = $(MAKE) --no-print-directory eco1-mutants eco1-mutants-fails ECO1_MUTANT_CORES=$(CI_NEW_MUTANT_CORES)
 
 ci_port-place = $(MAKE) --no-print-directory place-rxb_port check-placed-rxb_port \
 	&& python3 scripts/check_floorplan.py --level rxb_port --def build/rxb_port/2_place.def
@@ -184,7 +204,7 @@ ci_top-early = $(MAKE) --no-print-directory build/rxb_top/synth.v \
 	&& signoff run signoff/rxb_top.toml --early build/rxb_top/synth.v --out $(CI_OUT)/top_early -j $(CI_EARLY_CORES)
 ci_floorplan-fails = $(MAKE) --no-print-directory check-floorplan-fails
 
-ci-part-eco1-bench ci-part-eco1-coverage ci-part-eco1-mutants: ci-part-eco1-source
+ci-part-eco1-bench ci-part-eco1-coverage ci-part-eco1-mutants ci-part-eco1-new-mutants: ci-part-eco1-source
 ci-part-port-equivalence ci-part-port-early: ci-part-port-place
 
 # run one part into its log, keeping its exit status and time

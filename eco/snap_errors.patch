@@ -128,7 +128,7 @@ index b744f45..90d766e 100644
      .snap_status (snap_status),
      .snap_stall  (snap_stall),
 diff --git a/tb/rxb_tb.sv b/tb/rxb_tb.sv
-index e0fb89f..e5e9995 100644
+index e0fb89f..4f574db 100644
 --- a/tb/rxb_tb.sv
 +++ b/tb/rxb_tb.sv
 @@ -888,6 +888,10 @@ module rxb_tb;
@@ -245,7 +245,7 @@ index e0fb89f..e5e9995 100644
      if (last_taken_time[core] > latest + 0.001 || last_taken_time[core] < latest - core_period[core] - 0.001)
        fail($sformatf("%s: rd_last taken at %0.3f ns, wanted in the core cycle before %0.3f ns", what,
                       last_taken_time[core], latest));
-@@ -3604,12 +3636,445 @@ module rxb_tb;
+@@ -3604,12 +3636,501 @@ module rxb_tb;
      snapshot(1'b0);
      check(snap_shadow === shadow, $sformatf("SHADOW %08h after writes of 1 to APPLY while hready was low, %08h before",
                                              snap_shadow, shadow));
@@ -442,6 +442,54 @@ index e0fb89f..e5e9995 100644
 +    note($sformatf("frst_n released, %0d written to SNAP in the first cycle", first));
 +    snapshot_collect();
 +    bus_give();
++  endtask
++
++  // frst_n asserted in the address phase of a SNAP write of 1, which asks for no clear: the
++  // fabric registers load the write and return to their reset values a fabric cycle later, while
++  // the exchange side may still capture the request. Whatever it captures, nothing may be
++  // cleared. The case starts at a chosen phase of the two clocks, given as the lag of the last
++  // exchange edge before the write's data-phase edge; the phase moves by 26 ps each fabric cycle.
++  real xclk_rise_time = 0.0;
++  always @(posedge xclk) xclk_rise_time = $realtime;
++
++  task automatic fabric_reset_no_clear(real lag_low, real lag_high, string what);
++    int cycles;
++    real lag, data_edge;
++    bus_take();
++    cycles = 0;
++    do begin
++      @(posedge fclk);
++      cycles++;
++      data_edge = $realtime + 2.0 * fclk_period;
++      lag = data_edge - xclk_rise_time;
++      while (lag >= xclk_period - 0.0005) lag -= xclk_period;
++    end while (!(lag > lag_low && lag <= lag_high) && cycles < 4000);
++    if (cycles >= 4000) fail($sformatf("%s: no fabric cycle with an exchange edge %0.3f to %0.3f ns ahead of it",
++                                      what, lag_low, lag_high));
++    #(AHB_DELAY);
++    hsel = 1'b1;
++    htrans = 2'b10;
++    haddr = SNAP;
++    hwrite = 1'b1;
++    hsize = 3'd2;
++    frst_n = 1'b0;
++    @(posedge fclk);
++    #(AHB_DELAY);
++    hsel = 1'b0;
++    htrans = 2'b00;
++    hwrite = 1'b0;
++    hwdata = {29'($urandom), 3'b001};
++    @(posedge fclk);
++    note($sformatf("%s: frst_n in the address phase of a write of 1, exchange edge %0.3f ns ahead of its data edge",
++                   what, lag));
++    repeat (6) @(posedge fclk);
++    #(AHB_DELAY);
++    frst_n = 1'b1;
++    repeat (4) @(posedge fclk);
++    wait_idle(SNAP, 40, what);
++    bus_give();
++    snapshot(1'b0);
++    check_error_flags(what, expect_distance, expect_column);
 +  endtask
 +
 +  // the capture cycle as the bench can reach it: core 0 releases a position with a bad column
@@ -677,6 +725,14 @@ index e0fb89f..e5e9995 100644
 +    snap_check(3'b101, "bit 2 after frst_n");
 +    snap_check(3'b001, "after bit 2 after frst_n");
 +
++    // frst_n just after a SNAP write of 1, at exchange phases on both sides of the capture
++    raise_errors("errors before frst_n after a write of 1");
++    snap_check(3'b001, "errors before frst_n after a write of 1");
++    fabric_reset_no_clear(0.0, 0.026, "frst_n after a write of 1, exchange edge just ahead");
++    fabric_reset_no_clear(0.3, 0.5, "frst_n after a write of 1, exchange edge half a cycle ahead");
++    snap_check(3'b101, "bit 2 after frst_n after writes of 1");
++    note("frst_n after SNAP writes of 1 cleared nothing");
++
 +    // bits 1 and 2 together act as bit 1
 +    raise_errors("errors before 7");
 +    snap_check(3'b111, "snapshot with bits 1 and 2");
@@ -692,7 +748,7 @@ index e0fb89f..e5e9995 100644
    // Main
  
    initial begin
-@@ -3669,7 +4134,8 @@ module rxb_tb;
+@@ -3669,7 +4190,8 @@ module rxb_tb;
        "hold":        begin watchdog_ns = 40000.0; run_hold(); end
        "align":       begin watchdog_ns = 20000.0; run_align(); end
        "edges":       begin watchdog_ns = 20000.0; run_edges(); end

@@ -40,6 +40,12 @@ export TIMING_RUN
 ROUND_TRIP_SIM ?= verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O1 \
 	--top-module {top} --Mdir {out}/obj -o probe -f {files} > {out}/build.log 2>&1 && {out}/obj/probe {args}
 
+# The targeted mutants of a change build the bench once, with every mutant in
+# it, in Verilator as sign-off's bench check does. Unoptimized, the build of
+# its one large file takes two minutes instead of twenty, and a run 40 s.
+ECO_MUTANT_BUILD ?= verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O0 \
+	--top-module {top} --Mdir {out}/obj -o bench -f {files}
+
 CHECK_CLOCKS_rxb_port := xclk cclk
 CHECK_CLOCKS_rxb_top := xclk cclk0 cclk1 cclk2 cclk3 fclk
 CHECK_NETLISTS_rxb_port := $(PORT_NETLIST)
