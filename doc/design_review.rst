@@ -453,9 +453,10 @@ column.
        wires, while no repair is allowed.
      - medium
      - Only the five tie nets that the change uses lose dont_touch. The
-       change routes on M2 to M5 only, where the router moved no untouched
-       wire; the sign-off bounds the rerouted nets at the 22 that the
-       change touches.
+       change routes on M2 to M5 only. There the router still moves one
+       M4 jog of one untouched neighbour (``net11241``) in the release's
+       rebuild; the sign-off bounds the rerouted nets at 23, the 22 that
+       the change touches and that neighbour.
      - the change's frozen figures (nets_rerouted), its hold at FF
    * - O1
      - Recovery from an exchange reset rests on the core and on software.

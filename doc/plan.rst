@@ -1167,9 +1167,15 @@ The change touches 22 nets, and only these are routed again: the 6 new nets
 ``net7388``, ``net7957`` and the flop's scan output
 ``spare_ahb_regs_flop_fclk_scan``), and the 5 tie nets whose pins move
 (``spare_ahb_regs_low_0`` to ``_2``, ``spare_scoreboard_low_1`` and ``_2``).
-The change's sign-off bounds the rerouted nets at 22. Its wires stay on M2
-to M5: with M7 open, the router moved one M7 jog of two untouched nets by a
-track.
+Its wires stay on M2 to M5: with M7 open, the router moved one M7 jog of two
+untouched nets by a track. Held to M5, the trial route of run r15 moved no
+untouched net, and the sign-off's bound was 22. The rebuild of release 1.2
+(run r16) counts 23, at 4 and at 8 router threads alike: to clear two
+violations of its first pass, the router moves one M4 jog of an untouched
+neighbour, ``net11241`` (``hold11411`` to the D pin of
+``exchange_regs.snap_status[84]``), onto M2 beside it. The change's sign-off
+bounds the rerouted nets at 23, the 22 touched nets and that neighbour, whose
+pins and cells are unchanged.
 
 The new paths were timed in both modes at SS and FF before routing, on
 placement estimates for every net, which read setup far lower than the

@@ -21,6 +21,10 @@ start = "$build/rxb_top/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a metal-only change keeps every cell, its place and orientation, the clock trees, the pins and the outline of release 1.1"
 
+# The change's own targets: no cell added, removed, moved or resized, and no
+# net rerouted beyond the 22 that the netlist analysis plans and the one
+# untouched neighbour whose jog the router moves (specification, Metal-only
+# changes)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 23
 
 [[mode]]
 name = "func"

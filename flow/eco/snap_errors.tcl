@@ -13,8 +13,9 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # Route the change below M6
 # With M7 open to the change, the router moved one M7 jog of two untouched
-# nets by a track to make room for the fabric register's long output; held to
-# M5 it moved none, and every untouched net kept its wires.
+# nets by a track to make room for the fabric register's long output. Held to
+# M5 it moves one M4 jog of one untouched neighbour onto M2 to clear two
+# violations of its first pass, and every other untouched net keeps its wires.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5 \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
