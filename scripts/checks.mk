@@ -36,8 +36,10 @@ export TIMING_RUN
 
 # The top's bench fails its data checks in the four-state simulator and
 # passes in Verilator, which sign-off's bench check runs, so the round trip
-# is measured there.
-ROUND_TRIP_SIM ?= verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O1 \
+# is measured there. The build is unoptimized: at -O1 the compiler took over
+# the check's 30 minutes on the patched bench of release 1.2 (run r16), at
+# -O0 about two, and the run of one test stays under a minute.
+ROUND_TRIP_SIM ?= verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O0 \
 	--top-module {top} --Mdir {out}/obj -o probe -f {files} > {out}/build.log 2>&1 && {out}/obj/probe {args}
 
 # The targeted mutants of a change build the bench once, with every mutant in
