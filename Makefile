@@ -32,6 +32,11 @@ help:
 	@echo "make spares       list the spare cells of both routed levels (spares-fails: refused requests)"
 	@echo "make eco1-all     the metal-only change of release 1.2 on the final top, with GDS and views"
 	@echo "                  (eco1-src: the patched copy alone)"
+	@echo "make own-checks-eco1  the own checks on the partition and the changed top"
+	@echo "make spares-eco1  list the changed top's spare cells, the used ones marked"
+	@echo "make eco1-mutants every listed mutant of the change's new logic caught by the bench"
+	@echo "                  (eco1-mutants-fails: its bad inputs)"
+	@echo "make ci           the test command: every CI part side by side, logs in build/ci"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 
 synth: build/rxb_port/synth.v build/rxb_top/synth.v
