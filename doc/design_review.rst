@@ -11,8 +11,8 @@ was built and laid out. Rows F1 to F9 were found at RTL freeze by reading
 the specification, the runs and the constraints, and each was then run on
 the design; F10 and F11 were found while fixing them. Rows G1 to G3 were
 found at release 1.0, and rows H1 to H5 in the plan for spare cells. Rows
-H2, H3 and O1 to O4 are faults that stay open, with the reason in their Fix
-column.
+J1 to J3 and K1 to K4 were found in the plan of release 1.2. Rows J1 and O1
+to O4 are faults that stay open, with the reason in their Fix column.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,10 @@ column.
        coverage and mutant builds run one after another.
      - medium
      - The independent parts run side by side within the machine's cores,
-       and no check is dropped.
+       and no check is dropped. Still open: the release 1.1 parts end
+       within 10 minutes side by side, but the changed top's three
+       sign-off calls compile its patched bench, which compiles about four
+       times slower, and CI took 29 minutes.
      - CI time in run r16
    * - J2
      - The top's hold buffers rose from 6.24% to 7.91% between releases 1.0
@@ -447,7 +450,9 @@ column.
      - The change's configuration names the patched copy's description,
        RTL and bench; its crossing entry names the spare flop as the
        netlist names it.
-     - the change's sign-off (rtl, bench, coverage, mutants, crossings)
+     - the change's sign-off (rtl, bench, coverage, mutants, crossings),
+       run r16; the targeted mutants of the new logic
+       (``make eco1-mutants``)
    * - K4
      - The tie nets are dont_touch, and the router moves neighbouring
        wires, while no repair is allowed.

@@ -150,3 +150,33 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - 4,049.2 um2 partition die, 100,355 um2 top; 152 and 252 spare cells
      - r13_release_1_1_signoff.rst
+   * - r14
+     - rxb_top, releases 1.0 and 1.1 compared
+     - analysis of the routed databases, no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold buffers 6.24% and 7.91% of the top's cell area
+     - r14_hold_buffers.rst
+   * - r15
+     - rxb_top, SNAP bit [2] in metal only (trials)
+     - metal-only change, sign-off without the function checks
+     - +27.5
+     - 0
+     - +7.2
+     - 0
+     - 0 (router's checker)
+     - 0 cells added, removed, moved or resized; 22 nets rerouted
+     - r15_snap_errors_change.rst
+   * - r16
+     - both levels and the changed top, release 1.2 run from a clean checkout
+     - sign-off of three configurations, own checks, spare listings, hand-off views
+     - +15.5 partition, +27.5 changed top
+     - 0
+     - +4.6 partition, +7.2 changed top
+     - 0
+     - 0
+     - 0 cells added, removed, moved or resized; 23 nets rerouted
+     - r16_release_1_2_signoff.rst

@@ -60,6 +60,9 @@ The second change was routed on M2 to M7. The router then moved one M7 jog
 of two nets that the change does not touch (``_00719_`` and ``_00726_``) by
 one 128 nm track, to make room for the long value net. Held to M5, it
 moved none: the DEFs before and after differ only in the 22 touched nets.
+(The same script in the release's rebuild, run r16, moves one M4 jog of
+one untouched neighbour, at 4 and at 8 router threads; the trial's layout
+was lost with its machine, and what differed from it was not found.)
 
 ``scripts/spares.py pick`` then named the scoreboard group, not the
 ``exchange_regs`` group, as nearest to today's clear AND2, the hold chain
