@@ -170,8 +170,8 @@ reason = "the transfer register is held still from before the apply request unti
 
 [[crossing]]
 scheme = "qualified"
-from = ["ahb_regs.snap_clear"]
-reason = "the clear bit is held with the snapshot request, and the stall and error registers take it only while the synchronized snapshot request is new"
+from = ["ahb_regs.snap_clear", "ahb_regs.snap_clear_errors"]
+reason = "the clear bits (SNAP [1] and [2]) are held with the snapshot request, and the stall and error registers take them only while the synchronized snapshot request is new"
 
 [[crossing]]
 scheme = "qualified"

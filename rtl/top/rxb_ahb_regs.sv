@@ -24,6 +24,7 @@ module rxb_ahb_regs (
 
   output logic        snap_req,
   output logic        snap_clear,
+  output logic        snap_clear_errors,
   input  logic        snap_ack,
   input  logic [21:0] snap_status [4],
   input  logic [31:0] snap_stall [4],
@@ -176,10 +177,12 @@ module rxb_ahb_regs (
     if (!rst_n) begin
       snap_req <= 1'b0;
       snap_clear <= 1'b0;
+      snap_clear_errors <= 1'b0;
     end
     else if (write_snap && !snap_busy) begin
       snap_req <= 1'b1;
       snap_clear <= phase_lanes[0] & hwdata[1];
+      snap_clear_errors <= phase_lanes[0] & hwdata[2];
     end
     else if (snap_copy) begin
       snap_req <= 1'b0;

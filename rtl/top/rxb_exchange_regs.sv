@@ -17,8 +17,10 @@ module rxb_exchange_regs (
 
   input  logic        snap_req,
   input  logic        snap_clear,
+  input  logic        snap_clear_errors,
   output logic        snap_ack,
   output logic        clear,
+  output logic        clear_errors,
   input  logic [21:0] status [4],
   input  logic [31:0] stall_count [4],
   input  logic [31:0] marks [4],
@@ -73,10 +75,12 @@ module rxb_exchange_regs (
     end
   end
 
-  // Capture the snapshot and request the clear in the same cycle. The clear
-  // bit is held by the fabric side for the whole request, like the geometry.
+  // Capture the snapshot and request the clears in the same cycle. The clear
+  // bits are held by the fabric side for the whole request, like the geometry.
+  // The errors are cleared by either bit, the stall counters only by the first.
   assign snap_load = snap_seen & ~snap_ack;
   assign clear = snap_load & snap_clear;
+  assign clear_errors = snap_load & (snap_clear | snap_clear_errors);
 
   always_ff @(posedge xclk) begin
     if (!rst_n) begin

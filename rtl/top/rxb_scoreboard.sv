@@ -20,6 +20,7 @@ module rxb_scoreboard (
   output logic [6:0]  lim_row [4],
 
   input  logic        clear,
+  input  logic        clear_errors,
   output logic [6:0]  position [4],
   output logic [4:0]  column [4],
   output logic [3:0]  position_valid,
@@ -123,7 +124,7 @@ module rxb_scoreboard (
       rect_error <= 4'd0;
       column_error <= 4'd0;
     end
-    else if (clear) begin
+    else if (clear_errors) begin
       pair_error <= pair_far;
       tag_error <= err_tag;
       rect_error <= err_rect;

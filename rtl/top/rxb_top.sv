@@ -488,6 +488,7 @@ module rxb_top (
 
   // Track core positions and limits
   logic        clear;
+  logic        clear_errors;
   logic [6:0]  position [4];
   logic [4:0]  column [4];
   logic [3:0]  position_valid;
@@ -514,6 +515,7 @@ module rxb_top (
     .lim_en         (sb_lim_en),
     .lim_row        (sb_lim_row),
     .clear          (clear),
+    .clear_errors   (clear_errors),
     .position       (position),
     .column         (column),
     .position_valid (position_valid),
@@ -554,6 +556,7 @@ module rxb_top (
   logic [3:0]  xfer_enable;
   logic        snap_req;
   logic        snap_clear;
+  logic        snap_clear_errors;
   logic        snap_ack;
   logic [21:0] snap_status [4];
   logic [31:0] snap_stall [4];
@@ -575,8 +578,10 @@ module rxb_top (
     .core_enable  (core_enable),
     .snap_req     (snap_req),
     .snap_clear   (snap_clear),
+    .snap_clear_errors (snap_clear_errors),
     .snap_ack     (snap_ack),
     .clear        (clear),
+    .clear_errors (clear_errors),
     .status       (status),
     .stall_count  (stall_count),
     .marks        (marks),
@@ -609,6 +614,7 @@ module rxb_top (
     .apply_ack   (apply_ack),
     .snap_req    (snap_req),
     .snap_clear  (snap_clear),
+    .snap_clear_errors (snap_clear_errors),
     .snap_ack    (snap_ack),
     .snap_status (snap_status),
     .snap_stall  (snap_stall),
