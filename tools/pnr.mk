@@ -291,10 +291,8 @@ $(HANDOFF_DIR)/$(1)/$(2): $(3)
 HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(2)
 endef
 
-# Release 1.2 hands off release 1.1's partition and the top with its
-# metal-only change
 HANDOFF_SOURCE_rxb_port := $(PNR_BUILD)/rxb_port
-HANDOFF_SOURCE_rxb_top := $(ECO1_BUILD)/rxb_top
+HANDOFF_SOURCE_rxb_top := $(PNR_BUILD)/rxb_top
 
 HANDOFF_FILES :=
 $(foreach level,$(PNR_LEVELS),\
@@ -316,63 +314,3 @@ handoff: $(HANDOFF_FILES)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "handoff: FAILED"; exit 1; fi; \
 	echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR)"
-
-# Metal-only change of release 1.2 on the final top of release 1.1
-# The change reads the start and writes into a folder of its own; the
-# partition's views stay those of release 1.1.
-ECO1_TOP := $(ECO1_BUILD)/rxb_top
-
-define eco1_stage
-	mkdir -p $(ECO1_TOP)
-	@echo "pnr: rxb_top $(2), metal-only change"
-	DESIGN_NAME=rxb_top RESULTS_DIR=$(CURDIR)/$(ECO1_TOP) PARTITION_DIR=$(CURDIR)/$(PNR_BUILD)/rxb_port \
-	NETLIST=$(CURDIR)/$(ECO1_BUILD)/synth.v SDC_FILE=$(CURDIR)/$(ECO1_SRC)/constraints/rxb_top.func.sdc \
-	SHIFT_SDC_FILE=$(CURDIR)/$(ECO1_SRC)/constraints/rxb_top.shift.sdc \
-	ECO_START_ODB=$(CURDIR)/$(PNR_BUILD)/rxb_top/final.odb ECO_START_SPEF=$(CURDIR)/$(PNR_BUILD)/rxb_top/final.spef \
-	$(3) $(PNR_EXE) -no_init -exit $(1) > $(ECO1_TOP)/$(2).log 2>&1 \
-	  || { tail -n 30 $(ECO1_TOP)/$(2).log; exit 1; }
-endef
-
-.PHONY: eco1 eco1-gds eco1-views
-eco1: $(ECO1_TOP)/final.odb
-eco1-gds: $(ECO1_TOP)/final.gds
-eco1-views: $(ECO1_TOP)/rxb_top.lef $(foreach corner,$(PORT_CORNERS),$(ECO1_TOP)/rxb_top_$(corner).lib) $(ECO1_TOP)/final_lvs.v
-
-$(ECO1_TOP)/final.odb: $(ECO1_BUILD)/start.checked $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_top/final.spef \
-		$(ECO1_SRC)/constraints/rxb_top.func.sdc $(ECO1_SRC)/constraints/rxb_top.shift.sdc \
-		flow/rxb_top/setup.tcl flow/eco/snap_errors.tcl
-	$(call eco1_stage,flow/eco/snap_errors.tcl,final)
-	@grep -h "^eco: [0-9]* nets touched\|DRT-.*violations\|ANT-000" $(ECO1_TOP)/final.log | tail -4 || true
-	@cat $(ECO1_TOP)/eco.rpt
-
-$(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(ECO1_TOP)/final.spef: $(ECO1_TOP)/final.odb
-
-$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(ECO1_TOP)/final.odb $(PNR_BUILD)/rxb_port/final.gds
-	@echo "pnr: rxb_top final.gds, metal-only change"
-	mkdir -p $(ECO1_TOP)/stream
-	cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO1_TOP)/stream/platform.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO1_TOP)/stream/platform.lyt \
-	  --output $(ECO1_TOP)/stream/klayout.lyt --lef-files $(TOP_STREAM_LEFS) \
-	  --reference-dir $(CURDIR)/$(ECO1_TOP)
-	GDS_ALLOW_EMPTY="^($(TOP_EMPTY_CELLS))$$" \
-	klayout -zz -rd design_name=rxb_top -rd in_def=$(CURDIR)/$(ECO1_TOP)/final.def \
-	  -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd layer_map="" \
-	  -rd tech_file=$(CURDIR)/$(ECO1_TOP)/stream/klayout.lyt -rd out_file=$(CURDIR)/$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO1_TOP)/final_gds.log 2>&1 \
-	  || { tail -n 20 $(ECO1_TOP)/final_gds.log; exit 1; }
-	@if grep -q "^\[ERROR\]" $(ECO1_TOP)/final_gds.log; then \
-	  grep "^\[ERROR\]" $(ECO1_TOP)/final_gds.log | head; rm -f $@; exit 1; fi
-	@echo "stream: $@"
-
-$(ECO1_TOP)/rxb_top.lef: $(ECO1_TOP)/final.odb flow/rxb_top/setup.tcl flow/lib/abstract.tcl
-	$(call eco1_stage,flow/lib/abstract.tcl,abstract,VIEW_STAGE=final)
-
-$(foreach corner,$(PORT_CORNERS),$(eval \
-$(ECO1_TOP)/rxb_top_$(corner).lib: $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.spef \
-		$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib flow/rxb_top/setup.tcl flow/lib/timing_model.tcl ; \
-	$$(call eco1_stage,flow/lib/timing_model.tcl,model_$(corner),MODEL_CORNER=$(corner) MODEL_STAGE=final)))
-
-$(ECO1_TOP)/final_lvs.v: $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.spef flow/rxb_top/setup.tcl flow/lib/views.tcl
-	$(call eco1_stage,flow/lib/views.tcl,views)
-
-$(foreach mode,$(HANDOFF_MODES),$(eval $(ECO1_TOP)/final_$(mode).sdc: $(ECO1_TOP)/final_lvs.v))

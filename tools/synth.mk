@@ -108,21 +108,3 @@ build/rxb_port/eq.pass: build/rxb_port/eq.stamp
 
 .PHONY: eq-port
 eq-port: build/rxb_port/eq.pass
-
-# Synthesize the patched copy of the top, the reference of a metal-only change
-ECO1_TOP_RTL = $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
-
-$(ECO1_BUILD)/synth.stamp: $(ECO1_BUILD)/rxb_top.json tools/synth.tcl FORCE
-	$(call write_stamp,vt=$(TOP_SYNTH_VT) $(shell cat $(ECO1_TOP_RTL) $(ECO1_SRC)/constraints/rxb_top.func.sdc 2>/dev/null | sha256sum))
-
-$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.stamp
-	@echo "synth: rxb_top, patched copy"
-	rm -rf $(ECO1_BUILD)/stages
-	$(GATESYN) tools/synth.tcl top=rxb_top out=$(ECO1_BUILD) sdc=$(ECO1_SRC)/constraints/rxb_top.func.sdc \
-	    threads=$(THREADS) libdir=$(SYNTH_LIB_DIR) vt="$(TOP_SYNTH_VT)" blackbox=rxb_port $(ECO1_TOP_RTL) \
-	    > $(ECO1_BUILD)/synth.log 2>&1 || { tail -20 $(ECO1_BUILD)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|FLOW-042\|OUT-012" $(ECO1_BUILD)/synth.log || true
-	@cat $(ECO1_BUILD)/synth.stat
-
-.PHONY: synth-eco1
-synth-eco1: $(ECO1_BUILD)/synth.v
