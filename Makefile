@@ -6,13 +6,6 @@ export OMP_NUM_THREADS := $(THREADS)
 
 .DEFAULT_GOAL := help
 
-# The metal-only change of release 1.2 builds in a folder of its own
-ECO1_BUILD := build/eco1
-ECO1_SRC := $(ECO1_BUILD)/src
-ECO1_PATCH := eco/snap_errors.patch
-ECO1_FOLDERS := rtl tb model designs constraints
-ECO1_START_DIGEST := eco/rxb_top_1.1.sha256
-
 include tools/synth.mk
 -include tools/pnr.mk
 -include model/murphi/model.mk
@@ -30,12 +23,8 @@ help:
 	@echo "make signoff      both levels to GDS, the sign-off of each, then the own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/<level>/"
 	@echo "make spares       list the spare cells of both routed levels (spares-fails: refused requests)"
-	@echo "make eco1-all     the metal-only change of release 1.2 on the final top, with GDS and views"
-	@echo "                  (eco1-src: the patched copy alone)"
-	@echo "make own-checks-eco1  the own checks on the partition and the changed top"
-	@echo "make spares-eco1  list the changed top's spare cells, the used ones marked"
-	@echo "make eco1-mutants every listed mutant of the change's new logic caught by the bench"
-	@echo "                  (eco1-mutants-fails: its bad inputs)"
+	@echo "make snap-mutants every listed mutant of SNAP bit [2]'s logic caught by the bench"
+	@echo "                  (snap-mutants-fails: its bad inputs)"
 	@echo "make ci           the test command: every CI part side by side, logs in build/ci"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 
@@ -92,98 +81,48 @@ build/rxb_port/2_place.check: build/rxb_port/2_place.odb flow/lib/check_placed.t
 
 check-placed-rxb_port: build/rxb_port/2_place.check
 
-# Release 1.2: SNAP bit [2] as a metal-only change of the top
-# The change starts from release 1.1's final top, which make rebuilds from the
-# unchanged sources, and refuses a start whose DEF differs from the one that
-# the release run recorded. The patch in eco/ gives a copy of the sources with
-# the new RTL, bench and constraints, which is synthesized as the change's
-# reference and judged by signoff/rxb_top_eco1.toml.
-.PHONY: eco1-src eco1-start eco1-record-start
+# Targeted mutants of SNAP bit [2]
+# Every listed mutant of the bit's logic is caught by the bench, but for the
+# ones listed as equivalent, which must survive. The bad inputs: a site that
+# the RTL lacks, and a mutant that changes nothing.
+.PHONY: snap-mutants snap-mutants-fails
+SNAP_MUTANTS := tests/cases/snap_errors_mutants.txt
+SNAP_MUTANT_CORES ?= $(THREADS)
+SNAP_MUTANT_BUILD := build/snap_mutants
+SNAP_MUTANT_RUN = TARGETED_MUTANT_BUILD='$(TARGETED_MUTANT_BUILD)' python3 scripts/targeted_mutants.py --src . \
+	--design designs/rxb_top.json --model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) \
+	--jobs $(SNAP_MUTANT_CORES)
 
-eco1-src: $(ECO1_BUILD)/rxb_top.json
+snap-mutants:
+	$(SNAP_MUTANT_RUN) --list $(SNAP_MUTANTS) --out $(SNAP_MUTANT_BUILD)
 
-$(ECO1_BUILD)/rxb_top.json: $(ECO1_PATCH) scripts/eco_copy.py FORCE
-	@mkdir -p $(ECO1_BUILD)
-	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --out $(ECO1_SRC) --design designs/rxb_top.json \
-	  --design-out $@ $(ECO1_FOLDERS)
-
-$(ECO1_SRC)/constraints/rxb_top.func.sdc $(ECO1_SRC)/constraints/rxb_top.shift.sdc: $(ECO1_BUILD)/rxb_top.json
-
-# check the start against the release's digest before every change
-eco1-start: $(ECO1_BUILD)/start.checked
-
-$(ECO1_BUILD)/start.checked: $(PNR_BUILD)/rxb_top/final.def $(ECO1_START_DIGEST)
-	@mkdir -p $(@D)
-	@recorded=$$(grep -v "^#" $(ECO1_START_DIGEST) | cut -c1-64); \
-	found=$$(sha256sum < $(PNR_BUILD)/rxb_top/final.def | cut -c1-64); \
-	if [ "$$recorded" != "$$found" ]; then \
-	  echo "eco1: FAIL the start $(PNR_BUILD)/rxb_top/final.def ($$found) is not release 1.1's ($$recorded)"; exit 1; fi; \
-	echo "eco1: start $(PNR_BUILD)/rxb_top/final.def is release 1.1's final top ($$found)"
-	@sha256sum $(PNR_BUILD)/rxb_top/final.def > $@
-
-# the whole change: patched copy, its synthesis, the change, GDS and views
-.PHONY: eco1-all own-checks-eco1 spares-eco1
-eco1-all: $(ECO1_BUILD)/synth.v eco1 eco1-gds eco1-views
-
-# own checks on the partition and the changed top, with the patched copy's
-# sources; the reset check also watches the new register and the clear
-own-checks-eco1:
-	$(MAKE) --no-print-directory own-checks TOP_NETLIST=$(ECO1_BUILD)/rxb_top/final.v \
-	  TOP_SPEF=$(ECO1_BUILD)/rxb_top/final.spef CHECK_TOP_RTL="$(addprefix $(ECO1_SRC)/,$(TOP_RTL))" \
-	  CHECK_BENCH=$(ECO1_SRC)/tb/rxb_tb.sv CHECK_SDC_DIR=$(ECO1_SRC)/constraints \
-	  CHECK_RESET_WATCH="ahb_regs.snap_clear_errors exchange_regs.clear_errors" CHECK_BUILD=$(ECO1_BUILD)/own_checks
-
-# every listed mutant of the new logic is caught by the patched bench; the
-# bad inputs: a site that the RTL lacks, and a mutant that changes nothing
-.PHONY: eco1-mutants eco1-mutants-fails
-ECO1_MUTANTS := tests/eco1_mutants.txt
-ECO1_MUTANT_CORES ?= $(THREADS)
-ECO1_MUTANT_RUN = ECO_MUTANT_BUILD='$(ECO_MUTANT_BUILD)' python3 scripts/eco_mutants.py --src $(ECO1_SRC) \
-	--design $(ECO1_BUILD)/rxb_top.json --model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) \
-	--jobs $(ECO1_MUTANT_CORES)
-
-eco1-mutants: $(ECO1_BUILD)/rxb_top.json
-	$(ECO1_MUTANT_RUN) --list $(ECO1_MUTANTS) --out $(ECO1_BUILD)/mutants
-
-eco1-mutants-fails: $(ECO1_BUILD)/rxb_top.json
-	$(call expect_fail,eco1_mutant_no_site,$(ECO1_MUTANT_RUN) --list tests/eco1_mutants_bad/no_site.txt \
-	  --out $(CHECK_BAD)/eco1_mutant_no_site,^FAIL eco_mutants bad-input: .* found 0 times)
-	$(call expect_fail,eco1_mutant_unchanged,$(ECO1_MUTANT_RUN) --list tests/eco1_mutants_bad/unchanged.txt \
-	  --run +test=registers --out $(CHECK_BAD)/eco1_mutant_unchanged,^FAIL eco_mutants survivors: u1$$)
-
-# spare cells of the changed top, the used ones marked
-spares-eco1: $(ECO1_BUILD)/rxb_top/final.def
-	python3 scripts/spares.py list --level rxb_top --def $< > $(ECO1_BUILD)/rxb_top/spares.txt
-	grep "^group [^ ]*:\|^total \|USED" $(ECO1_BUILD)/rxb_top/spares.txt
-
-# record the digest of the start from a release run's build
-eco1-record-start: $(PNR_BUILD)/rxb_top/final.def
-	{ echo "# SHA-256 of release 1.1's final top DEF, written by make eco1-record-start"; \
-	  sha256sum < $(PNR_BUILD)/rxb_top/final.def | cut -c1-64; } > $(ECO1_START_DIGEST)
+snap-mutants-fails:
+	$(call expect_fail,snap_mutant_no_site,$(SNAP_MUTANT_RUN) --list tests/cases/snap_errors_mutants_bad/no_site.txt \
+	  --out $(CHECK_BAD)/snap_mutant_no_site,^FAIL targeted_mutants bad-input: .* found 0 times)
+	$(call expect_fail,snap_mutant_unchanged,$(SNAP_MUTANT_RUN) --list tests/cases/snap_errors_mutants_bad/unchanged.txt \
+	  --run +test=registers --out $(CHECK_BAD)/snap_mutant_unchanged,^FAIL targeted_mutants survivors: u1$$)
 
 # Continuous integration
 # The parts run side by side under make -j, each with its own log in build/ci
 # and its own sign-off folder under build/signoff/ci, so that no two share a
 # build folder. A part waits only for the parts that it names as
 # prerequisites. The logs are printed in order once every part has ended.
-# Each top's function is split in three sign-off calls, because every call
+# The top's function is split in three sign-off calls, because every call
 # builds the bench anew and one call builds them one at a time.
 CI_OUT := build/signoff/ci
 CI_LOGS := build/ci
 
 # Thread shares of the parts
-# The six function parts of both tops hold 14 cores when the mutants run.
-# The flow parts take THREADS or CI_EARLY_CORES each and end within two
-# minutes, while the bench builds leave cores idle, as each of them waits
-# over five minutes on the compiler of its one large file.
-CI_BENCH_CORES ?= 2
-CI_COVERAGE_CORES ?= 2
-CI_MUTANT_CORES ?= 3
+# The function parts hold 13 cores when the mutants run. The flow parts take
+# THREADS or CI_EARLY_CORES each and end within two minutes, while the bench
+# builds leave cores idle, as each of them waits on the compiler.
+CI_BENCH_CORES ?= 3
+CI_COVERAGE_CORES ?= 3
+CI_MUTANT_CORES ?= 4
 CI_EARLY_CORES ?= 2
-CI_NEW_MUTANT_CORES ?= 2
+CI_SNAP_MUTANT_CORES ?= 2
 
-CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants \
-	eco1-source eco1-bench eco1-coverage eco1-mutants eco1-new-mutants
+CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants snap-mutants
 CI_FLOW_PARTS := port-place port-equivalence port-early top-early floorplan-fails
 CI_PARTS := $(CI_FUNCTION_PARTS) $(CI_FLOW_PARTS)
 
@@ -195,11 +134,7 @@ ci_top-bench = signoff run signoff/rxb_top.toml --only lock,design,bench --out $
 ci_top-coverage = signoff run signoff/rxb_top.toml --only coverage --out $(CI_OUT)/top_coverage -j $(CI_COVERAGE_CORES)
 ci_top-mutants = signoff run signoff/rxb_top.toml --only mutants --out $(CI_OUT)/top_mutants -j $(CI_MUTANT_CORES)
 
-ci_eco1-source = $(MAKE) --no-print-directory eco1-src
-ci_eco1-bench = signoff run signoff/rxb_top_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1_bench -j $(CI_BENCH_CORES)
-ci_eco1-coverage = signoff run signoff/rxb_top_eco1.toml --only coverage --out $(CI_OUT)/eco1_coverage -j $(CI_COVERAGE_CORES)
-ci_eco1-mutants = signoff run signoff/rxb_top_eco1.toml --only mutants --out $(CI_OUT)/eco1_mutants -j $(CI_MUTANT_CORES)
-ci_eco1-new-mutants = $(MAKE) --no-print-directory eco1-mutants eco1-mutants-fails ECO1_MUTANT_CORES=$(CI_NEW_MUTANT_CORES)
+ci_snap-mutants = $(MAKE) --no-print-directory snap-mutants snap-mutants-fails SNAP_MUTANT_CORES=$(CI_SNAP_MUTANT_CORES)
 
 ci_port-place = $(MAKE) --no-print-directory place-rxb_port check-placed-rxb_port \
 	&& python3 scripts/check_floorplan.py --level rxb_port --def build/rxb_port/2_place.def
@@ -209,7 +144,6 @@ ci_top-early = $(MAKE) --no-print-directory build/rxb_top/synth.v \
 	&& signoff run signoff/rxb_top.toml --early build/rxb_top/synth.v --out $(CI_OUT)/top_early -j $(CI_EARLY_CORES)
 ci_floorplan-fails = $(MAKE) --no-print-directory check-floorplan-fails
 
-ci-part-eco1-bench ci-part-eco1-coverage ci-part-eco1-mutants ci-part-eco1-new-mutants: ci-part-eco1-source
 ci-part-port-equivalence ci-part-port-early: ci-part-port-place
 
 # run one part into its log, keeping its exit status and time
@@ -299,21 +233,18 @@ doc-spare-pictures:
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -exit flow/lib/picture.tcl
 	convert $(PNR_BUILD)/rxb_port/spares.png -resize x1000 doc/img/rxb_port_spares.png
 
-# Sign-off of both levels and of the metal-only change
-# Builds the partition, then the top of release 1.1, to GDS, judges each
-# level whole with the sign-off command, one after the other, makes the
-# metal-only change of release 1.2 on that top and judges it, runs the own
-# checks on the partition and the changed top, lists the spare cells and
-# writes the hand-off views. Every step runs even after an
-# earlier one failed, so the summary lists them all.
+# Sign-off of both levels
+# Builds the partition, then the top, to GDS, judges each level whole with the
+# sign-off command, one after the other, runs the own checks on both levels,
+# lists the spare cells and writes the hand-off views. Every step runs even
+# after an earlier one failed, so the summary lists them all.
 # The router's thread count is pinned because its results depend on it. The
 # sub-make is named through a variable so that make -n only prints the loop.
 SIGNOFF_NUM_CORES := 8
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
 # the figures; the file is then committed with the run's record.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top eco1-all signoff-rxb_top_eco1 \
-	own-checks-eco1 spares spares-eco1 handoff
+SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks spares handoff
 SIGNOFF_LOGS := $(PNR_BUILD)/signoff_steps
 SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_NUM_CORES)
 

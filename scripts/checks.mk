@@ -22,13 +22,12 @@ PORT_SPEF ?= $(PNR_BUILD)/rxb_port/final.spef
 TOP_NETLIST ?= $(PNR_BUILD)/rxb_top/final.v
 TOP_SPEF ?= $(PNR_BUILD)/rxb_top/final.spef
 
-# The top's sources and constraints; the release 1.2 run points them at the
-# patched copy of the metal-only change, and the reset check then also
-# watches the register that the change adds and the errors' clear
+# The top's sources and constraints; the reset check also watches the
+# register of SNAP bit [2] and the errors' clear
 CHECK_TOP_RTL ?= $(TOP_RTL)
 CHECK_BENCH ?= tb/rxb_tb.sv
 CHECK_SDC_DIR ?= constraints
-CHECK_RESET_WATCH ?=
+CHECK_RESET_WATCH ?= ahb_regs.snap_clear_errors exchange_regs.clear_errors
 
 # OpenSTA reads the same Tcl as the router, which can stand in here.
 TIMING_RUN ?= sta -no_init -no_splash -threads $(THREADS) -exit
@@ -42,10 +41,10 @@ export TIMING_RUN
 ROUND_TRIP_SIM ?= verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O0 \
 	--top-module {top} --Mdir {out}/obj -o probe -f {files} > {out}/build.log 2>&1 && {out}/obj/probe {args}
 
-# The targeted mutants of a change build the bench once, with every mutant in
-# it, in Verilator as sign-off's bench check does. Unoptimized, the build of
-# its one large file takes two minutes instead of twenty, and a run 40 s.
-ECO_MUTANT_BUILD ?= verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O0 \
+# The targeted mutants of SNAP bit [2] build the bench once, with every mutant
+# in it, in Verilator as sign-off's bench check does. Unoptimized, the build
+# of its one large file takes two minutes instead of twenty, and a run 40 s.
+TARGETED_MUTANT_BUILD ?= verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O0 \
 	--top-module {top} --Mdir {out}/obj -o bench -f {files}
 
 CHECK_CLOCKS_rxb_port := xclk cclk

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-# Targeted mutants of a metal-only change's new logic
+# Targeted mutants of new logic
 #
-# Each mutant of the list changes one site of the patched copy's RTL: an
+# Each mutant of the list changes one site of the RTL: an
 # expression is replaced (a bit stuck at 0 or 1, or inverted), or a statement
 # is dropped (a lost reset). All mutants go into one build as a schema: every
-# site becomes a choice on the number that the plusarg +eco_mutant=N gives, and
+# site becomes a choice on the number that the plusarg +mutant_select=N gives, and
 # 0 keeps the RTL as written. The bench then runs once with no mutant, where
 # every run must pass, and once per mutant, run by run, until a run fails or
 # hangs. A mutant that every run passes is a survivor, and the check fails.
@@ -21,15 +21,15 @@ import subprocess
 import sys
 from pathlib import Path
 
-SELECT = "eco_mutant"
+SELECT = "mutant_select"
 
 
 def say(text):
-    print(f"eco mutants: {text}", flush=True)
+    print(f"targeted mutants: {text}", flush=True)
 
 
 def fail(reason):
-    print(f"FAIL eco_mutants {reason}", flush=True)
+    print(f"FAIL targeted_mutants {reason}", flush=True)
     return 1
 
 
@@ -106,11 +106,14 @@ def add_select(text, path):
     return text[:match.end()] + declaration + text[match.end():]
 
 
-def instrument(source, out, mutants):
+def instrument(source, out, mutants, names):
     copy = out / "schema"
     if copy.exists():
         shutil.rmtree(copy)
-    shutil.copytree(source, copy, symlinks=False)
+    for name in names:
+        target = copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source / name, target)
     by_file = {}
     for mutant in mutants:
         by_file.setdefault(mutant.path, []).append(mutant)
@@ -176,10 +179,10 @@ def run_one(binary, root, run, period, number, log_path, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Catch every listed mutant of a change's new logic with the bench")
+    parser = argparse.ArgumentParser(description="Catch every listed mutant of new logic with the bench")
     parser.add_argument("--list", required=True, help="the mutant list")
-    parser.add_argument("--src", required=True, help="the patched copy of the sources")
-    parser.add_argument("--design", required=True, help="the copy's design description")
+    parser.add_argument("--src", required=True, help="the folder that the description's paths start from")
+    parser.add_argument("--design", required=True, help="the design description")
     parser.add_argument("--model", action="append", default=[], help="cell model that the RTL instantiates")
     parser.add_argument("--first", default="+test=registers", help="the run tried first")
     parser.add_argument("--run", action="append", default=[],
@@ -191,9 +194,9 @@ def main():
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
-    template = os.environ.get("ECO_MUTANT_BUILD")
+    template = os.environ.get("TARGETED_MUTANT_BUILD")
     if not template:
-        return fail("no-simulator: ECO_MUTANT_BUILD, the simulator's build command, is not set")
+        return fail("no-simulator: TARGETED_MUTANT_BUILD, the simulator's build command, is not set")
     try:
         mutants = read_list(args.list)
         design = json.loads(Path(args.design).read_text())
@@ -201,7 +204,8 @@ def main():
         runs = list(bench["plusargs"])
         period = design["clocks"][0]["period_ns"]
         source = Path(args.src).resolve()
-        copy = instrument(source, out, mutants)
+        names = [str(Path(name).resolve().relative_to(source)) for name in design["files"] + bench["files"]]
+        copy = instrument(source, out, mutants, names)
     except (OSError, ValueError, KeyError, IndexError) as error:
         return fail(f"bad-input: {error}")
     unknown = [run for run in args.run if run not in runs]
@@ -215,7 +219,7 @@ def main():
     say(f"{len(mutants)} mutants on {len(set(m.site for m in mutants))} sites, schema in {copy}")
 
     models = [Path(model).resolve() for model in args.model]
-    # the description names files by their paths into the patched copy
+    # the description names files by their paths from the source folder
     try:
         files = models + [copy / Path(name).resolve().relative_to(source)
                           for name in design["files"] + bench["files"]]
@@ -288,13 +292,13 @@ def main():
     say(f"table in {table}, run logs in {logs}")
     to_catch = [m for m in mutants if not m.equivalent]
     equivalent = [m for m in mutants if m.equivalent]
-    print(f"FIGURE eco_mutants_caught {len(to_catch) - len(survivors)} of {len(to_catch)}, "
+    print(f"FIGURE targeted_mutants_caught {len(to_catch) - len(survivors)} of {len(to_catch)}, "
           f"{len(equivalent) - len(wrong)} of {len(equivalent)} listed as equivalent survived")
     if wrong:
         return fail(f"caught though listed as equivalent: {', '.join(m.name for m in wrong)}")
     if survivors:
         return fail(f"survivors: {', '.join(m.name for m in survivors)}")
-    print(f"PASS eco_mutants every one of {len(to_catch)} mutants caught, "
+    print(f"PASS targeted_mutants every one of {len(to_catch)} mutants caught, "
           f"{len(equivalent)} listed as equivalent survived as their reasons say")
     return 0
 
