@@ -5,8 +5,12 @@ module rxb_tb;
   localparam int CORES = 4;
   localparam int WORDS = 192;
   localparam int POSITION_WORD = 255;
-  localparam real DRIVE_DELAY = 0.15;
-  localparam real AHB_DELAY = 0.4;
+
+  // Inputs change this share of a period after the clock edge that launches them: of the shortest
+  // of xclk and the core clocks for the core ports and resets, of fclk for the bus. At today's
+  // periods these are 0.15 ns and 0.4 ns.
+  localparam real DRIVE_SHARE = 0.15 / 0.84175;
+  localparam real AHB_SHARE = 0.16;
 
   // the bench assumes a port closes within this many core cycles of its reset
   localparam int CLOSE_CYCLES = 16;
@@ -39,11 +43,25 @@ module rxb_tb;
 
   // Clocks and resets
 
-  localparam real CORE_PERIOD [CORES] = '{0.909, 0.9095, 0.9085, 0.9091};
+  // Periods of the plusargs +period_ns (xclk), +cclk_period_ns (the base of the core clocks),
+  // +cclk<k>_period_ns (core k exactly) and +fclk_period_ns; these are their defaults
+  localparam real XCLK_PERIOD = 0.84175;
+  localparam real CCLK_PERIOD = 0.90909;
+  localparam real FCLK_PERIOD = 2.5;
 
-  real xclk_period = 0.84175;
-  real core_period [CORES] = CORE_PERIOD;
-  real fclk_period = 2.5;
+  // each core's period against the base, a few hundred ppm apart so that the cores drift against
+  // each other, and its start phase as a fraction of its period, times k
+  localparam real CORE_SPREAD [CORES] = '{0.999901, 1.000451, 0.999351, 1.000011};
+  localparam real CORE_PHASE = 0.121;
+
+  real xclk_period = XCLK_PERIOD;
+  real cclk_period = CCLK_PERIOD;
+  real fclk_period = FCLK_PERIOD;
+  real core_argument [CORES];
+  real core_period [CORES];
+  real drive_delay;
+  real ahb_delay;
+  bit  clocks_set = 1'b0;
 
   logic xclk = 1'b0;
   logic fclk = 1'b0;
@@ -120,9 +138,27 @@ module rxb_tb;
     .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
+  // read the periods before any clock starts
+  initial begin
+    if ($value$plusargs("period_ns=%f", xclk_period)) ;
+    if ($value$plusargs("cclk_period_ns=%f", cclk_period)) ;
+    if ($value$plusargs("fclk_period_ns=%f", fclk_period)) ;
+    for (int k = 0; k < CORES; k++) begin
+      core_argument[k] = cclk_period * CORE_SPREAD[k];
+      if ($value$plusargs($sformatf("cclk%0d_period_ns=%%f", k), core_argument[k])) ;
+      core_period[k] = core_argument[k];
+    end
+    drive_delay = DRIVE_SHARE * xclk_period;
+    for (int k = 0; k < CORES; k++)
+      if (DRIVE_SHARE * core_argument[k] < drive_delay) drive_delay = DRIVE_SHARE * core_argument[k];
+    ahb_delay = AHB_SHARE * fclk_period;
+    clocks_set = 1'b1;
+  end
+
   // Generate clocks at their average period; 1 ps rounding alternates between edges
   initial begin
     real next_edge;
+    wait (clocks_set);
     next_edge = 0.0;
     forever begin
       next_edge += xclk_period / 2.0;
@@ -130,13 +166,22 @@ module rxb_tb;
     end
   end
 
-  initial forever #(fclk_period / 2.0) fclk = ~fclk;
+  initial begin
+    real next_edge;
+    wait (clocks_set);
+    next_edge = 0.0;
+    forever begin
+      next_edge += fclk_period / 2.0;
+      #(next_edge - $realtime) fclk = ~fclk;
+    end
+  end
 
   // a core clock follows its period from the next half cycle, as a droop would stretch it
   for (genvar k = 0; k < CORES; k++) begin : core_clock
     initial begin
       real next_edge;
-      next_edge = 0.11 * k;
+      wait (clocks_set);
+      next_edge = CORE_PHASE * k * core_period[k];
       forever begin
         next_edge += core_period[k] / 2.0;
         #(next_edge - $realtime) cclk[k] = ~cclk[k];
@@ -252,6 +297,7 @@ module rxb_tb;
   bit  ahb_busy = 1'b0;
   string test_name = "workload";
   real watchdog_ns = 30000.0;
+  real time_scale = 1.0;
 
   // Reporting
 
@@ -619,7 +665,7 @@ module rxb_tb;
         end
 
         // a paused core withdraws its offers
-        #(DRIVE_DELAY);
+        #(drive_delay);
         wr_valid[k] = write_queue[k].size() > 0 && !core_paused[k];
         if (wr_valid[k]) begin
           wr_tag[k] = write_queue[k][0].tag;
@@ -778,7 +824,7 @@ module rxb_tb;
   initial forever begin
     wait (bus_go);
     @(posedge fclk);
-    #(AHB_DELAY);
+    #(ahb_delay);
 
     // a transfer to the other subordinate, which then holds hready low
     if (stretch_plan.size() > 0 || (bus_stretch && $urandom % 3 == 0)) begin
@@ -789,14 +835,14 @@ module rxb_tb;
       other_wait_request = stretch_plan.size() > 0 ? stretch_plan.size() : 1 + $urandom % 4;
       drive_cycle(other);
       do @(posedge fclk); while (!hready);
-      #(AHB_DELAY);
+      #(ahb_delay);
     end
     while (!hready) begin
       drive_cycle(stretch_plan.size() > 0 ? stretch_plan.pop_front() : random_cycle());
       stretch_cycles++;
       if (hsel && htrans[1]) stretch_selects++;
       @(posedge fclk);
-      #(AHB_DELAY);
+      #(ahb_delay);
     end
 
     // NONSEQ or SEQ, which the slave takes alike
@@ -807,13 +853,13 @@ module rxb_tb;
     hsize = bus_size;
     hwdata = $urandom;
     do @(posedge fclk); while (!hready);
-    #(AHB_DELAY);
+    #(ahb_delay);
     if (bus_kind == BUS_APPLY_THEN_SIZE) begin
       hwdata = {31'($urandom), 1'b1};
       haddr = GEOM_SIZE;
       hsize = 3'd2;
       do @(posedge fclk); while (!hready);
-      #(AHB_DELAY);
+      #(ahb_delay);
     end
 
     // the data phase, beside an IDLE or BUSY address phase for either subordinate
@@ -1380,9 +1426,9 @@ module rxb_tb;
   bit  position_fresh [CORES] = '{default: 1'b1};
   int  monitor_snapshots = 0;
 
-  task automatic position_monitor(real interval_ns);
+  task automatic position_monitor(int interval_cycles);
     while (!traffic_stop) begin
-      #(interval_ns);
+      #(interval_cycles * cclk_period);
       if (traffic_stop) break;
       snapshot(1'b0);
       monitor_snapshots++;
@@ -1477,7 +1523,7 @@ module rxb_tb;
     int resume, restarts;
     restarts = restart_count[core];
     @(posedge cclk[core]);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     crst_n[core] = 1'b0;
     in_reset_window[core] = 1'b1;
     note($sformatf("crst%0d_n asserted", core));
@@ -1503,7 +1549,7 @@ module rxb_tb;
       wait_core(core, 40);
     end
     @(posedge cclk[core]);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     crst_n[core] = 1'b1;
     port_closed[core] = 1'b0;
     reopen_cycle[core] = core_cycles[core];
@@ -1563,7 +1609,7 @@ module rxb_tb;
     int restarts [CORES];
     for (int k = 0; k < CORES; k++) restarts[k] = restart_count[k];
     @(posedge xclk);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     xrst_n = 1'b0;
     xrst_assert_x = xclk_cycles;
     xrst_release_x = -1;
@@ -1580,18 +1626,18 @@ module rxb_tb;
       follow_close(3);
       begin
         wait_xclk(low_cycles);
-        #(DRIVE_DELAY);
+        #(drive_delay);
         xrst_n = 1'b1;
         xrst_release_x = xclk_cycles;
         note("xrst_n released");
         if (gap_cycles > 0) begin
           wait_xclk(gap_cycles);
-          #(DRIVE_DELAY);
+          #(drive_delay);
           xrst_n = 1'b0;
           xrst_release_x = -1;
           note($sformatf("xrst_n asserted again %0d exchange cycles after its release", gap_cycles));
           wait_xclk(again_cycles);
-          #(DRIVE_DELAY);
+          #(drive_delay);
           xrst_n = 1'b1;
           xrst_release_x = xclk_cycles;
           note($sformatf("xrst_n released after %0d exchange cycles", again_cycles));
@@ -1699,7 +1745,7 @@ module rxb_tb;
 
   task automatic assert_core_reset(int core);
     @(posedge cclk[core]);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     crst_n[core] = 1'b0;
     in_reset_window[core] = 1'b1;
     note($sformatf("crst%0d_n asserted", core));
@@ -1715,7 +1761,7 @@ module rxb_tb;
     int restarts;
     restarts = restart_count[core];
     @(posedge cclk[core]);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     crst_n[core] = 1'b1;
     port_closed[core] = 1'b0;
     reopen_cycle[core] = core_cycles[core];
@@ -1732,7 +1778,7 @@ module rxb_tb;
     int write_rate, read_rate;
     start_traffic(14);
     fork
-      position_monitor(700.0);
+      position_monitor(770);
     join_none
 
     wait (rows_done[0] >= 3 && rows_done[1] >= 3 && rows_done[2] >= 3 && rows_done[3] >= 3);
@@ -1866,13 +1912,17 @@ module rxb_tb;
     end
   endtask
 
+  // core periods of F5 (c) against the base of the core clocks
+  localparam real F5_SPREAD [CORES] = '{1.1, 1.0, 1.157895, 1.0};
+  localparam real F5_DROOP = 1.294118;
+
   task automatic run_reset_exchange();
     apply_geometry(70, 29, 0, 'hF);
     snapshot(1'b0);
     check(snap_shadow === 32'h0F00_1D46, $sformatf("shadow %08h after apply", snap_shadow));
     start_traffic(16);
     fork
-      position_monitor(900.0);
+      position_monitor(990);
     join_none
 
     // in the middle of a row, so that every reader is a row behind the rewritten words
@@ -1900,22 +1950,25 @@ module rxb_tb;
     exchange_reset(40, 2, 1);
     restart_traffic("F5 (b) xrst_n during the acknowledgements", 0);
 
-    // core clocks apart, and core 1 drooping to 850 MHz as xrst_n arrives
+    // core clocks apart, and core 1 drooping as xrst_n arrives; at the default base of 1,100 MHz
+    // the cores run at 1,000, 1,100, 950 and 1,100 MHz, and core 1 droops to 850 MHz
     wait_mid_rows(12);
-    note("F5 (c): core clocks at 1,000, 1,100, 950 and 1,100 MHz, core 1 down to 850 MHz at xrst_n");
-    core_period = '{1.0, 0.90909, 1.05263, 0.90909};
+    for (int k = 0; k < CORES; k++) core_period[k] = cclk_period * F5_SPREAD[k];
+    note($sformatf("F5 (c): core clocks at %0.0f, %0.0f, %0.0f and %0.0f MHz, core 1 down to %0.0f MHz at xrst_n",
+                   1000.0 / core_period[0], 1000.0 / core_period[1], 1000.0 / core_period[2],
+                   1000.0 / core_period[3], 1000.0 / (cclk_period * F5_DROOP)));
     wait_core(2, 200);
     wait_mid_rows(13);
     fork
       exchange_reset(40, 0, 0);
       begin
         wait_xclk(2);
-        core_period[1] = 1.17647;
+        core_period[1] = cclk_period * F5_DROOP;
       end
     join
     restart_traffic("F5 (c) stretched core clocks", 0);
     finish_traffic(25000);
-    core_period = CORE_PERIOD;
+    core_period = core_argument;
     check(monitor_snapshots >= 3, "position monitor took too few snapshots");
     check_final_status("xrst_n");
   endtask
@@ -1952,7 +2005,7 @@ module rxb_tb;
     wait_core(core, 100);
     check(restart_count[core] == restarts, $sformatf("core %0d: rd_restart while in its core reset", core));
     @(posedge cclk[core]);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     crst_n[core] = 1'b1;
     port_closed[core] = 1'b0;
     reopen_cycle[core] = core_cycles[core];
@@ -1975,11 +2028,11 @@ module rxb_tb;
     int closed_at, opened_at, resume, row, restarts;
     restarts = restart_count[core];
     @(posedge cclk[core]);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     crst_n[core] = 1'b0;
     in_reset_window[core] = 1'b1;
     @(posedge cclk[core]);
-    #(DRIVE_DELAY);
+    #(drive_delay);
     crst_n[core] = 1'b1;
     note($sformatf("crst%0d_n pulsed for one core cycle", core));
 
@@ -1988,7 +2041,7 @@ module rxb_tb;
     opened_at = -1;
     for (int cycle = 1; cycle <= 300 && opened_at < 0; cycle++) begin
       @(posedge cclk[core]);
-      #(DRIVE_DELAY);
+      #(drive_delay);
       if (closed_at < 0) begin
         if (!wr_ready[core] && !rq_ready[core] && !rd_valid[core]) closed_at = cycle;
       end else if (wr_ready[core] || rq_ready[core] || rd_valid[core]) begin
@@ -2068,21 +2121,21 @@ module rxb_tb;
     logic [31:0] value;
     bus_take();
     @(posedge fclk);
-    #(AHB_DELAY);
+    #(ahb_delay);
     frst_n = 1'b0;
     note("frst_n asserted");
     repeat (6) @(posedge fclk);
-    #(AHB_DELAY);
+    #(ahb_delay);
     frst_n = 1'b1;
     repeat (2) @(posedge fclk);
-    #(AHB_DELAY);
+    #(ahb_delay);
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = GEOM_START;
     hwrite = 1'b1;
     hsize = 3'd2;
     do @(posedge fclk); while (!hready);
-    #(AHB_DELAY);
+    #(ahb_delay);
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
@@ -2775,14 +2828,14 @@ module rxb_tb;
         rd_budget[core]++;
       end
       begin
-        #(AHB_DELAY);
+        #(ahb_delay);
         hsel = 1'b1;
         htrans = 2'b10;
         haddr = SNAP;
         hwrite = 1'b1;
         hsize = 3'd2;
         @(posedge fclk);
-        #(AHB_DELAY);
+        #(ahb_delay);
         hsel = 1'b0;
         htrans = 2'b00;
         hwrite = 1'b0;
@@ -3804,21 +3857,21 @@ module rxb_tb;
     bus_stretch = 1'b0;
     ahb_cycle(SNAP, 1'b1, {29'($urandom), cut}, unused);
     bus_stretch = stretch;
-    #(AHB_DELAY);
+    #(ahb_delay);
     frst_n = 1'b0;
     note($sformatf("frst_n asserted after a write of %0d to SNAP", cut));
     repeat (6) @(posedge fclk);
-    #(AHB_DELAY);
+    #(ahb_delay);
     frst_n = 1'b1;
     repeat (2) @(posedge fclk);
-    #(AHB_DELAY);
+    #(ahb_delay);
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = SNAP;
     hwrite = 1'b1;
     hsize = 3'd2;
     do @(posedge fclk); while (!hready);
-    #(AHB_DELAY);
+    #(ahb_delay);
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
@@ -3834,25 +3887,47 @@ module rxb_tb;
   // fabric registers load the write and return to their reset values a fabric cycle later, while
   // the exchange side may still capture the request. Whatever it captures, nothing may be
   // cleared. The case starts at a chosen phase of the two clocks, given as the lag of the last
-  // exchange edge before the write's data-phase edge; the phase moves by 26 ps each fabric cycle.
+  // exchange edge before the write's data-phase edge, in exchange cycles.
+  //
+  // The lag steps by the fabric period modulo the exchange period each fabric cycle (26 ps at
+  // today's periods), which at other periods can step over a narrow window. The search therefore
+  // first watches 64 fabric cycles for the lag nearest the window and then takes the first cycle
+  // that comes as near, 2 ps of drift and edge rounding allowed; inside the window that is the
+  // window itself.
   real xclk_rise_time = 0.0;
   always @(posedge xclk) xclk_rise_time = $realtime;
 
-  task automatic fabric_reset_no_clear(real lag_low, real lag_high, string what);
+  function automatic real lag_distance(real lag, real low, real high);
+    if (lag <= low) return low - lag + 0.0005;
+    if (lag > high) return lag - high;
+    return 0.0;
+  endfunction
+
+  task automatic fabric_reset_no_clear(real share_low, real share_high, string what);
     int cycles;
-    real lag, data_edge;
+    real lag, data_edge, lag_low, lag_high, nearest, allowed;
+    lag_low = share_low * xclk_period;
+    lag_high = share_high * xclk_period;
     bus_take();
-    cycles = 0;
-    do begin
-      @(posedge fclk);
-      cycles++;
-      data_edge = $realtime + 2.0 * fclk_period;
-      lag = data_edge - xclk_rise_time;
-      while (lag >= xclk_period - 0.0005) lag -= xclk_period;
-    end while (!(lag > lag_low && lag <= lag_high) && cycles < 4000);
+    nearest = xclk_period;
+    for (int pass = 0; pass < 2; pass++) begin
+      allowed = nearest > 0.0 ? nearest + 0.002 : 0.0;
+      cycles = 0;
+      do begin
+        @(posedge fclk);
+        cycles++;
+        data_edge = $realtime + 2.0 * fclk_period;
+        lag = data_edge - xclk_rise_time;
+        while (lag >= xclk_period - 0.0005) lag -= xclk_period;
+        if (pass == 0 && lag_distance(lag, lag_low, lag_high) < nearest) nearest = lag_distance(lag, lag_low, lag_high);
+      end while (pass == 0 ? cycles < 64 : lag_distance(lag, lag_low, lag_high) > allowed && cycles < 4000);
+    end
     if (cycles >= 4000) fail($sformatf("%s: no fabric cycle with an exchange edge %0.3f to %0.3f ns ahead of it",
                                       what, lag_low, lag_high));
-    #(AHB_DELAY);
+    else if (nearest > 0.0)
+      note($sformatf("%s: the clocks reach no lag of %0.3f to %0.3f ns, the nearest is %0.3f ns", what, lag_low,
+                     lag_high, lag));
+    #(ahb_delay);
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = SNAP;
@@ -3860,7 +3935,7 @@ module rxb_tb;
     hsize = 3'd2;
     frst_n = 1'b0;
     @(posedge fclk);
-    #(AHB_DELAY);
+    #(ahb_delay);
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
@@ -3869,7 +3944,7 @@ module rxb_tb;
     note($sformatf("%s: frst_n in the address phase of a write of 1, exchange edge %0.3f ns ahead of its data edge",
                    what, lag));
     repeat (6) @(posedge fclk);
-    #(AHB_DELAY);
+    #(ahb_delay);
     frst_n = 1'b1;
     repeat (4) @(posedge fclk);
     wait_idle(SNAP, 40, what);
@@ -3880,11 +3955,15 @@ module rxb_tb;
 
   // the capture cycle as the bench can reach it: core 0 releases a position with a bad column
   // from a little before to a little after the capture of a snapshot with bit 2. The lead starts
-  // at 3.5 exchange cycles, the most that two core cycles inside two fabric cycles allow. The column shown
-  // in STATUS_0 tells whether the release came before the capture, and the column error must
-  // then be in the snapshot and cleared, else kept and shown by the next one.
+  // at 3.5 exchange cycles, or the most, in half cycles, that two core cycles inside two fabric
+  // cycles allow where that is less (3.78 at today's periods). The column shown in STATUS_0 tells
+  // whether the release came before the capture, and the column error must then be in the
+  // snapshot and cleared, else kept and shown by the next one.
   task automatic capture_sweep(int steps, output int captured, output int kept);
     int row, good;
+    real first_lead;
+    first_lead = 3.5;
+    while (first_lead > 0.0 && first_lead * xclk_period > 2.0 * (fclk_period - core_period[0])) first_lead -= 0.5;
     captured = 0;
     kept = 0;
     row = last_position[0];
@@ -3895,7 +3974,7 @@ module rxb_tb;
       real lead;
       bit released;
       string what;
-      lead = 3.5 - 0.5 * real'(step);
+      lead = first_lead - 0.5 * real'(step);
       what = $sformatf("release %0.1f exchange cycles before the SNAP data phase", lead);
       push_request(0, make_rect(0, row, 0, 0, 0, 1, 0));
       wait_requests(0, 100, what);
@@ -4114,8 +4193,8 @@ module rxb_tb;
     // frst_n just after a SNAP write of 1, at exchange phases on both sides of the capture
     raise_errors("errors before frst_n after a write of 1");
     snap_check(3'b001, "errors before frst_n after a write of 1");
-    fabric_reset_no_clear(0.0, 0.026, "frst_n after a write of 1, exchange edge just ahead");
-    fabric_reset_no_clear(0.3, 0.5, "frst_n after a write of 1, exchange edge half a cycle ahead");
+    fabric_reset_no_clear(0.0, 0.0309, "frst_n after a write of 1, exchange edge just ahead");
+    fabric_reset_no_clear(0.3564, 0.594, "frst_n after a write of 1, exchange edge half a cycle ahead");
     snap_check(3'b101, "bit 2 after frst_n after writes of 1");
     note("frst_n after SNAP writes of 1 cleared nothing");
 
@@ -4143,13 +4222,23 @@ module rxb_tb;
           mark_floor[k][strip][kind] = -1;
         end
     end
-    if ($value$plusargs("period_ns=%f", xclk_period)) ;
     if ($value$plusargs("test=%s", test_name)) ;
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     end
-    $display("test %s, xclk period %0.5f ns", test_name, xclk_period);
+    wait (clocks_set);
+    $display("test %s, periods xclk %0.6f ns, cclk0 to cclk3 %0.6f %0.6f %0.6f %0.6f ns (base %0.6f ns), fclk %0.6f ns",
+             test_name, xclk_period, core_argument[0], core_argument[1], core_argument[2], core_argument[3],
+             cclk_period, fclk_period);
+
+    // the watchdog's limits grow with the slowest clock against today's periods
+    time_scale = 1.0;
+    if (xclk_period / XCLK_PERIOD > time_scale) time_scale = xclk_period / XCLK_PERIOD;
+    if (fclk_period / FCLK_PERIOD > time_scale) time_scale = fclk_period / FCLK_PERIOD;
+    for (int k = 0; k < CORES; k++)
+      if (core_argument[k] / (CCLK_PERIOD * CORE_SPREAD[k]) > time_scale)
+        time_scale = core_argument[k] / (CCLK_PERIOD * CORE_SPREAD[k]);
 
     // every clock runs while the resets are asserted; power-up counts as an exchange reset
     repeat (20) @(posedge fclk);
@@ -4214,7 +4303,7 @@ module rxb_tb;
   initial begin
     forever begin
       #(100.0);
-      if ($realtime > watchdog_ns) begin
+      if ($realtime > watchdog_ns * time_scale) begin
         $display("[%0.1f ns] %s: ERROR watchdog expired", $realtime, test_name);
         $display("BENCH FAIL");
         $finish;
