@@ -242,6 +242,24 @@ check-round-trip-fails:
 	  --sources $(call ROUND_TRIP_SOURCES,$(addprefix $(CHECK_BAD)/round_trip_rtl_copy/,$(TOP_RTL))) \
 	  --probe scripts/round_trip_probe.sv --out $(CHECK_BAD)/round_trip_slow_return,^FAIL round_trip_rtl xclk_cycles=)
 
+# The bench's clock check, on a copy of the bench whose core clock 2 runs
+# 0.1% slow, which the sign-off's 1% window of the clock periods lets pass.
+# The bench ends with status 0 either way, so the run's last line decides.
+BENCH_CLOCK_BAD := $(CHECK_BAD)/bench_clock_slow
+BENCH_CLOCK_BUILD = verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -CFLAGS -O0 \
+	--top-module rxb_tb --Mdir $(BENCH_CLOCK_BAD)/obj -o bench $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL) \
+	$(CHECK_TOP_RTL) $(BENCH_CLOCK_BAD)/rxb_tb.sv
+
+.PHONY: bench-clock-fails
+
+bench-clock-fails:
+	rm -rf $(BENCH_CLOCK_BAD) && mkdir -p $(BENCH_CLOCK_BAD)
+	sed 's|next_edge += core_period\[k\] / 2\.0;|next_edge += core_period[k] * (k == 2 ? 1.001 : 1.0) / 2.0;|' \
+	  $(CHECK_BENCH) > $(BENCH_CLOCK_BAD)/rxb_tb.sv
+	@! cmp -s $(CHECK_BENCH) $(BENCH_CLOCK_BAD)/rxb_tb.sv || { echo "FAIL bench-clock-fails: the copy is unchanged"; exit 1; }
+	$(call expect_fail,bench_clock_slow,bash -c '$(BENCH_CLOCK_BUILD) && $(BENCH_CLOCK_BAD)/obj/bench +test=latency | tee $(BENCH_CLOCK_BAD)/run.log \
+	  && tail -n 1 $(BENCH_CLOCK_BAD)/run.log | grep -qx "BENCH PASS"',^BENCH FAIL clock cclk2: )
+
 # Unbounded equivalence of the surviving partition mutants, outside CI
 # A case is a patch, and after a colon the module to prove it in where the
 # whole partition is too large for the proof: the stamp survivor was still

@@ -189,6 +189,59 @@ module rxb_tb;
     end
   end
 
+  // Clock check
+
+  // Each clock's mean period over its first cycles, rise to rise, against its argument. The
+  // generators put every edge at its ideal time rounded to the 1 ps step, so the two edges that
+  // bound the window are off by 1 ps together at most and the mean by 1 ps / METER_CYCLES
+  // (0.0625 ps), which is the tolerance. A generator on a wrong period is off by that much in
+  // every cycle, so by its error in full.
+  localparam int METER_CYCLES = 16;
+  localparam int CLOCKS = CORES + 2;
+  localparam real METER_TOLERANCE = 0.001 / METER_CYCLES + 1.0e-9;
+
+  logic meter_clock [CLOCKS];
+  real  meter_period [CLOCKS] = '{default: 0.0};
+  bit   meter_done [CLOCKS] = '{default: 1'b0};
+
+  assign meter_clock[0] = xclk;
+  for (genvar k = 0; k < CORES; k++) begin : meter_core
+    assign meter_clock[1 + k] = cclk[k];
+  end
+  assign meter_clock[CLOCKS - 1] = fclk;
+
+  for (genvar c = 0; c < CLOCKS; c++) begin : clock_meter
+    initial begin
+      real first;
+      @(posedge meter_clock[c]);
+      first = $realtime;
+      repeat (METER_CYCLES) @(posedge meter_clock[c]);
+      meter_period[c] = ($realtime - first) / METER_CYCLES;
+      meter_done[c] = 1'b1;
+    end
+  end
+
+  // a clock off its argument makes every other check meaningless, so the run stops at once
+  task automatic check_clocks();
+    string names [CLOCKS] = '{"xclk", "cclk0", "cclk1", "cclk2", "cclk3", "fclk"};
+    real arguments [CLOCKS];
+    arguments[0] = xclk_period;
+    for (int k = 0; k < CORES; k++) arguments[1 + k] = core_argument[k];
+    arguments[CLOCKS - 1] = fclk_period;
+    for (int c = 0; c < CLOCKS; c++) begin
+      real error;
+      wait (meter_done[c]);
+      error = meter_period[c] - arguments[c];
+      if (error > METER_TOLERANCE || error < -METER_TOLERANCE) begin
+        $display("BENCH FAIL clock %s: period %0.6f ns over %0d cycles, argument %0.6f ns, tolerance %0.6f ns",
+                 names[c], meter_period[c], METER_CYCLES, arguments[c], METER_TOLERANCE);
+        $finish;
+      end
+    end
+    note($sformatf("clock periods within %0.6f ns of their arguments over %0d cycles", METER_TOLERANCE,
+                   METER_CYCLES));
+  endtask
+
   // Bench state
 
   // a sample word's data comes from its tag when it is offered; junk and positions carry theirs
@@ -4242,6 +4295,7 @@ module rxb_tb;
 
     // every clock runs while the resets are asserted; power-up counts as an exchange reset
     repeat (20) @(posedge fclk);
+    check_clocks();
     restart_watch = 1'b1;
     frst_n = 1'b1;
     #(1.3);
