@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--sources", nargs="+", required=True, help="models, RTL and the top's bench")
     parser.add_argument("--probe", required=True)
     parser.add_argument("--test", default="latency")
+    parser.add_argument("--plusargs", default="", help="more plusargs for the bench, such as clock periods")
     parser.add_argument("--bound", type=int, default=BOUND)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
@@ -43,9 +44,10 @@ def main():
         say("ROUND_TRIP_SIM, the simulator's command line, is not set")
         print(f"FAIL {name} no-simulator")
         return 1
-    command = template.format(files=file_list.resolve(), top="round_trip_probe", args=f"+test={args.test}",
+    plusargs = " ".join([f"+test={args.test}"] + args.plusargs.split())
+    command = template.format(files=file_list.resolve(), top="round_trip_probe", args=plusargs,
                               out=out.resolve())
-    say(f"running the top's bench, run {args.test}, with the port probe")
+    say(f"running the top's bench with the port probe: {plusargs}")
     log_path = out / "sim.log"
     with open(log_path, "w") as log:
         try:
