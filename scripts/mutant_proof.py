@@ -4,7 +4,10 @@
 
 The script applies a patch to a copy of the RTL, builds a miter of the
 original and the mutated partition with shared inputs, and runs an
-unbounded proof (signal correspondence, then PDR) in yosys-abc.
+unbounded proof (signal correspondence, then PDR) in yosys-abc. Where signal
+correspondence alone reduces the miter's output to constant 0, PDR has no
+state left and reports the property as undecided, so the reduced miter is
+written out and its output read instead.
 
 Clock model: each clock is an enable on one global clock. At every step
 either clock, both or neither may tick, so the proof covers any ratio and
@@ -30,6 +33,12 @@ after its reset leaves the partition's outputs equal too, since the module
 sees nothing but its inputs. The proof then covers every state that the
 module's own reset leaves it in, whatever the partition's other state.
 
+A module of the top has other clocks and resets, which --clock and --reset
+name in place of the partition's. For the AHB register group, for example:
+--design designs/rxb_top.json --module rxb_ahb_regs --clock fclk
+--reset rst_n:low. Each clock named must be an input of the module, and so
+must each reset.
+
 Exit status: 0 equivalent, 1 not equivalent, 2 undecided or failed.
 """
 
@@ -46,9 +55,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GATE_MODEL = "tb/cells/ICGx1_ASAP7_75t_L.v"
 GATE_CELL = "ICGx1_ASAP7_75t_L"
 
-# Clock inputs and reset inputs with their asserted level
+# Partition's clock inputs and reset inputs with their asserted level
 CLOCKS = ("xclk", "cclk")
 RESETS = {"xrst_n": 0, "crst_n": 0, "exchange_reset": 1}
+
+
+def tick_name(clock):
+    # Name the enable of a clock (x_tick for xclk)
+    return f"{clock.removesuffix('clk') or clock}_tick"
 
 
 def say(text):
@@ -101,15 +115,15 @@ def build_copy(out, tree, name, design, top, timeout):
     return module["ports"]
 
 
-def write_wrapper(out, ports, reset_steps):
+def write_wrapper(out, ports, reset_steps, clocks, known_resets):
     # Write the miter top around both copies
     inputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "input"]
     outputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "output"]
-    resets = [n for n, _ in inputs if n in RESETS]
+    resets = [n for n, _ in inputs if n in known_resets]
     if not resets:
         raise RuntimeError("the design has no known reset input")
     lines = ["// Mutant miter", "", "module mutant_miter ("]
-    decl = ["  input wire clock", "  input wire x_tick_free", "  input wire c_tick_free"]
+    decl = ["  input wire clock"] + [f"  input wire {tick_name(clock)}_free" for clock in clocks]
     for n, w in inputs:
         suffix = "_free" if n in resets else ""
         decl.append(f"  input wire [{w - 1}:0] {n}{suffix}")
@@ -122,10 +136,11 @@ def write_wrapper(out, ports, reset_steps):
     lines.append(f"  wire in_reset = (step <= 6'd{reset_steps});")
     lines.append("  (* keep *) wire first = (step == 6'd0);")
     lines.append("  (* keep *) wire window = in_reset;")
-    lines.append("  (* keep *) wire x_tick = in_reset | x_tick_free;")
-    lines.append("  (* keep *) wire c_tick = in_reset | c_tick_free;")
+    for clock in clocks:
+        tick = tick_name(clock)
+        lines.append(f"  (* keep *) wire {tick} = in_reset | {tick}_free;")
     for n in resets:
-        if RESETS[n]:
+        if known_resets[n]:
             lines.append(f"  wire {n} = in_reset | {n}_free;")
         else:
             lines.append(f"  wire {n} = !in_reset & {n}_free;")
@@ -161,7 +176,7 @@ def bin_param(value, width=32):
     return format(value, f"0{width}b")
 
 
-def transform(raw_path, out_path):
+def transform(raw_path, out_path, clocks):
     # Turn the clocks into enables and share the initial state
     with open(raw_path) as handle:
         data = json.load(handle)
@@ -169,12 +184,13 @@ def transform(raw_path, out_path):
     cells = module["cells"]
     nets = module["netnames"]
     top_bit = {}
-    for name in ("clock", "x_tick", "c_tick", "first", "window") + CLOCKS:
+    ticks = tuple(tick_name(clock) for clock in clocks)
+    for name in ("clock", "first", "window") + ticks + tuple(clocks):
         if name in nets:
             top_bit[name] = nets[name]["bits"][0]
-        elif name not in CLOCKS:
+        elif name not in clocks:
             raise RuntimeError(f"miter has no net {name}")
-    if not any(clock in top_bit for clock in CLOCKS):
+    if not any(clock in top_bit for clock in clocks):
         raise RuntimeError("miter has no clock input")
     next_bit = [max(b for n in nets.values() for b in n["bits"] if isinstance(b, int)) + 1]
 
@@ -206,8 +222,7 @@ def transform(raw_path, out_path):
         return y[0]
 
     # Map each clock-gate output to its domain and enable
-    tick_of = {top_bit[clock]: top_bit[tick] for clock, tick in zip(CLOCKS, ("x_tick", "c_tick"))
-               if clock in top_bit}
+    tick_of = {top_bit[clock]: top_bit[tick_name(clock)] for clock in clocks if clock in top_bit}
     gated = {}
     for name in [n for n, c in cells.items() if c["type"] == GATE_CELL]:
         conns = cells.pop(name)["connections"]
@@ -319,10 +334,24 @@ def write_aiger(out, timeout):
     run(["yosys", "-s", script], os.path.join(out, "aiger.log"), timeout)
 
 
+def reduced_to_false(path):
+    # Read whether the reduced miter's only output is constant 0
+    with open(path, "rb") as handle:
+        header = handle.readline().split()
+        if len(header) < 6 or header[0] != b"aig" or header[4] != b"1":
+            raise RuntimeError(f"{path} is not a miter with one output")
+        for _ in range(int(header[3])):
+            handle.readline()
+        return handle.readline().strip() == b"0"
+
+
 def prove(out, timeout):
     # Run PDR for a proof and BMC for a trace side by side
     base = "read_aiger miter.aig; strash"
-    jobs = {"pdr": f"{base}; scorr -F 2; dc2; pdr -T {timeout}; print_status",
+    reduced = os.path.join(out, "miter_scorr.aig")
+    if os.path.exists(reduced):
+        os.remove(reduced)
+    jobs = {"pdr": f"{base}; scorr -F 2; dc2; write_aiger miter_scorr.aig; pdr -T {timeout}; print_status",
             "bmc3": f"{base}; bmc3 -F 200 -T {timeout}; print_status; write_cex -a trace.aiw"}
     start = time.time()
     running = {}
@@ -343,6 +372,8 @@ def prove(out, timeout):
                 verdict, frame, engine_used = "not equivalent", int(found.group(1)), engine
             elif engine == "pdr" and re.search(r"Property proved", text):
                 verdict, engine_used = "equivalent", engine
+            elif engine == "pdr" and os.path.exists(reduced) and reduced_to_false(reduced):
+                verdict, engine_used = "equivalent", None
     # Stop the engine that is still running
     for process in running.values():
         process.kill()
@@ -383,7 +414,7 @@ def to_int(text):
     return int(text, 2) if text and set(text) <= {"0", "1"} else None
 
 
-def replay(out, inputs, outputs, frame, timeout):
+def replay(out, inputs, outputs, frame, timeout, clocks, resets):
     # Replay the trace on the miter and write it out step by step
     script = ("read_rtlil miter_aig.il; "
               "sim -clock clock -r trace.aiw -map miter.aim -scope mutant_miter -vcd trace.vcd")
@@ -394,10 +425,10 @@ def replay(out, inputs, outputs, frame, timeout):
     differ_at = next((k for k, values in enumerate(steps) if values.get("differ") == "1"), None)
     lines = []
     for k, values in enumerate(steps):
-        shown = [f"x_tick={values.get('x_tick')}", f"c_tick={values.get('c_tick')}"]
-        shown += [f"{name}={values.get(name)}" for name in RESETS if name in inputs]
+        shown = [f"{tick_name(clock)}={values.get(tick_name(clock))}" for clock in clocks]
+        shown += [f"{name}={values.get(name)}" for name in resets if name in inputs]
         for name in inputs:
-            if name in CLOCKS or name in RESETS:
+            if name in clocks or name in resets:
                 continue
             value = to_int(values.get(name))
             if value:
@@ -415,15 +446,28 @@ def replay(out, inputs, outputs, frame, timeout):
                        if steps[differ_at].get(f"gold_{n}") != steps[differ_at].get(f"gate_{n}")]
 
 
+def reset_level(text):
+    # Read a reset as NAME:low or NAME:high
+    name, _, level = text.partition(":")
+    if not name or level not in ("low", "high"):
+        raise argparse.ArgumentTypeError(f"{text}: give a reset as NAME:low or NAME:high")
+    return name, int(level == "high")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", default="designs/rxb_port.json")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--module", help="prove this module of the design instead of its top")
+    parser.add_argument("--clock", action="append", help="clock input, in place of xclk and cclk")
+    parser.add_argument("--reset", action="append", type=reset_level,
+                        help="synchronous reset input as NAME:low or NAME:high, in place of the partition's")
     parser.add_argument("--reset-steps", type=int, default=12)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
+    clocks = tuple(args.clock) if args.clock else CLOCKS
+    resets = dict(args.reset) if args.reset else RESETS
 
     name = os.path.splitext(os.path.basename(args.patch))[0]
     out = os.path.abspath(args.out)
@@ -438,8 +482,11 @@ def main():
         top = args.module or design["top"]
         ports = build_copy(out, ROOT, "gold", design, top, args.timeout)
         build_copy(out, tree, "gate", design, top, args.timeout)
-        outputs = write_wrapper(out, ports, args.reset_steps)
         inputs = [n for n, p in ports.items() if p["direction"] == "input"]
+        missing = [n for n in (args.clock or []) + list(dict(args.reset or [])) if n not in inputs]
+        if missing:
+            raise RuntimeError(f"{top} has no input {', '.join(missing)}")
+        outputs = write_wrapper(out, ports, args.reset_steps, clocks, resets)
         say(f"{name}: building the miter over {len(outputs)} output ports")
         script = os.path.join(out, "miter.ys")
         with open(script, "w") as handle:
@@ -448,7 +495,7 @@ def main():
             handle.write("read_verilog -sv mutant_miter.v\nhierarchy -top mutant_miter\n")
             handle.write("proc\nflatten\ndffunmap\nopt_clean\nwrite_json miter_raw.json\n")
         run(["yosys", "-q", "-s", script], os.path.join(out, "miter.log"), args.timeout)
-        counts = transform(os.path.join(out, "miter_raw.json"), os.path.join(out, "miter.json"))
+        counts = transform(os.path.join(out, "miter_raw.json"), os.path.join(out, "miter.json"), clocks)
         say(f"{name}: {counts['flops']} flops, {counts['bits']} bits, {counts['matched']} mutant bits follow the original "
             f"through reset, {counts['unmatched']} start free")
         write_aiger(out, args.timeout)
@@ -459,12 +506,13 @@ def main():
         return 2
     total = time.time() - start
     if verdict == "equivalent":
-        say(f"{name}: PASS equivalent after reset (scorr + {engine}, {elapsed:.1f} s proof, {total:.1f} s total)")
+        method = f"scorr + {engine}" if engine else "scorr alone"
+        say(f"{name}: PASS equivalent after reset ({method}, {elapsed:.1f} s proof, {total:.1f} s total)")
         return 0
     if verdict == "not equivalent":
         # Name the outputs that differ in the trace
         try:
-            step, differ = replay(out, inputs, outputs, frame, args.timeout)
+            step, differ = replay(out, inputs, outputs, frame, args.timeout, clocks, resets)
             where = f"{', '.join(differ)} differ at step {step}, trace in {os.path.join(out, 'trace.txt')}"
         except Exception as error:
             where = f"trace replay failed: {error}"
