@@ -260,43 +260,49 @@ bench-clock-fails:
 	$(call expect_fail,bench_clock_slow,bash -c '$(BENCH_CLOCK_BUILD) && $(BENCH_CLOCK_BAD)/obj/bench +test=latency | tee $(BENCH_CLOCK_BAD)/run.log \
 	  && tail -n 1 $(BENCH_CLOCK_BAD)/run.log | grep -qx "BENCH PASS"',^BENCH FAIL clock cclk2: )
 
-# Unbounded equivalence of the surviving partition mutants, outside CI
+# Unbounded equivalence of the surviving mutants, outside CI
 # A case is a patch, and after a colon the module to prove it in where the
 # whole partition is too large for the proof: the stamp survivor was still
 # undecided after an hour there, and is proved in the write controller.
+# A module of the top adds three more fields: the design, the module's clock
+# and its reset with the asserted level (rxb_top:fclk:rst_n:low).
 MUTANT_PROOF_BUILD ?= build/mutant_proof
 MUTANT_PROOF_TIMEOUT ?= 900
-MUTANT_PROOF_CASES := mutant_lane_mask_offset mutant_stamp_second:rxb_write_ctrl
+MUTANT_PROOF_CASES := mutant_lane_mask_offset mutant_stamp_second:rxb_write_ctrl \
+	snap_mutant_lane_zero:rxb_ahb_regs:rxb_top:fclk:rst_n:low
 
 .PHONY: mutant-proof mutant-proof-fails
 
 # Prove each survivor equivalent; anything else fails the target
 mutant-proof:
 	@status=0; for case in $(MUTANT_PROOF_CASES); do \
-	  patch=$${case%%:*}; module=$${case#$$patch}; module=$${module#:}; \
+	  set -- $$(echo $$case | tr : ' '); patch=$$1; module=$$2; \
 	  echo "mutant proof: $$patch$${module:+ in $$module}"; \
 	  python3 scripts/mutant_proof.py --patch tests/cases/$$patch.patch \
-	    $${module:+--module $$module --reset-steps 2} \
+	    $${module:+--module $$module --reset-steps 2} $${3:+--design designs/$$3.json --clock $$4 --reset $$5:$$6} \
 	    --out $(MUTANT_PROOF_BUILD)/$$patch --timeout $(MUTANT_PROOF_TIMEOUT) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL mutant-proof: a survivor is not proved equivalent"; exit 1; fi; \
 	echo "ok: mutant-proof, every survivor proved equivalent"
 
 # Check that a mutant that changes an output ends in not equivalent, in the
-# partition and in one module
+# partition, in one of its modules and in one module of the top
 # The partition's bad input inverts one bit of the registered status, which
 # every step after the reset shows. The module's puts every position stamp
-# into slot 0, which holds the first of two waiting positions too long.
-MUTANT_PROOF_BAD := mutant_status_inverted stamp_slot_zero:rxb_write_ctrl
+# into slot 0, which holds the first of two waiting positions too long. The
+# top's inverts hwdata[2] in the load of snap_clear_errors, which the first
+# SNAP write shows.
+MUTANT_PROOF_BAD := mutant_status_inverted stamp_slot_zero:rxb_write_ctrl \
+	snap_mutant_load_inverted:rxb_ahb_regs:rxb_top:fclk:rst_n:low
 
 mutant-proof-fails:
 	@mkdir -p $(MUTANT_PROOF_BUILD)
 	@for case in $(MUTANT_PROOF_BAD); do \
-	  patch=$${case%%:*}; module=$${case#$$patch}; module=$${module#:}; \
+	  set -- $$(echo $$case | tr : ' '); patch=$$1; module=$$2; \
 	  echo "bad input: $$patch$${module:+ in $$module}"; \
 	  report=$(MUTANT_PROOF_BUILD)/$$patch.txt; \
 	  { python3 scripts/mutant_proof.py --patch tests/cases/$$patch.patch \
-	    $${module:+--module $$module --reset-steps 2} \
+	    $${module:+--module $$module --reset-steps 2} $${3:+--design designs/$$3.json --clock $$4 --reset $$5:$$6} \
 	    --out $(MUTANT_PROOF_BUILD)/$$patch --timeout $(MUTANT_PROOF_TIMEOUT); \
 	    echo $$? > $$report.status; } 2>&1 | tee $$report; \
 	  status=$$(cat $$report.status); \
