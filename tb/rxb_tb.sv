@@ -194,8 +194,8 @@ module rxb_tb;
   // Each clock's mean period over its first cycles, rise to rise, against its argument. The
   // generators put every edge at its ideal time rounded to the 1 ps step, so the two edges that
   // bound the window are off by 1 ps together at most and the mean by 1 ps / METER_CYCLES
-  // (0.0625 ps), which is the tolerance. A generator on a wrong period is off by that much in
-  // every cycle, so by its error in full.
+  // (0.0625 ps), which is the tolerance. A generator on a wrong period shows its whole error in
+  // the mean.
   localparam int METER_CYCLES = 16;
   localparam int CLOCKS = CORES + 2;
   localparam real METER_TOLERANCE = 0.001 / METER_CYCLES + 1.0e-9;
