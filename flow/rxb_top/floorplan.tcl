@@ -345,9 +345,14 @@ while {[llength $clock_nets]} {
 }
 puts "fenced $fenced fabric registers and clock gates into the west channel"
 
-# Fence the logic that feeds only fenced cells as well. Left free, the placer
-# put some of the register's write logic east of partition 0, and its net
-# back over the partition, where no buffer can stand, missed the slew limit.
+# Fence the logic that feeds only fenced cells or the west edge's ports as
+# well. Left free, the placer put some of the register's write logic east of
+# partition 0, and its net back over the partition, where no buffer can
+# stand, missed the slew limit. The read data mux drives only hrdata, and
+# while it was left out of the fence, which no other cell may enter, it stood
+# east of partition 0, so that its 376 inputs and 32 outputs crossed the
+# partition on M6 and crowded the channel's north end.
+set west_ports [ports_matching $::env(PIN_EDGE_west)]
 set logic 0
 set added 1
 while {$added} {
@@ -363,8 +368,11 @@ while {$added} {
       if {![$output isOutputSignal] || [$output getNet] == "NULL"} {
         continue
       }
-      if {[llength [[$output getNet] getBTerms]] > 0} {
-        set inside 0
+      foreach port [[$output getNet] getBTerms] {
+        incr loads
+        if {[$port getName] ni $west_ports} {
+          set inside 0
+        }
       }
       foreach load [[$output getNet] getITerms] {
         if {[$load getInst] == $inst} {
@@ -383,7 +391,7 @@ while {$added} {
     }
   }
 }
-puts "fenced $logic cells of logic that feeds only the fabric registers"
+puts "fenced $logic cells of logic that feeds only the fabric registers and west ports"
 
 # insert taps and end caps beside the blocks
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
