@@ -122,7 +122,7 @@ CI_MUTANT_CORES ?= 4
 CI_EARLY_CORES ?= 2
 CI_SNAP_MUTANT_CORES ?= 2
 
-CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants snap-mutants
+CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants snap-mutants bench-clock
 CI_FLOW_PARTS := port-place port-equivalence port-early top-early floorplan-fails
 CI_PARTS := $(CI_FUNCTION_PARTS) $(CI_FLOW_PARTS)
 
@@ -134,6 +134,7 @@ ci_top-bench = signoff run signoff/rxb_top.toml --only lock,design,bench --out $
 ci_top-coverage = signoff run signoff/rxb_top.toml --only coverage --out $(CI_OUT)/top_coverage -j $(CI_COVERAGE_CORES)
 ci_top-mutants = signoff run signoff/rxb_top.toml --only mutants --out $(CI_OUT)/top_mutants -j $(CI_MUTANT_CORES)
 
+ci_bench-clock = $(MAKE) --no-print-directory bench-clock-fails
 ci_snap-mutants = $(MAKE) --no-print-directory snap-mutants snap-mutants-fails SNAP_MUTANT_CORES=$(CI_SNAP_MUTANT_CORES)
 
 ci_port-place = $(MAKE) --no-print-directory place-rxb_port check-placed-rxb_port \

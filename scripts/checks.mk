@@ -164,7 +164,7 @@ define expect_fail
 endef
 
 BAD_CHECKS := check-scan-shift-fails check-reset-x-fails check-flat-timing-fails check-clock-tree-fails \
-	check-slvt-fails check-hold-buffers-fails check-gray-skew-fails check-round-trip-fails
+	check-slvt-fails check-hold-buffers-fails check-gray-skew-fails check-round-trip-fails bench-clock-fails
 
 .PHONY: $(BAD_CHECKS)
 
