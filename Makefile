@@ -25,6 +25,8 @@ help:
 	@echo "make spares       list the spare cells of both routed levels (spares-fails: refused requests)"
 	@echo "make snap-mutants every listed mutant of SNAP bit [2]'s logic caught by the bench"
 	@echo "                  (snap-mutants-fails: its bad inputs)"
+	@echo "make bench-clock-fails  the bench's clock period check failing on a copy with one slow core clock"
+	@echo "make mutant-proof the equivalence proof of the mutants that survive by design, outside CI"
 	@echo "make ci           the test command: every CI part side by side, logs in build/ci"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 

@@ -11,8 +11,9 @@ was built and laid out. Rows F1 to F9 were found at RTL freeze by reading
 the specification, the runs and the constraints, and each was then run on
 the design; F10 and F11 were found while fixing them. Rows G1 to G3 were
 found at release 1.0, and rows H1 to H5 in the plan for spare cells. Rows
-J1 to J3 and K1 to K4 were found in the plan of release 1.2. Rows J1 and O1
-to O4 are faults that stay open, with the reason in their Fix column.
+J1 to J3 and K1 to K4 were found in the plan of release 1.2, and rows L1 to
+L5 at release 1.2. Rows O1 to O4 are faults that stay open, with the reason
+in their Fix column.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +453,8 @@ to O4 are faults that stay open, with the reason in their Fix column.
        netlist names it.
      - the change's sign-off (rtl, bench, coverage, mutants, crossings),
        run r16; the targeted mutants of the new logic
-       (``make eco1-mutants``)
+       (``make eco1-mutants`` at tag ``v1.2``, ``make snap-mutants`` from
+       release 1.3)
    * - K4
      - The tie nets are dont_touch, and the router moves neighbouring
        wires, while no repair is allowed.
@@ -463,6 +465,47 @@ to O4 are faults that stay open, with the reason in their Fix column.
        rebuild; the sign-off bounds the rerouted nets at 23, the 22 that
        the change touches and that neighbour.
      - the change's frozen figures (nets_rerouted), its hold at FF
+   * - L1
+     - The bound on rerouted nets was raised after routing, from the 22
+       nets of the netlist analysis to the 23 that the router gave, and
+       untouched nets were free to move while the changed nets routed.
+     - medium
+     - The specification's metal-only procedure bounds the rerouted nets
+       by the analysis before routing, never raised afterwards, and holds
+       every untouched net near the change (special wiring) while the
+       changed nets route. Release 1.2 stays as it was signed off.
+     - the specification (Metal-only changes); release 1.3 makes no
+       metal-only change
+   * - L2
+     - The same change rerouted 22 nets in its trial and 23 in the release,
+       at pinned thread counts, and the cause was not found.
+     - low
+     - None for release 1.2. A later change records its start's DEF digest
+       and its script's commit in the trial as in the release run.
+     - the specification (Metal-only changes); run r16
+   * - L3
+     - The release commit's ``make signoff`` was not run whole: one step
+       failed, and only that step was run again after its fix.
+     - medium
+     - A release run passes whole on the release commit, or on one after
+       which only documents and records change. A failed step is fixed and
+       the whole run repeated.
+     - release run r18
+   * - L4
+     - CI still takes 29 to 31 minutes (J1): each of three sign-off calls
+       compiles the patched bench, whose one large coroutine compiles four
+       times slower.
+     - medium
+     - The bench's tasks are static methods of one class, which the
+       simulator compiles once each instead of inlining them at every call,
+       and no check is dropped.
+     - CI times in run r18
+   * - L5
+     - Releases are named only by tags, which a fresh checkout of main
+       lacks.
+     - medium
+     - The README names each release's commit beside its tag.
+     - README (Release notes)
    * - O1
      - Recovery from an exchange reset rests on the core and on software.
        A core that does not write the lost rows again leaves its

@@ -456,9 +456,8 @@ neighbor inputs are tied inside the top and need nothing from you. So are
 the partitions' spare inputs (``sb_spare_in``), each bit by a tie cell of its
 own beside its pin. They and the spare outputs are reserved for a metal-only
 change and carry nothing in this release. The spare cells of both levels are
-listed by ``make spares`` (see Spare cells in the specification), and those
-of the changed top, with the seven that release 1.2 uses, by
-``make spares-eco1``.
+listed by ``make spares`` (see Spare cells in the specification), and every
+one of them is free in this release.
 
 Hand-off views
 ==============
@@ -468,13 +467,10 @@ into ``build/handoff/<level>/``, where level is ``rxb_port`` or ``rxb_top``.
 It stops with an error if any view is missing or empty. None of the views is
 kept in the repository.
 
-In release 1.2 the top's views come from the top with its metal-only change
-(SNAP bit [2]), built in ``build/eco1/rxb_top/`` from release 1.1's final top,
-and the partition's are release 1.1's, unchanged. The top's RTL in ``rtl/``
-is release 1.1's; the RTL of the delivered top is that RTL with
-``eco/snap_errors.patch`` applied, which ``make eco1-src`` writes into
-``build/eco1/src/``. Simulate the delivered top from that copy or from the
-hand-off netlist.
+The RTL in ``rtl/`` is the RTL of the delivered layout of both levels.
+Release 1.2 (tag ``v1.2``, commit 5f0a7d3) delivered its top with SNAP bit
+[2] made in metal only, from a patched copy of release 1.1's RTL. From
+release 1.3 the bit is part of ``rtl/``, and both levels are laid out from it.
 
 .. list-table::
    :header-rows: 1

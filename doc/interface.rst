@@ -523,7 +523,8 @@ the reset value of each field is named with the field.
        nothing. [1] (W): written as 1 together with [0] = 1, zero the stall
        counters and sticky errors once they are captured. It has no effect
        on its own and reads 0. [2] (W, added in release 1.2 by a metal-only
-       change): written as 1 together with [0] = 1, zero the sticky errors
+       change; the RTL holds it from release 1.3): written as 1 together
+       with [0] = 1, zero the sticky errors
        of every STATUS_k once they are captured and leave the stall
        counters counting. With [1] it acts as [1]. It has no effect on its
        own and reads 0. [0] read (R): snapshot busy, reset 0

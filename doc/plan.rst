@@ -677,8 +677,9 @@ Outline
      - Contents
    * - west channel
      - 10.032 × 182.898
-     - AHB-Lite slave, snapshot and transfer registers, ``fclk`` tree, AHB
-       port buffers
+     - AHB-Lite slave with its read data mux, snapshot and transfer
+       registers, ``fclk`` tree, AHB port buffers, all in one exclusive
+       fence
    * - P0 to P3
      - 22.896 × 176.85 each
      - ``rxb_port``, full-height columns
@@ -699,6 +700,16 @@ scan ports along the south edge, ``wb_*`` and ``sb_*`` along the west edge,
 and ``eb_*`` along the east edge, each level with the channel it serves. The
 top ties off P0's west and P3's east bank interfaces. Routing uses M1 to M5
 inside the partitions and M1 to M7 at the top.
+
+The fabric fence holds every ``fclk`` register and clock gate, and every
+cell whose outputs reach only fenced cells or the west edge's AHB-Lite
+ports. The fence is exclusive, so a cell left out of it can stand no nearer
+than the side channel east of P0. Every wire between the west channel and
+G0 crosses P0 on M6 alone, since the partition holds M1 to M5. The read
+data mux, which drives only ``hrdata``, is fenced for that reason. Outside
+the fence its inputs and outputs crossed P0 as well, and 1,016 nets joined
+the two sides of P0 after placement, against 656 with the mux fenced
+(run r17).
 
 Clocking
 ========
@@ -1067,25 +1078,44 @@ A change is made as an ECO on the released layout:
    database as the start and keeps the base layers, the placement, the clock
    trees, the pins and the outline.
 
-Release 1.1 carried the spares but no change. Release 1.2 makes the first
-metal-only change, below.
+Three rules come from release 1.2's change:
 
-The start must be release 1.1's layout and nothing else. Every layout stage
+* Bound the rerouted nets by the count that the netlist analysis gives
+  before routing. The bound is not raised after the change has been routed.
+  If the router must move another net, the change is planned again.
+* Hold every untouched net near the change while the changed nets route.
+  Make its wiring special in a scratch session from the DEF, route the
+  changed nets, and splice their wiring into the patched DEF, or name the
+  nets that may move in the plan before routing.
+* Record the start's DEF digest and the commit of the change's script in
+  every trial as well as in the release run, so that two routes of the same
+  change can be compared.
+
+The start must be the released layout and nothing else. Every layout stage
 depends on every script of the flow's library, so the change's script and
 patch stand outside it (``flow/eco/`` and ``eco/``), the start is rebuilt at
 the release's thread count, and ``make`` refuses a start whose final DEF
-differs from the digest in ``eco/rxb_top_1.1.sha256``, taken from release
-1.1's run r13.
+differs from a digest taken from the release run.
 
-SNAP bit [2] (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+SNAP bit [2], release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (tag ``v1.2``, commit 5f0a7d3) made the first metal-only change,
+and it serves here as the worked example. The patch
+(``eco/snap_errors.patch``), the change's script
+(``flow/eco/snap_errors.tcl``), its sign-off configuration
+(``signoff/rxb_top_eco1.toml``), the digest of its start
+(``eco/rxb_top_1.1.sha256``, from release 1.1's run r13) and its make targets
+are kept at that tag. Release 1.3 folds the change into ``rtl/`` and the
+testbench and lays out both levels anew from them, so every spare is free
+again. The figures below are release 1.2's.
 
 Software adds up the stall counters over a whole frame, but reads and clears
 the sticky errors after every superblock row, and SNAP [1] zeroes both. Bit
 [2], written as 1 with [0], zeroes only the errors of every STATUS_k once they
 are captured (see the interface document's SNAP row). The partitions do not
-change. In the RTL of ``eco/snap_errors.patch`` the fabric side holds the bit
-as ``snap_clear_errors`` beside ``snap_clear``, and the exchange side clears
+change. The fabric side holds the bit as ``ahb_regs.snap_clear_errors``
+beside ``snap_clear``, and the exchange side clears
 the 15 error registers with ``snap_load & (snap_clear | snap_clear_errors)``
 while the stall counters keep ``snap_load & snap_clear``.
 
@@ -1175,7 +1205,9 @@ violations of its first pass, the router moves one M4 jog of an untouched
 neighbour, ``net11241`` (``hold11411`` to the D pin of
 ``exchange_regs.snap_status[84]``), onto M2 beside it. The change's sign-off
 bounds the rerouted nets at 23, the 22 touched nets and that neighbour, whose
-pins and cells are unchanged.
+pins and cells are unchanged. That bound was raised from 22 after routing,
+and the trial and the release run were not shown to start from the same DEF
+and script, which the rules above now prevent.
 
 The new paths were timed in both modes at SS and FF before routing, on
 placement estimates for every net, which read setup far lower than the
