@@ -180,3 +180,23 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - 0 cells added, removed, moved or resized; 23 nets rerouted
      - r16_release_1_2_signoff.rst
+   * - r17
+     - rxb_top, SNAP bit [2] folded into the sources, read data mux outside the fabric fence
+     - global route, failed
+     - not reached
+     - not reached
+     - not reached
+     - 3,430 tracks
+     - not reached
+     - 11,776 cells synthesized
+     - r17_folded_top.rst
+   * - r17
+     - rxb_top, folded, read data mux fenced
+     - GDS, sign-off without the function checks and decks
+     - +32.8 (flow's final report)
+     - 0
+     - +7.3 (FF)
+     - 98 tracks, within free tracks
+     - 0 (router's checker)
+     - hold buffers 8.32%
+     - r17_folded_top.rst
