@@ -408,11 +408,10 @@ in their Fix column.
        coverage and mutant builds run one after another.
      - medium
      - The independent parts run side by side within the machine's cores,
-       and no check is dropped. Still open: the release 1.1 parts end
-       within 10 minutes side by side, but the changed top's three
-       sign-off calls compile its patched bench, which compiles about four
-       times slower, and CI took 29 minutes.
-     - CI time in run r16
+       and no check is dropped. Release 1.2 still took 29 minutes (L4).
+       Closed at release 1.3, where the bench compiles in under a minute
+       and CI takes 331 s.
+     - CI times in runs r16 and r18
    * - J2
      - The top's hold buffers rose from 6.24% to 7.91% between releases 1.0
        and 1.1 with no cause shown.

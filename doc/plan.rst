@@ -1422,7 +1422,10 @@ outline is unchanged.
 
 Release 1.1 added the spare ports ``sb_spare_in`` and ``sb_spare_out`` to the
 partition, which no logic reads or drives (see Spare cells), and no other
-RTL change. The size as built, at ``FIFO_DEPTH`` 12, against the statement
+RTL change. Release 1.3 folds SNAP bit [2], made in metal only in release
+1.2, into the top's RTL (``rxb_ahb_regs``, ``rxb_exchange_regs``,
+``rxb_scoreboard`` and ``rxb_top``), so that the next layout starts from
+the sources. The size as built, at ``FIFO_DEPTH`` 12, against the statement
 of work's estimates, with the spare cells counted apart:
 
 .. list-table::
@@ -1431,7 +1434,7 @@ of work's estimates, with the spare cells counted apart:
    * - Level
      - Estimate
      - Synthesized cells
-     - Placed function cells, routed (run r13)
+     - Placed function cells, routed (run r18)
      - Placed spare cells
    * - ``rxb_port``
      - 24,000
@@ -1440,13 +1443,13 @@ of work's estimates, with the spare cells counted apart:
      - 152
    * - ``rxb_top`` alone
      - 16,000
-     - 11,774
-     - 20,603
+     - 11,776
+     - 20,442
      - 252
    * - all levels (four partitions and the top)
      - 112,000 placed
-     - 49,838
-     - 71,815
+     - 49,840
+     - 71,654
      - 860
 
 The function is complete at this size, so the estimates are not a target to

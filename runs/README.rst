@@ -200,3 +200,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0 (router's checker)
      - hold buffers 8.32%
      - r17_folded_top.rst
+   * - r18
+     - both levels, release 1.3 run from a clean checkout
+     - sign-off of both levels, own checks, spare listings, hand-off views
+     - +15.5 partition, +32.7 top
+     - 0
+     - +4.6 partition, +7.2 top
+     - 0
+     - 0
+     - top 20,694 placed cells, 2,772.8 um2; hold buffers 8.32%; 1 h 17 min
+     - r18_release_1_3_signoff.rst

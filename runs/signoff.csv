@@ -1,5 +1,5 @@
 name,figure,value
-rxb_port,bench_cycles,6859
+rxb_port,bench_cycles,6874
 rxb_port,bench_read_latency_core_cycles,12
 rxb_port,bench_read_words_per_kcycle,1000
 rxb_port,bench_write_words_per_kcycle,1000
@@ -11,28 +11,28 @@ rxb_port,exceptions,17
 rxb_port,hold_slack_ns,0.004648
 rxb_port,max_delays_ns,2.17084
 rxb_port,period_ns,0.84175
-rxb_port,power_mw,5.89508
+rxb_port,power_mw,5.90129
 rxb_port,setup_slack_ns,0.015478
 rxb_port,synth_cells,9516
 rxb_port,timed_endpoints,20004
 rxb_port,wire_length_um,80686.2
-rxb_top,bench_cycles,6859
+rxb_top,bench_cycles,6874
 rxb_top,bench_read_latency_core_cycles,12
 rxb_top,bench_read_words_per_kcycle,1000
 rxb_top,bench_write_words_per_kcycle,1000
-rxb_top,cell_area_um2,2761.63
+rxb_top,cell_area_um2,2772.75
 rxb_top,core_area_um2,99506.9
 rxb_top,die_area_um2,100355
 rxb_top,excepted_endpoints,1100
 rxb_top,exceptions,13
-rxb_top,hold_slack_ns,0.007224
+rxb_top,hold_slack_ns,0.007233
 rxb_top,max_delays_ns,4.25084
 rxb_top,period_ns,0.84175
-rxb_top,power_mw,129.287
-rxb_top,setup_slack_ns,0.027374
-rxb_top,synth_cells,11774
-rxb_top,timed_endpoints,23400
-rxb_top,wire_length_um,558142
+rxb_top,power_mw,129.442
+rxb_top,setup_slack_ns,0.032664
+rxb_top,synth_cells,11776
+rxb_top,timed_endpoints,23404
+rxb_top,wire_length_um,533979
 rxb_top_eco1,bench_cycles,6859
 rxb_top_eco1,bench_read_latency_core_cycles,12
 rxb_top_eco1,bench_read_words_per_kcycle,1000

@@ -20,67 +20,59 @@ with the hand-off views, are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.2. Both levels are routed to GDS, and the top of release 1.2 is
-release 1.1's routed top with one change made in metal only: SNAP bit [2],
-which clears the sticky errors and leaves the stall counters counting,
-built from 7 spare cells and 23 rerouted nets. The sign-off command passes
-whole with SIGNOFF PASS at three configurations: the partition (28 checks
-passed), release 1.1's top, rebuilt as the change's start (29), and the
-changed top `rxb_top_eco1` (30 checks passed, with its frozen base layers), in
-both modes at SS and FF on the extracted parasitics. All figures below come
-from one `make signoff` run from a clean clone of commit 8a5600b beside the
-working checkout, with an empty build folder and 8 router threads (run r16);
-figures that rest on the kit's typical-only SRAM views are estimates. The
-partition and the start are release 1.1's, rebuilt equal to it by the
-start's digest. Every step of that run passed but one: the round-trip own
-check on the changed top ran past its 30-minute limit while the compiler
-built the patched bench at -O1. With that build unoptimized (commit
-912fca1), the own checks on the changed top were run again alone in the
-same build folder, and every one passed; the round trip below comes from
-that second call, not from the clean run.
+Release 1.3. Both levels are laid out from the sources, SNAP bit [2]
+included, and the sign-off command passes whole with SIGNOFF PASS at both:
+the partition (28 checks passed) and the top (29 checks passed), in both
+modes at SS and FF on the extracted parasitics. Every own check passes, the
+spares of both levels are all free, and the hand-off views are written. All
+figures below come from one `make signoff` run from a clean clone of commit
+358721b beside the working checkout, with an empty build folder and 8
+router threads, in which every step passed (run r18); the commits after it
+change only documents, run records, pictures and `runs/signoff.csv`.
+Figures that rest on the kit's typical-only SRAM views are estimates. The
+partition's final DEF is equal to release 1.2's.
 
 | target (specification) | limit | measured |
 |---|---|---|
 | write throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 (bench `workload`) |
 | read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 (bench `workload`) |
 | uncontended read latency | 22 core cycles | 12 (bench `latency`) |
-| read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL, 145 reads; own check, second call of run r16) |
+| read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL, 145 reads; own check) |
+| the same three at exchange and core periods 10% shorter | as above | 1,000 / 1,000 / 12 / 2, every run passing (bench from the command line, RTL; run r18) |
 | setup, partition, SS | 0 ps | +15.5 |
 | hold, partition, SS and FF | 0 ps | +4.6 |
-| setup, changed top, SS (estimate: SRAM views) | 0 ps | +27.5 |
-| hold, changed top, SS and FF (estimate: SRAM views) | 0 ps | +7.2 |
-| setup and hold, flat across both levels, changed top | 0 ps | func +5.5 / +4.7, shift +6,240.8 / +4.7 (own check) |
-| base layers of the change: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (frozen check) |
-| nets rerouted by the change | 23 (22 planned and one neighbour) | 23 (frozen check) |
+| setup, top, SS (estimate: SRAM views) | 0 ps | func +32.7, shift +6,228.2 |
+| hold, top, SS and FF (estimate: SRAM views) | 0 ps | +7.2 |
+| setup and hold, flat across both levels | 0 ps | func +5.8 / +4.7, shift +6,216.3 / +4.7 (own check) |
 | outline, top | 100,356 um2, 3:1 | 548.694 x 182.898 um, 100,355 um2 |
 | outline, partition | 4,050 um2 | 22.896 x 176.85 um, 4,049.2 um2, 58.4% filled at the floorplan |
 | SLVT share per level | 28% | 0% at both levels (own check) |
-| `xclk` skew / insertion, flat | 100 / 600 ps | 41.9 / 414.4 ps at SS, SRAMs 54.1 ps early (own check) |
-| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 14.2 / 241.9 ps at SS (own check) |
-| `fclk` skew / insertion | 80 / 350 ps | 10.3 / 189.5 ps at SS (own check) |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.33% / 7.91% (own check) |
-| Gray-bus bit-to-bit skew, partition / flat | 420 ps | 98.3 / 117.8 ps (own check) |
+| `xclk` skew / insertion, flat | 100 / 600 ps | 47.5 / 392.4 ps at SS, SRAMs 60.7 ps early (own check) |
+| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 14.2 / 241.7 ps at SS (own check) |
+| `fclk` skew / insertion | 80 / 350 ps | 14.3 / 200.2 ps at SS (own check) |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.33% / 8.32% (own check) |
+| Gray-bus bit-to-bit skew, partition / flat | 420 ps | 98.3 / 116.3 ps (own check) |
 | static IR drop, partition | 0.5% | 0.20% VDD, 0.20% VSS |
-| static IR drop, changed top (estimate: 2 mW per SRAM) | 2.5% | 0.80% VDD, 0.88% VSS |
-| power on the workload, TT (estimate) | none | 5.90 mW partition, 129.3 mW top |
-| scan shift through every chain | all chains | 4 chains of 4,757 flops; 19 chains of 22,670 flops flat, spare flops included, the used one on its chain (own check) |
-| control outputs known after reset, four states | none unknown | 112 of 112 with the new register and clear, RTL and netlist (own check) |
-| coverage of the changed top's RTL / the partition's | 90% | 100% lines (582), 100% branches (233) / 100%, 100% |
-| mutants caught, partition / changed top | 85% all, 70% control | 29 of 30 and 19 of 20 / 30 of 30 and 20 of 20 |
-| mutants of the change's new logic (`make eco1-mutants`) | every one | 25 of 25 caught; 2 more listed as equivalent survive, as their reasons say |
-| spare cells, partition / top | about 1% of placed cells | 152 (1.2%) in 6 groups / 252 (1.2%) in 10 groups, 7 used by the change (`make spares-eco1`) |
-| CI (`make ci`) | about 20 minutes | 1,755 s, 29 min, beside the release run (open) |
+| static IR drop, top (estimate: 2 mW per SRAM) | 2.5% | 0.92% VDD, 0.97% VSS |
+| power on the workload, TT (estimate) | none | 5.90 mW partition, 129.4 mW top |
+| scan shift through every chain | all chains | 4 chains of 4,757 flops; 19 chains of 22,671 flops flat, spare flops included (own check) |
+| control outputs known after reset, four states | none unknown | 112 of 112, SNAP [2]'s register and clear watched, RTL and netlist (own check) |
+| coverage of the top's RTL / the partition's | 90% | 100% lines (582), 100% branches (233) / 100%, 100% |
+| mutants caught, partition / top | 85% all, 70% control | 29 of 30 and 19 of 20 / 30 of 30 and 20 of 20 |
+| mutants of SNAP [2]'s logic (`make snap-mutants`) | every one | 25 of 25 caught; 2 more listed as equivalent survive, one proved (`make mutant-proof`) |
+| spare cells, partition / top | about 1% of placed cells | 152 (1.2%) in 6 groups / 252 (1.2%) in 10 groups, all free (`make spares`) |
+| CI (`make ci`) | about 20 minutes | 331 s on a clean clone of 3d10763, whose code is the release's (run r18) |
 
 Cell counts against the statement of work's estimates (sign-off reports of
-runs r13 and r16, which agree; placed counts include clock trees, buffers and hold buffers, and
+run r18; placed counts include clock trees, buffers and hold buffers, and
 leave out fill and tap cells). The spare cells are counted apart and are not
 part of the figure compared with the estimates:
 
 | level | estimate | synthesized | placed, function | placed, spares |
 |---|---|---|---|---|
 | `rxb_port` (FIFO depth 12) | 24,000 | 9,516 | 12,803 | 152 |
-| `rxb_top` alone | 16,000 | 11,774 | 20,603 | 252 |
-| all levels (four partitions and the top) | 112,000 placed | 49,838 | 71,815 | 860 |
+| `rxb_top` alone | 16,000 | 11,776 | 20,442 | 252 |
+| all levels (four partitions and the top) | 112,000 placed | 49,840 | 71,654 | 860 |
 
 `FIFO_DEPTH` is 12, the largest accepted value and the nearest to the
 estimate; the design was neither padded nor cut to meet a count.
@@ -94,42 +86,28 @@ What stays open or weak:
 - Two partition mutants survive the mutation check (29 of 30 and 19 of 20
   caught, above the bars), and both are proved equivalent after reset by
   `make mutant-proof`, outside CI: the walker's lane-mask mutant in the
-  partition (114 s), and the stamp-write mutant, which writes slot 1's stamp
-  of the pending position queue while slot 1 is empty, in the write
-  controller (4 s). In release 1.0 the proof had been given a different
-  mutant (every stamp into slot 0); the bench catches that one, and the
-  partition's sign-off now plants it as a fault.
-- The clean `make signoff` of run r16 ended with one failed step: the
-  round-trip own check timed out compiling the patched bench. Its fix (an
-  unoptimized build, commit 912fca1) was checked by running the own checks
-  on the changed top again in that run's build folder, where all passed,
-  not by a second whole run, which takes 3 h 37 min.
-- CI takes 29 minutes (1,755 s, measured beside the release run on the
-  same machine) against its aim of about 20. The release 1.1 parts end
-  within 10 minutes side by side; the three sign-off calls on the changed
-  top's patched bench take 26 to 29, since each compiles the bench, whose
-  one large coroutine grows from 12.6 to 19.4 MB of C++ with the SNAP bit
-  [2] cases and compiles about four times slower (run r16). Dropping no
-  check, the cure is a bench whose new cases do not inline their helpers
-  at every call; it is not made in this release, whose bench is signed off.
-- Two mutants of the change's new logic survive by design and are listed
-  as equivalent with their reasons in `tests/eco1_mutants.txt`, which the
-  check holds to (it fails if either is caught); neither is proved by a
-  tool. Byte lane 0 stuck at 1 in the new register's load cannot matter,
-  since the register loads only on a write that selects lane 0. The lost
-  fabric reset of the new register changes only which of the two outcomes
-  that the interface specification allows a snapshot cut by `frst_n` has.
-- The change's bound on rerouted nets is 23, not the 22 of the netlist
-  analysis: in the release's rebuild the router moves one M4 jog of one
-  untouched neighbour (`net11241`) to clear two violations of its first
-  pass. Its cells and pins are unchanged (specification, Metal-only
-  changes; run r16).
+  partition, and the stamp-write mutant, which writes slot 1's stamp of the
+  pending position queue while slot 1 is empty, in the write controller.
+- Two targeted mutants of SNAP bit [2] survive by design, listed as
+  equivalent in `tests/cases/snap_errors_mutants.txt`, which the check
+  holds to (it fails if either is caught). Byte lane 0 stuck at 1 in the
+  register's load is proved equivalent in the register group by `make
+  mutant-proof` (outside CI). The lost fabric reset of the register is not
+  a strict equivalence and stays argued: the proof ends with a counterexample
+  in which the register keeps a 1 through `frst_n`, which only a snapshot
+  cut by `frst_n` can see, and there the interface specification allows
+  either outcome.
+- At exchange and core periods 10% shorter, the fabric reset case that
+  wants an exchange edge 0 to 23 ps ahead of the `frst_n` edge ran at the
+  nearest phase the clocks reach, 56 ps, as its log says. Gate-level runs
+  at other periods were not made, and the clock check measures only the
+  first 16 cycles of each clock against the bench's own arguments.
 - The partition's function cells fill 62.96% of its frozen core after
   placement against the floorplan check's 63%, with the spares counted apart
   (0.4%). A change that adds logic there must make room first.
-- The top's hold buffers rose from 6.24% to 7.91% of its cell area (budget
-  10%), on the top's register data pins, as its trees came out differently
-  (run r12).
+- The top's hold buffers are 8.32% of its cell area (budget 10%), up from
+  7.91% in release 1.2, most of the new ones at bank group 0's SRAM inputs;
+  the cause is named but not proven (run r17).
 - Recovery from an exchange reset rests on the core and on software
   (`rd_restart`, MARKS_k through the fabric); see rows O1 to O4 of the
   review table for this and the models' open cases.
@@ -143,11 +121,69 @@ What stays open or weak:
 
 ## Release notes
 
+| release | tag | commit |
+|---|---|---|
+| 1.3 | `v1.3` | the commit of these notes, whose code is 358721b's |
+| 1.2 | `v1.2` | 5f0a7d3 |
+| 1.1 | `v1.1` | 28eb973 |
+| 1.0 | `v1.0` | 92ee44f |
+
+### 1.3
+
+Release 1.3 is the tag `v1.3`, on the commit of these notes, whose code
+is that of commit 358721b (run r18). It is the base of the next spin: the metal-only change of 1.2 is part of the sources, and both levels
+are laid out from them. Against 1.2:
+
+- SNAP bit [2] is in `rtl/` (`ahb_regs.snap_clear_errors` and the errors'
+  own clear), in the bench and its register model, and in the interface
+  specification's SNAP row. The patch, the metal-only script, the change's
+  sign-off configuration and its make targets left the main line; tag
+  `v1.2` keeps them, and the specification keeps the metal-only procedure
+  with release 1.2 as its worked example and the rules of review rows L1
+  and L2. The top's qualified crossing names the new register.
+- Both levels are laid out anew by the release flow. The partition's final
+  DEF is equal to release 1.2's (run r17). The top's floorplan now fences
+  the AHB-Lite read data mux with the fabric registers: outside the
+  exclusive fence it stood across partition 0, and the folded top's global
+  route failed at the west channel's north end (run r17). The spares are
+  placed anew and all free.
+- The bench takes every clock's period from a plusarg, checks each clock
+  against it at the start of every run (`make bench-clock-fails` shows the
+  check failing), and passes whole at exchange and core periods 10%
+  shorter (run r18). Its tasks are methods of one class, so the simulator
+  compiles each once, and its build takes under a minute instead of over
+  20; CI takes 331 s (review rows J1 and L4, closed).
+- The targeted mutants of SNAP bit [2] run on the sources (`make
+  snap-mutants`, in CI). `make mutant-proof` proves the lane-0 survivor
+  equivalent in the register group; the lost-reset survivor stays argued.
+
+Figures that moved against release 1.2 (run r18 against r16):
+
+| figure | 1.2 (r16) | 1.3 (r18) | cause |
+|---|---|---|---|
+| top setup, func SS | +27.5 ps | +32.7 ps | new layout; the worst path is now a write port input, not the reset fan-out |
+| top hold buffers | 7.91% | 8.32% | more hold delay at bank group 0's SRAM inputs; the `xclk` tree is 20 ps shorter at the registers |
+| top wire length | 558,142 um | 533,979 um | the read data mux inside the fabric fence: 360 fewer nets cross partition 0 |
+| top placed cells, spares included | 20,855 | 20,694 | 331 fewer slew repair buffers on those nets, 247 more hold buffers |
+| top static drop, VDD / VSS | 0.80% / 0.88% | 0.92% / 0.97% | new placement; same worst VDD point, worst VSS point moved to bank group 2 |
+| flat setup, func | +5.5 ps | +5.8 ps | the worst path is a write port input (`wr0_tag[9]`) through the top's north strip into partition 0; 1.2's worst flat path was not recorded |
+| `xclk` skew / insertion | 41.9 / 414.4 ps | 47.5 / 392.4 ps | the top's new tree |
+| `fclk` skew / insertion | 10.3 / 189.5 ps | 14.3 / 200.2 ps | likely the read mux's 231 cells in the fence (not traced) |
+| spares used | 7 | 0 | the change is in the sources |
+| CI | 1,878 s | 331 s | the bench builds in under a minute |
+
+The flat hold margin (+4.7 ps) lies inside a partition, whose layout did not
+change, and the partition's figures are equal to 1.2's; its power moved
+from 5.895 to 5.901 mW because the workload's core clock phases are now
+fractions of their period. The open items are listed above.
+
 ### 1.2
 
-Release 1.2 is the tag `v1.2`; releases 1.1 and 1.0 stay buildable from
-`v1.1` and `v1.0` (the top of `v1.1` rebuilds to the start's digest, and
-`v1.0` builds to GDS, both checked in run r16). Against 1.1:
+Release 1.2 is the tag `v1.2` on commit 5f0a7d3; releases 1.1 and 1.0 stay
+buildable from `v1.1` and `v1.0` (the top of `v1.1` rebuilds to the start's
+digest, and `v1.0` builds to GDS, both checked in run r16). The patch, the
+script, the configuration and the make targets named below are kept at that
+tag. Against 1.1:
 
 - SNAP bit [2] (W) clears the sticky errors of every STATUS_k once they are
   captured and leaves the stall counters counting; [1] keeps its meaning
@@ -183,7 +219,8 @@ items are listed above.
 
 ### 1.1
 
-Release 1.1 is the tag `v1.1`; release 1.0 stays buildable from `v1.0`.
+Release 1.1 is the tag `v1.1` on commit 28eb973; release 1.0 stays
+buildable from `v1.0`.
 Against 1.0 it adds spare cells and spare ports for metal-only changes and
 closes two gaps of the testbench:
 
@@ -210,7 +247,7 @@ the mutant proof targets and the help text of `make help`, none of which
 
 ### 1.0
 
-Release 1.0 is the tag `v1.0`. It holds the RTL of both levels, the
+Release 1.0 is the tag `v1.0` on commit 92ee44f. It holds the RTL of both levels, the
 testbench and reference and protocol models, the constraints of both modes,
 the layout flow with its ECO stage, the sign-off configurations, the
 documents and the run records, and its figures came from run r11 on commit
@@ -225,40 +262,40 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests and the FIFO unit test; the sign-off
-command on the testbench, its coverage and its mutants, for the top of
-release 1.1 and for the patched copy of the metal-only change
-(`signoff/rxb_top_eco1.toml`); the targeted mutants of the change's new
-logic with their bad inputs; the partition's flow through placement with
-its legality, supply and constraint checks; the equivalence of the placed
+command on the top's testbench, its coverage and its mutants; the targeted
+mutants of SNAP bit [2] with their bad inputs; the bench's clock period
+check on its bad input; the partition's flow through placement with its
+legality, supply and constraint checks; the equivalence of the placed
 netlist with the RTL; the early sign-off of both levels; and the floorplan
 check with its bad cases. These parts run side by side on about 15 cores,
 each with its own log in `build/ci`, and the logs are printed once all have
 ended, followed by a line for each part that passed or failed. A clean run
-took 29 minutes beside the release run (run r16), bound by the three
-sign-off calls on the patched bench. `make ci-function` and `make ci-flow`
-run the function parts or the flow parts alone.
+took 331 s (run r18), bound by the top's mutants. `make ci-function` and
+`make ci-flow` run the function parts or the flow parts alone.
+
+The bench takes each clock's period from a plusarg, with the periods of
+the specification as defaults: `+period_ns` (`xclk`), `+cclk_period_ns`
+(all four cores, each with its small offset kept as a factor),
+`+cclk<k>_period_ns` (one core) and `+fclk_period_ns`. Every run checks
+the clocks against these arguments at its start.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, placement,
 clock trees, global and detailed routing, the post-route ECO stage `6_eco`,
-fill and checks), runs the whole sign-off of the partition and of release
-1.1's top, then makes the metal-only change of release 1.2 on that top
-(`make eco1-all`: the patched copy, its synthesis, the start's digest check,
-the change, its GDS and views) and runs its whole sign-off, runs the own
-checks on the partition and the changed top (`make own-checks-eco1`;
-`make own-checks-fails` shows each check failing on a bad input), lists the
-spare cells of both levels and of the changed top (`make spares`,
-`make spares-eco1`) and writes the hand-off views (`make handoff`: GDS, LEF,
+fill and checks), runs the whole sign-off of each level, runs the own
+checks on both levels (`make own-checks`; `make own-checks-fails` shows
+each check failing on a bad input), lists the spare cells of both levels
+(`make spares`) and writes the hand-off views (`make handoff`: GDS, LEF,
 Liberty at SS, TT and FF, netlists with and without fill, SPEF per corner
-and SDC per mode in `build/handoff/<level>/`, the top's from the changed
-top, listed in the integration notes). It took 3 h 37 min on 8 threads (run
-r16); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change
-that moves the figures. Other targets: `make synth`, `make place`,
+and SDC per mode in `build/handoff/<level>/`, listed in the integration
+notes). It took 1 h 17 min on 8 threads (run r18);
+`SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change that
+moves the figures. Other targets: `make synth`, `make place`,
 `make check-floorplan`, `make model` (the protocol models, outside CI),
-`make mutant-proof` and `make mutant-proof-fails` (the equivalence proof of
-the surviving mutants, outside CI), `make spares-fails` (two requests that no
-free spare meets, refused), `make doc-picture`, `make doc-pictures` and
-`make doc-spare-pictures`. The supply feed points in
-`signoff/rxb_top.toml` are written by `scripts/bumps.py` from the routed
+`make mutant-proof` and `make mutant-proof-fails` (the equivalence proofs of
+the mutants that survive by design, outside CI), `make spares-fails` (two
+requests that no free spare meets, refused), `make doc-picture`,
+`make doc-pictures` and `make doc-spare-pictures`. The supply feed points
+in `signoff/rxb_top.toml` are written by `scripts/bumps.py` from the routed
 top.
 
 The build folder is `build/`; make rebuilds every result from the committed
@@ -279,7 +316,6 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `flow/` | the layout flow in OpenROAD Tcl, per stage and per level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `eco/` | the patch of the metal-only change of release 1.2 and the digest of its start |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, review table, integration notes |
