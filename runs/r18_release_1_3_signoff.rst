@@ -268,6 +268,10 @@ the file times in its folder.
      -
      - 4 s
 
+The same run on a fresh clone of the release commit 5a2c6e3, tagged
+``v1.3``, with an empty home folder on an otherwise idle machine, passed in
+350 s (top-mutants 349 s, snap-mutants 283 s, port-early 215 s).
+
 Release 1.2's CI took 1,878 s on an idle machine (run r16), bound by three
 sign-off calls that each compiled the patched bench for over 20 minutes.
 The top's mutants now bound CI.

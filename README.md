@@ -61,7 +61,7 @@ partition's final DEF is equal to release 1.2's.
 | mutants caught, partition / top | 85% all, 70% control | 29 of 30 and 19 of 20 / 30 of 30 and 20 of 20 |
 | mutants of SNAP [2]'s logic (`make snap-mutants`) | every one | 25 of 25 caught; 2 more listed as equivalent survive, one proved (`make mutant-proof`) |
 | spare cells, partition / top | about 1% of placed cells | 152 (1.2%) in 6 groups / 252 (1.2%) in 10 groups, all free (`make spares`) |
-| CI (`make ci`) | about 20 minutes | 331 s on a clean clone of 3d10763, whose code is the release's (run r18) |
+| CI (`make ci`) | about 20 minutes | 350 s on a clean clone of the release commit 5a2c6e3 (331 s on 3d10763; run r18) |
 
 Cell counts against the statement of work's estimates (sign-off reports of
 run r18; placed counts include clock trees, buffers and hold buffers, and
@@ -123,15 +123,15 @@ What stays open or weak:
 
 | release | tag | commit |
 |---|---|---|
-| 1.3 | `v1.3` | the commit of these notes, whose code is 358721b's |
+| 1.3 | `v1.3` | 5a2c6e3 (code of 358721b, run r18) |
 | 1.2 | `v1.2` | 5f0a7d3 |
 | 1.1 | `v1.1` | 28eb973 |
 | 1.0 | `v1.0` | 92ee44f |
 
 ### 1.3
 
-Release 1.3 is the tag `v1.3`, on the commit of these notes, whose code
-is that of commit 358721b (run r18). It is the base of the next spin: the metal-only change of 1.2 is part of the sources, and both levels
+Release 1.3 is the tag `v1.3` on commit 5a2c6e3, whose code is that of
+commit 358721b (run r18). It is the base of the next spin: the metal-only change of 1.2 is part of the sources, and both levels
 are laid out from them. Against 1.2:
 
 - SNAP bit [2] is in `rtl/` (`ahb_regs.snap_clear_errors` and the errors'
