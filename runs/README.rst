@@ -206,7 +206,7 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - +15.5 partition, +32.7 top
      - 0
      - +4.6 partition, +7.2 top
-     - 0
+     - 98 tracks at the top's global route, within free tracks
      - 0
      - top 20,694 placed cells, 2,772.8 um2; hold buffers 8.32%; 1 h 17 min
      - r18_release_1_3_signoff.rst
