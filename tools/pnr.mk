@@ -8,9 +8,16 @@ NUM_CORES ?= 4
 PNR_BUILD ?= build
 PNR_SEED ?= 1
 PNR_SDC_DIR ?= constraints
+GRADE ?= base
+GRADE_SUFFIX ?=
 
 export PLATFORM_DIR NUM_CORES
 export FLOW_DIR := $(CURDIR)/flow
+
+# the speed grade's own settings, read by each level's setup after the base
+# ones; the base grade has none, so its stages never depend on them
+GRADE_SETTINGS_rxb_port := $(if $(GRADE_SUFFIX),flow/rxb_port/$(GRADE).tcl)
+GRADE_SETTINGS_rxb_top := $(if $(GRADE_SUFFIX),flow/rxb_top/$(GRADE).tcl)
 
 # the layout stages' library; the picture script draws and is no input
 PNR_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
@@ -22,8 +29,8 @@ define pnr_stage
 	mkdir -p $(PNR_BUILD)/$(1)
 	@echo "pnr: $(1) $(3)"
 	DESIGN_NAME=$(1) RESULTS_DIR=$(CURDIR)/$(PNR_BUILD)/$(1) \
-	NETLIST=$(CURDIR)/$(PNR_BUILD)/$(1)/synth.v SDC_FILE=$(CURDIR)/$(PNR_SDC_DIR)/$(1).func.sdc \
-	SHIFT_SDC_FILE=$(CURDIR)/$(PNR_SDC_DIR)/$(1).shift.sdc \
+	NETLIST=$(CURDIR)/$(PNR_BUILD)/$(1)/synth.v SDC_FILE=$(CURDIR)/$(PNR_SDC_DIR)/$(1)$(GRADE_SUFFIX).func.sdc \
+	SHIFT_SDC_FILE=$(CURDIR)/$(PNR_SDC_DIR)/$(1)$(GRADE_SUFFIX).shift.sdc $(if $(GRADE_SUFFIX),FLOW_GRADE=$(GRADE)) \
 	GPL_SEED=$(PNR_SEED) $(4) $(PNR_EXE) -no_init -exit $(2) > $(PNR_BUILD)/$(1)/$(3).log 2>&1 \
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/$(3).log; exit 1; }
 	@grep -E "^(scan|placed|saved|cell area|Design area)" $(PNR_BUILD)/$(1)/$(3).log || true
@@ -51,42 +58,42 @@ abstract-rxb_port: $(PNR_BUILD)/rxb_port/rxb_port.lef
 model-rxb_port: $(PNR_BUILD)/rxb_port/rxb_port_slow.lib $(PNR_BUILD)/rxb_port/rxb_port_fast.lib
 
 # partition
-$(PNR_BUILD)/rxb_port/1_floorplan.odb: $(PNR_BUILD)/rxb_port/synth.v $(PNR_SDC_DIR)/rxb_port.func.sdc \
-		flow/rxb_port/setup.tcl flow/rxb_top/outline.tcl flow/rxb_port/floorplan.tcl flow/scan/swap.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_port/1_floorplan.odb: $(PNR_BUILD)/rxb_port/synth.v $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).func.sdc \
+		flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) flow/rxb_top/outline.tcl flow/rxb_port/floorplan.tcl flow/scan/swap.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/rxb_port/floorplan.tcl,1_floorplan)
 
 $(PNR_BUILD)/rxb_port/2_place.odb: $(PNR_BUILD)/rxb_port/1_floorplan.odb \
-		flow/rxb_port/setup.tcl flow/scan/stitch.tcl $(PNR_LIB)
+		flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) flow/scan/stitch.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/place.tcl,2_place)
 
 # clock trees, then timing repair on them
-$(PNR_BUILD)/rxb_port/3_cts.odb: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
-		flow/rxb_port/setup.tcl flow/rxb_port/clock.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_port/3_cts.odb: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).func.sdc $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).shift.sdc \
+		flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) flow/rxb_port/clock.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/cts.tcl,3_cts)
 	@cat $(PNR_BUILD)/rxb_port/3_cts.rpt
 
 # global routes, with repair on their wires
-$(PNR_BUILD)/rxb_port/4_grt.odb: $(PNR_BUILD)/rxb_port/3_cts.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
-		flow/rxb_port/setup.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_port/4_grt.odb: $(PNR_BUILD)/rxb_port/3_cts.odb $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).func.sdc $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).shift.sdc \
+		flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/global_route.tcl,4_grt)
 	@grep -h -A9 "GRT-0096" $(PNR_BUILD)/rxb_port/4_grt.log | grep "^Total" || true
 	@cat $(PNR_BUILD)/rxb_port/4_grt.rpt
 
 # detailed routes; the router's checker must end clean
-$(PNR_BUILD)/rxb_port/5_route.odb: $(PNR_BUILD)/rxb_port/4_grt.odb flow/rxb_port/setup.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_port/5_route.odb: $(PNR_BUILD)/rxb_port/4_grt.odb flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/route.tcl,5_route)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_port/5_route.log | tail -4 || true
 
 # timing repair on the extracted routes; with nothing to repair the routes stay
-$(PNR_BUILD)/rxb_port/6_eco.odb: $(PNR_BUILD)/rxb_port/5_route.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
-		flow/rxb_port/setup.tcl flow/rxb_port/eco.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_port/6_eco.odb: $(PNR_BUILD)/rxb_port/5_route.odb $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).func.sdc $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).shift.sdc \
+		flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) flow/rxb_port/eco.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/eco.tcl,6_eco)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_port/6_eco.log | tail -4 || true
 	@cat $(PNR_BUILD)/rxb_port/6_eco.rpt
 
 # fill, checks, netlist and extracted parasitics
-$(PNR_BUILD)/rxb_port/final.odb: $(PNR_BUILD)/rxb_port/6_eco.odb $(PNR_SDC_DIR)/rxb_port.func.sdc $(PNR_SDC_DIR)/rxb_port.shift.sdc \
-		flow/rxb_port/setup.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_port/final.odb: $(PNR_BUILD)/rxb_port/6_eco.odb $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).func.sdc $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).shift.sdc \
+		flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/final.tcl,final)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_port/final.log | tail -4 || true
 	@cat $(PNR_BUILD)/rxb_port/final.rpt
@@ -119,17 +126,17 @@ $(PNR_BUILD)/rxb_port/final.gds: $(PNR_BUILD)/rxb_port/final.def $(PNR_BUILD)/rx
 
 # hand-off views of the routed partition: abstract, and one timing view a
 # corner, each written in a session with that corner alone
-$(PNR_BUILD)/rxb_port/rxb_port.lef: $(PNR_BUILD)/rxb_port/final.odb flow/rxb_port/setup.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_port/rxb_port.lef: $(PNR_BUILD)/rxb_port/final.odb flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/abstract.tcl,abstract,VIEW_STAGE=final)
 
 $(foreach corner,$(PORT_CORNERS),$(eval \
 $(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib: $(PNR_BUILD)/rxb_port/final.odb $(PNR_BUILD)/rxb_port/final.spef \
-		$(PNR_SDC_DIR)/rxb_port.func.sdc flow/rxb_port/setup.tcl $(PNR_LIB) ; \
+		$(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).func.sdc flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) $(PNR_LIB) ; \
 	$$(call pnr_stage,rxb_port,flow/lib/timing_model.tcl,model_$(corner),MODEL_CORNER=$(corner) MODEL_STAGE=final)))
 
 # timing views of the placed partition, one corner a session
-$(PNR_BUILD)/rxb_port/rxb_port_%.lib: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SDC_DIR)/rxb_port.func.sdc \
-		flow/rxb_port/setup.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_port/rxb_port_%.lib: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SDC_DIR)/rxb_port$(GRADE_SUFFIX).func.sdc \
+		flow/rxb_port/setup.tcl $(GRADE_SETTINGS_rxb_port) $(PNR_LIB)
 	$(call pnr_stage,rxb_port,flow/lib/timing_model.tcl,model_$*,MODEL_CORNER=$*)
 
 # top, on the abstract and timing views of the routed partition, so that a
@@ -137,12 +144,12 @@ $(PNR_BUILD)/rxb_port/rxb_port_%.lib: $(PNR_BUILD)/rxb_port/2_place.odb $(PNR_SD
 TOP_PORT_VIEWS := $(PNR_BUILD)/rxb_port/rxb_port.lef \
 	$(foreach corner,$(PORT_CORNERS),$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib)
 
-$(PNR_BUILD)/rxb_top/1_floorplan.odb: $(PNR_BUILD)/rxb_top/synth.v $(PNR_SDC_DIR)/rxb_top.func.sdc $(TOP_PORT_VIEWS) \
-		flow/rxb_top/setup.tcl flow/rxb_top/outline.tcl flow/rxb_top/floorplan.tcl flow/scan/swap.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_top/1_floorplan.odb: $(PNR_BUILD)/rxb_top/synth.v $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).func.sdc $(TOP_PORT_VIEWS) \
+		flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) flow/rxb_top/outline.tcl flow/rxb_top/floorplan.tcl flow/scan/swap.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/rxb_top/floorplan.tcl,1_floorplan)
 
 $(PNR_BUILD)/rxb_top/2_place.odb: $(PNR_BUILD)/rxb_top/1_floorplan.odb \
-		flow/rxb_top/setup.tcl flow/scan/stitch.tcl $(PNR_LIB)
+		flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) flow/scan/stitch.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/place.tcl,2_place)
 
 .PHONY: cts-rxb_top grt-rxb_top route-rxb_top eco-rxb_top final-rxb_top gds-rxb_top
@@ -155,34 +162,34 @@ final-rxb_top: $(PNR_BUILD)/rxb_top/final.odb
 gds-rxb_top: $(PNR_BUILD)/rxb_top/final.gds
 
 # clock trees, SRAM clock offset, then timing repair on them
-$(PNR_BUILD)/rxb_top/3_cts.odb: $(PNR_BUILD)/rxb_top/2_place.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
-		flow/rxb_top/setup.tcl flow/rxb_top/clock.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_top/3_cts.odb: $(PNR_BUILD)/rxb_top/2_place.odb $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).func.sdc $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).shift.sdc \
+		flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) flow/rxb_top/clock.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/cts.tcl,3_cts)
 	@grep -h "^clock:" $(PNR_BUILD)/rxb_top/3_cts.log || true
 	@cat $(PNR_BUILD)/rxb_top/3_cts.rpt
 
 # global routes, with repair on their wires
-$(PNR_BUILD)/rxb_top/4_grt.odb: $(PNR_BUILD)/rxb_top/3_cts.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
-		flow/rxb_top/setup.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_top/4_grt.odb: $(PNR_BUILD)/rxb_top/3_cts.odb $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).func.sdc $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).shift.sdc \
+		flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/global_route.tcl,4_grt)
 	@grep -h -A9 "GRT-0096" $(PNR_BUILD)/rxb_top/4_grt.log | grep "^Total" || true
 	@cat $(PNR_BUILD)/rxb_top/4_grt.rpt
 
 # detailed routes; the router's checker must end clean
-$(PNR_BUILD)/rxb_top/5_route.odb: $(PNR_BUILD)/rxb_top/4_grt.odb flow/rxb_top/setup.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_top/5_route.odb: $(PNR_BUILD)/rxb_top/4_grt.odb flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/route.tcl,5_route)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_top/5_route.log | tail -4 || true
 
 # timing repair on the extracted routes; with nothing to repair the routes stay
-$(PNR_BUILD)/rxb_top/6_eco.odb: $(PNR_BUILD)/rxb_top/5_route.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
-		flow/rxb_top/setup.tcl flow/rxb_top/eco.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_top/6_eco.odb: $(PNR_BUILD)/rxb_top/5_route.odb $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).func.sdc $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).shift.sdc \
+		flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) flow/rxb_top/eco.tcl $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/eco.tcl,6_eco)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_top/6_eco.log | tail -4 || true
 	@cat $(PNR_BUILD)/rxb_top/6_eco.rpt
 
 # fill, checks, netlist and extracted parasitics
-$(PNR_BUILD)/rxb_top/final.odb: $(PNR_BUILD)/rxb_top/6_eco.odb $(PNR_SDC_DIR)/rxb_top.func.sdc $(PNR_SDC_DIR)/rxb_top.shift.sdc \
-		flow/rxb_top/setup.tcl $(PNR_LIB)
+$(PNR_BUILD)/rxb_top/final.odb: $(PNR_BUILD)/rxb_top/6_eco.odb $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).func.sdc $(PNR_SDC_DIR)/rxb_top$(GRADE_SUFFIX).shift.sdc \
+		flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) $(PNR_LIB)
 	$(call pnr_stage,rxb_top,flow/lib/final.tcl,final)
 	@grep -h "DRT-.*violations\|ANT-000" $(PNR_BUILD)/rxb_top/final.log | tail -4 || true
 	@cat $(PNR_BUILD)/rxb_top/final.rpt
@@ -267,12 +274,12 @@ check-floorplan-fails:
 HANDOFF_DIR = $(PNR_BUILD)/handoff
 HANDOFF_MODES := func shift
 
-$(PNR_BUILD)/rxb_top/rxb_top.lef: $(PNR_BUILD)/rxb_top/final.odb flow/rxb_top/setup.tcl flow/lib/abstract.tcl
+$(PNR_BUILD)/rxb_top/rxb_top.lef: $(PNR_BUILD)/rxb_top/final.odb flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) flow/lib/abstract.tcl
 	$(call pnr_stage,rxb_top,flow/lib/abstract.tcl,abstract,VIEW_STAGE=final)
 
 $(foreach corner,$(PORT_CORNERS),$(eval \
 $(PNR_BUILD)/rxb_top/rxb_top_$(corner).lib: $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_top/final.spef \
-		$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib flow/rxb_top/setup.tcl flow/lib/timing_model.tcl ; \
+		$(PNR_BUILD)/rxb_port/rxb_port_$(corner).lib flow/rxb_top/setup.tcl $(GRADE_SETTINGS_rxb_top) flow/lib/timing_model.tcl ; \
 	$$(call pnr_stage,rxb_top,flow/lib/timing_model.tcl,model_$(corner),MODEL_CORNER=$(corner) MODEL_STAGE=final)))
 
 $(foreach level,$(PNR_LEVELS),$(eval \

@@ -6,6 +6,11 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+PNR_BUILD ?= build
+GRADE_SUFFIX ?=
+# Defines of the speed grade's RTL options, passed to synthesis and its
+# equivalence reference; none at the base grade
+SYNTH_DEFINES ?=
 SYNTH_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Logic thresholds; flops and clock gates are LVT whatever this holds.
@@ -31,34 +36,36 @@ endef
 FORCE:
 
 # Synthesize the partition
-build/rxb_port/synth.stamp: $(PORT_RTL) constraints/rxb_port.func.sdc tools/synth.tcl FORCE
-	$(call write_stamp,vt=$(PORT_SYNTH_VT))
+$(PNR_BUILD)/rxb_port/synth.stamp: $(PORT_RTL) constraints/rxb_port$(GRADE_SUFFIX).func.sdc tools/synth.tcl FORCE
+	$(call write_stamp,vt=$(PORT_SYNTH_VT)$(if $(SYNTH_DEFINES), defines=$(SYNTH_DEFINES)))
 
-build/rxb_port/synth.v: build/rxb_port/synth.stamp
+$(PNR_BUILD)/rxb_port/synth.v: $(PNR_BUILD)/rxb_port/synth.stamp
 	@echo "synth: rxb_port"
-	rm -rf build/rxb_port/stages
-	$(GATESYN) tools/synth.tcl top=rxb_port out=build/rxb_port sdc=constraints/rxb_port.func.sdc \
-	    threads=$(THREADS) libdir=$(SYNTH_LIB_DIR) vt="$(PORT_SYNTH_VT)" $(PORT_RTL) \
-	    > build/rxb_port/synth.log 2>&1 || { tail -20 build/rxb_port/synth.log; exit 1; }
-	@grep -h "FLOW-040\|FLOW-042\|OUT-012" build/rxb_port/synth.log || true
-	@cat build/rxb_port/synth.stat
+	rm -rf $(PNR_BUILD)/rxb_port/stages
+	$(GATESYN) tools/synth.tcl top=rxb_port out=$(PNR_BUILD)/rxb_port sdc=constraints/rxb_port$(GRADE_SUFFIX).func.sdc \
+	    threads=$(THREADS) libdir=$(SYNTH_LIB_DIR) vt="$(PORT_SYNTH_VT)" \
+	    $(if $(SYNTH_DEFINES),defines="$(SYNTH_DEFINES)") $(PORT_RTL) \
+	    > $(PNR_BUILD)/rxb_port/synth.log 2>&1 || { tail -20 $(PNR_BUILD)/rxb_port/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042\|OUT-012" $(PNR_BUILD)/rxb_port/synth.log || true
+	@cat $(PNR_BUILD)/rxb_port/synth.stat
 
 # Synthesize the top with the partition as a black box
-build/rxb_top/synth.stamp: $(TOP_RTL) constraints/rxb_top.func.sdc tools/synth.tcl FORCE
-	$(call write_stamp,vt=$(TOP_SYNTH_VT))
+$(PNR_BUILD)/rxb_top/synth.stamp: $(TOP_RTL) constraints/rxb_top$(GRADE_SUFFIX).func.sdc tools/synth.tcl FORCE
+	$(call write_stamp,vt=$(TOP_SYNTH_VT)$(if $(SYNTH_DEFINES), defines=$(SYNTH_DEFINES)))
 
-build/rxb_top/synth.v: build/rxb_top/synth.stamp
+$(PNR_BUILD)/rxb_top/synth.v: $(PNR_BUILD)/rxb_top/synth.stamp
 	@echo "synth: rxb_top"
-	rm -rf build/rxb_top/stages
-	$(GATESYN) tools/synth.tcl top=rxb_top out=build/rxb_top sdc=constraints/rxb_top.func.sdc \
-	    threads=$(THREADS) libdir=$(SYNTH_LIB_DIR) vt="$(TOP_SYNTH_VT)" blackbox=rxb_port $(TOP_RTL) \
-	    > build/rxb_top/synth.log 2>&1 || { tail -20 build/rxb_top/synth.log; exit 1; }
-	@grep -h "FLOW-040\|FLOW-042\|OUT-012" build/rxb_top/synth.log || true
-	@cat build/rxb_top/synth.stat
+	rm -rf $(PNR_BUILD)/rxb_top/stages
+	$(GATESYN) tools/synth.tcl top=rxb_top out=$(PNR_BUILD)/rxb_top sdc=constraints/rxb_top$(GRADE_SUFFIX).func.sdc \
+	    threads=$(THREADS) libdir=$(SYNTH_LIB_DIR) vt="$(TOP_SYNTH_VT)" blackbox=rxb_port \
+	    $(if $(SYNTH_DEFINES),defines="$(SYNTH_DEFINES)") $(TOP_RTL) \
+	    > $(PNR_BUILD)/rxb_top/synth.log 2>&1 || { tail -20 $(PNR_BUILD)/rxb_top/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042\|OUT-012" $(PNR_BUILD)/rxb_top/synth.log || true
+	@cat $(PNR_BUILD)/rxb_top/synth.stat
 
 .PHONY: synth-port synth-top
-synth-port: build/rxb_port/synth.v
-synth-top: build/rxb_top/synth.v
+synth-port: $(PNR_BUILD)/rxb_port/synth.v
+synth-top: $(PNR_BUILD)/rxb_top/synth.v
 
 comma := ,
 empty :=
@@ -71,8 +78,8 @@ yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 # The scan outputs are taken off both sides, as stitching rewires them. Where
 # the reference finds values that the RTL leaves open (x), an x may match
 # either value, and the log lists those places.
-EQ_PORT_NETLIST ?= build/rxb_port/synth.v
-EQ_PORT_DIR = $(realpath build)/rxb_port/eq
+EQ_PORT_NETLIST ?= $(PNR_BUILD)/rxb_port/synth.v
+EQ_PORT_DIR = $(realpath $(PNR_BUILD))/rxb_port/eq
 EQ_PORT_WALL ?= 1800
 EQ_PORT_LIBS := $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                 $(foreach vt,$(PORT_SYNTH_VT),$(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -80,19 +87,19 @@ EQ_PORT_LIBS := $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                     $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                     $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-build/rxb_port/eq.stamp: $(PORT_RTL) $(EQ_PORT_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.py FORCE
+$(PNR_BUILD)/rxb_port/eq.stamp: $(PORT_RTL) $(EQ_PORT_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.py FORCE
 	$(call write_stamp,wall=$(EQ_PORT_WALL))
 
-build/rxb_port/eq.pass: build/rxb_port/eq.stamp
+$(PNR_BUILD)/rxb_port/eq.pass: $(PNR_BUILD)/rxb_port/eq.stamp
 	@echo "eqcheck: rxb_port, $(EQ_PORT_NETLIST) against the RTL"
 	rm -rf $(EQ_PORT_DIR) $@
 	mkdir -p $(EQ_PORT_DIR)/in
-	$(GATESYN) ref --top rxb_port $(addprefix --lib ,$(EQ_PORT_LIBS)) --remove-port scan_out \
+	$(GATESYN) ref --top rxb_port $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix --lib ,$(EQ_PORT_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_PORT_DIR)/in/ref.found -o $(EQ_PORT_DIR)/in/ref.v $(PORT_RTL) \
 	    > $(EQ_PORT_DIR)/ref.log 2>&1 || { tail -20 $(EQ_PORT_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/strip_ports.py --top rxb_port --port scan_out \
 	    $(EQ_PORT_NETLIST) $(EQ_PORT_DIR)/in/net.v
-	cp -r build/rxb_port/stages $(EQ_PORT_DIR)/in/stages
+	cp -r $(PNR_BUILD)/rxb_port/stages $(EQ_PORT_DIR)/in/stages
 	boxes=$$(test -f $(EQ_PORT_DIR)/in/ref.v.boxes && echo ", 'in/ref.v.boxes'"); \
 	golden_x=free; \
 	if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " $(EQ_PORT_DIR)/in/ref.found; then \
@@ -107,4 +114,4 @@ build/rxb_port/eq.pass: build/rxb_port/eq.stamp
 	touch $@
 
 .PHONY: eq-port
-eq-port: build/rxb_port/eq.pass
+eq-port: $(PNR_BUILD)/rxb_port/eq.pass

@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Read the words of the command line
-array set option {threads 4 vt {LVT RVT} blackbox {} libdir {}}
+array set option {threads 4 vt {LVT RVT} blackbox {} libdir {} defines {}}
 set files {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -45,11 +45,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design
+# Read the design, with the speed grade's defines
+set define_args {}
+foreach name $option(defines) {
+    lappend define_args -define $name
+}
 if {$option(blackbox) ne ""} {
-    read_rtl -top $option(top) -blackbox $option(blackbox) {*}$files
+    read_rtl -top $option(top) -blackbox $option(blackbox) {*}$define_args {*}$files
 } else {
-    read_rtl -top $option(top) {*}$files
+    read_rtl -top $option(top) {*}$define_args {*}$files
 }
 read_sdc -read_dir /opt/signoff $option(sdc)
 
