@@ -107,6 +107,11 @@ PORT_STREAM_DIR := $(PNR_BUILD)/rxb_port/stream
 PORT_STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 PORT_STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+# the fast grade's setup repair may take SLVT cells
+ifneq ($(GRADE_SUFFIX),)
+PORT_STREAM_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+PORT_STREAM_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+endif
 
 $(PNR_BUILD)/rxb_port/final.gds: $(PNR_BUILD)/rxb_port/final.def $(PNR_BUILD)/rxb_port/final.odb
 	@echo "pnr: rxb_port final.gds"
