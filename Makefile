@@ -6,6 +6,22 @@ export OMP_NUM_THREADS := $(THREADS)
 
 .DEFAULT_GOAL := help
 
+# Speed grade: base (xclk 1,188 MHz, cclk 1,100 MHz) or fast (1,306.8 and
+# 1,210 MHz). Both are built from the same sources and scripts. The fast
+# grade takes its constraints from the files named <level>_fast, its flow
+# settings from flow/<level>/fast.tcl and builds in build/fast.
+GRADE ?= base
+ifeq ($(GRADE),base)
+GRADE_SUFFIX :=
+PNR_BUILD ?= build
+else ifeq ($(GRADE),fast)
+GRADE_SUFFIX := _fast
+PNR_BUILD ?= build/fast
+export FLOW_GRADE := fast
+else
+$(error GRADE is base or fast, not $(GRADE))
+endif
+
 include tools/synth.mk
 -include tools/pnr.mk
 -include model/murphi/model.mk
@@ -30,7 +46,7 @@ help:
 	@echo "make ci           the test command: every CI part side by side, logs in build/ci"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 
-synth: build/rxb_port/synth.v build/rxb_top/synth.v
+synth: $(PNR_BUILD)/rxb_port/synth.v $(PNR_BUILD)/rxb_top/synth.v
 
 # Check each SDC on its netlist
 # Any warning fails. The partition's model stands in for the black box at
@@ -40,10 +56,10 @@ SDC_CHECK_LIBS = $(EQ_PORT_LIBS) $(SYNTH_LIB_DIR)/fakeram_256x128.lib
 SDC_MODES := func shift
 
 define sdc_check
-build/$(1)/sdc.$(2).log: build/$(1)/synth.v constraints/$(1).$(2).sdc constraints/check_sdc.tcl $(3)
+$(PNR_BUILD)/$(1)/sdc.$(2).log: $(PNR_BUILD)/$(1)/synth.v constraints/$(1)$(GRADE_SUFFIX).$(2).sdc constraints/check_sdc.tcl $(3)
 	@echo "sdc-check: $(1) $(2)"
-	CHECK_LIBS="$$(SDC_CHECK_LIBS) $(3)" CHECK_NETLIST=build/$(1)/synth.v CHECK_TOP=$(1) \
-	CHECK_SDC=constraints/$(1).$(2).sdc CHECK_MODEL=$(4) CHECK_OPEN_GATES=$(if $(filter shift,$(2)),1,0) \
+	CHECK_LIBS="$$(SDC_CHECK_LIBS) $(3)" CHECK_NETLIST=$(PNR_BUILD)/$(1)/synth.v CHECK_TOP=$(1) \
+	CHECK_SDC=constraints/$(1)$(GRADE_SUFFIX).$(2).sdc CHECK_MODEL=$(4) CHECK_OPEN_GATES=$(if $(filter shift,$(2)),1,0) \
 	    sta -no_init -no_splash -threads $$(THREADS) -exit constraints/check_sdc.tcl \
 	    2>&1 | grep -v "^Warning 1212:" > $$@.new
 	@if grep "^Warning\|^Error" $$@.new | grep -v "^Warning 1521: .*/SE\.$$$$"; then \
@@ -52,36 +68,36 @@ build/$(1)/sdc.$(2).log: build/$(1)/synth.v constraints/$(1).$(2).sdc constraint
 	@echo "sdc-check: $(1) $(2) clean"
 endef
 
-$(foreach mode,$(SDC_MODES),$(eval $(call sdc_check,rxb_port,$(mode),,build/rxb_port/model.$(mode).lib)))
-$(foreach mode,$(SDC_MODES),$(eval build/rxb_port/model.$(mode).lib: build/rxb_port/sdc.$(mode).log))
-$(foreach mode,$(SDC_MODES),$(eval $(call sdc_check,rxb_top,$(mode),build/rxb_port/model.$(mode).lib,)))
+$(foreach mode,$(SDC_MODES),$(eval $(call sdc_check,rxb_port,$(mode),,$(PNR_BUILD)/rxb_port/model.$(mode).lib)))
+$(foreach mode,$(SDC_MODES),$(eval $(PNR_BUILD)/rxb_port/model.$(mode).lib: $(PNR_BUILD)/rxb_port/sdc.$(mode).log))
+$(foreach mode,$(SDC_MODES),$(eval $(call sdc_check,rxb_top,$(mode),$(PNR_BUILD)/rxb_port/model.$(mode).lib,)))
 
-sdc-check: $(foreach level,rxb_port rxb_top,$(foreach mode,$(SDC_MODES),build/$(level)/sdc.$(mode).log))
+sdc-check: $(foreach level,rxb_port rxb_top,$(foreach mode,$(SDC_MODES),$(PNR_BUILD)/$(level)/sdc.$(mode).log))
 
 # Hold the SDC to its limits before routing
 # The placed DEF is judged where the flow has made one, else the netlist.
-PORT_EARLY ?= $(firstword $(wildcard build/rxb_port/2_place.def) build/rxb_port/synth.v)
-TOP_EARLY ?= $(firstword $(wildcard build/rxb_top/2_place.def) build/rxb_top/synth.v)
+PORT_EARLY ?= $(firstword $(wildcard $(PNR_BUILD)/rxb_port/2_place.def) $(PNR_BUILD)/rxb_port/synth.v)
+TOP_EARLY ?= $(firstword $(wildcard $(PNR_BUILD)/rxb_top/2_place.def) $(PNR_BUILD)/rxb_top/synth.v)
 
 early: early-rxb_port early-rxb_top
 
 early-rxb_port: $(PORT_EARLY)
-	signoff run signoff/rxb_port.toml --early $(PORT_EARLY)
+	signoff run signoff/rxb_port$(GRADE_SUFFIX).toml --early $(PORT_EARLY)
 
 early-rxb_top: $(TOP_EARLY)
-	signoff run signoff/rxb_top.toml --early $(TOP_EARLY)
+	signoff run signoff/rxb_top$(GRADE_SUFFIX).toml --early $(TOP_EARLY)
 
 # Checks of the placed partition
 # The check stage fails on an illegal cell or macro, a supply pin off its net
 # or a grid in pieces, and an unconstrained endpoint; the grep fails on a
 # constraint that matched nothing when the SDC was read on the placed design.
-build/rxb_port/2_place.check: build/rxb_port/2_place.odb flow/lib/check_placed.tcl constraints/rxb_port.func.sdc
+$(PNR_BUILD)/rxb_port/2_place.check: $(PNR_BUILD)/rxb_port/2_place.odb flow/lib/check_placed.tcl constraints/rxb_port$(GRADE_SUFFIX).func.sdc
 	$(call pnr_stage,rxb_port,flow/lib/check_placed.tcl,2_place_check)
-	@if grep -i "not found\|matches no\|no objects" build/rxb_port/2_place_check.log; then \
+	@if grep -i "not found\|matches no\|no objects" $(PNR_BUILD)/rxb_port/2_place_check.log; then \
 	    echo "check: a constraint matched nothing"; exit 1; fi
 	touch $@
 
-check-placed-rxb_port: build/rxb_port/2_place.check
+check-placed-rxb_port: $(PNR_BUILD)/rxb_port/2_place.check
 
 # Targeted mutants of SNAP bit [2]
 # Every listed mutant of the bit's logic is caught by the bench, but for the
@@ -124,8 +140,12 @@ CI_MUTANT_CORES ?= 4
 CI_EARLY_CORES ?= 2
 CI_SNAP_MUTANT_CORES ?= 2
 
-CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants snap-mutants bench-clock
-CI_FLOW_PARTS := port-place port-equivalence port-early top-early floorplan-fails
+# The fast grade has parts of its own, run beside the base grade's. Its RTL
+# is the base grade's, so the base grade's coverage and mutants serve both.
+CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants snap-mutants bench-clock \
+	fast-port-design fast-top-bench
+CI_FLOW_PARTS := port-place port-equivalence port-early top-early floorplan-fails \
+	fast-port-place fast-port-equivalence fast-port-early fast-top-early
 CI_PARTS := $(CI_FUNCTION_PARTS) $(CI_FLOW_PARTS)
 
 # commands of each part
@@ -147,7 +167,20 @@ ci_top-early = $(MAKE) --no-print-directory build/rxb_top/synth.v \
 	&& signoff run signoff/rxb_top.toml --early build/rxb_top/synth.v --out $(CI_OUT)/top_early -j $(CI_EARLY_CORES)
 ci_floorplan-fails = $(MAKE) --no-print-directory check-floorplan-fails
 
+ci_fast-port-design = signoff run signoff/rxb_port_fast.toml --only lock,design --out $(CI_OUT)/fast_port_design -j 1
+ci_fast-top-bench = signoff run signoff/rxb_top_fast.toml --only lock,design,bench --out $(CI_OUT)/fast_top_bench \
+	-j $(CI_BENCH_CORES)
+ci_fast-port-place = $(MAKE) --no-print-directory GRADE=fast place-rxb_port check-placed-rxb_port \
+	&& python3 scripts/check_floorplan.py --level rxb_port --grade fast --def build/fast/rxb_port/2_place.def
+ci_fast-port-equivalence = $(MAKE) --no-print-directory GRADE=fast eq-port EQ_PORT_NETLIST=build/fast/rxb_port/2_place.v
+ci_fast-port-early = signoff run signoff/rxb_port_fast.toml --early build/fast/rxb_port/2_place.def \
+	--out $(CI_OUT)/fast_port_early -j $(CI_EARLY_CORES)
+ci_fast-top-early = $(MAKE) --no-print-directory GRADE=fast build/fast/rxb_top/synth.v \
+	&& signoff run signoff/rxb_top_fast.toml --early build/fast/rxb_top/synth.v --out $(CI_OUT)/fast_top_early \
+	-j $(CI_EARLY_CORES)
+
 ci-part-port-equivalence ci-part-port-early: ci-part-port-place
+ci-part-fast-port-equivalence ci-part-fast-port-early: ci-part-fast-port-place
 
 # run one part into its log, keeping its exit status and time
 $(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
@@ -236,33 +269,45 @@ doc-spare-pictures:
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init -exit flow/lib/picture.tcl
 	convert $(PNR_BUILD)/rxb_port/spares.png -resize x1000 doc/img/rxb_port_spares.png
 
-# Sign-off of both levels
-# Builds the partition, then the top, to GDS, judges each level whole with the
-# sign-off command, one after the other, runs the own checks on both levels,
-# lists the spare cells and writes the hand-off views. Every step runs even
-# after an earlier one failed, so the summary lists them all.
+# Sign-off of both grades
+# Builds each grade's partition, then its top, to GDS, judges each level whole
+# with the sign-off command, one after the other, runs the own checks on both
+# levels, lists the spare cells and writes the hand-off views; the base grade
+# first, then the fast one in build/fast, and last the base grade's final
+# DEFs against release 1.3's. Every step runs even after an earlier one
+# failed, so the summary lists them all. A step named fast:TARGET is TARGET
+# made with GRADE=fast.
 # The router's thread count is pinned because its results depend on it. The
 # sub-make is named through a variable so that make -n only prints the loop.
 SIGNOFF_NUM_CORES := 8
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
 # the figures; the file is then committed with the run's record.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks spares handoff
-SIGNOFF_LOGS := $(PNR_BUILD)/signoff_steps
+SIGNOFF_STEPS := gds-rxb_port gds-rxb_top signoff-rxb_port signoff-rxb_top own-checks spares handoff \
+	fast:gds-rxb_port fast:gds-rxb_top signoff-rxb_port_fast signoff-rxb_top_fast fast:own-checks fast:spares \
+	fast:handoff base-digests
+SIGNOFF_LOGS := build/signoff_steps
 SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_NUM_CORES)
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
+	  echo "signoff: $$step"; log=$(SIGNOFF_LOGS)/$$(echo $$step | tr : -).log; \
 	  case $$step in \
 	    signoff-*) signoff run signoff/$${step#signoff-}.toml -j $(THREADS) $(SIGNOFF_RECORD) ;; \
+	    fast:*) $(SIGNOFF_MAKE) GRADE=fast $${step#fast:} ;; \
 	    *) $(SIGNOFF_MAKE) $$step ;; \
-	  esac > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
-	  status=$$?; tail -n 15 $(SIGNOFF_LOGS)/$$step.log; \
+	  esac > $$log 2>&1; \
+	  status=$$?; tail -n 15 $$log; \
 	  if [ $$status -ne 0 ]; then failed="$$failed $$step"; echo "signoff: $$step FAILED (exit $$status)"; \
 	  else echo "signoff: $$step passed"; fi; \
 	done; \
 	echo "signoff: logs in $(SIGNOFF_LOGS)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The base grade's final DEFs against the digests of release 1.3 (run r18),
+# which its layout must keep while the fast grade changes
+.PHONY: base-digests
+base-digests:
+	cd build && sha256sum --check $(CURDIR)/runs/r18_final_def.sha256

@@ -542,12 +542,19 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings")
     parser.add_argument("--limits")
+    parser.add_argument("--grade", default="base", choices=["base", "fast"],
+                        help="speed grade, whose flow settings are read after the level's own")
     args = parser.parse_args()
+    suffix = "" if args.grade == "base" else f"_{args.grade}"
+    if args.grade != "base":
+        os.environ["FLOW_GRADE"] = args.grade
+    else:
+        os.environ.pop("FLOW_GRADE", None)
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     settings_path = args.settings or os.path.join(root, "flow", args.level, "setup.tcl")
-    limits_path = args.limits or os.path.join(root, "signoff", f"{args.level}.limits.toml")
+    limits_path = args.limits or os.path.join(root, "signoff", f"{args.level}{suffix}.limits.toml")
 
-    print(f"checking {args.def_path} against {settings_path}")
+    print(f"checking {args.def_path} against {settings_path}, {args.grade} grade")
     settings = read_settings(settings_path)
     lef_paths = [settings["TECH_LEF"]] + tcl_list(settings["SC_LEF"]) + tcl_list(settings.get("ADDITIONAL_LEFS", ""))
     layers, macros, sites = read_lefs(lef_paths)

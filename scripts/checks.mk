@@ -17,6 +17,16 @@ CHECK_SRAM_MODEL ?= tb/cells/fakeram_256x128_model.v
 CHECK_GATE_MODEL ?= tb/cells/ICGx1_ASAP7_75t_L.v
 CHECK_TIMEOUT ?= 1800
 
+# Figures of the speed grade: the Gray-bus skew bound is half the xclk
+# period, and the round trip runs the bench at the grade's clock periods
+ifeq ($(GRADE),fast)
+GRAY_SKEW_LIMIT := 382
+ROUND_TRIP_PLUSARGS := +period_ns=0.765228 +cclk_period_ns=0.826446
+else
+GRAY_SKEW_LIMIT := 420
+ROUND_TRIP_PLUSARGS :=
+endif
+
 PORT_NETLIST ?= $(PNR_BUILD)/rxb_port/final.v
 PORT_SPEF ?= $(PNR_BUILD)/rxb_port/final.spef
 TOP_NETLIST ?= $(PNR_BUILD)/rxb_top/final.v
@@ -115,12 +125,12 @@ check-reset-x-netlist:
 # Flat timing and clock trees across both levels
 check-flat-timing:
 	python3 scripts/flat_timing.py --top rxb_top --netlist $(TOP_NETLIST) --spef $(TOP_SPEF) \
-	  --sdc $(CHECK_SDC_DIR)/rxb_top.MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
+	  --sdc $(CHECK_SDC_DIR)/rxb_top$(GRADE_SUFFIX).MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
 	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/flat_timing
 
 check-clock-tree:
 	python3 scripts/clock_tree.py --top rxb_top --netlist $(TOP_NETLIST) --spef $(TOP_SPEF) \
-	  --sdc $(CHECK_SDC_DIR)/rxb_top.MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
+	  --sdc $(CHECK_SDC_DIR)/rxb_top$(GRADE_SUFFIX).MODE.sdc $(CHECK_FLAT_rxb_top) --lib-dir $(CHECK_LIB_DIR) \
 	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/clock_tree
 
 # Per level: SLVT share, hold-buffer area, Gray pointer skew
@@ -133,8 +143,8 @@ $(foreach level,$(CHECK_LEVELS),$(eval check-hold-buffers-$(level): ; \
 
 $(foreach level,$(CHECK_LEVELS),$(eval check-gray-skew-$(level): ; \
 	python3 scripts/gray_skew.py --top $(level) --netlist $$(CHECK_NETLIST_$(level)) --spef $$(CHECK_SPEF_$(level)) \
-	  --sdc $(if $(filter rxb_top,$(level)),$$(CHECK_SDC_DIR),constraints)/$(level).MODE.sdc $$(CHECK_FLAT_$(level)) --lib-dir $$(CHECK_LIB_DIR) \
-	  --timeout $$(CHECK_TIMEOUT) --out $$(CHECK_BUILD)/gray_skew_$(level)))
+	  --sdc $(if $(filter rxb_top,$(level)),$$(CHECK_SDC_DIR),constraints)/$(level)$$(GRADE_SUFFIX).MODE.sdc $$(CHECK_FLAT_$(level)) --lib-dir $$(CHECK_LIB_DIR) \
+	  --limit-ps $$(GRAY_SKEW_LIMIT) --timeout $$(CHECK_TIMEOUT) --out $$(CHECK_BUILD)/gray_skew_$(level)))
 
 # Read round trip, in the top's bench with a probe on the partitions' ports
 ROUND_TRIP_SOURCES = $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL) $(1) $(CHECK_BENCH)
@@ -142,7 +152,7 @@ ROUND_TRIP_SOURCES = $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL) $(1) $(CHECK_BENCH)
 check-round-trip:
 	ROUND_TRIP_SIM='$(ROUND_TRIP_SIM)' python3 scripts/round_trip.py \
 	  --sources $(call ROUND_TRIP_SOURCES,$(CHECK_TOP_RTL)) --probe scripts/round_trip_probe.sv \
-	  --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/round_trip
+	  $(if $(ROUND_TRIP_PLUSARGS),--plusargs "$(ROUND_TRIP_PLUSARGS)") --timeout $(CHECK_TIMEOUT) --out $(CHECK_BUILD)/round_trip
 
 # Bad inputs
 # Each check must fail on its case, for the reason that the pattern names. A

@@ -185,6 +185,36 @@ proc pull_port_registers {patterns reach} {
   puts "place: $moved port registers moved to their pins"
 }
 
+# Registers that drive the named output ports, through buffers and inverters
+proc port_registers {patterns} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach name [ports_matching $patterns] {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] != "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net != "NULL"} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver == "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+        break
+      }
+      set input [only_input $inst]
+      if {$input == "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
 proc core_area_um2 {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -292,8 +322,7 @@ proc pad_port_inputs {} {
 # full margin on each would cost more than the whole budget.
 proc repair_setup_hold {} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  set hold_cells [get_lib_cells [lmap name $::env(HOLD_CELLS) {string cat */ $name}]]
-  unset_dont_use $hold_cells
+  open_hold_cells
   pad_port_inputs
   set scan_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == $::env(SCAN_DATA_PIN)"]
   in_modes {
@@ -304,7 +333,32 @@ proc repair_setup_hold {} {
     unset_path_exceptions -hold -to $scan_pins
   }
   repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
-  set_dont_use $hold_cells
+  close_hold_cells
+}
+
+# Free the cells that serve hold repair alone, and bar those that the level
+# keeps out of it (HOLD_BARRED_CELLS, where set)
+proc open_hold_cells {} {
+  set ::hold_cells {}
+  if {[llength $::env(HOLD_CELLS)]} {
+    set ::hold_cells [get_lib_cells [lmap name $::env(HOLD_CELLS) {string cat */ $name}]]
+    unset_dont_use $::hold_cells
+  }
+  set ::hold_barred_cells {}
+  if {[info exists ::env(HOLD_BARRED_CELLS)]} {
+    set ::hold_barred_cells [get_lib_cells [lmap name $::env(HOLD_BARRED_CELLS) {string cat */ $name}]]
+    set_dont_use $::hold_barred_cells
+  }
+}
+
+# Bar the hold cells again and free the barred ones
+proc close_hold_cells {} {
+  if {[llength $::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
+  if {[llength $::hold_barred_cells]} {
+    unset_dont_use $::hold_barred_cells
+  }
 }
 
 # Put a buffer back at each port that repair left without one

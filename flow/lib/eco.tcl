@@ -184,10 +184,9 @@ if {[dict size $hold_ends] > 0} {
   in_modes {
     set_false_path -hold -to $meeting
   }
-  set hold_cells [get_lib_cells [lmap name $::env(HOLD_CELLS) {string cat */ $name}]]
-  unset_dont_use $hold_cells
+  open_hold_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set_dont_use $hold_cells
+  close_hold_cells
   in_modes {
     unset_path_exceptions -hold -to $meeting
   }

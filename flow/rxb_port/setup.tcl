@@ -168,3 +168,9 @@ foreach vt {L R} {
     lappend ::env(FILL_CELLS) ${fill}_ASAP7_75t_$vt
   }
 }
+
+# settings of a speed grade other than the base one, which replace some of
+# the above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "base"} {
+  source [file join [file dirname [info script]] $::env(FLOW_GRADE).tcl]
+}

@@ -8,6 +8,8 @@ if {[info exists ::env(PARTITION_DIR)]} {
   set partition_dir $::env(PARTITION_DIR)
 } elseif {[info exists ::env(RESULTS_DIR)]} {
   set partition_dir [file dirname $::env(RESULTS_DIR)]/rxb_port
+} elseif {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "base"} {
+  set partition_dir [file normalize [file join [file dirname [info script]] .. .. build $::env(FLOW_GRADE) rxb_port]]
 } else {
   set partition_dir [file normalize [file join [file dirname [info script]] .. .. build rxb_port]]
 }
@@ -209,4 +211,10 @@ foreach vt {L R} {
   foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend ::env(FILL_CELLS) ${fill}_ASAP7_75t_$vt
   }
+}
+
+# settings of a speed grade other than the base one, which replace some of
+# the above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "base"} {
+  source [file join [file dirname [info script]] $::env(FLOW_GRADE).tcl]
 }
