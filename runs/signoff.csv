@@ -33,20 +33,3 @@ rxb_top,setup_slack_ns,0.032664
 rxb_top,synth_cells,11776
 rxb_top,timed_endpoints,23404
 rxb_top,wire_length_um,533979
-rxb_top_eco1,bench_cycles,6859
-rxb_top_eco1,bench_read_latency_core_cycles,12
-rxb_top_eco1,bench_read_words_per_kcycle,1000
-rxb_top_eco1,bench_write_words_per_kcycle,1000
-rxb_top_eco1,cell_area_um2,2761.63
-rxb_top_eco1,core_area_um2,99506.9
-rxb_top_eco1,die_area_um2,100355
-rxb_top_eco1,excepted_endpoints,1100
-rxb_top_eco1,exceptions,13
-rxb_top_eco1,hold_slack_ns,0.007224
-rxb_top_eco1,max_delays_ns,4.25084
-rxb_top_eco1,period_ns,0.84175
-rxb_top_eco1,power_mw,129.287
-rxb_top_eco1,setup_slack_ns,0.027526
-rxb_top_eco1,synth_cells,11776
-rxb_top_eco1,timed_endpoints,23402
-rxb_top_eco1,wire_length_um,558470
