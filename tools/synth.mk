@@ -81,8 +81,11 @@ yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 EQ_PORT_NETLIST ?= $(PNR_BUILD)/rxb_port/synth.v
 EQ_PORT_DIR = $(realpath $(PNR_BUILD))/rxb_port/eq
 EQ_PORT_WALL ?= 1800
+# the fast grade's layout may hold SLVT cells, the scan flops among them
+EQ_PORT_VT := $(PORT_SYNTH_VT) $(if $(GRADE_SUFFIX),SLVT)
 EQ_PORT_LIBS := $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-                $(foreach vt,$(PORT_SYNTH_VT),$(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(if $(GRADE_SUFFIX),$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib) \
+                $(foreach vt,$(EQ_PORT_VT),$(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                     $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                     $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                     $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
