@@ -4,13 +4,14 @@
 # the partition's follow from them as at the base grade. The top counts from
 # the cclk edge at its own port, because cclk reaches no register of the top,
 # so the partition's cclk tree lies inside the top's budget, and the top's
-# strip buffer and wire take 20 ps more. The tree is budgeted at 235 ps, the
-# top's input buffer included: the trial placement's tree had a mean of
-# 212 ps at SS, and the top's buffer and wire to the pin about 20 ps.
+# strip buffer and wire take 20 ps more. The tree is budgeted at 210 ps, the
+# top's input buffer included: with BUFx8 to BUFx24 the trial placement's
+# tree had a mean of 194 ps at SS (run r20), and the top's buffer and wire
+# to the pin take about 15 ps.
 #   inputs  -max top + 20: wr_* 430, rq_*, rd_ready and crst_n 385, at the pin
 #   inputs  -min top: 0, at the pin
-#   outputs -max top + 20 + 235: rd_*, wr_ready, rq_ready 710
-# With a period of 826.446 ps this leaves 91.6 ps inside the partition for
+#   outputs -max top + 20 + 210: rd_*, wr_ready, rq_ready 685
+# With a period of 826.446 ps this leaves 116.6 ps inside the partition for
 # clock to output, against 156.8 ps at the base grade.
 # Bank and scoreboard ports are flop to flop with the top in one xclk cycle
 # (765.228 ps less 23 ps of uncertainty). Each share of the base grade is
@@ -25,7 +26,7 @@
 #   them before a clock gate's enable, whose setup takes 52 ps at SS
 #   -min 25 on inputs from top flops (fastest clock to output at FF)
 # Scan ports get 300 ps at the top in this mode, where nothing uses them,
-# plus the same allowances here: scan_in 320, scan_out 320 on xclk and 555
+# plus the same allowances here: scan_in 320, scan_out 320 on xclk and 530
 # on cclk, and scan_in -min 0 on both, on cclk at the pin.
 
 source /opt/signoff/sdc.tcl
@@ -63,17 +64,17 @@ set cclk_at [at_mean_arrival cclk]
 # Write port
 set_input_delay -clock cclk -max 430 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
 set_input_delay -clock cclk -min 0 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
-set_output_delay {*}$cclk_at -max 710 [get_ports wr_ready]
+set_output_delay {*}$cclk_at -max 685 [get_ports wr_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports wr_ready]
 
 # Read request port
 set_input_delay -clock cclk -max 385 [get_ports {rq_valid rq_rect[*]}]
 set_input_delay -clock cclk -min 0 [get_ports {rq_valid rq_rect[*]}]
-set_output_delay {*}$cclk_at -max 710 [get_ports rq_ready]
+set_output_delay {*}$cclk_at -max 685 [get_ports rq_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports rq_ready]
 
 # Read data port
-set_output_delay {*}$cclk_at -max 710 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
+set_output_delay {*}$cclk_at -max 685 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
 set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
 set_input_delay -clock cclk -max 385 [get_ports rd_ready]
 set_input_delay -clock cclk -min 0 [get_ports rd_ready]
@@ -85,7 +86,7 @@ set_input_delay -clock cclk -min 0 [get_ports crst_n]
 # Scan chains 2 and 3
 set_input_delay -clock cclk -max 320 [get_ports {scan_in[2] scan_in[3]}]
 set_input_delay -clock cclk -min 0 [get_ports {scan_in[2] scan_in[3]}]
-set_output_delay {*}$cclk_at -max 555 [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}$cclk_at -max 530 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$cclk_at -min 0 [get_ports {scan_out[2] scan_out[3]}]
 
 # Bank requests, both gaps

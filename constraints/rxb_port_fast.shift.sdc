@@ -57,17 +57,17 @@ set_output_delay {*}$cclk_at -min 0 [get_ports {scan_out[2] scan_out[3]}]
 # Write port
 set_input_delay -clock cclk -max 430 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
 set_input_delay -clock cclk -min 0 [get_ports {wr_valid wr_data[*] wr_tag[*]}]
-set_output_delay {*}$cclk_at -max 710 [get_ports wr_ready]
+set_output_delay {*}$cclk_at -max 685 [get_ports wr_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports wr_ready]
 
 # Read request port
 set_input_delay -clock cclk -max 385 [get_ports {rq_valid rq_rect[*]}]
 set_input_delay -clock cclk -min 0 [get_ports {rq_valid rq_rect[*]}]
-set_output_delay {*}$cclk_at -max 710 [get_ports rq_ready]
+set_output_delay {*}$cclk_at -max 685 [get_ports rq_ready]
 set_output_delay {*}$cclk_at -min 0 [get_ports rq_ready]
 
 # Read data port
-set_output_delay {*}$cclk_at -max 710 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
+set_output_delay {*}$cclk_at -max 685 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
 set_output_delay {*}$cclk_at -min 0 [get_ports {rd_valid rd_data[*] rd_last rd_restart}]
 set_input_delay -clock cclk -max 385 [get_ports rd_ready]
 set_input_delay -clock cclk -min 0 [get_ports rd_ready]

@@ -12,8 +12,9 @@ the specification, the runs and the constraints, and each was then run on
 the design; F10 and F11 were found while fixing them. Rows G1 to G3 were
 found at release 1.0, and rows H1 to H5 in the plan for spare cells. Rows
 J1 to J3 and K1 to K4 were found in the plan of release 1.2, and rows L1 to
-L5 at release 1.2. Rows O1 to O4 are faults that stay open, with the reason
-in their Fix column.
+L5 at release 1.2. Rows M1 to M4 were found on release 1.3, and rows N1 to
+N5 in the plan of release 2.0, which adds the fast grade. Rows O1 to O4 are
+faults that stay open, with the reason in their Fix column.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +506,95 @@ in their Fix column.
      - medium
      - The README names each release's commit beside its tag.
      - README (Release notes)
+   * - M1
+     - The top's hold buffers rose from 7.91% to 8.32% of its cell area
+       between releases 1.2 and 1.3. Their cause, more hold delay at bank
+       group 0's SRAM inputs, was named but not shown.
+     - low
+     - The hold buffers of runs r16 and r18 are recorded by endpoint group,
+       with the clock arrival of bank group 0's SRAMs in both. Most of the
+       new buffers sit on the inputs of SRAMs whose clock pins hung only 6
+       to 25 ps ahead at FF when the tree was built. The fast grade's SRAM clock
+       offset (40 ps at FF, 70 ps at SS) is set from that record.
+     - run r19
+   * - M2
+     - Between releases 1.2 and 1.3 the top's static drop rose from 0.80% /
+       0.88% to 0.92% / 0.97% (VDD / VSS), and its ``fclk`` insertion from
+       189.5 to 200.2 ps. Neither move was traced.
+     - low
+     - No design change. The drop at the worst points is split into the
+       SRAMs' share and that of the other cells, and the cells near each
+       worst point are listed. The ``fclk`` trees of both releases are
+       compared buffer level by buffer level. Why the tree's root moved to
+       the port stays untraced, as the run says.
+     - run r19
+   * - M3
+     - At shorter exchange and core periods the fabric reset case, which
+       wants an exchange edge 0 to 23 ps ahead of the ``frst_n`` edge, can
+       miss its phase. At periods 10% shorter it ran at the nearest phase
+       the clocks reach, 56 ps.
+     - low
+     - The bench is locked as released in 1.3, so the case is not changed
+       and stays a listed weakness. The fast grade's registers run reports
+       which phase the case reached.
+     - the fast grade's registers run log (``rxb_top_fast`` bench)
+   * - M4
+     - ``runs/signoff.csv`` held the rows of ``rxb_top_eco1``, which main no
+       longer builds, so they could neither be renewed nor checked there.
+     - low
+     - The table holds only the levels that main builds: ``rxb_port``,
+       ``rxb_top``, ``rxb_port_fast`` and ``rxb_top_fast``. Tag ``v1.2``
+       keeps the old rows.
+     - ``runs/signoff.csv`` as recorded by release run r21
+   * - N1
+     - Core-side port budgets scaled with the fast core period (373 ps in
+       place of 410 ps on a write input, for instance) would relax what the
+       interface asks of the cores, while the wires between cores and
+       exchange and the cores' pin timing at SS do not get faster.
+     - high
+     - The fast limits keep the statement's budgets in ns, so the room
+       inside the exchange shrinks by about 80 ps. The plan sizes the port
+       paths on the deficits that this leaves on release 1.3's layout,
+       about 74 ps on a write input across both levels and about 31 ps on
+       read data out at the top, with the levers decided at the trial
+       placement (specification, Speed grades).
+     - the fast top's port budget items in its sign-off, the fast grade's
+       flat timing check; run r20
+   * - N2
+     - The locked bench might miss the fabric reset case at the fast
+       periods, as it did at periods 10% shorter (M3).
+     - low
+     - Checked and not confirmed. At the fast periods the case reached an
+       exchange edge 2 ps ahead, inside its window. Its log line, which
+       says both that no lag in the window is reached and that the nearest
+       is 0.002 ns, contradicts itself and stays a listed weakness.
+     - the fast grade's registers run log
+   * - N3
+     - A bench locked without a pending list would leave no way to list an
+       item that the fast grade misses while it is closed.
+     - medium
+     - ``tb/pending`` holds one row, ``*``, so that any item may be listed
+       with its figure and cause.
+     - the lock check
+   * - N4
+     - Both grades are built from one RTL, and the base partition has no
+       room left: its function cells fill 62.96% of its frozen core after
+       placement, in a die of 4,050 µm², against the floorplan check's 63%.
+       An RTL change made for the fast grade would also move the base
+       grade's layout off release 1.3's.
+     - high
+     - Any RTL change for the fast grade goes behind an option that only
+       the fast grade's build and design descriptions set. None was needed:
+       no RTL change was made, and so far no RTL option exists.
+     - ``make base-digests`` (the base grade's final DEFs equal run r18's),
+       the fast grade's floorplan check
+   * - N5
+     - Run one after another, the fast grade's CI parts would double CI
+       from about 20 to about 40 minutes.
+     - medium
+     - The fast grade's parts run beside the base grade's. Coverage and
+       mutants run on the base grade alone, because the RTL is the same.
+     - CI part times in the release run record (run r21)
    * - O1
      - Recovery from an exchange reset rests on the core and on software.
        A core that does not write the lost rows again leaves its

@@ -9,7 +9,75 @@ as a hard macro of 548.694 × 182.898 µm that holds four hardened ``rxb_port``
 partitions and 18 SRAMs. The core write ports and the clock inputs are on its
 north edge, the read ports and the scan ports on its south edge, and the
 AHB-Lite slave on its west edge. Its behaviour at the ports is specified in
-the interface specification, and its design in the specification.
+the interface specification, and its design in the specification. The block
+comes in two speed grades with the same outline, pins and views, and you
+choose one of them for your SoC (see Speed grades).
+
+Speed grades
+============
+
+Both grades are hardened from the same RTL and scripts. They have the same
+outline, the same pins in the same places, the same view names and the same
+port budgets in picoseconds, so either drops into the same slot. They
+differ in these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - Base grade
+     - Fast grade
+   * - ``xclk``
+     - 1,188 MHz (841.75 ps)
+     - 1,306.8 MHz (765.228 ps)
+   * - ``cclk0`` to ``cclk3``
+     - 1,100 MHz (909.09 ps)
+     - 1,210 MHz (826.446 ps)
+   * - ``fclk``, scan shift clock
+     - 400 MHz, 100 MHz
+     - 400 MHz, 100 MHz
+   * - setup uncertainty, ``xclk`` / core clocks
+     - 25.3 / 27.3 ps
+     - 22.96 / 24.80 ps
+   * - scan ports in ``func``, outside the block
+     - 400 ps
+     - 300 ps
+   * - power counted per SRAM
+     - 2 mW
+     - 2.2 mW
+   * - threshold voltages
+     - LVT and RVT
+     - LVT and RVT, and SLVT in the partitions for the core-side output
+       registers and where setup repair needs it
+   * - hand-off views
+     - ``build/handoff/<level>/``
+     - ``build/fast/handoff/<level>/``
+   * - SDC and Liberty
+     - written for the base grade's periods
+     - written for the fast grade's periods
+
+The level in the folder names is ``rxb_port`` or ``rxb_top`` in both grades,
+and the files in the folders have the same names. The SDC and Liberty views
+hold each grade's clock periods, so take the views of the grade that you
+integrate from its own folder and do not mix the folders.
+
+Choosing a grade
+----------------
+
+Choose the base grade unless your SoC's bin runs the cores at 1,210 MHz. A
+port moves one word per exchange cycle, so with the base grade's 1,188 MHz
+exchange clock a 1,210 MHz core gets at most 982 words per 1,000 core
+cycles, short of the 1,000 that the decoder needs. The fast grade raises the
+exchange clock by the same 10% as the cores, and your video PLL must then
+supply 1,306.8 MHz.
+
+The fast grade costs power. Its partitions use SLVT cells for their
+core-side output registers and where setup repair needs them, at most 28% of
+a level's cells, so it leaks more than the base grade, which has no SLVT
+cell. Its SRAMs are counted at 2.2 mW each because they are accessed more
+often. The SLVT share, the power and the drop of each grade are in the
+README's target table for that grade.
 
 Clocks
 ======
@@ -23,11 +91,11 @@ Clocks
      - Pin
      - Source and requirement
    * - ``xclk``
-     - 1,188 MHz
+     - 1,188 MHz, fast grade 1,306.8 MHz
      - north edge, above the middle bank group
-     - video PLL, half the 8K60 pixel clock
+     - video PLL, half the 8K60 pixel clock in the base grade
    * - ``cclk0`` to ``cclk3``
-     - 1,100 MHz
+     - 1,100 MHz, fast grade 1,210 MHz
      - north edge, above partition k
      - core k's own droop-adaptive generator. ``cclk{k}`` must be the clock
        of the core that drives ``wr{k}_*``, ``rq{k}_*`` and ``rd{k}_ready``
@@ -41,13 +109,15 @@ The clocks may come from unrelated sources, and no phase relation between
 them is assumed. Inside the block, each crossing between clocks goes through
 a Gray-coded FIFO, a synchronizer or a handshake. A droop may stretch a core clock for any time,
 because no logic of the exchange depends on a minimum core clock frequency.
-The 1,100 MHz is the rate at which the core ports are timed.
+The 1,100 MHz, or 1,210 MHz in the fast grade, is the rate at which the core
+ports are timed.
 
 ``cclk{k}`` reaches no register of the top. It runs from its pin to partition
-k, whose own tree is budgeted at 250 ps of insertion from the top's port.
+k, whose own tree is budgeted at 250 ps of insertion from the top's port, or
+210 ps in the fast grade.
 ``xclk`` is built as one tree that is balanced across the top and the four
 partitions. The measured skew and insertion of each tree are in the
-README's target table.
+README's target table of each grade.
 
 Core protocol
 =============
@@ -311,7 +381,8 @@ Port budgets
 ============
 
 These are the functional budgets at the top's pins, as the sign-off
-constraints give them. The budgets of the core ports count from the
+constraints give them. They are the same in both grades, apart from the
+scan ports in ``func``. The budgets of the core ports count from the
 ``cclk{k}`` edge at the block's own pin, because ``cclk{k}`` reaches no
 register of the top. Those of the ``xclk`` and ``fclk`` ports count from the
 mean arrival of that clock at the block's registers.
@@ -356,18 +427,21 @@ mean arrival of that clock at the block's registers.
      - 0, 1,250
    * - ``scan_in``, ``scan_out`` of each chain, in ``func``
      - the chain's clock
-     - 0, 400
-     - 0, 400
+     - 0, 400 (fast grade 0, 300)
+     - 0, 400 (fast grade 0, 300)
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads
 10 fF. The core-side outputs all come straight from flops, because the
 output budget leaves their clock-to-output 909 - 455 - 27 = 427 ps from the
-``cclk{k}`` edge at the pin (period, output budget, setup uncertainty).
+``cclk{k}`` edge at the pin (period, output budget, setup uncertainty). In
+the fast grade it leaves 826 - 455 - 25 = 347 ps, because the output budget
+keeps its picoseconds.
 
 The raw resets are asynchronous to their clocks. Each is bounded from its
 pin to the first stage of its synchronizer by one period of its clock
 (841.75 ps for ``xrst_n``, 909.09 ps for ``crst{k}_n``, 2,500 ps for
-``frst_n``), and none has a hold check. ``hreadyout`` and ``hresp`` are
+``frst_n``, and 765.228 ps and 826.446 ps for the first two in the fast
+grade), and none has a hold check. ``hreadyout`` and ``hresp`` are
 constants.
 
 The block is signed off at SS (0.63 V, 100 °C, 5% OCV) for setup and at SS
@@ -391,10 +465,11 @@ two levels because their drops add. A partition is allowed 0.5% and the top
 VSS in turns, each bump feeding the straps of its net under its pad. The
 drop figures hold for that feed. The drop in the chip's own grid and package
 above M7 is not part of the block's share. Each SRAM is counted at 2 mW, so
-the 18 SRAMs draw 36 mW. The drop of each level and the power on the
-workload are recorded in the README's target table and in the run records
-under ``runs/``. Because they rest on the 2 mW per SRAM and on the SRAMs'
-typical views, they are estimates.
+the 18 SRAMs draw 36 mW. In the fast grade each is counted at 2.2 mW,
+39.6 mW in all, because an SRAM's power follows its access rate. The drop
+of each level and the power on the workload are recorded in the README's target table of each grade and in the
+run records under ``runs/``. Because they rest on the power counted per SRAM
+and on the SRAMs' typical views, they are estimates.
 
 Scan
 ====
@@ -462,12 +537,15 @@ one of them is free in this release.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from their final databases
-into ``build/handoff/<level>/``, where level is ``rxb_port`` or ``rxb_top``.
-It stops with an error if any view is missing or empty. None of the views is
-kept in the repository.
+``make handoff`` builds the base grade's views of both levels from their
+final databases into ``build/handoff/<level>/``, where level is ``rxb_port``
+or ``rxb_top``. ``make GRADE=fast handoff`` builds the fast grade's views
+into ``build/fast/handoff/<level>/``, with the same file names. Each stops
+with an error if any view is missing or empty. None of the views is kept in
+the repository.
 
-The RTL in ``rtl/`` is the RTL of the delivered layout of both levels.
+The RTL in ``rtl/`` is the RTL of the delivered layout of both levels in
+both grades.
 Release 1.2 (tag ``v1.2``, commit 5f0a7d3) delivered its top with SNAP bit
 [2] made in metal only, from a patched copy of release 1.1's RTL. From
 release 1.3 the bit is part of ``rtl/``, and both levels are laid out from it.
@@ -513,7 +591,8 @@ release 1.3 the bit is part of ``rtl/``, and both levels are laid out from it.
      - SS, TT, FF
    * - SDC
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - constraints written from the final database
+     - constraints written from the final database, with the grade's clock
+       periods
      - ``func``, ``shift``
 
 The three SPEF files of a level are the same file. The kit's extraction
@@ -526,7 +605,8 @@ register's clock pin that they pick from the built tree when they are read,
 and they source a script outside the repository. The written files name
 that pin, so you get the budgets that the block was closed against in any
 session, including one with a single corner. They hold no comments, so read
-``constraints/`` for the reasons behind each budget.
+``constraints/`` for the reasons behind each budget. The fast grade's
+committed constraints are the files named ``<level>_fast``.
 
 The top's three Liberty files rest on the kit's SRAM model, which has a
 typical corner only and is derated by 10% in the constraints. Treat the
@@ -550,7 +630,8 @@ the final slack, drop and power. These limits hold for all runs:
 * The kit has no LVS deck, so LVS traces metal to the cells' pins only.
 * The SRAM model is typical only and is derated by 10% in both directions.
   Setup and hold of paths through the SRAMs, the power and the static drop
-  are estimates, the last two also because each SRAM is counted at 2 mW.
+  are estimates, the last two also because each SRAM is counted at 2 mW, or
+  2.2 mW in the fast grade.
 * One extraction model serves all corners.
 * Only the functional and shift modes are constrained. No capture mode is
   timed.

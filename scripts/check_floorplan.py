@@ -372,7 +372,9 @@ def check_pins(check, design, settings):
 
 def check_scan(check, design, macros, settings):
     components = design["components"]
-    scan_cell = settings["SCAN_FLOP_CELL"]
+    scan_cells = {settings["SCAN_FLOP_CELL"]}
+    if "PORT_REGISTER_CELL" in settings:
+        scan_cells.add(settings["PORT_REGISTER_CELL"])
     clock_gate = re.compile(settings["SCAN_CLOCK_GATE_PATTERN"])
     pins_of = defaultdict(dict)
     net_of_port = {}
@@ -424,7 +426,7 @@ def check_scan(check, design, macros, settings):
     def repeater_output(instance):
         """The output net of a buffer or inverter, else None."""
         master = components[instance]["master"]
-        if master == scan_cell or clock_gate.search(master) or single_input(instance) is None:
+        if master in scan_cells or clock_gate.search(master) or single_input(instance) is None:
             return None
         outputs = [n for pin, n in pins_of[instance].items() if direction(instance, pin) == "OUTPUT"]
         return outputs[0] if len(outputs) == 1 else None
@@ -453,7 +455,7 @@ def check_scan(check, design, macros, settings):
                 return None
             if source[0] == "PIN":
                 return ("PIN", source[1])
-            if components[source[0]]["master"] == scan_cell:
+            if components[source[0]]["master"] in scan_cells:
                 return ("FLOP", source[0])
             pin = single_input(source[0])
             if pin is None:
@@ -461,9 +463,9 @@ def check_scan(check, design, macros, settings):
             net = pins_of[source[0]].get(pin)
         return None
 
-    scan_flops = {name for name, c in components.items() if c["master"] == scan_cell}
+    scan_flops = {name for name, c in components.items() if c["master"] in scan_cells}
     other_flops = [name for name, c in components.items()
-                   if re.search(settings["SCAN_FLOP_PATTERN"], c["master"]) and c["master"] != scan_cell]
+                   if re.search(settings["SCAN_FLOP_PATTERN"], c["master"]) and c["master"] not in scan_cells]
     asynchronous = set(tcl_list(settings.get("SCAN_ASYNC_INPUTS", "")))
     on_chain = defaultdict(int)
     problems = []

@@ -102,41 +102,41 @@ against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# core-side outputs: the top's budget, the strip buffer and the 235 ps cclk
+# core-side outputs: the top's budget, the strip buffer and the 210 ps cclk
 # tree, counted from the mean arrival
 [[timing.port]]
 name = "wr_ready"
-output_ns = [0.0, 0.71]
+output_ns = [0.0, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rq_ready"
-output_ns = [0.0, 0.71]
+output_ns = [0.0, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rd_valid"
-output_ns = [0.0, 0.71]
+output_ns = [0.0, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rd_data*"
-output_ns = [0.0, 0.71]
+output_ns = [0.0, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rd_last"
-output_ns = [0.0, 0.71]
+output_ns = [0.0, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rd_restart"
-output_ns = [0.0, 0.71]
+output_ns = [0.0, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

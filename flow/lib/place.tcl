@@ -18,6 +18,17 @@ if {[info exists ::env(SCAN_CHAINS)]} {
   source $::env(FLOW_DIR)/scan/stitch.tcl
 }
 
+# give the core-side output registers their own scan flop, where the level
+# names one; the chains are stitched by now, and the flop keeps its pins
+if {[info exists ::env(PORT_REGISTER_CELL)]} {
+  set master [[ord::get_db] findMaster $::env(PORT_REGISTER_CELL)]
+  set registers [port_registers $::env(PORT_REGISTER_PORTS)]
+  foreach inst $registers {
+    $inst swapMaster $master
+  }
+  puts "scan: [llength $registers] output registers to $::env(PORT_REGISTER_CELL)"
+}
+
 # place again with the chains and the scan enable tree, driven by timing
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -timing_driven
 if {[info exists ::env(PORT_REGISTER_PORTS)]} {

@@ -131,6 +131,17 @@ if {[info exists ::env(PORT_CLOCK_ADVANCE)]} {
     $iterm connect $net
     estimate_parasitics -placement
     set after [lmap pin $registers {clock_arrival $clock $pin SS}]
+
+    # take a move back that passed the aim by more than allowed
+    set early [expr {[tcl::mathop::+ {*}$after] / [llength $after]}]
+    if {$early < $target - $::env(PORT_CLOCK_OVERSHOOT)} {
+      $iterm disconnect
+      $iterm connect [$block findNet $old_net]
+      estimate_parasitics -placement
+      puts [format "clock: %s kept on %s, as %s took its registers to %.1f ps at SS, past the aim of %.1f" \
+        [$inst getName] $old_net [$net getName] $early $target]
+      continue
+    }
     puts [format "clock: %s moved from %s to %s, its %d registers from %.1f to %.1f ps at SS (mean %.1f, aim %.1f)" \
       [$inst getName] $old_net [$net getName] [llength $after] $late \
       [expr {[tcl::mathop::+ {*}$after] / [llength $after]}] $mean $target]

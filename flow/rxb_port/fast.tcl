@@ -3,7 +3,7 @@
 # cells
 # Setup repair may take SLVT cells where a path needs one, such as the
 # core-side outputs, whose scan flop, inverter and port buffer take about
-# 113 ps at SS against the 91.6 ps that the top's budget leaves (run r20).
+# 113 ps at SS, more than the top's budget leaves (run r20).
 # Repair changes only cells on failing paths; the share stays under 28% of
 # the level's cells, which an own check counts. Hold repair takes none.
 lappend ::env(SC_LEF) $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -21,8 +21,11 @@ set ::env(PORT_REGISTER_CELL) SDFHx1_ASAP7_75t_SL
 set ::env(ROUTE_SETUP_LIMIT) 38
 
 # clock tree
+# The tree is built from BUFx8 to BUFx24, which took its mean insertion at
+# SS from 215 to 194 ps (run r20): the top's read data budget holds the
+# partition's clock latency, so every ps of it counts there.
 # The core-side output registers move to an earlier net of the tree within
-# 120 um, aimed 35 ps ahead of the register mean at SS and at most 15 ps
+# 120 um, aimed 25 ps ahead of the register mean at SS and at most 10 ps
 # past that aim. Their clock must reach them early in absolute terms: flat
 # across both levels, the clock-to-output of read data fits 346.6 ps less
 # the top's buffers, about 306 ps, and the read data registers sit behind a
@@ -32,10 +35,11 @@ set ::env(ROUTE_SETUP_LIMIT) 38
 # above its margin. Hung on the root net across the column, with 170 um of
 # wire, they slowed the whole tree by 30 ps (run r20). Wire is estimated at
 # 0.5 ps/um at SS.
+set ::env(CTS_BUFFERS) {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::env(PARTITION_PORT_CLOCK) cclk
-set ::env(PORT_CLOCK_ADVANCE) 35
+set ::env(PORT_CLOCK_ADVANCE) 25
 set ::env(PORT_CLOCK_TAP_REACH) 120
-set ::env(PORT_CLOCK_OVERSHOOT) 15
+set ::env(PORT_CLOCK_OVERSHOOT) 10
 set ::env(PORT_CLOCK_WIRE_DELAY) 0.5
 
 # timing repair
@@ -54,3 +58,16 @@ set ::env(HOLD_CHAIN_STEP) {SS 56 FF 31}
 # The flow pads hold to 10 ps rather than 15, as every ps at FF costs about
 # two at SS on these inputs; the post-route ECO stage tops up to 2 ps.
 set ::env(HOLD_MARGIN) 10
+
+# floorplan check
+# The outline is the base grade's, frozen at 4,050 um2. The fast netlist,
+# synthesized for the shorter periods, fills its core with a little more
+# than the base grade's 63% after placement (63.04% in run r20), so this
+# grade is held to 64%.
+set ::env(UTILIZATION_ALLOWANCE) 6
+
+# fill
+# The SLVT cells' rows need SLVT fill beside them.
+foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend ::env(FILL_CELLS) ${fill}_ASAP7_75t_SL
+}

@@ -50,16 +50,6 @@ place_port_band [ports_matching {sb_* xclk xrst_n}] west $::env(PIN_LAYER_EW) \
 # swap every flop for its scan twin
 source $::env(FLOW_DIR)/scan/swap.tcl
 
-# give the core-side output registers their own scan flop, where the grade
-# names one
-if {[info exists ::env(PORT_REGISTER_CELL)]} {
-  set master [[ord::get_db] findMaster $::env(PORT_REGISTER_CELL)]
-  set registers [port_registers $::env(PORT_REGISTER_PORTS)]
-  foreach inst $registers {
-    $inst swapMaster $master
-  }
-  puts "scan swap: [llength $registers] output registers to $::env(PORT_REGISTER_CELL)"
-}
 
 # insert taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) \
