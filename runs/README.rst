@@ -210,3 +210,43 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - top 20,694 placed cells, 2,772.8 um2; hold buffers 8.32%; 1 h 17 min
      - r18_release_1_3_signoff.rst
+   * - r19
+     - rxb_top, base grade, r16 and r18 layouts read again
+     - analysis of the routed databases, nothing rebuilt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold buffers by endpoint group; SRAM clock offset for the fast grade
+     - r19_base_hold_and_drop.rst
+   * - r20
+     - rxb_port_fast, base grade's settings
+     - global route
+     - -71.8 (cclk outputs and write inputs)
+     - -15,360
+     - +6.0 (FF)
+     - 0
+     - n/a
+     - hold buffers 4.42%
+     - r20_fast_trial_placement.rst
+   * - r20
+     - rxb_port_fast, fast settings
+     - post-route ECO and final, 8 threads
+     - +1.4
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router violations
+     - 63.0% after placement; hold buffers 4.12%
+     - r20_fast_trial_placement.rst
+   * - r20
+     - rxb_top_fast on the routed fast partition
+     - post-route ECO and final, 8 threads
+     - +11.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router violations
+     - hold buffers 4.05%
+     - r20_fast_trial_placement.rst
