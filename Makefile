@@ -248,6 +248,14 @@ doc-pictures: doc-picture $(PNR_BUILD)/rxb_top/final.odb $(PNR_BUILD)/rxb_port/f
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
 	convert $(PNR_BUILD)/rxb_port/routed.png -rotate -90 -resize 1000x doc/img/rxb_port_routed.png
 
+# Routed picture of the fast grade's top
+.PHONY: doc-picture-fast
+doc-picture-fast: build/fast/rxb_top/final.odb
+	DESIGN_NAME=rxb_top RESULTS_DIR=$(CURDIR)/build/fast/rxb_top STAGE=final \
+	PICTURE_STRAPS=0 PICTURE_RESOLUTION=0.5 PICTURE_FILE=$(CURDIR)/build/fast/rxb_top/routed.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit flow/lib/picture.tcl
+	convert build/fast/rxb_top/routed.png -resize 1000x doc/img/rxb_top_fast_routed.png
+
 # Pictures of both levels with their spare groups marked
 # Each level is drawn from its routed DEF where that is newer than the placed
 # one, else from the placed DEF. The marks are drawn by the GUI alone, so it
