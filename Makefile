@@ -36,7 +36,7 @@ help:
 	@echo "make sdc-check    read every SDC on its level's netlist in OpenSTA"
 	@echo "make early        signoff --early on both levels, placed DEF if any, else netlist"
 	@echo "make own-checks   the project's own checks on the routed views of both levels"
-	@echo "make signoff      both levels to GDS, the sign-off of each, then the own checks"
+	@echo "make signoff      both levels of both grades to GDS, the sign-off of each, then the own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/<level>/"
 	@echo "make spares       list the spare cells of both routed levels (spares-fails: refused requests)"
 	@echo "make snap-mutants every listed mutant of SNAP bit [2]'s logic caught by the bench"
@@ -44,6 +44,10 @@ help:
 	@echo "make bench-clock-fails  the bench's clock period check failing on a copy with one slow core clock"
 	@echo "make mutant-proof the equivalence proof of the mutants that survive by design, outside CI"
 	@echo "make ci           the test command: every CI part side by side, logs in build/ci"
+	@echo "make base-digests the base grade's final DEFs against release 1.3's (run r18)"
+	@echo "make doc-picture-fast  the routed picture of the fast grade's top"
+	@echo "GRADE=fast        any target above for the fast grade (1,306.8 / 1,210 MHz), built in build/fast;"
+	@echo "                  make signoff runs both grades"
 	@echo "THREADS=$(THREADS) bounds the threads of every tool"
 
 synth: $(PNR_BUILD)/rxb_port/synth.v $(PNR_BUILD)/rxb_top/synth.v
