@@ -9,6 +9,12 @@ or resource. Word, tag and rectangle formats, the scoreboard rule and the
 reset sequence are given in the specification (Address map and formats,
 Scoreboard, Resets) and are not repeated here.
 
+Both speed grades (specification, Speed grades) are built from the same RTL
+with no option set, so every port and register behaves the same, cycle for
+cycle, in both. Only the clock frequencies differ: the fast grade runs
+``xclk`` at 1,306.8 MHz and the core clocks at 1,210 MHz, and the
+frequencies given below are the base grade's.
+
 Ports of rxb_top
 ================
 
