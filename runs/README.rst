@@ -250,3 +250,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0 router violations
      - hold buffers 4.05%
      - r20_fast_trial_placement.rst
+   * - r21
+     - all four levels, release 2.0 run from a clean checkout
+     - sign-off of every level, own checks of both grades, spare listings, hand-off views, base grade's digests
+     - +15.5 / +32.7 base, +14.4 / +5.8 fast (partition / top)
+     - 0
+     - +4.6 / +7.2 base, +6.0 / +8.0 fast
+     - 98 tracks base, 13 fast, at each top's global route
+     - 0
+     - fast top 19,135 placed cells, hold buffers 4.05%; fast partition SLVT 8.44%
+     - r21_release_2_0_signoff.rst

@@ -6,127 +6,211 @@ and 6+6 chroma columns beside each internal edge, reconstructed and
 loop-filtered, into rings of SRAM; its neighbor reads them back as rectangles,
 aligned to any sample offset, for cross-edge filtering and reference fetch. A
 scoreboard of each core's superblock row lets a ring slot be reused only after
-both neighbors have passed it. The block is built in ASAP7 at 1,188 MHz as two
-levels: the port partition `rxb_port`, hardened four times, and the top
-`rxb_top` with 18 SRAMs in three bank groups, the bank arbiters, the scoreboard
-and the AHB-Lite registers.
+both neighbors have passed it. The block is built in ASAP7 as two levels: the
+port partition `rxb_port`, hardened four times, and the top `rxb_top` with 18
+SRAMs in three bank groups, the bank arbiters, the scoreboard and the AHB-Lite
+registers. It comes in two speed grades from the same sources, in the same
+outline and pin places: the base grade at 1,188 MHz (`rxb_port`, `rxb_top`)
+and the fast grade at 1,306.8 MHz for cores at 1,210 MHz (`rxb_port_fast`,
+`rxb_top_fast`).
 
 ![Routed top: four partitions as full-height columns, three bank groups of upright SRAM pairs](doc/img/rxb_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), and the chip team's notes,
-with the hand-off views, are [doc/integration.rst](doc/integration.rst).
+with the hand-off views and how to choose a grade, are
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.3. Both levels are laid out from the sources, SNAP bit [2]
-included, and the sign-off command passes whole with SIGNOFF PASS at both:
-the partition (28 checks passed) and the top (29 checks passed), in both
-modes at SS and FF on the extracted parasitics. Every own check passes, the
-spares of both levels are all free, and the hand-off views are written. All
-figures below come from one `make signoff` run from a clean clone of commit
-358721b beside the working checkout, with an empty build folder and 8
-router threads, in which every step passed (run r18); the commits after it
-change only documents, run records, pictures and `runs/signoff.csv`.
-Figures that rest on the kit's typical-only SRAM views are estimates. The
-partition's final DEF is equal to release 1.2's.
+Release 2.0. Both grades are laid out from the same RTL, and the sign-off
+command passes whole with SIGNOFF PASS at all four levels, in both modes at
+SS and FF on the extracted parasitics: `rxb_port` (28 checks passed),
+`rxb_top` (29), `rxb_port_fast` (28) and `rxb_top_fast`
+(29). Every own check passes at both grades, and the hand-off views
+of both are written. All figures below come from one `make signoff` run from
+a clean clone of commit a8ac815 beside the working checkout, with an empty
+build folder and 8 router threads, in which every step passed (run r21);
+the commits after it change only documents, run records, pictures and
+`runs/signoff.csv`. The base grade's final DEFs are equal to release 1.3's
+(`make base-digests`). Figures that rest on the kit's typical-only SRAM
+views are estimates.
 
-| target (specification) | limit | measured |
+### Base grade: `rxb_port`, `rxb_top`
+
+`xclk` 1,188 MHz, core clocks 1,100 MHz. The layout is release 1.3's, and
+so are its figures.
+
+| target (specification) | limit | measured (run r21) |
 |---|---|---|
-| write throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 (bench `workload`) |
-| read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 (bench `workload`) |
+| write / read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 / 1,000 (bench `workload`) |
 | uncontended read latency | 22 core cycles | 12 (bench `latency`) |
 | read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL, 145 reads; own check) |
-| the same three at exchange and core periods 10% shorter | as above | 1,000 / 1,000 / 12 / 2, every run passing (bench from the command line, RTL; run r18) |
-| setup, partition, SS | 0 ps | +15.5 |
-| hold, partition, SS and FF | 0 ps | +4.6 |
-| setup, top, SS (estimate: SRAM views) | 0 ps | func +32.7, shift +6,228.2 |
-| hold, top, SS and FF (estimate: SRAM views) | 0 ps | +7.2 |
+| setup, partition / top, SS (top: estimate, SRAM views) | 0 ps | +15.5 / func +32.7, shift +6,228.2 |
+| hold, partition / top, SS and FF | 0 ps | +4.6 / +7.2 |
 | setup and hold, flat across both levels | 0 ps | func +5.8 / +4.7, shift +6,216.3 / +4.7 (own check) |
-| outline, top | 100,356 um2, 3:1 | 548.694 x 182.898 um, 100,355 um2 |
-| outline, partition | 4,050 um2 | 22.896 x 176.85 um, 4,049.2 um2, 58.4% filled at the floorplan |
+| outline, top / partition | 100,356 / 4,050 um2 | 548.694 x 182.898 um, 100,355 um2 / 22.896 x 176.85 um, 4,049.2 um2 |
 | SLVT share per level | 28% | 0% at both levels (own check) |
 | `xclk` skew / insertion, flat | 100 / 600 ps | 47.5 / 392.4 ps at SS, SRAMs 60.7 ps early (own check) |
 | `cclk{k}` skew / insertion, flat | 100 / 600 ps | 14.2 / 241.7 ps at SS (own check) |
 | `fclk` skew / insertion | 80 / 350 ps | 14.3 / 200.2 ps at SS (own check) |
 | hold buffers, partition / top | 8% / 10% of cell area | 4.33% / 8.32% (own check) |
 | Gray-bus bit-to-bit skew, partition / flat | 420 ps | 98.3 / 116.3 ps (own check) |
-| static IR drop, partition | 0.5% | 0.20% VDD, 0.20% VSS |
-| static IR drop, top (estimate: 2 mW per SRAM) | 2.5% | 0.92% VDD, 0.97% VSS |
-| power on the workload, TT (estimate) | none | 5.90 mW partition, 129.4 mW top |
-| scan shift through every chain | all chains | 4 chains of 4,757 flops; 19 chains of 22,671 flops flat, spare flops included (own check) |
-| control outputs known after reset, four states | none unknown | 112 of 112, SNAP [2]'s register and clear watched, RTL and netlist (own check) |
-| coverage of the top's RTL / the partition's | 90% | 100% lines (582), 100% branches (233) / 100%, 100% |
+| static IR drop, partition / top (top: estimate, 2 mW per SRAM) | 0.5% / 2.5% | 0.20% / 0.92% VDD, 0.97% VSS |
+| power on the workload, TT (estimate), leakage in brackets | none | partition 5.90 mW (0.017); top 129.4 mW (2.34), SRAMs included |
+| scan shift through every chain | all chains | 4 chains of 4,757 flops; 19 chains of 22,671 flops flat (own check) |
+| control outputs known after reset, four states | none unknown | 112 of 112, RTL and netlist (own check) |
+| coverage of the top's RTL / the partition's | 90% | 100% lines, 100% branches at both |
 | mutants caught, partition / top | 85% all, 70% control | 29 of 30 and 19 of 20 / 30 of 30 and 20 of 20 |
-| mutants of SNAP [2]'s logic (`make snap-mutants`) | every one | 25 of 25 caught; 2 more listed as equivalent survive, one proved (`make mutant-proof`) |
-| spare cells, partition / top | about 1% of placed cells | 152 (1.2%) in 6 groups / 252 (1.2%) in 10 groups, all free (`make spares`) |
-| CI (`make ci`) | about 20 minutes | 350 s on a clean clone of the release commit 5a2c6e3 (331 s on 3d10763; run r18) |
+
+### Fast grade: `rxb_port_fast`, `rxb_top_fast`
+
+`xclk` 1,306.8 MHz (0.765228 ns), core clocks 1,210 MHz (0.826446 ns),
+`fclk` and scan shift as in the base grade. The port budgets are the
+statement's in picoseconds, so the room inside the exchange is 82.6 ps
+shorter than in the base grade; run r20 records how the port paths were
+closed without an RTL change.
+
+![Routed fast top, in the base grade's outline](doc/img/rxb_top_fast_routed.png)
+
+| target (specification) | limit | measured (run r21) |
+|---|---|---|
+| write / read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 / 1,000 (bench `workload` at 0.765228 / 0.826446 ns) |
+| uncontended read latency | 22 core cycles | 12 (bench `latency`) |
+| read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL at the fast periods, 152 reads; own check) |
+| setup, partition / top, SS (top: estimate, SRAM views) | 0 ps | +14.4 / func +5.8, shift +6,282.4 |
+| hold, partition / top, SS and FF | 0 ps | +6.0 / +8.0 |
+| setup and hold, flat across both levels | 0 ps | func +1.2 / +6.2, shift +6,419.4 / +6.2 (own check) |
+| outline, top / partition | 100,356 / 4,050 um2 | the base grade's: 100,355 / 4,049.2 um2; partition 63.0% filled after placement, against its own bound of 64% |
+| SLVT share per level | 28% | 8.44% partition, 0% top (own check) |
+| `xclk` skew / insertion, flat | 100 / 600 ps | 38.9 / 367.3 ps at SS, SRAMs 78.5 ps early (own check) |
+| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 47.4 / 221.9 ps at SS (own check) |
+| `fclk` skew / insertion | 80 / 350 ps | 14.2 / 235.0 ps at SS (own check) |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.12% / 4.05% (own check) |
+| Gray-bus bit-to-bit skew, partition / flat | 382 ps | 56.8 / 74.7 ps (own check) |
+| static IR drop, partition / top (top: estimate, 2.2 mW per SRAM) | 0.5% / 2.5% | 0.26% / 1.11% VDD, 1.16% VSS |
+| power on the workload, TT (estimate), leakage in brackets | none | partition 6.52 mW (0.028); top 141.8 mW (2.34), SRAMs included |
+| scan shift through every chain | all chains | 4 chains of 4,757 flops; 19 chains of 22,671 flops flat (own check) |
+| control outputs known after reset, four states | none unknown | 112 of 112, RTL and netlist (own check) |
+| coverage of the top's RTL / the partition's | 90% | 100% lines (582), 100% branches (233) / 100% (341), 100% (138) |
+| mutants caught, partition / top | 85% all, 70% control | 29 of 30 and 19 of 20 / 30 of 30 and 20 of 20 |
 
 Cell counts against the statement of work's estimates (sign-off reports of
-run r18; placed counts include clock trees, buffers and hold buffers, and
-leave out fill and tap cells). The spare cells are counted apart and are not
-part of the figure compared with the estimates:
+run r21; placed counts include clock trees, buffers and hold buffers, and
+leave out fill and tap cells). The spare cells, 152 in each partition and
+252 at each top, are counted apart and are not part of the figure compared
+with the estimates:
 
-| level | estimate | synthesized | placed, function | placed, spares |
-|---|---|---|---|---|
-| `rxb_port` (FIFO depth 12) | 24,000 | 9,516 | 12,803 | 152 |
-| `rxb_top` alone | 16,000 | 11,776 | 20,442 | 252 |
-| all levels (four partitions and the top) | 112,000 placed | 49,840 | 71,654 | 860 |
+| level | estimate | synthesized, base / fast | placed function cells, base / fast |
+|---|---|---|---|
+| `rxb_port` (FIFO depth 12) | 24,000 | 9,516 / 9,546 | 12,803 / 12,754 |
+| `rxb_top` alone | 16,000 | 11,776 / 11,775 | 20,442 / 18,883 |
+| all levels (four partitions and the top) | 112,000 placed | 49,840 / 49,959 | 71,654 / 69,899 |
 
 `FIFO_DEPTH` is 12, the largest accepted value and the nearest to the
 estimate; the design was neither padded nor cut to meet a count.
+
+Power of each grade on the bench's workload at TT, from the sign-off
+command's power check (estimates, as the SRAMs have a typical view only and
+count 2 mW each at the base grade and 2.2 mW at the fast one):
+
+| grade | partition (each of four) | top, SRAMs included | all levels | leakage, all levels |
+|---|---|---|---|---|
+| base | 5.90 mW | 129.4 mW | 153.0 mW | 2.40 mW |
+| fast | 6.52 mW | 141.8 mW | 167.9 mW | 2.45 mW |
+
+The fast grade draws 10% more on the same workload, as every clock but
+`fclk` runs 10% faster; its leakage rises by the partitions' SLVT cells
+(0.017 to 0.028 mW each).
 
 ![Spare groups of the top, each a dot beside its unit's registers](doc/img/rxb_top_spares.png)
 
 What stays open or weak:
 
 - The counts miss the estimates by the amounts above (all levels 36%
-  below 112,000 placed).
-- Two partition mutants survive the mutation check (29 of 30 and 19 of 20
-  caught, above the bars), and both are proved equivalent after reset by
-  `make mutant-proof`, outside CI: the walker's lane-mask mutant in the
-  partition, and the stamp-write mutant, which writes slot 1's stamp of the
-  pending position queue while slot 1 is empty, in the write controller.
+  and 38% below 112,000 placed).
+- The fast grade's margins are thin where the statement's port budgets
+  bind: flat setup is +1.2 ps on a write port input (`wr0_tag[2]` into
+  partition 0's write FIFO), and the fast partition's port registers stand
+  36.7 ps from the mean clock arrival, against the 41.3 ps that sign-off
+  allows at the fast core period (run r21).
+- The fast top's `fclk` insertion is 235.0 ps against the base grade's
+  200.2 ps, within its 350 ps; the cause is not traced.
+- Two partition mutants survive the mutation check at both grades (29 of
+  30 and 19 of 20 caught, above the bars), and both are proved equivalent
+  after reset by `make mutant-proof`, outside CI: the walker's lane-mask
+  mutant in the partition, and the stamp-write mutant in the write
+  controller.
 - Two targeted mutants of SNAP bit [2] survive by design, listed as
-  equivalent in `tests/cases/snap_errors_mutants.txt`, which the check
-  holds to (it fails if either is caught). Byte lane 0 stuck at 1 in the
-  register's load is proved equivalent in the register group by `make
-  mutant-proof` (outside CI). The lost fabric reset of the register is not
-  a strict equivalence and stays argued: the proof ends with a counterexample
-  in which the register keeps a 1 through `frst_n`, which only a snapshot
-  cut by `frst_n` can see, and there the interface specification allows
-  either outcome.
-- At exchange and core periods 10% shorter, the fabric reset case that
-  wants an exchange edge 0 to 23 ps ahead of the `frst_n` edge ran at the
-  nearest phase the clocks reach, 56 ps, as its log says. Gate-level runs
-  at other periods were not made, and the clock check measures only the
-  first 16 cycles of each clock against the bench's own arguments.
-- The partition's function cells fill 62.96% of its frozen core after
-  placement against the floorplan check's 63%, with the spares counted apart
-  (0.4%). A change that adds logic there must make room first.
-- The top's hold buffers are 8.32% of its cell area (budget 10%), up from
-  7.91% in release 1.2, most of the new ones at bank group 0's SRAM inputs;
-  the cause is named but not proven (run r17).
+  equivalent in `tests/cases/snap_errors_mutants.txt`. Byte lane 0 stuck
+  at 1 in the register's load is proved equivalent by `make mutant-proof`
+  (outside CI). The lost fabric reset of the register stays argued: the
+  proof ends with a counterexample that only a snapshot cut by `frst_n`
+  can see, where the interface specification allows either outcome.
+- The locked bench's fabric reset case reached an exchange edge 2 ps ahead
+  of its data edge at the fast periods, inside its window, but its log line
+  also says that no lag in the window is reached, which contradicts itself
+  (review rows M3 and N2). The bench is locked, so the line stays.
+  Gate-level runs were made only at each grade's sign-off periods.
+- The base partition's function cells fill 62.96% of its frozen core after
+  placement against the floorplan check's 63%, and the fast partition's
+  63.0% against its own bound of 64%. A change that adds logic there must
+  make room first.
 - Recovery from an exchange reset rests on the core and on software
   (`rd_restart`, MARKS_k through the fabric); see rows O1 to O4 of the
   review table for this and the models' open cases.
-- The top's DRC ran the kit's deck on 209 of the die's 1,045 windows, as the
-  sign-off command samples them; the SRAMs are black boxes taken as their LEF
-  pins. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only.
+- The tops' DRC ran the kit's deck on 209 of the die's 1,045 windows, as
+  the sign-off command samples them; the SRAMs are black boxes taken as
+  their LEF pins. ASAP7 has no LVS deck, so LVS traces metal to the cells'
+  pins only.
 - The read round trip is measured on the RTL; the Gray-bus skew and the
-  clock figures are the own scripts' flat timing, not the sign-off command's.
-- [signoff/pending](signoff/pending) is empty: no sign-off check and no own
-  check misses.
+  clock figures are the own scripts' flat timing, not the sign-off
+  command's.
+- The sign-off command takes one list of open items. The locked
+  `tb/pending`, whose one row `*` lets any item be listed, is that list,
+  and no item is listed in it, as nothing misses.
 
 ## Release notes
 
 | release | tag | commit |
 |---|---|---|
+| 2.0 | `v2.0` | the tagged commit (code of a8ac815, run r21) |
 | 1.3 | `v1.3` | 5a2c6e3 (code of 358721b, run r18) |
 | 1.2 | `v1.2` | 5f0a7d3 |
 | 1.1 | `v1.1` | 28eb973 |
 | 1.0 | `v1.0` | 92ee44f |
+
+### 2.0
+
+Release 2.0 is the tag `v2.0`, whose code is that of commit
+a8ac815 (run r21). It adds the fast speed grade beside the base grade, from
+the same sources:
+
+- The fast grade runs `xclk` at 1,306.8 MHz and the core clocks at
+  1,210 MHz, and keeps the statement's port budgets in picoseconds. Its
+  levels `rxb_port_fast` and `rxb_top_fast` have design descriptions,
+  constraints for both modes and sign-off configurations of their own,
+  on the locked fast limits; the partition's budgets are derived from the
+  fast top in the specification (Speed grades).
+- `make GRADE=fast` builds it with the same scripts, reading
+  `flow/<level>/fast.tcl` after each level's settings, in `build/fast`. The
+  base grade's stages do not depend on those files, and its final DEFs
+  equal release 1.3's (`make base-digests`, a step of `make signoff`).
+- No RTL change was needed. The port paths were closed at the trial
+  (run r20) by cell choice (LVT delay cells for hold, SLVT in setup repair
+  and on the core-side output registers, 8.44% of the partition's cells),
+  by a faster partition `cclk` tree of BUFx8 to BUFx24, and by moving the
+  output registers to earlier tree nets within sign-off's port skew.
+- The fast top hangs its SRAM clock pins 40 ps ahead at FF and 70 ps at
+  SS, set from the base grade's hold buffers by endpoint group (run r19),
+  which took its hold buffers to 4.05% of the cell area against the base
+  top's 8.32%.
+- Run r19 traces the base top's hold-buffer rise, static drop and `fclk`
+  insertion of release 1.3 to their cells; `runs/signoff.csv` holds only
+  the levels that main builds.
+- CI runs the fast grade's parts beside the base grade's, and `make
+  signoff` builds and signs off all four levels (run r21).
 
 ### 1.3
 
@@ -267,11 +351,16 @@ mutants of SNAP bit [2] with their bad inputs; the bench's clock period
 check on its bad input; the partition's flow through placement with its
 legality, supply and constraint checks; the equivalence of the placed
 netlist with the RTL; the early sign-off of both levels; and the floorplan
-check with its bad cases. These parts run side by side on about 15 cores,
-each with its own log in `build/ci`, and the logs are printed once all have
-ended, followed by a line for each part that passed or failed. A clean run
-took 331 s (run r18), bound by the top's mutants. `make ci-function` and
-`make ci-flow` run the function parts or the flow parts alone.
+check with its bad cases. The fast grade adds its own lock, design and
+bench checks, its partition's placement with the floorplan check at its own
+bound, the equivalence of that placement, and the early sign-off of both its
+levels; its RTL is the base grade's, so coverage and mutants run once.
+These parts run side by side on about 15 cores, each with its own log in
+`build/ci`, and the logs are printed once all have ended, followed by a line
+for each part that passed or failed. A run on a clean clone took 528 s, at
+the lowest priority beside a sign-off run, bound by the top's mutants (run
+r21, which lists each part's time). `make ci-function` and `make ci-flow`
+run the function parts or the flow parts alone.
 
 The bench takes each clock's period from a plusarg, with the periods of
 the specification as defaults: `+period_ns` (`xclk`), `+cclk_period_ns`
@@ -279,24 +368,32 @@ the specification as defaults: `+period_ns` (`xclk`), `+cclk_period_ns`
 `+cclk<k>_period_ns` (one core) and `+fclk_period_ns`. Every run checks
 the clocks against these arguments at its start.
 
-`make signoff` builds both levels to GDS (synthesis, floorplan, placement,
+Every target takes `GRADE=fast` to work on the fast grade, whose
+constraints are `constraints/<level>_fast.*.sdc`, whose flow settings are
+`flow/<level>/fast.tcl` on top of the level's own, and whose build folder
+is `build/fast`; the base grade is the default.
+
+`make signoff` builds both levels of both grades to GDS (synthesis, floorplan, placement,
 clock trees, global and detailed routing, the post-route ECO stage `6_eco`,
 fill and checks), runs the whole sign-off of each level, runs the own
 checks on both levels (`make own-checks`; `make own-checks-fails` shows
 each check failing on a bad input), lists the spare cells of both levels
 (`make spares`) and writes the hand-off views (`make handoff`: GDS, LEF,
 Liberty at SS, TT and FF, netlists with and without fill, SPEF per corner
-and SDC per mode in `build/handoff/<level>/`, listed in the integration
-notes). It took 1 h 17 min on 8 threads (run r18);
+and SDC per mode in `build/handoff/<level>/` and `build/fast/handoff/<level>/`,
+listed in the integration notes), and checks the base grade's final DEFs
+against release 1.3's (`make base-digests`). It took 2 h 52 min on 8
+threads (run r21);
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change that
 moves the figures. Other targets: `make synth`, `make place`,
 `make check-floorplan`, `make model` (the protocol models, outside CI),
 `make mutant-proof` and `make mutant-proof-fails` (the equivalence proofs of
 the mutants that survive by design, outside CI), `make spares-fails` (two
 requests that no free spare meets, refused), `make doc-picture`,
-`make doc-pictures` and `make doc-spare-pictures`. The supply feed points
-in `signoff/rxb_top.toml` are written by `scripts/bumps.py` from the routed
-top.
+`make doc-pictures`, `make doc-spare-pictures` and `make doc-picture-fast`.
+The supply feed points in `signoff/rxb_top.toml` and
+`signoff/rxb_top_fast.toml` are written by `scripts/bumps.py` from each
+grade's routed top.
 
 The build folder is `build/`; make rebuilds every result from the committed
 files. The project needs the installed `signoff` command (the project's
@@ -312,8 +409,8 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `rtl/` | SystemVerilog, one module per file: `lib/` shared wrappers and FIFO, `port/` the partition, `top/` the top |
 | `tb/`, `tests/` | the top-level testbench, the FIFO unit test, the model's tests, the floorplan check's cases |
 | `model/` | the Python reference model and the Murphi protocol models |
-| `constraints/` | SDC for both levels in modes `func` and `shift` |
-| `flow/` | the layout flow in OpenROAD Tcl, per stage and per level |
+| `constraints/` | SDC for both levels of both grades in modes `func` and `shift` |
+| `flow/` | the layout flow in OpenROAD Tcl, per stage and per level, with the fast grade's settings in `flow/<level>/fast.tcl` |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `runs/` | the runs table and a record of each run that decided something |
