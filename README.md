@@ -175,7 +175,7 @@ What stays open or weak:
 
 | release | tag | commit |
 |---|---|---|
-| 2.0 | `v2.0` | the tagged commit (code of a8ac815, run r21) |
+| 2.0 | `v2.0` | 842aea3 (code of a8ac815, run r21) |
 | 1.3 | `v1.3` | 5a2c6e3 (code of 358721b, run r18) |
 | 1.2 | `v1.2` | 5f0a7d3 |
 | 1.1 | `v1.1` | 28eb973 |
@@ -183,7 +183,7 @@ What stays open or weak:
 
 ### 2.0
 
-Release 2.0 is the tag `v2.0`, whose code is that of commit
+Release 2.0 is the tag `v2.0` on commit 842aea3, whose code is that of commit
 a8ac815 (run r21). It adds the fast speed grade beside the base grade, from
 the same sources:
 
