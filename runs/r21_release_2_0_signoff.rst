@@ -149,41 +149,53 @@ Continuous integration
 ----------------------
 
 CI runs the fast grade's parts beside the base grade's. A run of ``.ci/run``
-on a clean clone of the code of this release (commit e83e67c, whose code is
-a8ac815's but for the help text and documents), with an empty HOME, passed
-in 528 s. That run stood at the lowest scheduling priority beside a
-sign-off run of the fast top with 8 threads, so its times are longer than
-on an idle machine:
+on a clean clone of commit ef6bb05 (this release's documents on the code of
+a8ac815), with an empty HOME and nothing else running, passed in 388 s
+(``ci: 387 s in all``). An earlier run on commit e83e67c, at the lowest
+scheduling priority beside a sign-off run of the fast top, took 528 s.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - time (s)
+     - time (s), base grade
+     - time (s), fast grade
    * - model
-     - 44
-   * - port-design / fast-port-design
-     - 44 / 38
-   * - top-bench / fast-top-bench
-     - 207 / 196
+     - 17
+     -
+   * - port-design
+     - 15
+     - 13
+   * - top-bench
+     - 91
+     - 91
    * - top-coverage
-     - 222
+     - 95
+     -
    * - top-mutants
-     - 528
+     - 387
+     -
    * - snap-mutants
-     - 468
+     - 306
+     -
    * - bench-clock
-     - 132
-   * - port-place / fast-port-place
-     - 60 / 73
-   * - port-equivalence / fast-port-equivalence
-     - 35 / 33
-   * - port-early / fast-port-early
-     - 353 / 360
-   * - top-early / fast-top-early
-     - 290 / 291
+     - 61
+     -
+   * - port-place
+     - 24
+     - 27
+   * - port-equivalence
+     - 16
+     - 14
+   * - port-early
+     - 237
+     - 240
+   * - top-early
+     - 156
+     - 167
    * - floorplan-fails
-     - 25
+     - 7
+     -
 
 The fast grade's RTL is the base grade's, so coverage and mutants run once,
 on the base grade's configuration; the fast sign-off runs both again on its
