@@ -42,7 +42,7 @@ help:
 	@echo "make snap-mutants every listed mutant of SNAP bit [2]'s logic caught by the bench"
 	@echo "                  (snap-mutants-fails: its bad inputs)"
 	@echo "make bench-clock-fails  the bench's clock period check failing on a copy with one slow core clock"
-	@echo "make mutant-proof the equivalence proof of the mutants that survive by design, outside CI"
+	@echo "make mutant-proof the equivalence proof of the mutants that survive by design (a CI part)"
 	@echo "make ci           the test command: every CI part side by side, logs in build/ci"
 	@echo "make base-digests the base grade's final DEFs against release 1.3's (run r18)"
 	@echo "make doc-picture-fast  the routed picture of the fast grade's top"
@@ -135,7 +135,7 @@ CI_OUT := build/signoff/ci
 CI_LOGS := build/ci
 
 # Thread shares of the parts
-# The function parts hold 13 cores when the mutants run. The flow parts take
+# The function parts hold 15 cores when the mutants and their proofs run. The flow parts take
 # THREADS or CI_EARLY_CORES each and end within two minutes, while the bench
 # builds leave cores idle, as each of them waits on the compiler.
 CI_BENCH_CORES ?= 3
@@ -146,7 +146,7 @@ CI_SNAP_MUTANT_CORES ?= 2
 
 # The fast grade has parts of its own, run beside the base grade's. Its RTL
 # is the base grade's, so the base grade's coverage and mutants serve both.
-CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants snap-mutants bench-clock \
+CI_FUNCTION_PARTS := model port-design top-bench top-coverage top-mutants snap-mutants bench-clock mutant-proof \
 	fast-port-design fast-top-bench
 CI_FLOW_PARTS := port-place port-equivalence port-early top-early floorplan-fails \
 	fast-port-place fast-port-equivalence fast-port-early fast-top-early
@@ -161,6 +161,7 @@ ci_top-coverage = signoff run signoff/rxb_top.toml --only coverage --out $(CI_OU
 ci_top-mutants = signoff run signoff/rxb_top.toml --only mutants --out $(CI_OUT)/top_mutants -j $(CI_MUTANT_CORES)
 
 ci_bench-clock = $(MAKE) --no-print-directory bench-clock-fails
+ci_mutant-proof = $(MAKE) --no-print-directory mutant-proof mutant-proof-fails
 ci_snap-mutants = $(MAKE) --no-print-directory snap-mutants snap-mutants-fails SNAP_MUTANT_CORES=$(CI_SNAP_MUTANT_CORES)
 
 ci_port-place = $(MAKE) --no-print-directory place-rxb_port check-placed-rxb_port \

@@ -275,8 +275,10 @@ faults that stay open, with the reason in their Fix column.
      - Two partition mutants (walker lane mask, write controller stamp
        write) were called equivalent on proofs run outside the repository.
      - low
-     - A committed proof, run by ``make mutant-proof`` outside CI.
-     - ``make mutant-proof`` (see the README for its result)
+     - A committed proof, run by ``make mutant-proof``, which CI runs with
+       its bad inputs (``make mutant-proof-fails``) as the part
+       ``mutant-proof``.
+     - ``make mutant-proof`` in CI (see the README for its result)
    * - F7
      - This table said that every row had a fix, while the specification's
        limitations and the models' open cases had none.

@@ -270,7 +270,7 @@ bench-clock-fails:
 	$(call expect_fail,bench_clock_slow,bash -c '$(BENCH_CLOCK_BUILD) && $(BENCH_CLOCK_BAD)/obj/bench +test=latency | tee $(BENCH_CLOCK_BAD)/run.log \
 	  && tail -n 1 $(BENCH_CLOCK_BAD)/run.log | grep -qx "BENCH PASS"',^BENCH FAIL clock cclk2: )
 
-# Unbounded equivalence of the surviving mutants, outside CI
+# Unbounded equivalence of the surviving mutants, a CI part
 # A case is a patch, and after a colon the module to prove it in where the
 # whole partition is too large for the proof: the stamp survivor was still
 # undecided after an hour there, and is proved in the write controller.
