@@ -260,3 +260,43 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - fast top 19,135 placed cells, hold buffers 4.05%; fast partition SLVT 8.44%
      - r21_release_2_0_signoff.rst
+   * - r22
+     - rxb_port_fast, hold cells on setup paths under 40 ps swapped for faster ones at the ECO stage, 10 ps of hold kept
+     - GDS (flow's figures, no sign-off)
+     - +1.5 (flow's ECO report); +27.5 from ``wr_*``
+     - n/a
+     - +6.2 (FF)
+     - as r21 (same global route)
+     - 0 (router's checker)
+     - 207 cells resized; hold buffers 4.11%
+     - r22_fast_hold_padding_and_top_spread.rst
+   * - r22
+     - rxb_top_fast on that partition
+     - GDS (flow's figures, no sign-off)
+     - +0.4 (flow's ECO report)
+     - n/a
+     - +7.3 (FF)
+     - 24 tracks at global route
+     - 0 (router's checker)
+     - hold buffers 8.02%
+     - r22_fast_hold_padding_and_top_spread.rst
+   * - r22
+     - rxb_top_fast on the partition with 15 ps of hold kept
+     - global route, stopped at the route gate
+     - -39.0 (``xrst_n`` bound)
+     - -39.0
+     - +7.9 (FF)
+     - 10 tracks
+     - not reached
+     - hold buffers 6.65%
+     - r22_fast_hold_padding_and_top_spread.rst
+   * - r22
+     - rxb_top_fast, the same with a tree of BUFx8 to BUFx24
+     - global route, stopped at the route gate
+     - -50.8 (``xrst_n`` bound)
+     - -50.8
+     - +7.7 (FF)
+     - 5 tracks
+     - not reached
+     - hold buffers 9.17%
+     - r22_fast_hold_padding_and_top_spread.rst

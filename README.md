@@ -32,8 +32,10 @@ SS and FF on the extracted parasitics: `rxb_port` (28 checks passed),
 of both are written. All figures below come from one `make signoff` run from
 a clean clone of commit a8ac815 beside the working checkout, with an empty
 build folder and 8 router threads, in which every step passed (run r21);
-the commits after it change only documents, run records, pictures and
-`runs/signoff.csv`. The base grade's final DEFs are equal to release 1.3's
+the commits after it change only documents, run records, pictures,
+`runs/signoff.csv` and the parts that CI runs (the mutant proofs joined
+them after release 2.0). No layout script changed, and the fast grade's
+layouts rebuilt for run r22 after its trials equal r21's. The base grade's final DEFs are equal to release 1.3's
 (`make base-digests`). Figures that rest on the kit's typical-only SRAM
 views are estimates.
 
@@ -134,18 +136,32 @@ What stays open or weak:
   bind: flat setup is +1.2 ps on a write port input (`wr0_tag[2]` into
   partition 0's write FIFO), and the fast partition's port registers stand
   36.7 ps from the mean clock arrival, against the 41.3 ps that sign-off
-  allows at the fast core period (run r21).
+  allows at the fast core period (run r21). That write input carries
+  275 ps of hold padding at SS that its hold no longer needs; swapping
+  such cells for faster ones at the partition's ECO stage gained 18 ps on
+  the inputs, but was not taken, as the top rebuilt on the new partition
+  missed the reset bound below (run r22).
+- The fast top's exchange reset bound, from `xrst_n` to its first
+  synchronizer stage, keeps +4.6 ps flat, and its slack falls ps for ps
+  with the `xclk` insertion, which came out 21 to 30 ps longer when the
+  same scripts built the top on a partition with changed timing views; the
+  fast top's hold buffers then rose from 4.05% to between 6.65% and 9.17%.
+  Release 2.0's fast top lies at the favourable end of that spread (run
+  r22).
 - The fast top's `fclk` insertion is 235.0 ps against the base grade's
-  200.2 ps, within its 350 ps; the cause is not traced.
+  200.2 ps, within its 350 ps. All of the difference arises ahead of the
+  clock gate: the tree builder put the root buffer 27 µm from the pin and
+  smaller buffers on the trunk (run r22); why it chose that place was not
+  found.
 - Two partition mutants survive the mutation check at both grades (29 of
   30 and 19 of 20 caught, above the bars), and both are proved equivalent
-  after reset by `make mutant-proof`, outside CI: the walker's lane-mask
+  after reset by `make mutant-proof`, a CI part: the walker's lane-mask
   mutant in the partition, and the stamp-write mutant in the write
   controller.
 - Two targeted mutants of SNAP bit [2] survive by design, listed as
   equivalent in `tests/cases/snap_errors_mutants.txt`. Byte lane 0 stuck
   at 1 in the register's load is proved equivalent by `make mutant-proof`
-  (outside CI). The lost fabric reset of the register stays argued: the
+  (in CI). The lost fabric reset of the register stays argued: the
   proof ends with a counterexample that only a snapshot cut by `frst_n`
   can see, where the interface specification allows either outcome.
 - The locked bench's fabric reset case reached an exchange edge 2 ps ahead
@@ -351,7 +367,8 @@ mutants of SNAP bit [2] with their bad inputs; the bench's clock period
 check on its bad input; the partition's flow through placement with its
 legality, supply and constraint checks; the equivalence of the placed
 netlist with the RTL; the early sign-off of both levels; and the floorplan
-check with its bad cases. The fast grade adds its own lock, design and
+check with its bad cases; and the equivalence proofs of the mutants that
+survive by design, with their bad inputs. The fast grade adds its own lock, design and
 bench checks, its partition's placement with the floorplan check at its own
 bound, the equivalence of that placement, and the early sign-off of both its
 levels; its RTL is the base grade's, so coverage and mutants run once.
@@ -388,7 +405,8 @@ threads (run r21);
 moves the figures. Other targets: `make synth`, `make place`,
 `make check-floorplan`, `make model` (the protocol models, outside CI),
 `make mutant-proof` and `make mutant-proof-fails` (the equivalence proofs of
-the mutants that survive by design, outside CI), `make spares-fails` (two
+the mutants that survive by design, and their bad inputs, which CI runs as
+one part), `make spares-fails` (two
 requests that no free spare meets, refused), `make doc-picture`,
 `make doc-pictures`, `make doc-spare-pictures` and `make doc-picture-fast`.
 The supply feed points in `signoff/rxb_top.toml` and
