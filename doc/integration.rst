@@ -437,12 +437,18 @@ output budget leaves their clock-to-output 909 - 455 - 27 = 427 ps from the
 the fast grade it leaves 826 - 455 - 25 = 347 ps, because the output budget
 keeps its picoseconds.
 
-The raw resets are asynchronous to their clocks. Each is bounded from its
-pin to the first stage of its synchronizer by one period of its clock
-(841.75 ps for ``xrst_n``, 909.09 ps for ``crst{k}_n``, 2,500 ps for
-``frst_n``, and 765.228 ps and 826.446 ps for the first two in the fast
-grade), and none has a hold check. ``hreadyout`` and ``hresp`` are
-constants.
+The raw resets are asynchronous to their clocks. Each must reach the first
+stage of its synchronizer within one period of its clock (841.75 ps for
+``xrst_n``, 909.09 ps for ``crst{k}_n``, 2,500 ps for ``frst_n``, and
+765.228 ps and 826.446 ps for the first two in the fast grade), and none
+has a hold check. The period counts from the clock edge at the source, and
+the path includes the reset's input delay. For ``xrst_n`` and ``frst_n``
+that delay counts from the mean clock arrival at the top's registers, so the
+clock's insertion delay comes off the bound as well. For ``xrst_n`` in the
+fast grade, the pin, its port buffer and the flop's setup time must fit in
+765.2 - 365 ps less the ``xclk`` insertion at the reference register, which
+was 353.8 ps in run r21 and left +4.6 ps flat. ``hreadyout`` and ``hresp``
+are constants.
 
 The block is signed off at SS (0.63 V, 100 °C, 5% OCV) for setup and at SS
 and FF for hold, with a setup uncertainty of 3% of each period and a hold

@@ -192,12 +192,69 @@ lowest 12 µm, against 41 in the base top), so crowding did not push the
 root away. Why the builder chose that place was not found. 235 ps is within
 the 350 ps target.
 
+Continuous integration
+----------------------
+
+CI now runs the equivalence proofs of the mutants that survive by design,
+with their bad inputs, as the part ``mutant-proof`` (``make mutant-proof
+mutant-proof-fails``). A run of ``.ci/run`` on a clean clone of commit
+27e1d36 with an empty HOME passed in 364 s (``ci: 364 s in all``), bound by
+the top's mutants as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time (s), base grade
+     - time (s), fast grade
+   * - model
+     - 24
+     -
+   * - port-design
+     - 15
+     - 13
+   * - top-bench
+     - 98
+     - 95
+   * - top-coverage
+     - 96
+     -
+   * - top-mutants
+     - 364
+     -
+   * - snap-mutants
+     - 318
+     -
+   * - bench-clock
+     - 55
+     -
+   * - mutant-proof
+     - 319
+     -
+   * - port-place
+     - 25
+     - 30
+   * - port-equivalence
+     - 16
+     - 15
+   * - port-early
+     - 237
+     - 245
+   * - top-early
+     - 174
+     - 184
+   * - floorplan-fails
+     - 6
+     -
+
 What was not run
 ----------------
 
 - No sign-off command ran on the changed partition or the new tops. Their
   figures are the flow's own.
 - The reset bound was not changed. Its form is the same at both grades,
-  and at the base grade it keeps +53.1 ps flat (r21).
+  and at the base grade it keeps +53.1 ps flat (r21). The integration
+  notes said it bounds the path from the pin; they now say that the input
+  delay and the clock's insertion count in it too.
 - The layouts were rebuilt with the release 2.0 flow after the tries, and
   the fast final DEFs equal those of r21.

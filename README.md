@@ -375,7 +375,7 @@ levels; its RTL is the base grade's, so coverage and mutants run once.
 These parts run side by side on about 15 cores, each with its own log in
 `build/ci`, and the logs are printed once all have ended, followed by a line
 for each part that passed or failed. A run on a clean clone of commit
-ef6bb05 with an empty HOME took 388 s, bound by the top's mutants (run r21,
+27e1d36 with an empty HOME took 364 s, bound by the top's mutants (run r22,
 which lists each part's time). `make ci-function` and `make ci-flow`
 run the function parts or the flow parts alone.
 
