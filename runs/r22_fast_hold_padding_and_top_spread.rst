@@ -23,8 +23,8 @@ Hold padding on the write inputs
 
 The flat report of r21 shows where the write input's time goes. Of the
 515 ps from the pin to the FIFO entry at SS, 275 ps are six LVT delay cells
-of hold padding, laid in before setup repair added the inverters
-``rebuffer496``, ``rebuffer498`` and ``rebuffer500`` on the same select net::
+of hold padding, on a select net that also carries setup repair's inverters
+``rebuffer496``, ``rebuffer498`` and ``rebuffer500``::
 
    410.00  438.43 v input external delay
     22.19  462.31 v input4938/Y (BUFx3_ASAP7_75t_L)
@@ -40,10 +40,10 @@ of hold padding, laid in before setup repair added the inverters
 In the partition alone the same path keeps 88.1 ps of hold slack at FF,
 where its padding takes 121.4 ps. Of the 161 hold cells on setup paths
 under 40 ps from the write inputs, each kept 21.9 to 73.1 ps of hold slack
-on its worst path through it, at the worst of the four hold scenes. The padding outlived its need, because later
-repair made the paths longer; it also sits on the select net's trunk, where
-it serves the FIFO entry with the latest clock and costs the entry with the
-earliest.
+on its worst path through it, at the worst of the four hold scenes. Most of
+the padding sits on the select net's trunk, which every FIFO entry shares,
+so the entry that needs the most hold sizes it and every entry pays for
+it. How the excess arose between the stages was not traced.
 
 Taking the padding back
 -----------------------
@@ -57,7 +57,7 @@ one more step ahead of setup repair, for hold cells on setup paths under
 
    * - try
      - cells changed
-     - worst setup / hold at FF, from ``wr_*``
+     - worst setup at SS / hold at FF, from ``wr_*``
      - from ``rq_*``
      - from ``rd_ready``
    * - r21 as routed
@@ -134,9 +134,9 @@ The exchange reset's bound is a ``set_max_delay`` of one period with
 clock arrival L at the register nearest the mean ``xclk`` arrival. Its slack
 is therefore 765.2 - 365 - 21 - 21 - L, about 358 - L ps, where 21 ps are
 the pin and port buffer and 21 ps the flop's setup time (r21 flat:
-L = 353.8 ps, slack +4.6 ps). It follows the tree ps for ps, as the table
-shows. The tree builder gave ``xclk`` means 21 to
-30 ps apart on the same scripts, as the partition's views moved the top's
+L = 353.8 ps, slack +4.6 ps). It follows the tree about ps for ps, as the
+table shows. The tree builder gave ``xclk`` means 21 to 30 ps longer than
+r21's on the same scripts, as the partition's views moved the top's
 timing-driven placement. The hold buffers moved with the tree: in the 8.02%
 top, three SRAMs of bank group 1 found no tap early enough and hung only
 16.5 to 28 ps ahead of the register mean at FF, against the aim of 40, and
@@ -168,7 +168,7 @@ arises ahead of the clock gate ``ahb_regs.read_gate``:
    * - arrival at the root's input / output
      - 2.3 / 30.0 ps
      - 10.1 / 44.3 ps
-   * - second buffer, about 115 µm north
+   * - second buffer, 114 to 121 µm north
      - ``BUFx12``, out at 72.8 ps
      - ``BUFx4`` with four loads, out at 107.3 ps
    * - clock gate input
@@ -187,9 +187,9 @@ arises ahead of the clock gate ``ahb_regs.read_gate``:
 The tree builder placed the fast top's root 27 µm east of the ``fclk`` pin
 and chose smaller buffers for the trunk up the west channel. That cost
 14 ps to the root's output, 7 ps of wire on the trunk and 13 ps in the
-second buffer. The channel's south end was not crowded (8 cells in its
-lowest 12 µm, against 41 in the base top), so crowding did not push the
-root away. Why the builder chose that place was not found. 235 ps is within
+second buffer. The channel's south end was not crowded after placement
+(8 cells in its lowest 12 µm, against 41 in the base top), so crowding
+there did not push the root away. Why the builder chose that place was not found. 235 ps is within
 the 350 ps target.
 
 Continuous integration
