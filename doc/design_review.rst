@@ -13,7 +13,7 @@ the design; F10 and F11 were found while fixing them. Rows G1 to G3 were
 found at release 1.0, and rows H1 to H5 in the plan for spare cells. Rows
 J1 to J3 and K1 to K4 were found in the plan of release 1.2, and rows L1 to
 L5 at release 1.2. Rows M1 to M4 were found on release 1.3, and rows N1 to
-N5 in the plan of release 2.0, which adds the fast grade. Rows O1 to O4 are
+N5 in the plan of release 2.0, which adds the fast grade. Rows O1 to O5 are
 faults that stay open, with the reason in their Fix column.
 
 .. list-table::
@@ -628,3 +628,17 @@ faults that stay open, with the reason in their Fix column.
      - Open. The bench covers the first; the others are beyond the
        five-minute bound.
      - ``make model``, reset_x
+   * - O5
+     - The fast top's bound from ``xrst_n`` to its first synchronizer
+       stage counts the input delay from the mean ``xclk`` arrival, so its
+       slack is about 358 ps less that arrival. Built by the same scripts
+       on a partition with changed timing views, the top's ``xclk`` mean
+       came out 21 to 30 ps longer and the bound missed by 37 to 51 ps at
+       global route, while the top's hold buffers rose from 4.05% to
+       between 6.65% and 9.17%.
+     - medium
+     - Open. Release 2.0's fast top keeps +4.6 ps flat on it. Any change
+       to a fast level is judged on this bound at the top's global route
+       before it is taken; the bound's form is the same at the base grade,
+       which keeps +53.1 ps.
+     - flat timing (own check), run r22
