@@ -147,7 +147,7 @@ What stays open or weak:
   same scripts built the top on a partition with changed timing views; the
   fast top's hold buffers then rose from 4.05% to between 6.65% and 9.17%.
   Release 2.0's fast top lies at the favourable end of that spread (run
-  r22).
+  r22, review row O5).
 - The fast top's `fclk` insertion is 235.0 ps against the base grade's
   200.2 ps, within its 350 ps. All of the difference arises ahead of the
   clock gate: the tree builder put the root buffer 27 µm from the pin and
