@@ -247,11 +247,34 @@ the top's mutants as before:
      - 6
      -
 
+Whole sign-off of main after the trials
+---------------------------------------
+
+``make signoff THREADS=8`` ran once in a fresh clone of commit 8425ca6
+beside the working checkout, with an empty build folder. Every step passed
+in 9,689 s (2 h 41 min). Without ``--record`` the sign-off command also
+compared each level's figures with ``runs/signoff.csv`` and passed that
+check, so each level shows one more check passed than in r21:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxb_port: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS rxb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rxb_port_fast: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS rxb_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: base-digests passed
+   signoff: every step passed
+
+The four final DEFs equal r21's (fast partition 3d7bbf9c...,
+fast top 049905b0...), and flat timing gave the same +5.8 / +4.7 ps at the
+base grade and +1.2 / +6.2 ps at the fast grade.
+
 What was not run
 ----------------
 
 - No sign-off command ran on the changed partition or the new tops. Their
-  figures are the flow's own.
+  figures are the flow's own. The whole sign-off above ran on the layouts
+  of release 2.0 only.
 - The reset bound was not changed. Its form is the same at both grades,
   and at the base grade it keeps +53.1 ps flat (r21). The integration
   notes said it bounds the path from the pin; they now say that the input

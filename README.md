@@ -34,8 +34,11 @@ a clean clone of commit a8ac815 beside the working checkout, with an empty
 build folder and 8 router threads, in which every step passed (run r21);
 the commits after it change only documents, run records, pictures,
 `runs/signoff.csv` and the parts that CI runs (the mutant proofs joined
-them after release 2.0). No layout script changed, and the fast grade's
-layouts rebuilt for run r22 after its trials equal r21's. The base grade's final DEFs are equal to release 1.3's
+them after release 2.0). No layout script changed. A second whole
+`make signoff` on commit 8425ca6, after those changes, passed every step
+with the same four final DEFs and the same flat timing, and its sign-off
+also held each level's figures to `runs/signoff.csv` (run r22). The base
+grade's final DEFs are equal to release 1.3's
 (`make base-digests`). Figures that rest on the kit's typical-only SRAM
 views are estimates.
 
