@@ -300,3 +300,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - not reached
      - hold buffers 9.17%
      - r22_fast_hold_padding_and_top_spread.rst
+   * - r22
+     - all four levels, whole sign-off of main on the layouts of release 2.0
+     - sign-off of every level, own checks of both grades, spare listings, hand-off views, base grade's digests
+     - +15.5 / +32.7 base, +14.4 / +5.8 fast (partition / top), as r21
+     - 0
+     - +4.6 / +7.2 base, +6.0 / +8.0 fast, as r21
+     - as r21
+     - 0
+     - the four final DEFs equal r21's
+     - r22_fast_hold_padding_and_top_spread.rst
