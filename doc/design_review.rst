@@ -640,5 +640,8 @@ faults that stay open, with the reason in their Fix column.
      - Open. Release 2.0's fast top keeps +4.6 ps flat on it. Any change
        to a fast level is judged on this bound at the top's global route
        before it is taken; the bound's form is the same at the base grade,
-       which keeps +53.1 ps.
-     - flat timing (own check), run r22
+       which keeps +53.1 ps. The spread comes from the tree's first level
+       and the trunk's layers, which the tools choose from the placement
+       (run r23); a trunk placed and layered by script would fix it, and
+       reopens the fast top's sign-off.
+     - flat timing (own check), runs r22 and r23

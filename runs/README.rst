@@ -310,3 +310,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - the four final DEFs equal r21's
      - r22_fast_hold_padding_and_top_spread.rst
+   * - r23
+     - rxb_top and rxb_top_fast, probes on the databases of r21 and r22, and the tree step replayed on r21's placed tops
+     - tree step and global route, timed again; no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fast top's ``xclk`` register mean at global route 354.0 (r21) and 374.5 ps (r22 rebuild) on the same partition views
+     - r23_fast_top_xclk_spread.rst

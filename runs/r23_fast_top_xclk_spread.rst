@@ -1,0 +1,118 @@
+r23: why the fast top's xclk tree spreads between builds
+========================================================
+
+Run r22 rebuilt the fast top on a partition with changed timing views and
+found its ``xclk`` register mean 21 to 30 ps later than release 2.0's (run
+r21), which the exchange reset's bound follows ps for ps (review row O5).
+It left the cause untraced. This record traces it on the databases of r21's
+fast top and of r22's first rebuild (the partition with 10 ps of hold
+kept), both timed here with r21's partition views, so that only the tops
+differ. Nothing was built anew and no layout changed.
+
+Each probe read a stage's database with the flow's corners, constraints
+and clock wire model (``set_wire_rc -clock -layer M5``), estimated the
+wires from placement at the tree step and from the global routes at
+``4_grt``, and walked the ``xclk`` tree from the port. Figures are at SS.
+
+The views are not the cause
+---------------------------
+
+With the same partition views, the two tops differ as much as r22
+recorded with their own views (374.2 against 353.1 ps at global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS
+     - r21 fast top
+     - r22 rebuild
+   * - top register mean, tree step
+     - 356.2 ps
+     - 366.8 ps
+   * - top register mean, global route
+     - 354.0 ps
+     - 374.5 ps
+   * - partition ``xclk`` pins, global route
+     - 162.5 to 175.0 ps
+     - 174.4 to 199.9 ps
+   * - tree buffers, levels to the top's registers
+     - 107, 7
+     - 96, 8
+
+The top's tree reaches each partition's ``xclk`` pin in three buffers, and
+the tree builder balances the top's registers to the partitions' own
+registers behind those pins, by the insertion delay in the views. The
+partition with the latest pin therefore sets the mean of the whole tree.
+
+The first level of the tree
+---------------------------
+
+The later pins come from the first level of the tree. In r21 the root
+buffer splits the tree in two, west and east. In the rebuild it splits it
+three ways from a root 14 µm further west and 11 µm further south, and
+the west branch buffer
+stands 147 µm from the root. The path to partition 0 at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - r21 fast top
+     - r22 rebuild
+   * - root buffer ``clkbuf_0_xclk`` output
+     - 53.9 ps at (280, 151) µm
+     - 64.7 ps at (266, 140) µm
+   * - west branch buffer output
+     - 117.8 ps at (149, 150) µm
+     - 148.9 ps at (119, 144) µm
+   * - leaf buffer output
+     - 167.2 ps at (68, 144) µm
+     - 188.9 ps at (69, 145) µm
+   * - ``partition0/xclk``
+     - 175.0 ps
+     - 199.9 ps
+
+The router then put part of that branch on M4. On the detailed routes, the
+root's net ran 227 µm on M6 and 10 µm on M7 in r21, and 148 µm on M6 and
+70 µm on M4 in the rebuild, whose west branch net added 72 µm on M4. M4
+has 1.7 times the resistance per µm of M6 in the platform's wire model
+(20.3 against 11.9 Ω/µm). The root's output is 10.8 ps later, the west
+branch's 31.1 ps, and partition 0's pin 24.9 ps, and the builder balanced
+the top's registers about 20 ps later to match.
+
+So the spread of O5 comes from the tree builder's choice of its first level
+and from the router's layer choice for the trunk, both of which follow the
+placement of the top's cells. The top's scripts leave both to the tools.
+
+What would fix it
+-----------------
+
+A trunk of the top's own, with its buffers placed by script from the
+``xclk`` pin to each partition pin and bank group and its nets routed on
+M6 and M7 only, would fix the first level, and with it the partitions'
+clock arrival, whatever the placement. The tree builder would then build
+only below the trunk's taps (``clock_tree_synthesis -clk_nets``). That
+change reopens the fast top's layout and sign-off, and must leave the base
+grade's stages untouched, so it was not made here. It stays with row O5.
+
+The fast top's ``fclk`` root
+----------------------------
+
+Run r22 found the fast top's ``fclk`` root buffer 27 µm east of the pin.
+A replay of the tree step on each top's placed database, which printed the
+root's place straight after ``clock_tree_synthesis`` and again after
+detailed placement, gave (0.65, 4.86) µm at the base grade and
+(25.87, 1.62) µm at the fast one, at both points. The replay also put the
+fast top's ``xclk`` root where the built database has it, at
+(279.94, 151.20) µm, so the step repeats. The tree builder placed it
+there itself; the legalizer did not move it, and no placement blockage or
+region lies near the pin once the fabric fence is released. Later repair
+moved it to (27.5, 1.6) µm. Why the builder chose that place was still not
+found.
+
+Not done
+--------
+
+No new tree was built, and the own trunk was not tried. The probes timed
+both tops with r21's partition views only, and judged the tree at the tree
+step and at global route, not on extracted wires.

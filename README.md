@@ -147,12 +147,16 @@ What stays open or weak:
   same scripts built the top on a partition with changed timing views; the
   fast top's hold buffers then rose from 4.05% to between 6.65% and 9.17%.
   Release 2.0's fast top lies at the favourable end of that spread (run
-  r22, review row O5).
+  r22, review row O5). The spread comes from the tree builder's first
+  level and the router's layers for the trunk to the partitions' `xclk`
+  pins (in one rebuild, 142 µm of it on M4), which set the partitions'
+  clock arrival and with it the mean (run r23). A trunk placed and layered
+  by script would remove it, and has not been tried.
 - The fast top's `fclk` insertion is 235.0 ps against the base grade's
   200.2 ps, within its 350 ps. All of the difference arises ahead of the
   clock gate: the tree builder put the root buffer 27 µm from the pin and
-  smaller buffers on the trunk (run r22); why it chose that place was not
-  found.
+  smaller buffers on the trunk (run r22), itself and before any
+  legalization (run r23); why it chose that place was not found.
 - Two partition mutants survive the mutation check at both grades (29 of
   30 and 19 of 20 caught, above the bars), and both are proved equivalent
   after reset by `make mutant-proof`, a CI part: the walker's lane-mask
