@@ -643,5 +643,6 @@ faults that stay open, with the reason in their Fix column.
        which keeps +53.1 ps. The spread comes from the tree's first level
        and the trunk's layers, which the tools choose from the placement
        (run r23); a trunk placed and layered by script would fix it, and
-       reopens the fast top's sign-off.
+       reopens the fast top's sign-off. Clock nets kept to M6 and M7
+       gained 13 ps at global route but hung two SRAMs late (run r23).
      - flat timing (own check), runs r22 and r23

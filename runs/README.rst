@@ -320,3 +320,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - n/a
      - fast top's ``xclk`` register mean at global route 354.0 (r21) and 374.5 ps (r22 rebuild) on the same partition views
      - r23_fast_top_xclk_spread.rst
+   * - r23
+     - rxb_top_fast trial, clock nets on M6 and M7, on r21's placed top
+     - global route
+     - -5.9 (``xrst_n`` bound)
+     - -5.9
+     - +8.1 (FF)
+     - 27 tracks, within free tracks
+     - not reached
+     - hold buffers 6.20%; ``xclk`` register mean 340.6 ps against 353.1
+     - r23_fast_top_xclk_spread.rst

@@ -7,7 +7,8 @@ r21), which the exchange reset's bound follows ps for ps (review row O5).
 It left the cause untraced. This record traces it on the databases of r21's
 fast top and of r22's first rebuild (the partition with 10 ps of hold
 kept), both timed here with r21's partition views, so that only the tops
-differ. Nothing was built anew and no layout changed.
+differ. One trial ran the fast top's tree and global route stages again
+with the clock kept to M6 and M7; no layout of the project changed.
 
 Each probe read a stage's database with the flow's corners, constraints
 and clock wire model (``set_wire_rc -clock -layer M5``), estimated the
@@ -95,6 +96,62 @@ only below the trunk's taps (``clock_tree_synthesis -clk_nets``). That
 change reopens the fast top's layout and sign-off, and must leave the base
 grade's stages untouched, so it was not made here. It stays with row O5.
 
+A trial with the clock on M6 and M7
+-----------------------------------
+
+One cheaper step was tried: the fast top's tree and global route stages
+were run again on r21's placed top, with r21's partition views, and with
+every clock net kept to M6 and M7 (``MIN_CLOCK_ROUTING_LAYER`` M6 in place
+of M4, in a scratch copy of the fast settings). The trunk then cannot fall
+to M4, though the tree builder still chooses the first level. Figures of
+the flow's ``4_grt`` report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route
+     - r21 fast top (M4 to M7)
+     - trial (M6 and M7)
+   * - worst setup, SS (``xrst_n`` bound)
+     - -19.0 ps
+     - -5.9 ps
+   * - ``xclk`` register mean, SS
+     - 353.1 ps
+     - 340.6 ps
+   * - partition ``xclk`` pins, SS
+     - 161.5 to 174.0 ps
+     - 143.5 to 162.3 ps
+   * - ``fclk`` register mean, SS
+     - 246.7 ps
+     - 188.3 ps
+   * - SRAM clock pins before the register mean, SS
+     - 64.6 to 86.4 ps
+     - -15.2 to 89.5 ps
+   * - worst hold, FF
+     - +8.3 ps
+     - +8.1 ps
+   * - hold buffers
+     - 4.05%
+     - 6.20%
+   * - edges over the adjusted capacity
+     - 20 tracks, within free tracks
+     - 27 tracks, within free tracks
+
+The trees are faster, and the reset bound gains 13 ps at global route.
+The hold buffers rose because two SRAMs of bank group 1 were hung 13.7
+and 25.1 ps after the register mean at FF, where the script aims 40 ps
+before it. Each hangs on a buffer at its tap whose wire to the SRAM's
+clock pin runs 55 and 68 µm. The estimate gave those wires 48.0 and
+60.1 ps at FF, about 0.9 ps/µm, while the script predicts
+``CTS_SRAM_WIRE_DELAY`` of 0.2 ps/µm at FF, a figure taken from trees
+routed from M4 up. The script measures the delay of the buffer at the tap
+and of each further buffer on the first SRAM it hangs, but takes the wire
+delay from the settings.
+
+The clock layers were not taken. With them the SRAM hang must first
+measure its wire delay, or keep its buffers near the SRAM, and the fast
+top's layout and sign-off open again.
+
 The fast top's ``fclk`` root
 ----------------------------
 
@@ -113,6 +170,7 @@ found.
 Not done
 --------
 
-No new tree was built, and the own trunk was not tried. The probes timed
+Apart from the trial above, which stopped at global route, no new tree was
+built, and the own trunk was not tried. The probes timed
 both tops with r21's partition views only, and judged the tree at the tree
 step and at global route, not on extracted wires.

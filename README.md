@@ -151,7 +151,11 @@ What stays open or weak:
   level and the router's layers for the trunk to the partitions' `xclk`
   pins (in one rebuild, 142 µm of it on M4), which set the partitions'
   clock arrival and with it the mean (run r23). A trunk placed and layered
-  by script would remove it, and has not been tried.
+  by script would remove it, and has not been tried. Keeping every clock
+  net on M6 and M7 gained 13 ps on the bound at global route, but two
+  SRAMs were hung late, as the SRAM hang's wire delay assumes lower
+  layers, and the hold buffers rose to 6.20%, so it was not taken (run
+  r23).
 - The fast top's `fclk` insertion is 235.0 ps against the base grade's
   200.2 ps, within its 350 ps. All of the difference arises ahead of the
   clock gate: the tree builder put the root buffer 27 µm from the pin and
