@@ -330,3 +330,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - not reached
      - hold buffers 6.20%; ``xclk`` register mean 340.6 ps against 353.1
      - r23_fast_top_xclk_spread.rst
+   * - r23
+     - rxb_top_fast trial, as above with the SRAM hang's wire delay at 0.9 ps/um
+     - global route
+     - -8.4 (``xrst_n`` bound)
+     - -8.4
+     - +7.5 (FF)
+     - 21 tracks, within free tracks
+     - not reached
+     - hold buffers 6.06%; ``xclk`` register mean 342.7 ps
+     - r23_fast_top_xclk_spread.rst

@@ -148,9 +148,21 @@ routed from M4 up. The script measures the delay of the buffer at the tap
 and of each further buffer on the first SRAM it hangs, but takes the wire
 delay from the settings.
 
-The clock layers were not taken. With them the SRAM hang must first
-measure its wire delay, or keep its buffers near the SRAM, and the fast
-top's layout and sign-off open again.
+A second trial set ``CTS_SRAM_WIRE_DELAY`` to the 0.9 ps/µm measured
+above, at both corners. The same two SRAMs were hung on the same tap, 14.3
+and 25.6 ps after the register mean at FF, and the hold buffers came to
+6.06%. At global route the worst setup was -8.4 ps on the same bound,
+hold +7.5 ps at FF, the ``xclk`` mean 342.7 ps and the ``fclk`` mean
+186.2 ps. With the wires priced
+right, no tree net within the hang's 80 µm reach of those SRAMs was early
+enough: the tree builder had put the root at (277.4, 174.7) µm and the west
+branch at (160.8, 166.9) µm, 92 and 100 µm from the nearer SRAM's clock
+pin, against (280, 151) µm for r21's root, 71 µm from it. So the script
+picked the least late tap.
+
+The clock layers were not taken. With them the SRAM hang needs a longer
+reach or taps of its own near the bank groups, and the fast top's layout
+and sign-off open again.
 
 The fast top's ``fclk`` root
 ----------------------------
