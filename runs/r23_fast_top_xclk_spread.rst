@@ -7,7 +7,7 @@ r21), which the exchange reset's bound follows ps for ps (review row O5).
 It left the cause untraced. This record traces it on the databases of r21's
 fast top and of r22's first rebuild (the partition with 10 ps of hold
 kept), both timed here with r21's partition views, so that only the tops
-differ. One trial ran the fast top's tree and global route stages again
+differ. Two trials ran the fast top's tree and global route stages again
 with the clock kept to M6 and M7; no layout of the project changed.
 
 Each probe read a stage's database with the flow's corners, constraints
@@ -51,8 +51,7 @@ The first level of the tree
 The later pins come from the first level of the tree. In r21 the root
 buffer splits the tree in two, west and east. In the rebuild it splits it
 three ways from a root 14 µm further west and 11 µm further south, and
-the west branch buffer
-stands 147 µm from the root. The path to partition 0 at global route:
+the west branch buffer stands 147 µm from the root. The path to partition 0 at global route:
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +152,8 @@ above, at both corners. The same two SRAMs were hung on the same tap, 14.3
 and 25.6 ps after the register mean at FF, and the hold buffers came to
 6.06%. At global route the worst setup was -8.4 ps on the same bound,
 hold +7.5 ps at FF, the ``xclk`` mean 342.7 ps and the ``fclk`` mean
-186.2 ps. With the wires priced
-right, no tree net within the hang's 80 µm reach of those SRAMs was early
-enough: the tree builder had put the root at (277.4, 174.7) µm and the west
+186.2 ps. With the wires priced right, no tree net within the hang's
+80 µm reach of those SRAMs was early enough: the tree builder had put the root at (277.4, 174.7) µm and the west
 branch at (160.8, 166.9) µm, 92 and 100 µm from the nearer SRAM's clock
 pin, against (280, 151) µm for r21's root, 71 µm from it. So the script
 picked the least late tap.
@@ -171,18 +169,18 @@ Run r22 found the fast top's ``fclk`` root buffer 27 µm east of the pin.
 A replay of the tree step on each top's placed database, which printed the
 root's place straight after ``clock_tree_synthesis`` and again after
 detailed placement, gave (0.65, 4.86) µm at the base grade and
-(25.87, 1.62) µm at the fast one, at both points. The replay also put the
-fast top's ``xclk`` root where the built database has it, at
-(279.94, 151.20) µm, so the step repeats. The tree builder placed it
-there itself; the legalizer did not move it, and no placement blockage or
-region lies near the pin once the fabric fence is released. Later repair
-moved it to (27.5, 1.6) µm. Why the builder chose that place was still not
+(25.87, 1.62) µm at the fast one, at both points. The tree builder placed
+the root there itself; the legalizer did not move it, and no placement
+blockage or region lies near the pin once the fabric fence is released.
+Later repair moved it to (27.5, 1.6) µm. The replay also put the fast
+top's ``xclk`` root where the built database has it, at
+(279.94, 151.20) µm, so the step repeats. Why the builder chose that place was still not
 found.
 
 Not done
 --------
 
-Apart from the trial above, which stopped at global route, no new tree was
-built, and the own trunk was not tried. The probes timed
-both tops with r21's partition views only, and judged the tree at the tree
+Apart from the two trials above, which stopped at global route, no new
+tree was built, and the own trunk was not tried. The probes timed both
+tops with r21's partition views only, and judged the tree at the tree
 step and at global route, not on extracted wires.
