@@ -643,6 +643,7 @@ faults that stay open, with the reason in their Fix column.
        which keeps +53.1 ps. The spread comes from the tree's first level
        and the trunk's layers, which the tools choose from the placement
        (run r23); a trunk placed and layered by script would fix it, and
-       reopens the fast top's sign-off. Clock nets kept to M6 and M7
-       gained 13 ps at global route but hung two SRAMs late (run r23).
+       reopens the fast top's sign-off. Clock nets kept to M6 and M7,
+       with the SRAM hang's wire delay and reach set for them, gained
+       9 ps at global route for 4.87% hold buffers (run r23, not taken).
      - flat timing (own check), runs r22 and r23

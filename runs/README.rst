@@ -340,3 +340,13 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - not reached
      - hold buffers 6.06%; ``xclk`` register mean 342.7 ps
      - r23_fast_top_xclk_spread.rst
+   * - r23
+     - rxb_top_fast trial, as above with the SRAM hang's reach at 120 um
+     - global route
+     - -9.9 (``xrst_n`` bound)
+     - -9.9
+     - +7.2 (FF)
+     - 28 tracks, within free tracks
+     - not reached
+     - hold buffers 4.87%; ``xclk`` register mean 345.3 ps, ``fclk`` 187.8 ps
+     - r23_fast_top_xclk_spread.rst

@@ -158,9 +158,49 @@ branch at (160.8, 166.9) µm, 92 and 100 µm from the nearer SRAM's clock
 pin, against (280, 151) µm for r21's root, 71 µm from it. So the script
 picked the least late tap.
 
-The clock layers were not taken. With them the SRAM hang needs a longer
-reach or taps of its own near the bank groups, and the fast top's layout
-and sign-off open again.
+A third trial kept both changes and raised ``CTS_SRAM_TAP_REACH`` from
+80 to 120 µm. Those two SRAMs then hung on the root's net with five and six
+delay buffers, 66.6 and 60.2 ps ahead of the register mean at FF, and every
+SRAM came out 22.3 to 66.6 ps ahead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route
+     - r21 fast top
+     - third trial
+   * - worst setup, SS (``xrst_n`` bound)
+     - -19.0 ps
+     - -9.9 ps
+   * - ``xclk`` register mean, SS
+     - 353.1 ps
+     - 345.3 ps
+   * - ``fclk`` register mean, SS
+     - 246.7 ps
+     - 187.8 ps
+   * - SRAM clock pins before the register mean, FF
+     - 41.8 to 66.9 ps
+     - 42.5 to 74.0 ps
+   * - worst hold, FF
+     - +8.3 ps
+     - +7.2 ps
+   * - hold buffers
+     - 4.05%
+     - 4.87%
+   * - edges over the adjusted capacity
+     - 20 tracks, within free tracks
+     - 28 tracks, within free tracks
+
+r21's fast top gained 24.8 ps on the reset bound from global route to
+sign-off (-19.0 to +5.8 ps), so the third trial would be expected near
++15 ps there, though that was not shown. The three settings touch only the
+fast top (``flow/rxb_top/fast.tcl``), so the base grade's stages and the
+fast partition would not rebuild.
+
+They were not taken in this run. Taking them rebuilds the fast top to GDS
+and needs its whole sign-off and a whole ``make signoff`` of the commit,
+which did not fit in the time left; they are the first step for the next
+change to the fast top.
 
 The fast top's ``fclk`` root
 ----------------------------

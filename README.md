@@ -152,10 +152,10 @@ What stays open or weak:
   pins (in one rebuild, 142 µm of it on M4), which set the partitions'
   clock arrival and with it the mean (run r23). A trunk placed and layered
   by script would remove it, and has not been tried. Keeping every clock
-  net on M6 and M7 gained 13 ps on the bound at global route, but two
-  SRAMs were hung late, as the SRAM hang's wire delay assumes lower
-  layers, and the hold buffers rose to 6.20%, so it was not taken (run
-  r23).
+  net on M6 and M7, with the SRAM hang's wire delay and reach set for
+  those layers, gained 9 ps on the bound and 59 ps of `fclk` insertion at
+  global route for 4.87% hold buffers (run r23). It is not yet taken, as
+  it needs the fast top's layout and a whole sign-off anew.
 - The fast top's `fclk` insertion is 235.0 ps against the base grade's
   200.2 ps, within its 350 ps. All of the difference arises ahead of the
   clock gate: the tree builder put the root buffer 27 µm from the pin and
