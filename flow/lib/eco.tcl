@@ -129,6 +129,82 @@ proc net_pins {} {
   return $pins
 }
 
+# Whether every hold path through a pin keeps a slack at every scene
+proc hold_kept {pin keep} {
+  set kept 1
+  foreach scene $::timing_scenes {
+    set_mode [expr {[string match *_shift $scene] ? "shift" : "func"}]
+    foreach path [find_timing_paths -through $pin -scene $scene -path_delay min \
+        -group_path_count 1 -endpoint_path_count 1] {
+      if {[get_property $path slack] < $keep} {
+        set kept 0
+      }
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  set_mode func
+  return $kept
+}
+
+# Hold cells on setup paths under a slack at SS, each with its setup delay
+proc hold_cells_on_setup_paths {slack} {
+  set found [dict create]
+  foreach path [find_timing_paths -scene SS -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $slack] {
+    set before ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set name [get_full_name [get_property $pin instance]]
+        if {[regexp $::env(HOLD_BUFFER_PATTERN) $name] && $before ne "" && ![dict exists $found $name]} {
+          dict set found $name [list [get_full_name $pin] [expr {$arrival - $before}]]
+        }
+      }
+      set before $arrival
+    }
+  }
+  return $found
+}
+
+# Take back hold delay that setup-critical paths carry beyond their need
+# Hold is padded at the tree stage, and setup repair later adds buffers and
+# inverters on the same paths, so some padding outlives its need. Each hold
+# cell on such a path, from the largest setup delay down, takes the fastest
+# of the given cells with which every hold path through it keeps the given
+# slack at every scene. Only the cell changes, so the routed wires still
+# hold and the timer judges each change on them.
+proc recover_hold_padding {slack keep cells} {
+  set candidates [hold_cells_on_setup_paths $slack]
+  set order [lsort -real -decreasing -index 1 [lmap {name found} $candidates {list $name [lindex $found 1]}]]
+  set faster [lmap name $cells {lindex [get_lib_cells */$name] 0}]
+  set changed 0
+  set saved 0.0
+  foreach entry $order {
+    set name [lindex $entry 0]
+    set inst [get_cells $name]
+    set pin [get_pins [lindex [dict get $candidates $name] 0]]
+    set original [get_property $inst ref_name]
+    set rank [lsearch -exact $cells $original]
+    if {$rank <= 0} {
+      continue
+    }
+    foreach cell [lrange $faster 0 [expr {$rank - 1}]] {
+      replace_cell $inst $cell
+      if {[hold_kept $pin $keep]} {
+        incr changed
+        set saved [expr {$saved + [lindex $entry 1]}]
+        break
+      }
+      replace_cell $inst [lindex $faster $rank]
+    }
+  }
+  puts "eco: hold recovery, [llength $order] hold cells on setup paths under $slack ps, $changed made faster"
+  return [list $changed $saved]
+}
+
 # time the routed database
 time_routed_wires 6_eco_before
 set before [eco_figures]
@@ -144,7 +220,8 @@ foreach mode {func shift free} {
 }
 
 # keep the routes as they are when nothing misses
-if {$setup_ends + [dict size $hold_ends] + $limit_violations == 0} {
+set recovery [info exists ::env(ECO_HOLD_RECOVERY_SLACK)]
+if {$setup_ends + [dict size $hold_ends] + $limit_violations == 0 && !$recovery} {
   save_stage 6_eco
   lappend lines "6_eco nothing to repair: saved as 5_route stands, not rerouted"
   lappend lines "6_eco run time [expr {[clock seconds] - $started}] s"
@@ -160,6 +237,12 @@ set pins [net_pins]
 
 # repair limits, setup and hold on the extracted wires
 global_route -start_incremental
+if {$recovery} {
+  lassign [recover_hold_padding $::env(ECO_HOLD_RECOVERY_SLACK) $::env(ECO_HOLD_RECOVERY_KEEP) \
+    $::env(ECO_HOLD_RECOVERY_CELLS)] faster setup_delay
+  lappend lines [format "6_eco hold recovery: %d hold cells on setup paths under %s ps made faster, keeping %s ps of hold" \
+    $faster $::env(ECO_HOLD_RECOVERY_SLACK) $::env(ECO_HOLD_RECOVERY_KEEP)]
+}
 if {$limit_violations > 0} {
   free_held_ports
   repair_design

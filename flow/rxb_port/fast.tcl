@@ -71,3 +71,16 @@ set ::env(UTILIZATION_ALLOWANCE) 6
 foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
   lappend ::env(FILL_CELLS) ${fill}_ASAP7_75t_SL
 }
+
+# post-route ECO
+# Hold is padded at the tree stage, and setup repair later adds buffers and
+# inverters on the same write input paths, so some padding outlives its
+# need: in run r21 the write inputs kept 22 to 73 ps of hold at FF through
+# their padding while flat setup kept 1.2 ps. Each hold cell on a setup path
+# under 40 ps takes the fastest of these cells with which every hold path
+# through it keeps 15 ps; only the cell changes, so the routed wires still
+# serve (run r22).
+set ::env(ECO_HOLD_RECOVERY_SLACK) 40
+set ::env(ECO_HOLD_RECOVERY_KEEP) 15
+set ::env(ECO_HOLD_RECOVERY_CELLS) {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -13,3 +13,15 @@ set ::env(ROUTE_SETUP_LIMIT) 38
 # about 15 ps (run r19). The worst setup into an SRAM input keeps about
 # 41 ps at the fast period with 15 ps more offset at SS.
 set ::env(CTS_SRAM_OFFSET) {FF 40 SS 70}
+
+# Clock nets route on M6 and M7 only. From M4 up, the router put up to
+# 142 um of the trunk to the partitions' xclk pins on M4, which has 1.7
+# times the resistance of M6, and the tree builder balanced every register
+# to the later partition: the reset bound from xrst_n, which follows the
+# register mean, then missed at global route (runs r22, r23).
+set ::env(MIN_CLOCK_ROUTING_LAYER) M6
+# A BUFx2 at a tap drives its SRAM over about 0.9 ps/um of M6 wire with
+# its via stacks, at both corners (run r23). The early tree nets then lie
+# over 80 um from some SRAMs of bank group 1, so the hang reaches 120 um.
+set ::env(CTS_SRAM_WIRE_DELAY) {FF 0.9 SS 0.9}
+set ::env(CTS_SRAM_TAP_REACH) 120
