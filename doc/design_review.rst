@@ -14,7 +14,8 @@ found at release 1.0, and rows H1 to H5 in the plan for spare cells. Rows
 J1 to J3 and K1 to K4 were found in the plan of release 1.2, and rows L1 to
 L5 at release 1.2. Rows M1 to M4 were found on release 1.3, and rows N1 to
 N5 in the plan of release 2.0, which adds the fast grade. Rows O1 to O5 are
-faults that stay open, with the reason in their Fix column.
+faults that stay open, wholly or in part, with the reason in their Fix
+column.
 
 .. list-table::
    :header-rows: 1
@@ -637,13 +638,13 @@ faults that stay open, with the reason in their Fix column.
        global route, while the top's hold buffers rose from 4.05% to
        between 6.65% and 9.17%.
      - medium
-     - Open. Release 2.0's fast top keeps +4.6 ps flat on it. Any change
-       to a fast level is judged on this bound at the top's global route
-       before it is taken; the bound's form is the same at the base grade,
-       which keeps +53.1 ps. The spread comes from the tree's first level
-       and the trunk's layers, which the tools choose from the placement
-       (run r23); a trunk placed and layered by script would fix it, and
-       reopens the fast top's sign-off. Clock nets kept to M6 and M7,
-       with the SRAM hang's wire delay and reach set for them, gained
-       9 ps at global route for 4.87% hold buffers (run r23, not taken).
-     - flat timing (own check), runs r22 and r23
+     - Open in part. The spread comes from the tree's first level and the
+       trunk's layers, which the tools choose from the placement (run r23).
+       Release 2.1 routes the fast top's clocks on M6 and M7, with the SRAM
+       hang priced for them, so the trunk no longer falls to M4; built on
+       the partition with its hold padding taken back, the fast top keeps
+       +14.6 ps flat on the bound, against +4.6 ps in release 2.0 (run
+       r24). The first level is still the tool's choice: a trunk placed by
+       script would fix it. The bound's form is the same at the base grade,
+       which keeps +53.1 ps.
+     - flat timing (own check), runs r22 to r24

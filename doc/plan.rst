@@ -1589,6 +1589,17 @@ barred from hold repair. The flow pads hold to a margin of 10 ps rather than
 15 ps, because every picosecond at FF costs about two at SS on these inputs.
 The post-route ECO stage tops hold up to 2 ps, as in the base grade.
 
+Setup repair after the tree adds buffers and inverters on the same input
+paths that the tree stage padded for hold, so some padding outlives its
+need: in run r21 the write inputs kept 22 to 73 ps of hold at FF through
+their padding, while flat setup kept 1.2 ps on them. In the fast partition
+the post-route ECO stage therefore takes that padding back first. Each hold
+cell on a setup path under 40 ps at SS takes the fastest of
+``BUFx2_ASAP7_75t_L`` and ``HB1xp67_ASAP7_75t_L`` to
+``HB4xp67_ASAP7_75t_L`` with which every hold path through it keeps 15 ps
+in every scene. Only the cell changes, so the routed wires still serve and
+the timer judges each swap on them.
+
 At the top, the SRAM clock pins hang 40 ps ahead of the register mean at FF
 and 70 ps at SS, against 30 and 55 ps in the base grade. Hold into the SRAMs
 does not shrink with the period. Run r19 found that in release 1.3's top
@@ -1598,6 +1609,17 @@ inputs, as release 1.2 had, would miss setup at SS at the fast period by
 about 15 ps. With 15 ps more offset at SS, the worst setup into an SRAM
 input keeps about 41 ps at the fast period. Both figures are estimates that
 rest on the SRAM's typical-only model.
+
+The fast top routes every clock net on M6 and M7. From M4 up, the router put
+up to 142 µm of the trunk to the partitions' ``xclk`` pins on M4, which has
+1.7 times the resistance of M6, and the tree builder balanced every register
+to the later partition. The exchange reset's bound from ``xrst_n``, whose
+input delay counts from the register mean, then moved by 21 to 30 ps
+between builds of the same scripts (runs r22 and r23). On M6 and M7, a
+``BUFx2_ASAP7_75t_L`` at a tap drives its SRAM's clock pin over about
+0.9 ps/µm of wire and vias at both corners, so the SRAM hang prices its
+wire at that. The early nets of the tree then lie over 80 µm from some
+SRAMs of bank group 1, so the hang looks for a tap within 120 µm.
 
 Targets of each grade
 ---------------------
