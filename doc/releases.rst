@@ -7,6 +7,31 @@ tag. The README gives the figures of the latest release and what stays
 open; the figures and open items of an earlier release are in the README
 at its tag.
 
+Release 2.1
+-----------
+
+Release 2.1 is the tag ``v2.1``, whose code is that of commit 764ae29
+(run r24). It widens the fast grade's margins, which were
+thin in release 2.0, with two settings of the fast grade; the base grade's
+layout stays release 1.3's.
+
+- The fast partition's post-route ECO stage first takes back hold padding
+  that setup repair made needless: each hold cell on a setup path under
+  40 ps takes the fastest cell with which every hold path through it keeps
+  15 ps (``flow/lib/eco.tcl``, switched on by ``flow/rxb_port/fast.tcl``).
+  The partition's worst write input rose from +14.4 to +30.7 ps.
+- The fast top routes its clock nets on M6 and M7, and its SRAM hang prices
+  the wire from a tap at 0.9 ps/µm and reaches 120 µm for a tap
+  (``flow/rxb_top/fast.tcl``). The trunk to the partitions can no longer
+  fall to M4, which made the fast top's ``xclk`` tree spread between builds
+  (run r23).
+- Flat across both levels, the fast grade's setup rose from +1.2 to
+  +9.1 ps and the exchange reset's bound from +4.6 to +14.6 ps. The fast
+  top's ``fclk`` insertion fell from 235.0 to 200.5 ps, and its hold
+  buffers rose from 4.05% to 6.76% of its cell area (run r24).
+- Runs r22 and r23 record the trials behind the change, and the release
+  notes moved from the README to this page.
+
 Release 2.0
 -----------
 

@@ -350,3 +350,33 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - not reached
      - hold buffers 4.87%; ``xclk`` register mean 345.3 ps, ``fclk`` 187.8 ps
      - r23_fast_top_xclk_spread.rst
+   * - r24
+     - rxb_port_fast, hold cells on setup paths under 40 ps swapped for faster ones at the ECO stage, 15 ps of hold kept
+     - sign-off
+     - +22.3 (output), +30.7 (write input)
+     - 0
+     - +6.1 (FF)
+     - 1 track, within free tracks
+     - 0
+     - 12,906 placed cells, 2,543.5 um2, hold buffers 4.11%
+     - r24_release_2_1_fast_margins.rst
+   * - r24
+     - rxb_top_fast on that partition, clock nets on M6 and M7, SRAM hang priced for them
+     - sign-off
+     - +9.5 (``xrst_n`` bound)
+     - 0
+     - +7.2 (FF)
+     - 16 tracks, within free tracks
+     - 0
+     - 20,001 placed cells, hold buffers 6.76%
+     - r24_release_2_1_fast_margins.rst
+   * - r24
+     - all four levels, release 2.1 run from a clean checkout
+     - sign-off of every level, own checks of both grades, spare listings, hand-off views, base grade's digests
+     - +15.5 / +32.7 base, +22.3 / +9.5 fast (partition / top); flat +5.8 base, +9.1 fast
+     - 0
+     - +4.6 / +7.2 base, +6.1 / +7.2 fast; flat +4.7 base, +6.2 fast
+     - as the rows above and r21
+     - 0
+     - base grade's final DEFs equal release 1.3's
+     - r24_release_2_1_fast_margins.rst

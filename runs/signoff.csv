@@ -20,19 +20,19 @@ rxb_port_fast,bench_cycles,6875
 rxb_port_fast,bench_read_latency_core_cycles,12
 rxb_port_fast,bench_read_words_per_kcycle,1000
 rxb_port_fast,bench_write_words_per_kcycle,1000
-rxb_port_fast,cell_area_um2,2543.73
+rxb_port_fast,cell_area_um2,2543.5
 rxb_port_fast,core_area_um2,3834.6
 rxb_port_fast,die_area_um2,4049.16
 rxb_port_fast,excepted_endpoints,1032
 rxb_port_fast,exceptions,17
-rxb_port_fast,hold_slack_ns,0.006021
+rxb_port_fast,hold_slack_ns,0.006059
 rxb_port_fast,max_delays_ns,1.97367
 rxb_port_fast,period_ns,0.765228
-rxb_port_fast,power_mw,6.51904
-rxb_port_fast,setup_slack_ns,0.014411
+rxb_port_fast,power_mw,6.54334
+rxb_port_fast,setup_slack_ns,0.022297
 rxb_port_fast,synth_cells,9546
 rxb_port_fast,timed_endpoints,20004
-rxb_port_fast,wire_length_um,80570.8
+rxb_port_fast,wire_length_um,80600.6
 rxb_top,bench_cycles,6874
 rxb_top,bench_read_latency_core_cycles,12
 rxb_top,bench_read_words_per_kcycle,1000
@@ -54,16 +54,16 @@ rxb_top_fast,bench_cycles,6875
 rxb_top_fast,bench_read_latency_core_cycles,12
 rxb_top_fast,bench_read_words_per_kcycle,1000
 rxb_top_fast,bench_write_words_per_kcycle,1000
-rxb_top_fast,cell_area_um2,2740.41
+rxb_top_fast,cell_area_um2,2747.35
 rxb_top_fast,core_area_um2,99506.9
 rxb_top_fast,die_area_um2,100355
 rxb_top_fast,excepted_endpoints,1100
 rxb_top_fast,exceptions,13
-rxb_top_fast,hold_slack_ns,0.008032
+rxb_top_fast,hold_slack_ns,0.007163
 rxb_top_fast,max_delays_ns,4.09167
 rxb_top_fast,period_ns,0.765228
-rxb_top_fast,power_mw,141.805
-rxb_top_fast,setup_slack_ns,0.005782
+rxb_top_fast,power_mw,142.048
+rxb_top_fast,setup_slack_ns,0.009468
 rxb_top_fast,synth_cells,11775
 rxb_top_fast,timed_endpoints,23404
-rxb_top_fast,wire_length_um,517412
+rxb_top_fast,wire_length_um,527725

@@ -25,30 +25,27 @@ with the hand-off views and how to choose a grade, are
 
 ## Status
 
-Release 2.0. Both grades are laid out from the same RTL, and the sign-off
+Release 2.1. Both grades are laid out from the same RTL, and the sign-off
 command passes whole with SIGNOFF PASS at all four levels, in both modes at
 SS and FF on the extracted parasitics: `rxb_port` (28 checks passed),
 `rxb_top` (29), `rxb_port_fast` (28) and `rxb_top_fast`
 (29). Every own check passes at both grades, and the hand-off views
 of both are written. All figures below come from one `make signoff` run from
-a clean clone of commit a8ac815 beside the working checkout, with an empty
-build folder and 8 router threads, in which every step passed (run r21);
-the commits after it change only documents, run records, pictures,
-`runs/signoff.csv` and the parts that CI runs (the mutant proofs joined
-them after release 2.0). No layout script changed. A second whole
-`make signoff` on commit 8425ca6, after those changes, passed every step
-with the same four final DEFs and the same flat timing, and its sign-off
-also held each level's figures to `runs/signoff.csv` (run r22). The base
-grade's final DEFs are equal to release 1.3's
-(`make base-digests`). Figures that rest on the kit's typical-only SRAM
-views are estimates.
+a clean clone of commit 764ae29 beside the working checkout, with an empty
+build folder and 8 router threads, in which every step passed (run r24);
+the commits after it change only documents, run records, pictures and
+`runs/signoff.csv`. Release 2.1 widens the fast grade's thin margins of
+release 2.0 with two fast-grade settings (run r24); the base grade's layout
+and figures are those of releases 1.3 and 2.0, and its final DEFs are equal
+to release 1.3's (`make base-digests`). Figures that rest on the kit's
+typical-only SRAM views are estimates.
 
 ### Base grade: `rxb_port`, `rxb_top`
 
 `xclk` 1,188 MHz, core clocks 1,100 MHz. The layout is release 1.3's, and
 so are its figures.
 
-| target (specification) | limit | measured (run r21) |
+| target (specification) | limit | measured (run r24) |
 |---|---|---|
 | write / read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 / 1,000 (bench `workload`) |
 | uncontended read latency | 22 core cycles | 12 (bench `latency`) |
@@ -76,32 +73,32 @@ so are its figures.
 `fclk` and scan shift as in the base grade. The port budgets are the
 statement's in picoseconds, so the room inside the exchange is 82.6 ps
 shorter than in the base grade; run r20 records how the port paths were
-closed without an RTL change.
+closed without an RTL change, and run r24 how their margins were widened.
 
-| target (specification) | limit | measured (run r21) |
+| target (specification) | limit | measured (run r24) |
 |---|---|---|
 | write / read throughput, lowest port | 1,000 words / 1,000 core cycles | 1,000 / 1,000 (bench `workload` at 0.765228 / 0.826446 ns) |
 | uncontended read latency | 22 core cycles | 12 (bench `latency`) |
 | read round trip, leaving the partition to returning | 7 exchange cycles | 2 (RTL at the fast periods, 152 reads; own check) |
-| setup, partition / top, SS (top: estimate, SRAM views) | 0 ps | +14.4 / func +5.8, shift +6,282.4 |
-| hold, partition / top, SS and FF | 0 ps | +6.0 / +8.0 |
-| setup and hold, flat across both levels | 0 ps | func +1.2 / +6.2, shift +6,419.4 / +6.2 (own check) |
+| setup, partition / top, SS (top: estimate, SRAM views) | 0 ps | +22.3 / func +9.5, shift +6,274.8 |
+| hold, partition / top, SS and FF | 0 ps | +6.1 / +7.2 |
+| setup and hold, flat across both levels | 0 ps | func +9.1 / +6.2, shift +6,422.7 / +6.2 (own check) |
 | outline, top / partition | 100,356 / 4,050 um2 | the base grade's: 100,355 / 4,049.2 um2; partition 63.0% filled after placement, against its own bound of 64% |
 | SLVT share per level | 28% | 8.44% partition, 0% top (own check) |
-| `xclk` skew / insertion, flat | 100 / 600 ps | 38.9 / 367.3 ps at SS, SRAMs 78.5 ps early (own check) |
-| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 47.4 / 221.9 ps at SS (own check) |
-| `fclk` skew / insertion | 80 / 350 ps | 14.2 / 235.0 ps at SS (own check) |
-| hold buffers, partition / top | 8% / 10% of cell area | 4.12% / 4.05% (own check) |
-| Gray-bus bit-to-bit skew, partition / flat | 382 ps | 56.8 / 74.7 ps (own check) |
-| static IR drop, partition / top (top: estimate, 2.2 mW per SRAM) | 0.5% / 2.5% | 0.26% / 1.11% VDD, 1.16% VSS |
-| power on the workload, TT (estimate), leakage in brackets | none | partition 6.52 mW (0.028); top 141.8 mW (2.34), SRAMs included |
+| `xclk` skew / insertion, flat | 100 / 600 ps | 44.5 / 363.7 ps at SS, SRAMs 68.5 ps early (own check) |
+| `cclk{k}` skew / insertion, flat | 100 / 600 ps | 47.4 / 221.8 ps at SS (own check) |
+| `fclk` skew / insertion | 80 / 350 ps | 14.3 / 200.5 ps at SS (own check) |
+| hold buffers, partition / top | 8% / 10% of cell area | 4.11% / 6.76% (own check) |
+| Gray-bus bit-to-bit skew, partition / flat | 382 ps | 56.8 / 74.3 ps (own check) |
+| static IR drop, partition / top (top: estimate, 2.2 mW per SRAM) | 0.5% / 2.5% | 0.26% / 0.94% VDD, 0.94% VSS |
+| power on the workload, TT (estimate), leakage in brackets | none | partition 6.54 mW (0.029); top 142.0 mW (2.34), SRAMs included |
 | scan shift through every chain | all chains | 4 chains of 4,757 flops; 19 chains of 22,671 flops flat (own check) |
 | control outputs known after reset, four states | none unknown | 112 of 112, RTL and netlist (own check) |
 | coverage of the top's RTL / the partition's | 90% | 100% lines (582), 100% branches (233) / 100% (341), 100% (138) |
 | mutants caught, partition / top | 85% all, 70% control | 29 of 30 and 19 of 20 / 30 of 30 and 20 of 20 |
 
 Cell counts against the statement of work's estimates (sign-off reports of
-run r21; placed counts include clock trees, buffers and hold buffers, and
+run r24; placed counts include clock trees, buffers and hold buffers, and
 leave out fill and tap cells). The spare cells, 152 in each partition and
 252 at each top, are counted apart and are not part of the figure compared
 with the estimates:
@@ -109,8 +106,8 @@ with the estimates:
 | level | estimate | synthesized, base / fast | placed function cells, base / fast |
 |---|---|---|---|
 | `rxb_port` (FIFO depth 12) | 24,000 | 9,516 / 9,546 | 12,803 / 12,754 |
-| `rxb_top` alone | 16,000 | 11,776 / 11,775 | 20,442 / 18,883 |
-| all levels (four partitions and the top) | 112,000 placed | 49,840 / 49,959 | 71,654 / 69,899 |
+| `rxb_top` alone | 16,000 | 11,776 / 11,775 | 20,442 / 19,749 |
+| all levels (four partitions and the top) | 112,000 placed | 49,840 / 49,959 | 71,654 / 70,765 |
 
 `FIFO_DEPTH` is 12, the largest accepted value and the nearest to the
 estimate; the design was neither padded nor cut to meet a count.
@@ -122,45 +119,39 @@ count 2 mW each at the base grade and 2.2 mW at the fast one):
 | grade | partition (each of four) | top, SRAMs included | all levels | leakage, all levels |
 |---|---|---|---|---|
 | base | 5.90 mW | 129.4 mW | 153.0 mW | 2.40 mW |
-| fast | 6.52 mW | 141.8 mW | 167.9 mW | 2.45 mW |
+| fast | 6.54 mW | 142.0 mW | 168.2 mW | 2.45 mW |
 
 The fast grade draws 10% more on the same workload, as every clock but
 `fclk` runs 10% faster; its leakage rises by the partitions' SLVT cells
-(0.017 to 0.028 mW each).
+(0.017 to 0.029 mW each).
 
 What stays open or weak:
 
 - The counts miss the estimates by the amounts above (all levels 36%
-  and 38% below 112,000 placed).
-- The fast grade's margins are thin where the statement's port budgets
-  bind: flat setup is +1.2 ps on a write port input (`wr0_tag[2]` into
-  partition 0's write FIFO), and the fast partition's port registers stand
-  36.7 ps from the mean clock arrival, against the 41.3 ps that sign-off
-  allows at the fast core period (run r21). That write input carries
-  275 ps of hold padding at SS that its hold no longer needs; swapping
-  such cells for faster ones at the partition's ECO stage gained 18 ps on
-  the inputs, but was not taken, as the top rebuilt on the new partition
-  missed the reset bound below (run r22).
-- The fast top's exchange reset bound, from `xrst_n` to its first
-  synchronizer stage, keeps +4.6 ps flat, and its slack falls ps for ps
-  with the `xclk` insertion, which came out 21 to 30 ps longer when the
-  same scripts built the top on a partition with changed timing views; the
-  fast top's hold buffers then rose from 4.05% to between 6.65% and 9.17%.
-  Release 2.0's fast top lies at the favourable end of that spread (run
-  r22, review row O5). The spread comes from the tree builder's first
-  level and the router's layers for the trunk to the partitions' `xclk`
-  pins (in one rebuild, 142 µm of it on M4), which set the partitions'
-  clock arrival and with it the mean (run r23). A trunk placed and layered
-  by script would remove it, and has not been tried. Keeping every clock
-  net on M6 and M7, with the SRAM hang's wire delay and reach set for
-  those layers, gained 9 ps on the bound and 59 ps of `fclk` insertion at
-  global route for 4.87% hold buffers (run r23). It is not yet taken, as
-  it needs the fast top's layout and a whole sign-off anew.
-- The fast top's `fclk` insertion is 235.0 ps against the base grade's
-  200.2 ps, within its 350 ps. All of the difference arises ahead of the
-  clock gate: the tree builder put the root buffer 27 µm from the pin and
-  smaller buffers on the trunk (run r22), itself and before any
-  legalization (run r23); why it chose that place was not found.
+  and 37% below 112,000 placed).
+- The fast grade's margins are still the narrowest where the statement's
+  port budgets bind: flat setup is +9.1 ps on a write port input
+  (`wr0_tag[6]` into partition 0's write FIFO) and +14.6 ps on the exchange
+  reset's bound from `xrst_n` (+1.2 and +4.6 ps in release 2.0), and the
+  fast partition's port registers stand 36.7 ps from the mean `cclk`
+  arrival, against the 41.3 ps that sign-off allows (run r24).
+- The fast top's reset bound follows the `xclk` register mean ps for ps,
+  and the mean follows the tree builder's first level, which the tool
+  chooses from the placement (runs r22 and r23, review row O5). Release 2.1
+  keeps the fast top's clocks on M6 and M7, so the trunk to the partitions
+  can no longer fall to M4, which in one rebuild of release 2.0's scripts
+  had taken 20 ps from the bound. The one fast top built so on the
+  changed partition kept its mean (run r24). A trunk placed by script
+  would also fix the first level, and has not been tried.
+- The fast top's hold buffers rose from 4.05% to 6.76% of its cell area,
+  within the 10% budget: on M6 and M7 the partitions' `xclk` pins spread
+  over 16 ps rather than 7 ps at SS, and the requests that the earliest
+  partitions launch into the bank groups' registers of edges 0 and 2 need
+  more hold delay (run r24).
+- The fast top's `fclk` insertion of release 2.0 (235.0 ps) came from a
+  root buffer that the tree builder put 27 µm from the pin, itself and
+  before any legalization (runs r22 and r23); why was not found. On M6 and
+  M7 the fast top's `fclk` insertion is 200.5 ps (run r24).
 - Two partition mutants survive the mutation check at both grades (29 of
   30 and 19 of 20 caught, above the bars), and both are proved equivalent
   after reset by `make mutant-proof`, a CI part: the walker's lane-mask
@@ -199,6 +190,7 @@ What stays open or weak:
 
 | release | tag | commit |
 |---|---|---|
+| 2.1 | `v2.1` | the tagged commit (code of 764ae29, run r24) |
 | 2.0 | `v2.0` | 842aea3 (code of a8ac815, run r21) |
 | 1.3 | `v1.3` | 5a2c6e3 (code of 358721b, run r18) |
 | 1.2 | `v1.2` | 5f0a7d3 |
@@ -252,8 +244,8 @@ each check failing on a bad input), lists the spare cells of both levels
 Liberty at SS, TT and FF, netlists with and without fill, SPEF per corner
 and SDC per mode in `build/handoff/<level>/` and `build/fast/handoff/<level>/`,
 listed in the integration notes), and checks the base grade's final DEFs
-against release 1.3's (`make base-digests`). It took 2 h 52 min on 8
-threads (run r21);
+against release 1.3's (`make base-digests`). It took 2 h 58 min on 8
+threads (run r24);
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change that
 moves the figures. Other targets: `make synth`, `make place`,
 `make check-floorplan`, `make model` (the protocol models, outside CI),
