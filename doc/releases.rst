@@ -10,8 +10,8 @@ at its tag.
 Release 2.1
 -----------
 
-Release 2.1 is the tag ``v2.1``, whose code is that of commit 764ae29
-(run r24). It widens the fast grade's margins, which were
+Release 2.1 is the tag ``v2.1`` on commit 9e0dd2f, whose code is that of
+commit 764ae29 (run r24). It widens the fast grade's margins, which were
 thin in release 2.0, with two settings of the fast grade; the base grade's
 layout stays release 1.3's.
 

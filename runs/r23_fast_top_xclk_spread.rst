@@ -200,7 +200,8 @@ fast partition would not rebuild.
 They were not taken in this run. Taking them rebuilds the fast top to GDS
 and needs its whole sign-off and a whole ``make signoff`` of the commit,
 which did not fit in the time left; they are the first step for the next
-change to the fast top.
+change to the fast top. Run r24 then took them, together with the hold
+recovery of run r22.
 
 The fast top's ``fclk`` root
 ----------------------------

@@ -203,6 +203,61 @@ The fast partition's worst setup is now its read data output
 holds 1,193 more hold buffers than in r21 (3,046 against 1,853), as traced
 above, and 327 fewer other cells.
 
+Continuous integration
+----------------------
+
+A run of ``.ci/run`` on a clean clone of commit 9e0dd2f, the release
+commit, with an empty HOME, passed in 443 s (``ci: 443 s in all``). Of
+the parts that CI runs, only the fast partition's placement reads the
+changed settings, and the new ones act after it, at the ECO stage and the
+top's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time (s), base grade
+     - time (s), fast grade
+   * - model
+     - 23
+     -
+   * - port-design
+     - 17
+     - 18
+   * - top-bench
+     - 118
+     - 122
+   * - top-coverage
+     - 126
+     -
+   * - top-mutants
+     - 443
+     -
+   * - snap-mutants
+     - 370
+     -
+   * - bench-clock
+     - 77
+     -
+   * - mutant-proof
+     - 419
+     -
+   * - port-place
+     - 30
+     - 35
+   * - port-equivalence
+     - 18
+     - 18
+   * - port-early
+     - 290
+     - 293
+   * - top-early
+     - 206
+     - 205
+   * - floorplan-fails
+     - 8
+     -
+
 Not done
 --------
 

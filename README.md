@@ -190,7 +190,7 @@ What stays open or weak:
 
 | release | tag | commit |
 |---|---|---|
-| 2.1 | `v2.1` | the tagged commit (code of 764ae29, run r24) |
+| 2.1 | `v2.1` | 9e0dd2f (code of 764ae29, run r24) |
 | 2.0 | `v2.0` | 842aea3 (code of a8ac815, run r21) |
 | 1.3 | `v1.3` | 5a2c6e3 (code of 358721b, run r18) |
 | 1.2 | `v1.2` | 5f0a7d3 |
@@ -220,7 +220,7 @@ levels; its RTL is the base grade's, so coverage and mutants run once.
 These parts run side by side on about 15 cores, each with its own log in
 `build/ci`, and the logs are printed once all have ended, followed by a line
 for each part that passed or failed. A run on a clean clone of commit
-27e1d36 with an empty HOME took 364 s, bound by the top's mutants (run r22,
+9e0dd2f with an empty HOME took 443 s, bound by the top's mutants (run r24,
 which lists each part's time). `make ci-function` and `make ci-flow`
 run the function parts or the flow parts alone.
 
