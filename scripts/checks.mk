@@ -33,11 +33,11 @@ TOP_NETLIST ?= $(PNR_BUILD)/rxb_top/final.v
 TOP_SPEF ?= $(PNR_BUILD)/rxb_top/final.spef
 
 # The top's sources and constraints; the reset check also watches the
-# register of SNAP bit [2] and the errors' clear
+# snapshot's two clears, whose fabric bits take no reset
 CHECK_TOP_RTL ?= $(TOP_RTL)
 CHECK_BENCH ?= tb/rxb_tb.sv
 CHECK_SDC_DIR ?= constraints
-CHECK_RESET_WATCH ?= ahb_regs.snap_clear_errors exchange_regs.clear_errors
+CHECK_RESET_WATCH ?= exchange_regs.clear exchange_regs.clear_errors
 
 # OpenSTA reads the same Tcl as the router, which can stand in here.
 TIMING_RUN ?= sta -no_init -no_splash -threads $(THREADS) -exit

@@ -271,7 +271,7 @@ reason = "the raw core reset enters through its own two-flop synchronizer on ccl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reset_ctrl.core_closed", "reset_ctrl.exchange_running", "reset_ctrl.exchange_closing", "reset_ctrl.core_reset"]
+from = ["reset_ctrl.core_closed", "reset_ctrl.exchange_running", "reset_ctrl.exchange_closing", "reset_ctrl.exchange_seen", "reset_ctrl.core_reset"]
 reason = "levels of the reset handshake, each held until the other side has answered"
 
 [[crossing]]

@@ -117,6 +117,8 @@ module rxb_port
   logic [7:0]                 delivered_gray_sync;
   logic [7:0]                 delivered;
   logic                       walker_busy;
+  logic                       walker_queued;
+  logic                       write_head_valid;
   logic                       word_valid;
   logic                       word_read;
   logic                       word_side;
@@ -226,7 +228,8 @@ module rxb_port
     .sb_pos_row      (sb_pos_row),
     .sb_pos_col      (sb_pos_col),
     .sb_stall        (sb_stall),
-    .sb_err_tag      (sb_err_tag)
+    .sb_err_tag      (sb_err_tag),
+    .head_valid      (write_head_valid)
   );
 
   // Core-side read port
@@ -309,7 +312,8 @@ module rxb_port
     .word_mask      (word_mask),
     .word_offset    (word_offset),
     .sb_err_rect    (sb_err_rect),
-    .busy           (walker_busy)
+    .busy           (walker_busy),
+    .queued         (walker_queued)
   );
 
   // Align returned words into the read FIFO
@@ -362,9 +366,11 @@ module rxb_port
 
   assign delivered = count_from_gray(delivered_gray_sync);
 
-  // Register the exchange-side status
+  // Register the exchange-side status. The write controller's head register
+  // and the rectangles queued in the walker count as FIFO entries, because
+  // the core sees them as words and requests not yet taken.
   always_ff @(posedge xclk) begin
-    sb_status <= {walker_busy, (rd_fifo_count == 5'd0), rq_fifo_empty, wr_fifo_empty};
+    sb_status <= {walker_busy, (rd_fifo_count == 5'd0), rq_fifo_empty & !walker_queued, wr_fifo_empty & !write_head_valid};
   end
 
   assign sb_spare_out = '0;

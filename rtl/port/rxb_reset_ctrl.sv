@@ -17,6 +17,7 @@ module rxb_reset_ctrl (
   logic       core_reset;
   logic       core_closed;
   logic       exchange_closing;
+  logic       seen_sync;
   logic       exchange_running;
   logic       closing_sync;
   logic       running_sync;
@@ -40,9 +41,11 @@ module rxb_reset_ctrl (
     core_reset <= !core_reset_n_sync;
   end
 
-  // Flag the exchange reset for the core side
+  // Flag the exchange reset for the core side. Hold the flag until the core
+  // side has seen it, because a reset of one or two xclk cycles is shorter
+  // than the cclk synchronizer can be sure to catch.
   always_ff @(posedge xclk) begin
-    exchange_closing <= !xrst_n;
+    exchange_closing <= !xrst_n | (exchange_closing & !seen_sync);
   end
 
   rxb_sync closing_to_core (
@@ -57,6 +60,14 @@ module rxb_reset_ctrl (
     .rst (1'b0),
     .d   (exchange_running),
     .q   (running_sync)
+  );
+
+  // Return the core side's seen flag to the exchange side
+  rxb_sync seen_to_exchange (
+    .clk (xclk),
+    .rst (1'b0),
+    .d   (exchange_seen),
+    .q   (seen_sync)
   );
 
   // Step the port state: closed, waiting, open

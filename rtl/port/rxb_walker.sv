@@ -39,7 +39,8 @@ module rxb_walker
   output logic [3:0]       word_offset,
 
   output logic             sb_err_rect,
-  output logic             busy
+  output logic             busy,
+  output logic             queued
 );
 
   // Popped rectangle
@@ -277,5 +278,8 @@ module rxb_walker
   end
 
   assign busy = l_valid | n_valid | a_valid;
+
+  // Count the rectangles held behind the one being walked
+  assign queued = (l_valid & n_valid) | (l_valid & a_valid) | (n_valid & a_valid);
 
 endmodule

@@ -40,7 +40,8 @@ module rxb_write_ctrl
   output logic [6:0]                  sb_pos_row,
   output logic [4:0]                  sb_pos_col,
   output logic                        sb_stall,
-  output logic                        sb_err_tag
+  output logic                        sb_err_tag,
+  output logic                        head_valid
 );
 
   // Head entry fields
@@ -262,5 +263,7 @@ module rxb_write_ctrl
       sb_pos_col <= pq_col[0];
     end
   end
+
+  assign head_valid = d_valid;
 
 endmodule

@@ -40,11 +40,9 @@ module rxb_ahb_regs (
   localparam logic [5:0] ADDR_STALL = 6'h10;
   localparam logic [5:0] ADDR_MARKS = 6'h18;
 
-  // Answer every transfer at once with OKAY
   logic unused_htrans;
 
   assign unused_htrans = htrans[0];
-  assign hreadyout = 1'b1;
   assign hresp = 1'b0;
 
   // Capture the address phase
@@ -52,6 +50,7 @@ module rxb_ahb_regs (
   logic [5:0] phase_addr;
   logic [3:0] phase_lanes;
   logic [3:0] lanes;
+  logic       phase_wait;
 
   always_comb begin
     case (hsize)
@@ -61,18 +60,24 @@ module rxb_ahb_regs (
     endcase
   end
 
+  // Take the address phase outside the reset. The bus leaves reset up to two
+  // cycles before the synchronized reset does, and may start a transfer in
+  // its first cycle.
   always_ff @(posedge fclk) begin
-    if (!rst_n) begin
-      phase_write <= 1'b0;
-      phase_addr <= 6'd0;
-      phase_lanes <= 4'd0;
-    end
-    else if (hready) begin
+    if (hready) begin
       phase_write <= hsel & htrans[1] & hwrite;
       phase_addr <= haddr[7:2];
       phase_lanes <= lanes;
     end
   end
+
+  // Add one wait state to a transfer taken under the synchronized reset, so
+  // that its data phase ends with the registers out of reset
+  always_ff @(posedge fclk) begin
+    phase_wait <= !rst_n & hready & hsel & htrans[1];
+  end
+
+  assign hreadyout = !phase_wait;
 
   // Decode the data phase of a write
   logic [13:0] lane_mask;
@@ -176,16 +181,21 @@ module rxb_ahb_regs (
   always_ff @(posedge fclk) begin
     if (!rst_n) begin
       snap_req <= 1'b0;
-      snap_clear <= 1'b0;
-      snap_clear_errors <= 1'b0;
     end
     else if (write_snap && !snap_busy) begin
       snap_req <= 1'b1;
-      snap_clear <= phase_lanes[0] & hwdata[1];
-      snap_clear_errors <= phase_lanes[0] & hwdata[2];
     end
     else if (snap_copy) begin
       snap_req <= 1'b0;
+    end
+  end
+
+  // Keep the clear bits out of reset, because the exchange side may be
+  // sampling them when a fabric reset cuts the request
+  always_ff @(posedge fclk) begin
+    if (rst_n && write_snap && !snap_busy) begin
+      snap_clear <= phase_lanes[0] & hwdata[1];
+      snap_clear_errors <= phase_lanes[0] & hwdata[2];
     end
   end
 

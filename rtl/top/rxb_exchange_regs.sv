@@ -44,9 +44,12 @@ module rxb_exchange_regs (
     .q   (apply_seen)
   );
 
+  // Keep the snapshot handshake out of the exchange reset. A short reset would
+  // otherwise clear the acknowledge while the first stage still holds the
+  // request, and load the held registers a second time as the fabric copies.
   rxb_sync snap_sync (
     .clk (xclk),
-    .rst (~rst_n),
+    .rst (1'b0),
     .d   (snap_req),
     .q   (snap_seen)
   );
@@ -76,20 +79,25 @@ module rxb_exchange_regs (
   end
 
   // Capture the snapshot and request the clears in the same cycle. The clear
-  // bits are held by the fabric side for the whole request, like the geometry.
-  // The errors are cleared by either bit, the stall counters only by the first.
+  // bits are held by the fabric side from the request until the next SNAP
+  // write, and no reset changes them, so they are read here without a
+  // synchronizer. The errors are cleared by either bit, the stall counters
+  // only by the first.
   assign snap_load = snap_seen & ~snap_ack;
   assign clear = snap_load & snap_clear;
   assign clear_errors = snap_load & (snap_clear | snap_clear_errors);
 
   always_ff @(posedge xclk) begin
-    if (!rst_n) begin
-      snap_ack <= 1'b0;
-    end
-    else begin
-      snap_ack <= snap_seen;
-    end
+    snap_ack <= snap_seen;
   end
+
+  // Check that the clear bits hold while the request can be sampled, and
+  // that a request loads the held registers once, as it arrives
+  clear_bits_held: assert property (@(posedge xclk) ($past(snap_req) | snap_seen) |-> ($stable(snap_clear) && $stable(snap_clear_errors)))
+    else $error("snapshot clear bits changed while the request could be sampled");
+
+  one_load_per_request: assert property (@(posedge xclk) snap_load |-> !$past(snap_req, 3))
+    else $error("snapshot registers loaded again within one request");
 
   rxb_clock_gate snap_gate (
     .clk       (xclk),
