@@ -153,9 +153,9 @@ A position word (word 255) carries the core's superblock column in
 core needs no more neighbor data from rows before R, so its neighbors may
 reuse row R-1 and older rows. A writer may write row R only while, for each
 enabled neighbor, that neighbor has posted a position p with
-signed7(R - p) <= 3 (see Scoreboard in the specification). Until then its
-words wait inside the partition, and ``wr{k}_ready`` falls once the write
-FIFO is full.
+signed7(R - (p + 3)) <= 0 (see Scoreboard in the specification). Until then
+its words wait inside the partition, and ``wr{k}_ready`` falls after
+``FIFO_DEPTH`` + 1 words.
 
 A position word reaches the scoreboard only after the core has taken
 ``rd{k}_last`` of every rectangle accepted before it. A core that holds
@@ -171,8 +171,8 @@ each core must:
 * post a position of at least R-3 before asking a neighbor for row R,
 * write each kind's completion word last, as described above,
 * not make its writes wait on reads of its own, because ``rq{k}_ready``
-  stays low while a waiting position word has 127 rectangles accepted after
-  it,
+  stays low once a waiting position word has 126 or 127 rectangles (which
+  one is free) accepted after it,
 * hold valid and the payload stable until each transfer,
 * recover after ``rd{k}_restart`` as described in Recovery after an exchange
   reset.
@@ -269,9 +269,10 @@ again, and its neighbors' writers wait for a position that it does not post.
 
 If ``xrst_n`` is asserted again while all four partitions still acknowledge
 the previous reset, the top resets for a single cycle, and the partitions see
-an ``xrst_n`` pulse that their core clocks can miss. No port is open then,
-so nothing is lost; the bench simulates the case with traffic (see
-Limitations in the specification).
+an ``xrst_n`` pulse of one or two cycles, which each of them holds for its
+core side until that side has seen it. No port is open then, so nothing is
+lost, and every port raises ``rd{k}_restart`` as it opens. The bench
+simulates the case with traffic (see Limitations in the specification).
 
 Recovery after an exchange reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +335,9 @@ Fabric reset alone
 snapshot and the fabric side of the apply and snapshot handshakes. The
 exchange keeps running with the geometry last applied. GEOM_SIZE and
 GEOM_START read their reset values afterwards, so write them again before
-the next apply.
+the next apply. The bus may start a transfer in the first ``fclk`` cycle
+after ``frst_n`` rises. The slave then adds one wait state (see AHB-Lite
+slave in the interface specification).
 
 Pins
 ====
@@ -448,8 +451,8 @@ clock's insertion delay comes off the bound as well. For ``xrst_n`` in the
 fast grade, the pin, its port buffer and the flop's setup time must fit in
 765.2 - 365 ps less the ``xclk`` insertion at the reference register, which
 was 344.3 ps in run r24 and left +14.6 ps flat (353.8 ps and +4.6 ps in
-release 2.0). ``hreadyout`` and ``hresp``
-are constants.
+release 2.0). ``hresp`` is a constant, and
+``hreadyout`` comes straight from a flop.
 
 The block is signed off at SS (0.63 V, 100 °C, 5% OCV) for setup and at SS
 and FF for hold, with a setup uncertainty of 3% of each period and a hold

@@ -164,7 +164,7 @@ In this table k runs from 0 to 3.
      - out
      - 1
      - ``fclk``
-     - always high (no wait states)
+     - high, except for the one wait state given in AHB-Lite slave
    * - ``hresp``
      - out
      - 1
@@ -263,7 +263,7 @@ reads edge k side ``e``.
      - out
      - 1
      - ``xclk``
-     - this request is a completion word, or a mark-only request
+     - this request is a completion word
    * - ``{g}_wr_mark_kind``
      - out
      - 1
@@ -348,7 +348,8 @@ reads edge k side ``e``.
      - out
      - 1
      - ``xclk``
-     - the wr FIFO head is a data word waiting on the scoreboard
+     - the write controller's head register holds a data word waiting on
+       the scoreboard
    * - ``sb_crst``
      - out
      - 1
@@ -369,13 +370,15 @@ reads edge k side ``e``.
      - out
      - 1
      - ``xclk``
-     - one-cycle pulse, a request error
+     - one-cycle pulse, a request error, once for each word returned as
+       zeros
    * - ``sb_status``
      - out
      - 4
      - ``xclk``
      - registered exchange-side view: walker busy, rd FIFO empty, rq FIFO
-       empty, wr FIFO empty (bits 3 to 0)
+       empty, wr FIFO empty (bits 3 to 0), each as STATUS_k [16:13] defines
+       it
    * - ``sb_nbr_west``, ``sb_nbr_east``
      - in
      - 1, 1
@@ -471,9 +474,17 @@ AHB-Lite
 A transfer starts in the address phase when ``hsel``, ``hready`` and
 ``htrans[1]`` (NONSEQ or SEQ) are high. The data phase follows in the next
 ``fclk`` cycle, in which ``hwdata`` is written or ``hrdata`` is driven.
-IDLE and BUSY transfers do nothing. ``hreadyout`` is always high and
-``hresp`` always OKAY. A read always returns the whole word on ``hrdata``,
-from which the master takes the lanes it asked for, and has no side effect.
+IDLE and BUSY transfers do nothing. ``hresp`` is always OKAY. A read always
+returns the whole word on ``hrdata``, from which the master takes the lanes
+it asked for, and has no side effect.
+
+``hreadyout`` is high except in the first two ``fclk`` cycles after
+``frst_n`` rises, while the reset's 2-flop synchronizer still holds the
+registers in reset. A transfer whose address phase is taken then gets one
+wait state: ``hreadyout`` is low in the first cycle of its data phase, so
+the data phase ends with the registers out of reset. A write then takes
+effect, and a read returns the value after the reset. You can therefore
+start a transfer in the first cycle after the reset.
 
 A write narrower than a word updates only the byte lanes that ``hsize`` and
 ``haddr[1:0]`` select, from the same lanes of ``hwdata``. A byte write
@@ -545,9 +556,12 @@ the reset value of each field is named with the field.
      - R
      - 0
      - [6:0] position row, [11:7] column, [12] position valid, [13] wr FIFO
-       empty, [14] rq FIFO empty, [15] rd FIFO empty, [16] walker busy, [17]
-       core in reset, [18] distance error, [19] tag error, [20] request
-       error, [21] column error, each reset 0
+       empty (no word in the wr FIFO or in the write controller's head
+       register), [14] rq FIFO empty (no rectangle in the rq FIFO or held in
+       the walker behind the one that it walks), [15] rd FIFO empty, [16]
+       walker busy (the walker holds a rectangle), [17] core in reset,
+       [18] distance error, [19] tag error, [20] request error, [21] column
+       error, each reset 0
    * - 0x40 + 4k
      - STALL_k
      - R
@@ -561,8 +575,8 @@ the reset value of each field is named with the field.
        reconstructed row, [7] its valid bit, [14:8] west loop-filtered row,
        [15] its valid bit, [22:16] east reconstructed row, [23] its valid
        bit, [30:24] east loop-filtered row, [31] its valid bit, each reset
-       0. The west half of MARKS_0 and the east half of MARKS_3 always read
-       0
+       0. A row whose valid bit is clear reads 0. The west half of MARKS_0
+       and the east half of MARKS_3 always read 0
 
 APPLY and SNAP read busy from the write that starts the handshake until its
 acknowledge has dropped again. SHADOW, STATUS_k, STALL_k and MARKS_k show the
@@ -604,7 +618,8 @@ Outcomes where requests meet
      - The position reaches the scoreboard only after the core has taken
        ``rd_last`` of every rectangle accepted before it (stamp release). The data words
        behind it go on. Two position words can wait in the pending queue. A
-       third waits at the wr FIFO head, and the words behind it wait too.
+       third waits in the write controller's head register, and the words
+       behind it wait too.
    * - two position words in flight
      - They reach the scoreboard in the order in which they were accepted,
        each as a pulse of its own and each only once every rectangle
@@ -650,9 +665,10 @@ Outcomes where requests meet
        in the order in which they were accepted on ``wr_*``, and a word
        always lies in one bank. Only one core writes each side.
    * - a write of a row the scoreboard does not allow
-     - The word waits at the wr FIFO head, ``sb_stall`` is high and the
-       stall counter counts. Later words wait behind it, and ``wr_ready``
-       falls once the FIFO is full.
+     - The word waits at the head of the write path, in the write
+       controller's head register, ``sb_stall`` is high and the stall
+       counter counts. Later words wait behind it in the wr FIFO, and
+       ``wr_ready`` falls after ``FIFO_DEPTH`` + 1 words.
    * - request to an absent neighbor
      - C+1 zero words are returned with ``rd_last`` on the last, no gap
        request is made, and the request-error flag is set.
@@ -711,8 +727,8 @@ Outcomes where requests meet
        bits clear, pending marks are dropped, and the shadow returns to its
        reset values. The SRAM contents and the applied done marks are kept.
        Each partition raises ``rd_restart`` for one core cycle as its ports
-       open, and nothing is replayed. An apply or a snapshot in progress
-       completes after the reset.
+       open, and nothing is replayed. An apply in progress completes after
+       the reset, and a snapshot as given below.
    * - ``crst{k}_n`` alone
      - Partition k closes its ports, flushes its FIFOs, walker, pending
        queue and reads in flight, and opens again after the reset. The top
@@ -730,8 +746,9 @@ Outcomes where requests meet
    * - ``xrst_n`` asserted again while every partition still acknowledges
        the previous reset
      - The top takes the new request as acknowledged at once and resets for
-       one cycle. The partitions see an ``xrst_n`` pulse that their core
-       clocks can miss. No port is open then and the FIFOs are already
+       one cycle. The partitions see an ``xrst_n`` pulse of one or two
+       cycles, which each of them holds for its core side until that side
+       has seen it. No port is open then and the FIFOs are already
        flushed, so nothing is lost. Every port closes and reopens as after
        any exchange reset, with one ``rd_restart`` pulse a core.
    * - ``frst_n`` alone
@@ -740,12 +757,14 @@ Outcomes where requests meet
        either completes with the geometry written before it or leaves the
        shadow unchanged. It never loads reset values. A snapshot cut by the
        reset may already have cleared the stall counters and sticky errors
-       in the exchange, and its values are then lost, since the fabric
-       copies return to 0.
+       in the exchange, all of them or none, and its values are then lost,
+       since the fabric copies return to 0.
    * - ``xrst_n`` during a snapshot
-     - The snapshot completes after the reset. Its STATUS_k, STALL_k and
-       SHADOW values may come from before or after the reset, and its
-       MARKS_k values are the applied marks, which the reset keeps.
+     - The snapshot completes, and its held registers load once, because
+       the exchange side of the snapshot handshake takes no exchange reset.
+       Its STATUS_k, STALL_k and SHADOW values come from before or after the
+       reset, and its MARKS_k values are the applied marks, which the reset
+       keeps.
 
 Core duties
 ===========
@@ -765,9 +784,9 @@ them gets undefined data or can deadlock the exchange.
   word waits for the ``rd_last`` of every earlier rectangle, so a core whose
   ``rd_ready`` waits for ``wr_ready`` can deadlock the exchange.
 * A core does not make its writes wait on reads of its own. While a
-  position word waits in the wr FIFO, ``rq_ready`` falls once 127 rectangles
-  have been accepted after it, and rises again when the position word moves
-  on.
+  position word waits in the wr FIFO, ``rq_ready`` falls once 126 or 127
+  rectangles (which one is free) have been accepted after it, and rises
+  again when the position word moves on.
 * A core keeps valid and the payload stable on ``wr_*`` and ``rq_*`` until
   the transfer.
 * After ``rd_restart``, a core posts again the last position that it had

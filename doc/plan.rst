@@ -172,8 +172,9 @@ reconstructed luma, 64 for reconstructed chroma, 96 for loop-filtered luma
 and 160 for loop-filtered chroma.
 
 A word is not read, and is returned as all zeros, when its sample row F+i lies
-beyond the plane (64 or more for luma, 32 or more for chroma) or when the
-neighbor does not exist. Either case sets the core's request-error flag.
+beyond the plane (64 or more for luma, 32 or more for chroma), when the
+neighbor does not exist, or for an offset past the strip (below). Each case
+sets the core's request-error flag.
 
 The aligner moves the requested first column to lane 0 and fills lanes past
 the strip with zeros:
@@ -182,8 +183,8 @@ the strip with zeros:
 * Chroma: for j = 0 to 5, output lane j is input lane j+O if j+O < 6, else 0,
   and output lane 6+j is input lane 6+j+O if j+O < 6, else 0.
 
-An offset of 12 or more for luma, or 6 or more for chroma, therefore returns
-zero words, and it also sets the request-error flag.
+An offset of 12 or more for luma, or 6 or more for chroma, is past the strip.
+Its words are not read and return as zero words.
 
 Pipeline
 ========
@@ -212,7 +213,9 @@ Read
    * - walker load
      - 1 X
      - the walker pops the rectangle and computes the first word's bank and
-       row
+       row. It holds the rectangle that it walks and up to two more, so the
+       request path takes ``FIFO_DEPTH`` + 3 rectangles before ``rq_ready``
+       falls
    * - request register
      - X0
      - one word a cycle, on ``{g}_rd_valid``, ``{g}_rd_bank``,
@@ -236,11 +239,12 @@ Read
 
 The walker issues a word only when the rd FIFO has a free entry, counting the
 words already between X0 and X3. Because the issue-to-write path therefore
-sits inside the FIFO's refill loop, it must stay at the 4 X shown here for
-the FIFO to sustain one word per core cycle. A word that is not
-read (absent neighbor, row past the plane) travels the same stages without a
-gap request. The walker also holds a word that the read-after-write rule
-below does not yet allow, and every word after it.
+sits inside the FIFO's refill loop, it must stay at the 4 X shown here for the
+FIFO to sustain one word per core cycle. A word that is not read (absent
+neighbor, row past the plane, or an offset past the strip) travels the same
+stages without a gap request and is not held on a mark. The walker also holds
+a word that the read-after-write rule below does not yet allow, and every word
+after it.
 
 The uncontended latency, from the accepting edge C0 to the first
 ``rd_valid``, is at most 8 X + 4 C = 6.73 ns + 3.64 ns = 10.4 ns, or 11.4
@@ -255,13 +259,14 @@ Write
 
 The wr FIFO entry (the tag and data bits 119 to 0) and its
 pointer are registered at C0. After the pointer synchronizer the write
-controller looks at the FIFO head:
+controller pops the FIFO head into its head register and decodes it there:
 
 * A data word waits there until the scoreboard allows its row. It then moves
   into its gap's request register when that register is empty or is being
   taken in the same cycle.
 * A position word moves into the pending queue (see Position release).
-* A bad word is dropped and ``sb_err_tag`` is pulsed.
+* A bad word, or a data word for a strip with no neighbor, is dropped at
+  once and ``sb_err_tag`` is pulsed. It is never counted as a stall.
 
 The request register presents one write per gap per cycle on ``{g}_wr_*``.
 The top writes it into the SRAM at the next edge unless a read takes the bank
@@ -300,14 +305,16 @@ a column c_k (5 bits) and a position-valid bit v_k.
    * - Event
      - Effect
    * - exchange reset
-     - p_k = start row, c_k = 0, v_k = 0, for every k
+     - p_k = start row, c_k = 0, v_k = 0, for every k. The start row is
+       either the one applied before the reset or 0, because the same reset
+       returns the shadow to its reset geometry
    * - core k's reset (``sb_crst`` of partition k high)
      - v_k = 0, p_k = start row
    * - position released by partition k
      - p_k = row, c_k = column, v_k = 1
 
 Core k may write row R when, for each enabled neighbor n (k-1 and k+1 where
-present), v_n = 1 and signed7(R - p_n) <= 3. A disabled neighbor
+present), v_n = 1 and signed7(R - (p_n + 3)) <= 0. A disabled neighbor
 holds nobody back, and a writer with no enabled neighbor has no limit. A slot
 is therefore reused only after both neighbors have passed its row, and after
 any reset the enabled neighbors' writers wait, whatever their row, until
@@ -352,8 +359,8 @@ Errors and counters
        or an absent neighbor. Sticky, per core.
    * - stall counter
      - 32 bits, saturating. It counts the ``xclk`` cycles in which
-       partition k's wr FIFO head is a data word waiting on the scoreboard
-       (``sb_stall`` high).
+       the head register of partition k's write controller holds a data
+       word waiting on the scoreboard (``sb_stall`` high).
 
 Position release
 ----------------
@@ -368,31 +375,33 @@ stamped with ``rq_count``: the FIFO entry carries the stamp in data bits 15 to
 8 and the column in bits 4 to 0, and its other data bits are zero.
 
 The core side also counts, in ``delivered`` (8 bits), the rectangles whose
-``rd_last`` the core has taken. Both counts restart whenever the ports
-close, together with the FIFOs. The count passes to the exchange side in Gray
-code through a 2-flop synchronizer. A position word at the wr FIFO head moves
-in one cycle into a 2-entry pending queue, which pops the FIFO, so the data
-words behind it go on. When the queue is full, the position word stays at the
-head. The entry at the front of the queue goes out on ``sb_pos_valid``,
+``rd_last`` the core has taken. Both counts restart whenever the ports close,
+together with the FIFOs. The count passes to the exchange side in Gray code
+through a 2-flop synchronizer. A position word in the head register moves in
+one cycle into a 2-entry pending queue, which frees the head register, so the
+data words behind it go on. When the queue is full, the position word stays at
+the head. The entry at the front of the queue goes out on ``sb_pos_valid``,
 ``sb_pos_row`` and ``sb_pos_col`` (a registered one-cycle pulse) once
 (``delivered`` - stamp) mod 256 < 128, that is once every rectangle accepted
 before it has been delivered.
 
-The comparison is modulo 256, so it holds only while fewer than 128
-rectangles are accepted after a position word before it reaches the pending
-queue. The core side therefore keeps the stamps of the words in its wr FIFO,
-as far as its synchronized read pointer shows them, and holds ``rq_ready``
-low while any position word among them has 127 rectangles accepted after
-it. Once in the queue a position word is compared in every cycle, and
-``delivered`` never passes it by more than a few counts before it goes out.
+The comparison is modulo 256, so it holds only while fewer than 128 rectangles
+are accepted after a position word before it reaches the pending queue. The
+core side therefore keeps the stamps of the words in its wr FIFO, as far as
+its synchronized read pointer shows them, and holds ``rq_ready`` low once any
+position word among them has 126 or 127 rectangles (which one is free)
+accepted after it. Once in the queue a position word is compared in every
+cycle, and ``delivered`` never passes it by more than a few counts before it
+goes out.
 
 Read-after-write hold
 =====================
 
 The scoreboard limits writers only, so a reader also needs to know what has
 been written. For each side the top keeps two done marks (7-bit rows),
-``done_recon`` and ``done_filt``, each holding the newest row for which that
-kind's completion word has reached the SRAM, and a valid bit for each. The
+``done_recon`` and ``done_filt``, each holding the row of the last completion
+word of that kind to reach the SRAM, and a valid bit for each. A core that
+writes an older row again therefore moves the mark back. The
 reading partition receives the marks of the sides it reads on
 ``{g}_done_recon`` and ``{g}_done_filt`` and the valid bits on
 ``{g}_done_valid`` (bit 0 reconstructed, bit 1 loop-filtered), registered at
@@ -459,8 +468,12 @@ while the logic that would take it is in reset. It uses a handshake rather
 than a fixed delay, because a stretched core clock would break any fixed
 delay.
 
-On the exchange side, ``x_closing`` is ``!xrst_n`` registered. The core side
-has three states:
+On the exchange side, ``x_closing`` is set by ``!xrst_n`` and held until the
+core side's exchange-seen flag, which the synchronized ``x_closing`` sets,
+has come back through a 2-flop synchronizer. An ``xrst_n`` pulse of one or
+two ``xclk`` cycles, which the top gives when every partition already
+acknowledges, could otherwise slip past the core side's synchronizer, and the
+ports would reopen without ``rd_restart``. The core side has three states:
 
 .. list-table::
    :header-rows: 1
@@ -535,16 +548,16 @@ for one core cycle. The core then does the following, in this order:
    after the reset and passes them to the core.
 
 Step 1 is safe because a position is released only after every rectangle
-accepted before it has been delivered (see Position release). No position
-past the oldest incomplete rectangle reached the scoreboard, so the rows that
-the reissued rectangles read were not overwritten. The kept marks hold reads
-of the rows that step 3 writes again until their completion words reach the
-SRAM, so a reissued rectangle never returns a lost word as valid data.
-Software may take the snapshot at any time after it has asserted
-``xrst_n``. Applied marks only move forward with SRAM writes and the reset
-drops none of them, so a snapshot taken before the top has reset shows
-marks that are at most older than the final ones, and the core then writes
-a few rows more than it needs to.
+accepted before it has been delivered (see Position release). No position past
+the oldest incomplete rectangle reached the scoreboard, so the rows that the
+reissued rectangles read were not overwritten. The kept marks hold reads of
+the rows that step 3 writes again until their completion words reach the SRAM,
+so a reissued rectangle never returns a lost word as valid data. Software may
+take the snapshot at any time after it has asserted ``xrst_n``. Applied marks
+only move forward with SRAM writes while the core writes its rows in order,
+and the reset drops none of them, so a snapshot taken before the top has reset
+shows marks that are at most older than the final ones, and the core then
+writes a few rows more than it needs to.
 
 Core reset alone
 ----------------
@@ -564,8 +577,12 @@ Fabric reset alone
 
 ``frst_n`` resets the AHB-Lite registers, the read copies of the status
 snapshot and the fabric side of the apply and snapshot handshakes. The
+apply's transfer register and the SNAP clear bits keep their values. The
 geometry shadow keeps what was last applied, because the apply handshake
-cannot capture from a reset (see Register block).
+cannot capture from a reset, and a snapshot cut by the reset clears all of
+the stall counters and errors or none (see Register block). The AHB-Lite
+slave takes a transfer from the first ``fclk`` cycle after ``frst_n`` rises
+(see AHB-Lite slave in the interface specification).
 
 Register block
 ==============
@@ -584,12 +601,17 @@ An apply first copies the geometry into a transfer register on ``fclk``, which
 capture can never come from a reset value. The snapshot captures every
 status field and counter in one ``xclk`` cycle into held registers, and the
 fabric side takes them into its read registers once it sees the acknowledge.
+The SNAP clear bits are loaded with each snapshot request, and no reset
+touches them, so the ``xclk`` side can read them without a synchronizer. The
+``xclk`` side of the snapshot handshake (its synchronizer and acknowledge)
+takes no exchange reset, so the held registers load once per request, in
+the cycle in which the synchronized request is new.
 
-The shadow's start row sets the positions and done marks at each reset. The
-core enables decide at once which neighbors the scoreboard considers, the tile width
-checks released columns, and the frame height is for software only. The
-register map, with fields, reset values and access, is given in the
-interface specification (Register map).
+The shadow's start row sets the positions at each reset. The core enables
+decide at once which neighbors the scoreboard considers, the tile width checks
+released columns, and the frame height is for software only. The register map,
+with fields, reset values and access, is given in the interface specification
+(Register map).
 
 Floorplan
 =========
@@ -1303,7 +1325,10 @@ fast grade that differ are given in Speed grades.
      - 7 X from the request register to the input register
    * - throughput
      - 1,000 write words and 1,000 read words per 1,000 core cycles on the
-       weakest port, with neighbors within three rows
+       weakest port, with neighbors within three rows and with reads of
+       rectangles of two or more rows, or otherwise with no bank taking more
+       than half of a side's reads. A reader that keeps one bank busy slows
+       the writer of that side, because a read always wins its bank
    * - spare cells
      - about 1% of each level's placed cells, counted apart from the
        function's cells
@@ -1649,13 +1674,14 @@ Targets of each grade
 
 The other targets are the same in both grades. SLVT stays at most 28% of the
 cells per level. The ``xclk`` and core clocks keep a skew of 100 ps and an
-insertion of 600 ps, and ``fclk`` 80 ps and 350 ps. Hold buffers stay under
-8% of the standard-cell area per partition and under 10% at the top, and the
+insertion of 600 ps, and ``fclk`` 80 ps and 350 ps. Hold buffers stay under 8%
+of the standard-cell area per partition and under 10% at the top, and the
 static drop under 0.5% in a partition and 2.5% at the top. The read latency
 stays bounded by 22 core cycles and the round trip by 7 exchange cycles, and
 each port must carry 1,000 write words and 1,000 read words per 1,000 core
-cycles. The die area and the partition's die are the base grade's, so that
-the fast grade drops into the same slot.
+cycles, under the same condition on the reads. The die area and the
+partition's die are the base grade's, so that the fast grade drops into the
+same slot.
 
 Build, settings and sign-off
 ----------------------------
@@ -1733,10 +1759,11 @@ Limitations
 The exchange is built with these known limits:
 
 * While a position word waits in the wr FIFO behind data words that the
-  scoreboard stalls, the core can have at most 127 rectangles accepted
-  after it. ``rq_ready`` then stays low until the position word reaches the
-  pending queue. A core whose writes wait on a neighbor that waits on this
-  core's reads therefore stops reading too, which the core duties exclude.
+  scoreboard stalls, the core can have at most 126 or 127 rectangles
+  (which one is free) accepted after it. ``rq_ready`` then stays low until
+  the position word reaches the pending queue. A core whose writes wait on
+  a neighbor that waits on this core's reads therefore stops reading too,
+  which the core duties exclude.
 * Recovery from an exchange reset rests on the core and on software. The
   exchange tells the core of the reset by ``rd_restart`` and shows the
   applied marks only through the status snapshot (MARKS_k). A core that
@@ -1745,8 +1772,9 @@ The exchange is built with these known limits:
   neighbors' writers waiting.
 * A new exchange reset request that arrives while all four partitions still
   acknowledge the previous one is taken as acknowledged at once. The top
-  then resets for one cycle, and the partitions see an ``xrst_n`` pulse that
-  their core clocks can miss. No port is open at that time and the FIFOs are
+  then resets for one cycle, and the partitions see an ``xrst_n`` pulse of
+  one or two cycles, which each of them holds for its core side until that
+  side has seen it. No port is open at that time and the FIFOs are
   already flushed, so nothing is lost. The bench's ``reset_x`` run
   simulates this case with traffic.
 
@@ -1794,8 +1822,9 @@ decided these rules, which the sections above state:
   neighbor replace a row that a reissued rectangle reads.
 * An exchange reset clears every position-valid bit. A position left valid
   at the start row lets a writer pass before its neighbor posts.
-* ``rq_ready`` falls at 127 rectangles after a waiting position word. At
-  128 the stamp wraps and the position is held for good.
+* ``rq_ready`` falls at 126 or 127 rectangles (which one is free) after a
+  waiting position word. At 128 the stamp wraps and the position is held
+  for good.
 * ``rq_count`` and ``delivered`` restart when the ports close. Kept through
   an exchange reset, they make the first position posted again wait for a
   lost rectangle, and the exchange deadlocks.
