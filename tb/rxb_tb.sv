@@ -853,30 +853,44 @@ module rxb_tb;
     end
   endfunction
 
+  // The slave answers at once with OKAY, but for one wait state in the first data-phase cycle of a
+  // transfer whose address phase it took under the synchronized fabric reset. hreadyout is judged
+  // once that reset has been seen, and hresp from the start.
+  bit          bus_judged = 1'b0;
+  bit          wait_allowed = 1'b0;
+  longint      wait_states = 0;
+
   always @(posedge fclk) begin
     fclk_cycles++;
-    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+    if (hresp !== 1'b0)
       fail($sformatf("AHB: hreadyout %0b hresp %0b, the slave must answer at once with OKAY", hreadyout, hresp));
+    if (bus_judged && hreadyout !== 1'b1) begin
+      if (hreadyout === 1'b0 && wait_allowed) wait_states++;
+      else fail($sformatf("AHB: hreadyout %0b outside the first data-phase cycle of a transfer taken in the fabric reset",
+                          hreadyout));
+    end
+    wait_allowed = !model_reset[1] && hready && hsel && htrans[1];
+    if (fclk_cycles > 2 && !model_reset[1]) bus_judged = 1'b1;
 
     // the reset of the 2-flop synchronizer; a handshake idle at the reset stays idle, since both of
-    // its levels restart low
+    // its levels restart low. The slave still takes address phases, and their data phases end
+    // after the reset.
     if (!model_reset[1]) begin
       model_size = 32'h0000_1E44;
       model_start = 32'h0000_0F00;
       model_size_known = 1'b1;
       model_start_known = 1'b1;
-      model_phase = 1'b0;
       if (snap_state != HANDSHAKE_IDLE) model_snap_known = 1'b0;
       snap_start = -100;
-    end else begin
-      if (model_phase && hready) model_data_phase();
-      if (hready) begin
-        model_phase = hsel && htrans[1];
-        model_write = hwrite;
-        model_address = haddr;
-        model_lanes = byte_lanes(hsize, haddr);
-        if (model_phase) ahb_transfers++;
-      end
+    end else if (model_phase && hready) begin
+      model_data_phase();
+    end
+    if (hready) begin
+      model_phase = hsel && htrans[1];
+      model_write = hwrite;
+      model_address = haddr;
+      model_lanes = byte_lanes(hsize, haddr);
+      if (model_phase) ahb_transfers++;
     end
     model_reset = {model_reset[0], frst_n};
   end
@@ -2079,6 +2093,107 @@ module rxb_tb;
       core_period = core_argument;
       check(monitor_snapshots >= 3, "position monitor took too few snapshots");
       check_final_status("xrst_n");
+      short_reset_in_snapshot(-18, -3);
+    endtask
+
+    // An xrst_n pulse of one or two exchange cycles resets the top for one cycle once every
+    // partition has closed, some 16 cycles later. The pulse steps in exchange cycles from well
+    // ahead of the data phase of a SNAP write to just ahead of it, so that the top's reset falls
+    // before the request, in it after the acknowledge has risen, and after it. The snapshot must
+    // show SHADOW, STATUS_k and STALL_k all from before the reset or all from after it.
+    static task automatic short_reset_in_snapshot(int first_offset, int last_offset);
+      localparam logic [31:0] APPLIED = 32'h0F00_1D46;
+      int earlier, later;
+      earlier = 0;
+      later = 0;
+      note("one-cycle top reset around a snapshot, the xrst_n pulse stepped against the SNAP write");
+      snapshot(1'b1);
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        real data_edge, pulse_time, stall_time, lead;
+        int cycles, low, stall_bound;
+        string what;
+        low = 1 + (offset & 1);
+        apply_geometry(70, 29, 0, 'hF);
+
+        // core 3 stalls on one word past its limit
+        push_write(3, 0, (last_position[2] + 4) % 128, 0);
+        wait_writes(3, 100, "a word of core 3 past its limit");
+        stall_time = $realtime;
+        wait_core(3, 20);
+
+        // xrst_n the given exchange cycles ahead of the SNAP data phase
+        bus_take();
+        @(posedge fclk);
+        cycles = 2 + int'($ceil((2.5 - real'(offset)) * xclk_period / fclk_period));
+        data_edge = $realtime + real'(cycles) * fclk_period;
+        fork
+          begin
+            #(data_edge + (real'(offset) - 1.5) * xclk_period - $realtime);
+            @(posedge xclk);
+            pulse_time = $realtime + xclk_period + drive_delay;
+            exchange_reset(low, 0, 0);
+          end
+          begin
+            repeat (cycles - 2) @(posedge fclk);
+            #(ahb_delay);
+            hsel = 1'b1;
+            htrans = 2'b10;
+            haddr = SNAP;
+            hwrite = 1'b1;
+            hsize = 3'd2;
+            @(posedge fclk);
+            #(ahb_delay);
+            hsel = 1'b0;
+            htrans = 2'b00;
+            hwrite = 1'b0;
+            hwdata = {29'($urandom), 3'b001};
+            @(posedge fclk);
+            snap_time = $realtime;
+            wait_idle(SNAP, 400, "snapshot around a short xrst_n");
+            ahb_cycle(SHADOW, 1'b0, '0, snap_shadow);
+            for (int k = 0; k < core_count; k++) begin
+              ahb_cycle(STATUS + 8'(4 * k), 1'b0, '0, snap_status[k]);
+              ahb_cycle(STALL + 8'(4 * k), 1'b0, '0, snap_stall[k]);
+            end
+            bus_give();
+          end
+        join
+        lead = (snap_time - pulse_time) / xclk_period;
+        what = $sformatf("xrst_n for %0d cycles %0.1f exchange cycles ahead of the SNAP data phase", low, lead);
+
+        // one side of the reset for every register
+        stall_bound = int'((snap_time - stall_time) / xclk_period) + 12;
+        if (snap_shadow === APPLIED) begin
+          earlier++;
+          note($sformatf("%s: values from before the reset", what));
+          for (int k = 0; k < core_count; k++) begin
+            check(snap_status[k][12:0] === {1'b1, 5'(last_column[k]), 7'(last_position[k])} && snap_status[k][21:17] === '0,
+                  $sformatf("%s, before the reset: %s", what, status_text(k)));
+            check(k == 3 ? snap_stall[k] > 0 && int'(snap_stall[k]) <= stall_bound : snap_stall[k] === 32'd0,
+                  $sformatf("%s, before the reset: stall counter %0d is %0d", what, k, snap_stall[k]));
+          end
+        end else if (snap_shadow === SHADOW_RESET) begin
+          later++;
+          note($sformatf("%s: values from after the reset", what));
+          for (int k = 0; k < core_count; k++)
+            check(snap_status[k][21:0] === 22'h00E000 && snap_stall[k] === 32'd0,
+                  $sformatf("%s, after the reset: %s", what, status_text(k)));
+        end else begin
+          fail($sformatf("%s: shadow %08h, neither %08h from before the reset nor %08h after it", what, snap_shadow,
+                         APPLIED, SHADOW_RESET));
+        end
+
+        // the cores post their positions again
+        for (int k = 0; k < CORES; k++) begin
+          void'(restart_reads(k));
+          core_paused[k] = 1'b0;
+          writer_hold[k] = 1'b0;
+        end
+        wait_all_writes(200, "positions after a short xrst_n");
+      end
+      geometry_width = 30;
+      note($sformatf("short xrst_n around a snapshot: %0d snapshots from before the reset, %0d from after", earlier,
+                     later));
     endtask
 
     static task automatic run_reset_core();
@@ -2093,6 +2208,96 @@ module rxb_tb;
       short_core_reset(1);
       core_reset_over_exchange_reset(2);
       check_final_status("core resets");
+      exchange_pulse_under_core_resets(32);
+    endtask
+
+    // xrst_n across one or two exchange edges while every core reset is asserted. The partitions
+    // acknowledge at once, so the pulse reaches them as short as it came; each port must still
+    // raise rd_restart once as it opens after its core reset.
+    static task automatic exchange_pulse_under_core_resets(int rounds);
+      int missing;
+      missing = 0;
+      note($sformatf("xrst_n pulses under all four core resets, %0d rounds", rounds));
+      for (int round = 0; round < rounds; round++) begin
+        int restarts [CORES];
+        int order [CORES];
+        int edges;
+        longint start;
+        for (int k = 0; k < CORES; k++) begin
+          restarts[k] = restart_count[k];
+          order[k] = k;
+        end
+        for (int i = CORES - 1; i > 0; i--) begin
+          int j, swap;
+          j = $urandom % (i + 1);
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+
+        // every core reset at once
+        @(posedge xclk);
+        #(drive_delay);
+        start = xclk_cycles;
+        for (int k = 0; k < CORES; k++) begin
+          crst_n[k] = 1'b0;
+          in_reset_window[k] = 1'b1;
+        end
+        fork
+          wait_core(0, CLOSE_CYCLES);
+          wait_core(1, CLOSE_CYCLES);
+          wait_core(2, CLOSE_CYCLES);
+          wait_core(3, CLOSE_CYCLES);
+        join
+        for (int k = 0; k < CORES; k++) begin
+          port_closed[k] = 1'b1;
+          drop_reads(k);
+          write_queue[k].delete();
+          forget_marks(k);
+          position_fresh[k] = 1'b1;
+        end
+
+        // xrst_n low across one or two exchange edges, 40 to 60 cycles after the core resets
+        wait (xclk_cycles >= start + longint'(40 + $urandom % 21));
+        edges = 1 + $urandom % 2;
+        #(drive_delay);
+        xrst_n = 1'b0;
+        xrst_assert_x = xclk_cycles;
+        xrst_release_x = -1;
+        for (int k = 0; k < CORES; k++) restart_due[k] = 1'b1;
+        wait_xclk(edges);
+        #(drive_delay);
+        xrst_n = 1'b1;
+        xrst_release_x = xclk_cycles;
+
+        // release the core resets one by one
+        wait_xclk(30 + $urandom % 31);
+        for (int i = 0; i < CORES; i++) begin
+          int k;
+          k = order[i];
+          wait_xclk($urandom % 8);
+          @(posedge cclk[k]);
+          #(drive_delay);
+          crst_n[k] = 1'b1;
+          port_closed[k] = 1'b0;
+          reopen_cycle[k] = core_cycles[k];
+          first_transfer_cycle[k] = -1;
+        end
+        for (int k = 0; k < CORES; k++) wait_reopen(k, 300, $sformatf("round %0d of the xrst_n pulses", round));
+        for (int k = 0; k < CORES; k++) begin
+          if (restart_count[k] != restarts[k] + 1) missing++;
+          check(restart_count[k] == restarts[k] + 1,
+                $sformatf("round %0d: core %0d gave %0d rd_restart pulses after a %0d-edge xrst_n under its core reset",
+                          round, k, restart_count[k] - restarts[k], edges));
+          core_paused[k] = 1'b0;
+          writer_hold[k] = 1'b0;
+        end
+        note($sformatf("round %0d: xrst_n across %0d edges, cores released in the order %0d %0d %0d %0d", round, edges,
+                       order[0], order[1], order[2], order[3]));
+        wait_xclk($urandom % 20);
+      end
+      note($sformatf("%0d of %0d openings after an xrst_n pulse under the core resets came without rd_restart", missing,
+                     CORES * rounds));
     endtask
 
     // A partition held in its core reset acknowledges an exchange reset on its own and raises
@@ -2219,6 +2424,14 @@ module rxb_tb;
       snapshot(1'b0);
       check(snap_shadow === 32'h0F02_1C43, $sformatf("shadow %08h after two applies and frst_n", snap_shadow));
       note("shadow kept after two applies and frst_n");
+
+      // transfers taken while the synchronized fabric reset lasts
+      fabric_reset_early_read(1);
+      fabric_reset_early_read(2);
+      fabric_reset_early_write();
+      ahb_write(GEOM_SIZE, 32'h0000_1E44);
+      ahb_write(GEOM_START, 32'h0000_0F00);
+      note("transfers taken in the synchronized fabric reset ended with one wait state and took effect");
       geometry_width = 28;
       finish_traffic(12000);
       check_final_status("frst_n");
@@ -2253,6 +2466,93 @@ module rxb_tb;
       note("frst_n released, GEOM_START written in the first cycle");
       ahb_expect(GEOM_START, 32'h0F7F, 32'h0A15, "write in the first cycle after frst_n");
       ahb_write(GEOM_START, 32'h0000_0F00);
+    endtask
+
+    // frst_n low for 10 to 15 fabric cycles and released just after an edge, E0; the caller holds
+    // the bus and drives the next address phase, which the slave takes at E1
+    static task automatic fabric_reset_release();
+      int low;
+      @(posedge fclk);
+      #(ahb_delay);
+      frst_n = 1'b0;
+      low = 10 + $urandom % 6;
+      repeat (low) @(posedge fclk);
+      #(ahb_delay);
+      frst_n = 1'b1;
+      note($sformatf("frst_n released after %0d fabric cycles", low));
+    endtask
+
+    // An address phase at E1 or E2 falls in the synchronized reset. The slave takes it with one
+    // wait state, so that a read of STATUS_2 returns 0 and the GEOM_SIZE write that the bus
+    // holds behind it is kept.
+    static task automatic fabric_reset_early_read(int first);
+      logic [31:0] value;
+      int waits;
+      string what;
+      what = $sformatf("read of STATUS_2 at E%0d after frst_n", first);
+      bus_take();
+      fabric_reset_release();
+      if (first > 1) begin
+        @(posedge fclk);
+        #(ahb_delay);
+      end
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = STATUS + 8'h8;
+      hwrite = 1'b0;
+      hsize = 3'd2;
+      @(posedge fclk);
+      #(ahb_delay);
+
+      // the write's address phase waits while hready is low
+      haddr = GEOM_SIZE;
+      hwrite = 1'b1;
+      waits = 0;
+      @(posedge fclk);
+      while (!hready && waits < 4) begin
+        waits++;
+        @(posedge fclk);
+      end
+      value = hrdata;
+      #(ahb_delay);
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
+      hwdata = 32'h0000_21BF;
+      do @(posedge fclk); while (!hready);
+      bus_give();
+      note($sformatf("%s: %0d wait states, reads %08h", what, waits, value));
+      check(waits == 1, $sformatf("%s: %0d wait states, 1 expected", what, waits));
+      check(value === 32'd0, $sformatf("%s: reads %08h, 0 expected until the next snapshot", what, value));
+      ahb_expect(GEOM_SIZE, 32'h3FFF, 32'h21BF, $sformatf("GEOM_SIZE written behind the %s", what));
+    endtask
+
+    // a write at E1 takes effect once its wait state has let the registers out of reset
+    static task automatic fabric_reset_early_write();
+      int waits;
+      bus_take();
+      fabric_reset_release();
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = GEOM_START;
+      hwrite = 1'b1;
+      hsize = 3'd2;
+      @(posedge fclk);
+      #(ahb_delay);
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
+      hwdata = 32'h0000_0A27;
+      waits = 0;
+      @(posedge fclk);
+      while (!hready && waits < 4) begin
+        waits++;
+        @(posedge fclk);
+      end
+      bus_give();
+      note($sformatf("write of GEOM_START at E1 after frst_n: %0d wait states", waits));
+      check(waits == 1, $sformatf("write of GEOM_START at E1 after frst_n: %0d wait states, 1 expected", waits));
+      ahb_expect(GEOM_START, 32'h0F7F, 32'h0A27, "GEOM_START written at E1 after frst_n");
     endtask
 
     static task automatic run_scoreboard();
@@ -2345,6 +2645,59 @@ module rxb_tb;
                         probe_held[0][k], probe_held[1][k]));
       for (int a = 0; a < CORES - 1; a++) distance_pair(a);
       reset_near_row_70();
+      status_held_entries();
+    endtask
+
+    // STATUS_k [13] and [14] with the entries held past the FIFOs: a data word waiting at the write
+    // controller's head on the scoreboard, and rectangles that the walker holds behind one waiting
+    // on a done mark. Cores 0 and 1 alone are enabled, both at row 72.
+    static task automatic status_held_entries();
+      note("wr and rq FIFO empty bits with a word and rectangles held past the FIFOs");
+      apply_geometry(68, 30, 0, 'b0011);
+      push_position(0, 72, 8);
+      push_position(1, 72, 9);
+      wait_writes(0, 100, "position of core 0 at row 72");
+      wait_writes(1, 100, "position of core 1 at row 72");
+      wait_core(0, 40);
+      snapshot(1'b1);
+      check(snap_status[0][16:13] === 4'b0111, $sformatf("core 0 not idle at row 72: %s", status_text(0)));
+
+      // one word of row 76, past core 0's limit of row 75, and nothing behind it
+      push_write(0, 1, 76, 0);
+      wait_writes(0, 100, "row 76 word 0 of core 0");
+      wait_core(0, 60);
+      snapshot(1'b0);
+      note(status_text(0));
+      check(snap_status[0][13] === 1'b0 && snap_stall[0] > 0,
+            $sformatf("one data word held at the write head: %s", status_text(0)));
+
+      // three rectangles of core 1's filtered row 73, which core 1 has not written
+      push_request(0, make_rect(1, 73, 1, 0, 0, 7, 0));
+      push_request(0, make_rect(1, 73, 1, 0, 8, 7, 0));
+      push_request(0, make_rect(1, 73, 1, 1, 0, 7, 0));
+      wait_requests(0, 100, "three rectangles of filtered row 73");
+      wait_core(0, 40);
+      snapshot(1'b0);
+      note(status_text(0));
+      check(expect_queue[0].size() == 24,
+            $sformatf("core 0 took %0d of the 24 words held on the mark", 24 - expect_queue[0].size()));
+      check(snap_status[0][16] === 1'b1 && snap_status[0][14] === 1'b0,
+            $sformatf("rectangles held in the walker behind one waiting on a mark: %s", status_text(0)));
+
+      // core 1 moves on and writes the row, so that the word and the rectangles drain
+      push_position(1, 73, 10);
+      push_kind(1, 0, 73, 1'b1);
+      wait_writes(1, 400, "filtered row 73 of core 1");
+      wait_writes(0, 400, "row 76 word 0 of core 0 once core 1 moved on");
+      wait_reads(0, 600, "filtered row 73 of core 1");
+      wait_core(0, 60);
+      snapshot(1'b0);
+      for (int k = 0; k < 2; k++) begin
+        note(status_text(k));
+        check(snap_status[k][16:13] === 4'b0111, $sformatf("core %0d not idle after the drain: %s", k, status_text(k)));
+      end
+      apply_geometry(68, 30, 0, 'hF);
+      note("the word at the write head and the rectangles in the walker counted as FIFO entries");
     endtask
 
     // Every core at row 70 with start row 0: after an exchange reset a position at the start row
@@ -4035,6 +4388,96 @@ module rxb_tb;
       check_error_flags(what, expect_distance, expect_column);
     endtask
 
+    // frst_n in the address phase of a SNAP write of 3 or 5: the fabric registers take the write
+    // and return to reset one fabric cycle later, while the exchange side loads the snapshot
+    // with its clears. The lag of the last exchange edge before the data phase falls in each of
+    // the given number of bins across one exchange period once, 3 and 5 taking alternate bins.
+    // Whatever the load saw, every stall counter and sticky error that the write asks to clear
+    // must be cleared, or none.
+    static task automatic fabric_reset_clear_sweep(int steps);
+      bit done [$];
+      int cleared, kept;
+      cleared = 0;
+      kept = 0;
+      for (int bin = 0; bin < steps; bin++) done.push_back(1'b0);
+      for (int step = 0; step < steps; step++) begin
+        logic [2:0] value;
+        logic [31:0] unused;
+        real lag, cut_time;
+        int cycles, bin;
+        string what;
+
+        // a bad word on core 1 and a request to the absent neighbor of core 0
+        if (!expect_tag_error[1]) begin
+          push_junk(1, 0, snap_base_row, 201);
+          push_request(0, make_rect(0, snap_base_row, 0, 0, 0, 0, 0));
+          wait_writes(1, 200, "bad word before frst_n");
+          wait_reads(0, 200, "absent neighbor before frst_n");
+          wait_core(0, 40);
+        end
+
+        // take the first fabric edge whose data phase lies in a bin not yet swept
+        bus_take();
+        cycles = 0;
+        do begin
+          @(posedge fclk);
+          cycles++;
+          lag = $realtime + 2.0 * fclk_period - xclk_rise_time;
+          while (lag >= xclk_period - 0.0005) lag -= xclk_period;
+          if (lag < 0.0) lag = 0.0;
+          bin = int'($floor(lag * real'(steps) / xclk_period));
+          if (bin >= steps) bin = steps - 1;
+        end while (done[bin] && cycles < 400);
+        done[bin] = 1'b1;
+        value = bin % 2 == 0 ? 3'b011 : 3'b101;
+        what = $sformatf("frst_n with a write of %0d to SNAP, exchange edge %0.3f ns ahead of its data edge", value, lag);
+        if (cycles >= 400) fail($sformatf("%s: no fabric cycle in a lag bin not yet swept", what));
+        #(ahb_delay);
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = SNAP;
+        hwrite = 1'b1;
+        hsize = 3'd2;
+        frst_n = 1'b0;
+        @(posedge fclk);
+        #(ahb_delay);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        hwdata = {29'($urandom), value};
+        @(posedge fclk);
+        cut_time = $realtime;
+        repeat (6) @(posedge fclk);
+        #(ahb_delay);
+        frst_n = 1'b1;
+        repeat (4) @(posedge fclk);
+        wait_idle(SNAP, 40, what);
+
+        // a snapshot of 1, of which the errors and the stall counters are read
+        ahb_cycle(SNAP, 1'b1, {29'($urandom), 3'b001}, unused);
+        snap_time = $realtime;
+        wait_busy(SNAP, what);
+        for (int k = 0; k < core_count; k++) begin
+          ahb_cycle(STATUS + 8'(4 * k), 1'b0, '0, snap_status[k]);
+          ahb_cycle(STALL + 8'(4 * k), 1'b0, '0, snap_stall[k]);
+        end
+        bus_give();
+
+        // the tag error of core 1 tells whether the cut snapshot cleared
+        if (snap_status[1][19]) begin
+          kept++;
+          note($sformatf("%s: nothing cleared", what));
+        end else begin
+          cleared++;
+          note($sformatf("%s: cleared", what));
+          follow_clears({value[1], 1'b1});
+          if (value[1]) stall_base_time = cut_time;
+        end
+        check_snapshot(what, 3'b001);
+      end
+      note($sformatf("frst_n with clears: %0d snapshots cleared everything asked, %0d nothing", cleared, kept));
+    endtask
+
     // the capture cycle as the bench can reach it: core 0 releases a position with a bad column
     // from a little before to a little after the capture of a snapshot with bit 2. The lead starts
     // at 3.5 exchange cycles, or the most, in half cycles, that two core cycles inside two fabric
@@ -4280,6 +4723,9 @@ module rxb_tb;
       snap_check(3'b101, "bit 2 after frst_n after writes of 1");
       note("frst_n after SNAP writes of 1 cleared nothing");
 
+      // frst_n while the exchange side loads a snapshot with clears
+      fabric_reset_clear_sweep(20);
+
       // bits 1 and 2 together act as bit 1
       raise_errors("errors before 7");
       snap_check(3'b111, "snapshot with bits 1 and 2");
@@ -4373,8 +4819,8 @@ module rxb_tb;
         fail($sformatf("core %0d: %0d words, %0d requests and %0d writes left at the end", k,
                        expect_queue[k].size(), request_queue[k].size(), write_queue[k].size()));
     end
-    note($sformatf("AHB: %0d transfers, %0d cycles with hready low, %0d of them with hsel and NONSEQ or SEQ",
-                   ahb_transfers, stretch_cycles, stretch_selects));
+    note($sformatf("AHB: %0d transfers, %0d cycles with hready low, %0d of them with hsel and NONSEQ or SEQ, %0d wait states in the fabric reset",
+                   ahb_transfers, stretch_cycles, stretch_selects, wait_states));
     $display("FIGURE cycles %0d", xclk_cycles);
     note($sformatf("%0d errors", errors));
     if (errors == 0) $display("BENCH PASS");
