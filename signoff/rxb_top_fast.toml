@@ -114,8 +114,8 @@ reason = "the partition's word ports carry 120 bits; the top byte of every 128-b
 
 [[allow]]
 what = "constant_output"
-names = ["hreadyout", "hresp"]
-reason = "the AHB-Lite slave answers every transfer in its data phase with OKAY, so it never inserts wait states or errors"
+names = ["hresp"]
+reason = "the AHB-Lite slave answers every transfer with OKAY and never signals an error"
 
 [[allow]]
 what = "unread_input"

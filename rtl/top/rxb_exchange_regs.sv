@@ -92,11 +92,23 @@ module rxb_exchange_regs (
   end
 
   // Check that the clear bits hold while the request can be sampled, and
-  // that a request loads the held registers once, as it arrives
-  clear_bits_held: assert property (@(posedge xclk) ($past(snap_req) | snap_seen) |-> ($stable(snap_clear) && $stable(snap_clear_errors)))
+  // that a request loads the held registers once, as it arrives. Both checks
+  // wait for 16 cycles of exchange reset, as the state before any reset is
+  // arbitrary. The count feeds the checks alone, so synthesis removes it.
+  bit [4:0] reset_cycles = 5'd0;
+
+  always_ff @(posedge xclk) begin
+    if (!rst_n && !reset_cycles[4]) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end
+  end
+
+  clear_bits_held: assert property (@(posedge xclk) disable iff (!reset_cycles[4])
+    ($past(snap_req) | snap_seen) |-> ($stable(snap_clear) && $stable(snap_clear_errors)))
     else $error("snapshot clear bits changed while the request could be sampled");
 
-  one_load_per_request: assert property (@(posedge xclk) snap_load |-> !$past(snap_req, 3))
+  one_load_per_request: assert property (@(posedge xclk) disable iff (!reset_cycles[4])
+    snap_load |-> !$past(snap_req, 3))
     else $error("snapshot registers loaded again within one request");
 
   rxb_clock_gate snap_gate (
