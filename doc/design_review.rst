@@ -589,8 +589,9 @@ column.
      - Any RTL change for the fast grade goes behind an option that only
        the fast grade's build and design descriptions set. None was needed:
        no RTL change was made, and so far no RTL option exists.
-     - ``make base-digests`` (the base grade's final DEFs equal run r18's),
-       the fast grade's floorplan check
+     - ``make base-digests`` (the base grade's final DEFs equal the last
+       release run's: r18's until release 2.1, r25's from release 2.2, whose
+       repairs change both grades alike), the fast grade's floorplan check
    * - N5
      - Run one after another, the fast grade's CI parts would double CI
        from about 20 to about 40 minutes.
@@ -644,7 +645,9 @@ column.
        hang priced for them, so the trunk no longer falls to M4; built on
        the partition with its hold padding taken back, the fast top keeps
        +14.6 ps flat on the bound, against +4.6 ps in release 2.0 (run
-       r24). The first level is still the tool's choice: a trunk placed by
-       script would fix it. The bound's form is the same at the base grade,
-       which keeps +53.1 ps.
-     - flat timing (own check), runs r22 to r24
+       r24). The first level is still the tool's choice: on the repaired
+       netlist of release 2.2 the tree came out 9 ps longer at the
+       reference register, and the bound keeps +4.2 ps flat (run r25). A
+       trunk placed by script would fix it. The bound's form is the same at
+       the base grade, which keeps +57.8 ps.
+     - flat timing (own check), runs r22 to r25

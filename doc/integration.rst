@@ -450,9 +450,9 @@ that delay counts from the mean clock arrival at the top's registers, so the
 clock's insertion delay comes off the bound as well. For ``xrst_n`` in the
 fast grade, the pin, its port buffer and the flop's setup time must fit in
 765.2 - 365 ps less the ``xclk`` insertion at the reference register, which
-was 344.3 ps in run r24 and left +14.6 ps flat (353.8 ps and +4.6 ps in
-release 2.0). ``hresp`` is a constant, and
-``hreadyout`` comes straight from a flop.
+was 353.6 ps in run r25 and left +4.2 ps flat (344.3 ps and +14.6 ps in
+release 2.1). ``hresp`` is a constant, and ``hreadyout`` comes straight
+from a flop.
 
 The block is signed off at SS (0.63 V, 100 °C, 5% OCV) for setup and at SS
 and FF for hold, with a setup uncertainty of 3% of each period and a hold

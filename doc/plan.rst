@@ -1361,9 +1361,11 @@ SoC.
      - 1,210 MHz (826.446 ps)
      - ``build/fast/``
 
-The base grade is built with release 1.3's flow and settings. Its final
-DEFs must stay equal to release 1.3's, and ``make base-digests``, a step of
-``make signoff``, checks them against the digests of run r18. The fast
+The base grade is built with release 1.3's flow and settings. Release 2.2
+repaired faults in the RTL of both levels, which gave it a new layout. Its
+final DEFs must stay equal to release 2.2's while only the fast grade
+changes, and ``make base-digests``, a step of ``make signoff``, checks them
+against the digests of run r25. The fast
 grade's levels are named ``rxb_port_fast`` and ``rxb_top_fast`` in its
 design descriptions and sign-off, and its modules stay ``rxb_port`` and
 ``rxb_top``. ``fclk`` stays at 400 MHz and the scan shift clock at 100 MHz in
@@ -1743,10 +1745,12 @@ run on the base grade alone, because the RTL is the same.
 No RTL change was made for the fast grade, and so far no RTL option exists.
 An RTL change that the fast grade needs goes behind an option that only the
 fast grade's build and design descriptions set, so that the base grade's
-layout stays equal to release 1.3's (row N4 of the review table).
+layout stays equal to its last release's (row N4 of the review table).
 
-The bench ``tb/rxb_tb.sv`` is locked as released in 1.3, and both grades run
-it unchanged. ``tb/pending`` holds one row, ``*``, so that any item may be
+Both grades run the same bench, ``tb/rxb_tb.sv``, with the fast grade's
+periods given by plusarg. It was locked as released in 1.3 for the fast
+grade's work, and release 2.2 adds a case for each fault that it repairs,
+with every earlier check kept. ``tb/pending`` holds one row, ``*``, so that any item may be
 listed with its figure and cause. The bench has a known weakness. Its
 fabric reset case can write a log line that says both that the clocks reach
 no lag in the case's window and that the nearest lag is 0.002 ns, which
@@ -1879,13 +1883,21 @@ The partition keeps its frozen core of 21.816 × 175.77 µm, which its cells
 now fill to 58.4% at the floorplan (2,238.6 µm² with scan flops), and the
 outline is unchanged.
 
+Release 2.2 repairs five faults at both grades: the AHB-Lite slave's
+address phase under the synchronized fabric reset, the status bits of the
+wr and rq FIFOs, the exchange-closing flag of a short exchange reset, and
+the SNAP clear bits and held registers under a fabric or exchange reset
+(run r25). The partition's cells fill 58.5% of its core at the floorplan
+(2,242.1 µm² with scan flops).
+
 Release 1.1 added the spare ports ``sb_spare_in`` and ``sb_spare_out`` to the
 partition, which no logic reads or drives (see Spare cells), and no other
 RTL change. Release 1.3 folds SNAP bit [2], made in metal only in release
 1.2, into the top's RTL (``rxb_ahb_regs``, ``rxb_exchange_regs``,
 ``rxb_scoreboard`` and ``rxb_top``), so that the next layout starts from
-the sources. The size as built, at ``FIFO_DEPTH`` 12, against the statement
-of work's estimates, with the spare cells counted apart:
+the sources. Release 2.2 repairs five faults in both levels (see Changes
+after freeze). The size as built, at ``FIFO_DEPTH`` 12, against the
+statement of work's estimates, with the spare cells counted apart:
 
 .. list-table::
    :header-rows: 1
@@ -1893,22 +1905,22 @@ of work's estimates, with the spare cells counted apart:
    * - Level
      - Estimate
      - Synthesized cells
-     - Placed function cells, routed (run r18)
+     - Placed function cells, routed (run r25)
      - Placed spare cells
    * - ``rxb_port``
      - 24,000
-     - 9,516
-     - 12,803
+     - 9,526
+     - 12,547
      - 152
    * - ``rxb_top`` alone
      - 16,000
-     - 11,776
-     - 20,442
+     - 11,854
+     - 20,719
      - 252
    * - all levels (four partitions and the top)
      - 112,000 placed
-     - 49,840
-     - 71,654
+     - 49,958
+     - 70,907
      - 860
 
 The function is complete at this size, so the estimates are not a target to

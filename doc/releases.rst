@@ -7,6 +7,35 @@ tag. The README gives the figures of the latest release and what stays
 open; the figures and open items of an earlier release are in the README
 at its tag.
 
+Release 2.2
+-----------
+
+Release 2.2 is the tag ``v2.2``, whose code is that of commit ed36157
+(run r25). It repairs five faults of the RTL at both grades,
+and lays out all four levels anew from the repaired sources with the flow
+and settings of release 2.1.
+
+- The AHB-Lite slave takes an address phase also while the fabric reset's
+  synchronizer still holds the registers in reset, and gives such a
+  transfer one wait state. A transfer in the first two ``fclk`` cycles after
+  ``frst_n`` rises was lost or misread.
+- STATUS_k [13] and [14] (and ``sb_status``) count the word in the write
+  controller's head register and the rectangles queued in the walker, which
+  read as empty before.
+- A partition holds the exchange-closing flag until its core side has seen
+  it, so an exchange reset of one or two ``xclk`` cycles, which the top gives
+  while every partition already acknowledges, raises ``rd_restart`` on
+  every port.
+- The SNAP clear bits take no fabric reset, and the exchange side of the
+  snapshot handshake takes no exchange reset, so a cut snapshot clears all
+  counters and errors or none, and the held registers load once per
+  request. Two assertions in ``rxb_exchange_regs`` check both.
+- The testbench, no longer locked, has a case for each fault, and keeps
+  every earlier check; the documents state the repaired behaviour and close
+  twelve places that were false or left the behaviour open.
+- Both grades have new layouts. ``make base-digests`` checks the base
+  grade's final DEFs against run r25's digests.
+
 Release 2.1
 -----------
 

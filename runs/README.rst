@@ -380,3 +380,33 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - base grade's final DEFs equal release 1.3's
      - r24_release_2_1_fast_margins.rst
+   * - r25
+     - rxb_port and rxb_top, base grade, repaired RTL (release 2.2)
+     - sign-off
+     - +15.5 / +30.4 (partition / top)
+     - 0
+     - +1.9 / +7.5 (FF)
+     - 2 / 7 tracks, within free tracks
+     - 0
+     - 12,699 / 20,971 placed cells, hold buffers 3.70% / 8.36%
+     - r25_release_2_2_repairs.rst
+   * - r25
+     - rxb_port_fast and rxb_top_fast, repaired RTL (release 2.2)
+     - sign-off
+     - +15.9 / +3.7 (``xrst_n`` bound)
+     - 0
+     - +4.7 / +7.2 (FF)
+     - 1 / 44 tracks, within free tracks
+     - 0
+     - 12,976 / 20,541 placed cells, hold buffers 4.02% / 6.49%
+     - r25_release_2_2_repairs.rst
+   * - r25
+     - all four levels, release 2.2 run from a clean checkout
+     - sign-off of every level, own checks of both grades, spare listings, hand-off views, base grade's digests
+     - +15.5 / +30.4 base, +15.9 / +3.7 fast (partition / top); flat +5.9 base, +4.2 fast
+     - 0
+     - +1.9 / +7.5 base, +4.7 / +7.2 fast; flat +6.2 base, +5.1 fast
+     - as the rows above
+     - 0
+     - base grade's final DEFs equal the trial layout's, whose digests ``make base-digests`` checks
+     - r25_release_2_2_repairs.rst
