@@ -10,8 +10,8 @@ at its tag.
 Release 2.2
 -----------
 
-Release 2.2 is the tag ``v2.2``, whose code is that of commit ed36157
-(run r25). It repairs five faults of the RTL at both grades,
+Release 2.2 is the tag ``v2.2`` on commit c5fae1b, whose code is that of
+commit ed36157 (run r25). It repairs five faults of the RTL at both grades,
 and lays out all four levels anew from the repaired sources with the flow
 and settings of release 2.1.
 
