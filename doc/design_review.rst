@@ -537,8 +537,8 @@ column.
        miss its phase. At periods 10% shorter it ran at the nearest phase
        the clocks reach, 56 ps.
      - low
-     - The bench is locked as released in 1.3, so the case is not changed
-       and stays a listed weakness. The fast grade's registers run reports
+     - The bench was locked as released in 1.3, and release 2.2 only adds
+       cases to it, so the case is not changed and stays a listed weakness. The fast grade's registers run reports
        which phase the case reached.
      - the fast grade's registers run log (``rxb_top_fast`` bench)
    * - M4
