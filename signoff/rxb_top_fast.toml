@@ -155,8 +155,7 @@ reason = "each raw core reset goes straight to its partition's crst_n pin, behin
 [[crossing]]
 scheme = "synchroniser"
 from = ["ahb_regs.apply_req"]
-gated_by = ["resets.exchange_rst_n"]
-reason = "request level of the apply handshake, held until the acknowledge returns; the second stage takes the exchange reset, which the reset sequence releases only behind closed partitions"
+reason = "request level of the apply handshake, held until the acknowledge returns; neither stage takes a reset, so the exchange side follows the request alone and loads the shadow at most once per request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -166,7 +165,7 @@ reason = "request level of the snapshot handshake, held until the acknowledge re
 [[crossing]]
 scheme = "synchroniser"
 from = ["exchange_regs.apply_ack", "exchange_regs.snap_ack"]
-reason = "acknowledge levels of the apply and snapshot handshakes, held until the request falls"
+reason = "acknowledge levels of the apply and snapshot handshakes, held until the request falls; neither takes a reset on the exchange side"
 
 [[crossing]]
 scheme = "qualified"

@@ -36,17 +36,17 @@ module rxb_exchange_regs (
   logic       snap_load;
   logic       snap_clk;
 
-  // Bring both requests into xclk
+  // Keep both handshakes out of the exchange reset. A short reset would
+  // otherwise clear an acknowledge while the first stage still holds the
+  // request, so the fabric would see the handshake end and then start again,
+  // and the shadow or the held registers would load a second time.
   rxb_sync apply_sync (
     .clk (xclk),
-    .rst (~rst_n),
+    .rst (1'b0),
     .d   (apply_req),
     .q   (apply_seen)
   );
 
-  // Keep the snapshot handshake out of the exchange reset. A short reset would
-  // otherwise clear the acknowledge while the first stage still holds the
-  // request, and load the held registers a second time as the fabric copies.
   rxb_sync snap_sync (
     .clk (xclk),
     .rst (1'b0),
@@ -60,21 +60,23 @@ module rxb_exchange_regs (
   assign apply_load = apply_seen & ~apply_ack;
 
   always_ff @(posedge xclk) begin
+    apply_ack <= apply_seen;
+  end
+
+  // Return the shadow to its reset geometry on an exchange reset, which wins
+  // over a load in the same cycle
+  always_ff @(posedge xclk) begin
     if (!rst_n) begin
-      apply_ack <= 1'b0;
       frame_height <= 8'd68;
       tile_width <= 6'd30;
       start_row <= 7'd0;
       core_enable <= 4'hf;
     end
-    else begin
-      apply_ack <= apply_seen;
-      if (apply_load) begin
-        frame_height <= xfer_height;
-        tile_width <= xfer_width;
-        start_row <= xfer_start;
-        core_enable <= xfer_enable;
-      end
+    else if (apply_load) begin
+      frame_height <= xfer_height;
+      tile_width <= xfer_width;
+      start_row <= xfer_start;
+      core_enable <= xfer_enable;
     end
   end
 
