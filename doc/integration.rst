@@ -261,10 +261,12 @@ side, and then resets the top's exchange logic.
    * - the cores
      - not reset
 
-An apply or a snapshot that is in progress completes after the reset. Because
-the geometry in effect is back at its reset values, software must write 1 to
-APPLY again. The fabric registers still hold the geometry, so no other write
-is needed. Until that apply, a core that you have disabled counts as enabled
+An apply or a snapshot that is in progress completes once after the reset, and
+APPLY reads 1 until its handshake has ended. The geometry in effect is then
+the reset geometry, or the applied one where the apply's load came after the
+reset, so software must wait until APPLY reads 0 and then write 1 to APPLY
+again, because a write to APPLY while it reads 1 is ignored. The fabric
+registers still hold the geometry, so no other write is needed. Until that apply, a core that you have disabled counts as enabled
 again, and its neighbors' writers wait for a position that it does not post.
 
 If ``xrst_n`` is asserted again while all four partitions still acknowledge

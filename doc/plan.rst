@@ -530,7 +530,10 @@ exchange is discarded: a write not yet in an SRAM is lost, and a rectangle
 not fully returned returns no more words. No port accepts a transfer while
 the top is in reset. The SRAM contents and the applied done marks are kept.
 The shadow returns to its reset geometry (height 68, width 30, start row 0,
-all cores enabled), and an apply in progress completes after the reset.
+all cores enabled). An apply in progress completes once after the reset. The
+shadow then holds the applied geometry if the apply's load came after the
+top's reset, and the reset geometry if the load came before it or in the
+same cycle.
 
 The cores are not reset and go on from where they were. The exchange replays
 nothing for them, because only the core knows which of its requests and words
@@ -603,9 +606,10 @@ status field and counter in one ``xclk`` cycle into held registers, and the
 fabric side takes them into its read registers once it sees the acknowledge.
 The SNAP clear bits are loaded with each snapshot request, and no reset
 touches them, so the ``xclk`` side can read them without a synchronizer. The
-``xclk`` side of the snapshot handshake (its synchronizer and acknowledge)
-takes no exchange reset, so the held registers load once per request, in
-the cycle in which the synchronized request is new.
+``xclk`` side of both handshakes (each synchronizer and acknowledge) takes no
+exchange reset, so the shadow and the held registers load at most once per
+request, in the cycle in which the synchronized request is new, and the
+fabric sees each acknowledge rise and fall exactly once.
 
 The shadow's start row sets the positions at each reset. The core enables
 decide at once which neighbors the scoreboard considers, the tile width checks
