@@ -22,6 +22,10 @@ module rxb_tb;
   // flops, two distribution stages, the request, the partitions' xrst_n and x_closing
   localparam int XRST_STAGES = 7;
 
+  // the top's exchange logic takes its reset on the edge that sets x_closing, because its reset
+  // register stands beside the one that drives the partitions' xrst_n
+  localparam int TOP_RESET_EDGE = XRST_STAGES;
+
   // a writer rewinds over this many accepted words after a core reset, which flushes its FIFO
   localparam int REWIND_WORDS = 96;
 
@@ -2094,6 +2098,7 @@ module rxb_tb;
       check(monitor_snapshots >= 3, "position monitor took too few snapshots");
       check_final_status("xrst_n");
       short_reset_in_snapshot(-18, -3);
+      short_reset_in_apply(15.0, 0.5);
     endtask
 
     // An xrst_n pulse of one or two exchange cycles resets the top for one cycle once every
@@ -2194,6 +2199,283 @@ module rxb_tb;
       geometry_width = 30;
       note($sformatf("short xrst_n around a snapshot: %0d snapshots from before the reset, %0d from after", earlier,
                      later));
+    endtask
+
+    // Wait for the fabric edge from which the four-cycle write sequence of short_reset_in_apply
+    // ends its APPLY data phase the given lag after the last exchange edge. The lags of the next 80
+    // edges follow from the periods. The first that comes within 20 ps of the target is taken, or
+    // the nearest if none does, but never an exchange edge in the same 1 ps step as the data-phase
+    // edge, which would race with it.
+    static task automatic wait_apply_lag(real target);
+      real nearest, rise;
+      int wait_edges;
+      @(posedge fclk);
+      rise = xclk_rise_time;
+      nearest = 2.0 * xclk_period;
+      wait_edges = 0;
+      for (int m = 0; m < 80; m++) begin
+        real lag, distance;
+        lag = $realtime + real'(m + 4) * fclk_period - rise;
+        lag -= xclk_period * $floor(lag / xclk_period);
+        distance = lag > target ? lag - target : target - lag;
+        if (lag < 0.0005 || lag > xclk_period - 0.0005) continue;
+        if (distance < nearest) begin
+          nearest = distance;
+          wait_edges = m;
+        end
+        if (distance <= 0.02) break;
+      end
+      repeat (wait_edges) @(posedge fclk);
+    endtask
+
+    // An xrst_n pulse across one or two exchange edges under all four core resets. Every partition
+    // already acknowledges, so the top resets for one cycle about six exchange cycles after the
+    // pulse. The pulse steps from W, the fabric edge that ends an APPLY write's data phase, to
+    // last_offset after it, and a few more pulses start well ahead of W. APPLY is read in every
+    // fabric cycle, and once it has read 0 it must stay 0.
+    //
+    // Pulses in the first 2.5 ns reset the top while the request is still high, and the phase of
+    // xclk against W then decides what the fabric sees of the acknowledge. Each of them is therefore
+    // tried with the last exchange edge ahead of W by four lags: the least the clocks reach (an
+    // exchange edge just ahead of W), then three, two and one quarters of an exchange cycle. The
+    // lag falls by 25 ps from one fabric edge to the next at today's periods, so this order keeps
+    // the waits short. Later pulses take the phase that comes.
+    //
+    // SHADOW is held to the outcome that the order of the shadow load and the top's reset decides.
+    // The load comes at most APPLY_LOAD_EDGE exchange cycles after W. The first edge that sees the
+    // pulse comes at most one cycle after its start, and the top's flops reset TOP_RESET_EDGE - 1
+    // edges after that one, for as many edges as the pulse spans. A pulse that starts no more than
+    // three cycles ahead of W must therefore leave the reset geometry, and one that starts more than
+    // six cycles plus its own edges ahead of W has ended the top's reset before the request reaches
+    // the exchange and must leave the applied geometry. Between the two either is accepted.
+    static task automatic short_reset_in_apply(real last_offset, real step);
+      localparam logic [31:0] APPLIED = 32'h0F02_1D46;
+      localparam real PHASED_NS = 2.5;
+      localparam int PHASES = 4;
+      localparam int EARLY_PULSES = 3;
+      localparam int APPLY_LOAD_EDGE = 3;
+      localparam int TAIL_READS = 3;
+      localparam int READ_LIMIT = 40;
+      int restarts [CORES];
+      real pulse_offset [$];
+      real pulse_lag [$];
+      int pulse_edges [$];
+      int shadow_applied, shadow_reset, shadow_wrong, busy_again, reset_due, applied_due, undecided, offsets;
+      shadow_applied = 0;
+      shadow_reset = 0;
+      shadow_wrong = 0;
+      busy_again = 0;
+      reset_due = 0;
+      applied_due = 0;
+      undecided = 0;
+
+      // stepped pulses, those within PHASED_NS of W at four phases
+      offsets = int'($floor(last_offset / step + 0.001)) + 1;
+      for (int index = 0; index < offsets; index++) begin
+        real offset;
+        offset = step * real'(index);
+        for (int phase = 0; phase < (offset < PHASED_NS ? PHASES : 1); phase++) begin
+          pulse_offset.push_back(offset);
+          pulse_edges.push_back(1 + (index + phase) % 2);
+          pulse_lag.push_back(offset < PHASED_NS ? real'((PHASES - phase) % PHASES) * xclk_period / real'(PHASES) : -1.0);
+        end
+      end
+
+      // pulses one to three exchange cycles ahead of the latest start that leaves the applied geometry
+      for (int margin = 1; margin <= EARLY_PULSES; margin++) begin
+        pulse_edges.push_back(1 + margin % 2);
+        pulse_offset.push_back(-real'(TOP_RESET_EDGE - 1 + pulse_edges[$] + margin) * xclk_period);
+        pulse_lag.push_back(-1.0);
+      end
+      note($sformatf("one-cycle top reset around an apply under all four core resets, xrst_n stepped by %0.2f ns to %0.2f ns after the write and %0d pulses up to %0.2f ns ahead of it",
+                     step, last_offset, EARLY_PULSES, -pulse_offset[$]));
+
+      // every core reset at once
+      for (int k = 0; k < CORES; k++) restarts[k] = restart_count[k];
+      @(posedge xclk);
+      #(drive_delay);
+      for (int k = 0; k < CORES; k++) begin
+        crst_n[k] = 1'b0;
+        in_reset_window[k] = 1'b1;
+      end
+      fork
+        wait_core(0, CLOSE_CYCLES);
+        wait_core(1, CLOSE_CYCLES);
+        wait_core(2, CLOSE_CYCLES);
+        wait_core(3, CLOSE_CYCLES);
+      join
+      for (int k = 0; k < CORES; k++) begin
+        port_closed[k] = 1'b1;
+        drop_reads(k);
+        write_queue[k].delete();
+        forget_marks(k);
+        position_fresh[k] = 1'b1;
+      end
+
+      foreach (pulse_offset[n]) begin
+        logic [31:0] shadow, required, unused;
+        real offset, write_edge, pulse_start, lag, start, load_latest, reset_first, reset_last;
+        int edges, idle_edges, reads, idle_read, again_read;
+        bit decided;
+        string what, why, remark, plural, side, shown, due;
+        offset = pulse_offset[n];
+        edges = pulse_edges[n];
+        plural = edges > 1 ? "s" : "";
+        side = offset < 0.0 ? "before" : "after";
+
+        // An early pulse at a long exchange period can start ahead of the writes, so they wait
+        // for it in idle fabric cycles.
+        idle_edges = offset + 4.0 * fclk_period < 0.0 ? int'($ceil(-(offset + 4.0 * fclk_period) / fclk_period)) : 0;
+
+        bus_take();
+        if (pulse_lag[n] >= 0.0) wait_apply_lag(pulse_lag[n]);
+        else @(posedge fclk);
+        fork
+          begin
+            if (offset < 0.0) begin
+              #(real'(idle_edges + 4) * fclk_period + offset);
+            end else begin
+              repeat (4) @(posedge fclk);
+              #(offset);
+            end
+            pulse_start = $realtime;
+            xrst_n = 1'b0;
+            xrst_assert_x = xclk_cycles;
+            xrst_release_x = -1;
+            for (int k = 0; k < CORES; k++) restart_due[k] = 1'b1;
+            wait_xclk(edges);
+            #(drive_delay);
+            xrst_n = 1'b1;
+            xrst_release_x = xclk_cycles;
+          end
+
+          begin
+            // GEOM_SIZE, GEOM_START and APPLY written back to back, then APPLY read in every cycle
+            repeat (idle_edges) @(posedge fclk);
+            #(ahb_delay);
+            hsel = 1'b1;
+            htrans = 2'b10;
+            hwrite = 1'b1;
+            hsize = 3'd2;
+            haddr = GEOM_SIZE;
+            @(posedge fclk);
+            #(ahb_delay);
+            haddr = GEOM_START;
+            hwdata = {18'($urandom), 6'(APPLIED[13:8]), APPLIED[7:0]};
+            @(posedge fclk);
+            #(ahb_delay);
+            haddr = APPLY;
+            hwdata = {20'($urandom), APPLIED[27:24], 1'($urandom), APPLIED[22:16]};
+            @(posedge fclk);
+            #(ahb_delay);
+            hwrite = 1'b0;
+            hwdata = {31'($urandom), 1'b1};
+            @(posedge fclk);
+            write_edge = $realtime;
+            lag = write_edge - xclk_rise_time;
+            lag -= xclk_period * $floor(lag / xclk_period);
+            what = $sformatf("xrst_n across %0d exchange edge%s %0.2f ns %s W (exchange edge %0.3f ns ahead of W)",
+                             edges, plural, offset < 0.0 ? -offset : offset, side, lag);
+
+            // the address phase of each read goes out with the data phase of the one before
+            reads = 0;
+            idle_read = -1;
+            again_read = -1;
+            while (htrans[1]) begin
+              #(ahb_delay);
+              hwdata = $urandom;
+              if ((idle_read >= 0 && reads >= idle_read + TAIL_READS) || reads >= READ_LIMIT) begin
+                hsel = 1'b0;
+                htrans = 2'b00;
+              end
+              @(posedge fclk);
+              reads++;
+              if (reads == 1 && hrdata[0] !== 1'b1)
+                fail($sformatf("%s: APPLY reads %0b in the first cycle after the write", what, hrdata[0]));
+              if (idle_read < 0 && hrdata[0] === 1'b0) begin
+                idle_read = reads;
+              end else if (idle_read >= 0 && hrdata[0] !== 1'b0 && again_read < 0) begin
+                again_read = reads;
+                busy_again++;
+                fail($sformatf("%s: APPLY reads %0b in fabric cycle %0d after W, after reading 0 in cycle %0d, with no write since",
+                               what, hrdata[0], reads, idle_read));
+              end
+            end
+          end
+        join
+        if (idle_read < 0) fail($sformatf("%s: APPLY still busy after %0d reads", what, reads));
+
+        // snapshot once the pulse has passed the top
+        wait (xclk_cycles >= xrst_release_x + XRST_STAGES + 2);
+        ahb_cycle(SNAP, 1'b1, {29'($urandom), 3'b001}, unused);
+        wait_busy(SNAP, what);
+        ahb_cycle(SHADOW, 1'b0, '0, shadow);
+        bus_give();
+
+        // outcome set by the latest load and the earliest and latest top reset, from W
+        start = pulse_start - write_edge;
+        load_latest = real'(APPLY_LOAD_EDGE) * xclk_period;
+        reset_first = start + real'(TOP_RESET_EDGE - 1) * xclk_period;
+        reset_last = start + real'(TOP_RESET_EDGE - 1 + edges) * xclk_period;
+        decided = 1'b1;
+        remark = "";
+        if (load_latest <= reset_first) begin
+          required = SHADOW_RESET;
+          reset_due++;
+          why = $sformatf("the shadow loads by %0.3f ns after W and the top resets from %0.3f ns after W", load_latest,
+                          reset_first);
+        end else if (reset_last < 0.0) begin
+          required = APPLIED;
+          applied_due++;
+          why = $sformatf("the top's reset has ended by %0.3f ns before W, ahead of the request", -reset_last);
+        end else begin
+          required = '0;
+          decided = 1'b0;
+          undecided++;
+          remark = ", either allowed";
+        end
+        shown = shadow === APPLIED ? "applied" : "reset";
+        due = required === APPLIED ? "applied" : "reset";
+
+        if (shadow === APPLIED) shadow_applied++;
+        if (shadow === SHADOW_RESET) shadow_reset++;
+        if (shadow !== APPLIED && shadow !== SHADOW_RESET) begin
+          fail($sformatf("%s: shadow %08h, neither the applied geometry %08h nor the reset geometry %08h", what,
+                         shadow, APPLIED, SHADOW_RESET));
+        end else if (decided && shadow !== required) begin
+          shadow_wrong++;
+          fail($sformatf("%s: shadow at the %s geometry %08h, but the %s geometry %08h is due, because %s", what,
+                         shown, shadow, due, required, why));
+        end else begin
+          note($sformatf("%s: APPLY 0 from fabric cycle %0d, shadow at the %s geometry%s", what, idle_read, shown,
+                         remark));
+        end
+        geometry_width = int'(shadow[13:8]);
+      end
+      note($sformatf("short xrst_n around an apply: APPLY busy again after 0 in %0d of %0d pulses, shadow applied %0d times (%0d due) and at reset %0d times (%0d due), %0d against the due geometry, %0d open",
+                     busy_again, pulse_offset.size(), shadow_applied, applied_due, shadow_reset, reset_due,
+                     shadow_wrong, undecided));
+
+      // release the core resets one by one
+      wait_xclk(30 + $urandom % 31);
+      for (int k = 0; k < CORES; k++) begin
+        wait_xclk($urandom % 8);
+        @(posedge cclk[k]);
+        #(drive_delay);
+        crst_n[k] = 1'b1;
+        port_closed[k] = 1'b0;
+        reopen_cycle[k] = core_cycles[k];
+        first_transfer_cycle[k] = -1;
+      end
+      for (int k = 0; k < CORES; k++) wait_reopen(k, 300, "the xrst_n pulses around an apply");
+      for (int k = 0; k < CORES; k++) begin
+        check(restart_count[k] == restarts[k] + 1,
+              $sformatf("core %0d gave %0d rd_restart pulses after %0d xrst_n pulses under its core reset", k,
+                        restart_count[k] - restarts[k], pulse_offset.size()));
+        core_paused[k] = 1'b0;
+        writer_hold[k] = 1'b0;
+      end
+      note("ports open again with one rd_restart each");
     endtask
 
     static task automatic run_reset_core();
