@@ -185,6 +185,40 @@ proc pull_port_registers {patterns reach} {
   puts "place: $moved port registers moved to their pins"
 }
 
+# Move the register that each named input port drives alone to its pin
+# A raw reset's bound runs from its pin to its synchronizer's first stage,
+# which global placement can pull far from the pin toward the loads of the
+# second stage. The detailed placement legalizes the moved registers.
+proc pull_input_registers {patterns reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach name [ports_matching $patterns] {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] != "INPUT"} {
+      error "pull_input_registers: $name is no input port"
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![[$inst getMaster] isSequential]} {
+      error "pull_input_registers: $name drives more than one register"
+    }
+    set pin [$bterm getBBox]
+    set master [$inst getMaster]
+    set target_x [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - [$master getWidth]))}]
+    set target_y [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - [$master getHeight]))}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $target_x) + abs($y - $target_y) <= $reach * $dbu} {
+      continue
+    }
+    $inst setLocation $target_x $target_y
+    puts "place: [$inst getName] moved beside port $name"
+    incr moved
+  }
+  puts "place: $moved input registers moved to their pins"
+}
+
 # Registers that drive the named output ports, through buffers and inverters
 proc port_registers {patterns} {
   set block [ord::get_db_block]

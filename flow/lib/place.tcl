@@ -34,6 +34,9 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -t
 if {[info exists ::env(PORT_REGISTER_PORTS)]} {
   pull_port_registers $::env(PORT_REGISTER_PORTS) $::env(PORT_REGISTER_REACH)
 }
+if {[info exists ::env(INPUT_REGISTER_PORTS)]} {
+  pull_input_registers $::env(INPUT_REGISTER_PORTS) $::env(INPUT_REGISTER_REACH)
+}
 
 # buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

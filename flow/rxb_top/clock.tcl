@@ -41,6 +41,20 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW
   -max_slew $::env(CTS_MAX_SLEW)
 buffer_gated_branches
 
+# size the root buffer, where the level names a cell for it
+# Every sink of the tree lies behind the root, so a faster root takes the
+# same delay off registers, partitions and SRAMs and leaves the skew alone.
+if {[info exists ::env(CTS_ROOT_BUFFER)]} {
+  set loads [lmap iterm [[[$block findBTerm $::env(EXCHANGE_CLOCK)] getNet] getITerms] \
+    {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![get_property [lindex [get_lib_cells */[[$root getMaster] getName]] 0] is_buffer]} {
+    error "clock: $::env(EXCHANGE_CLOCK) does not drive one root buffer"
+  }
+  puts "clock: root [$root getName] [[$root getMaster] getName] to $::env(CTS_ROOT_BUFFER)"
+  $root swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+}
+
 # report the latency across both levels, with the partitions' own trees
 estimate_parasitics -placement
 foreach scene $::env(TIMING_CORNERS) {

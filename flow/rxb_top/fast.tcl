@@ -25,3 +25,9 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) M6
 # over 80 um from some SRAMs of bank group 1, so the hang reaches 120 um.
 set ::env(CTS_SRAM_WIRE_DELAY) {FF 0.9 SS 0.9}
 set ::env(CTS_SRAM_TAP_REACH) 120
+
+# The root buffer drives the six long trunk wires to the gaps and the
+# partitions, and as a BUFx12 took 61 ps at SS. A BUFx16f there took 11 ps
+# off every sink, so the register mean, which the exchange reset's bound
+# follows, fell from 367.9 to 356.7 ps with the skew unchanged (run r26).
+set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L

@@ -155,6 +155,13 @@ set ::env(PLACE_DENSITY) 0.60
 set ::env(PLACE_BUFFER_PORTS) 1
 set ::env(CORE_UTILIZATION) 58
 set ::env(UTILIZATION_ALLOWANCE) 3
+# The exchange reset keeps one xclk period from its pin to its first
+# synchronizer stage, less its 365 ps input delay and the register mean of
+# the tree, so that stage stands by the pin. At the fast grade, placement
+# once put it 98 um east of the pin, and the bound missed by 54 ps at
+# global route (run r26).
+set ::env(INPUT_REGISTER_PORTS) {xrst_n}
+set ::env(INPUT_REGISTER_REACH) 10
 
 # clock tree
 # Clock wires are estimated on M5 (19 ohm/um) rather than the platform's
