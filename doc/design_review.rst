@@ -590,8 +590,8 @@ column.
        the fast grade's build and design descriptions set. None was needed:
        no RTL change was made, and so far no RTL option exists.
      - ``make base-digests`` (the base grade's final DEFs equal the last
-       release run's: r18's until release 2.1, r25's from release 2.2, whose
-       repairs change both grades alike), the fast grade's floorplan check
+       release run's: r18's until release 2.1, r25's in release 2.2 and
+       r26's from release 2.3, whose repairs change both grades alike), the fast grade's floorplan check
    * - N5
      - Run one after another, the fast grade's CI parts would double CI
        from about 20 to about 40 minutes.
@@ -647,7 +647,13 @@ column.
        +14.6 ps flat on the bound, against +4.6 ps in release 2.0 (run
        r24). The first level is still the tool's choice: on the repaired
        netlist of release 2.2 the tree came out 9 ps longer at the
-       reference register, and the bound keeps +4.2 ps flat (run r25). A
-       trunk placed by script would fix it. The bound's form is the same at
-       the base grade, which keeps +57.8 ps.
-     - flat timing (own check), runs r22 to r25
+       reference register, and the bound keeps +4.2 ps flat (run r25). On
+       the netlist of release 2.3 the first layout missed by 54 ps at global
+       route, with the first synchronizer stage placed 98 µm from its pin;
+       the top now moves that stage to its pin, and the fast top sizes its
+       ``xclk`` root buffer up, which takes the same delay off every sink.
+       The bound keeps +7.1 ps flat, but the register mean still moved by
+       20 ps between builds of nearly the same netlist (run r26). A trunk
+       placed by script would fix it. The bound's form is the same at the
+       base grade, which keeps +58.4 ps.
+     - flat timing (own check), runs r22 to r26

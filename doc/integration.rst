@@ -452,8 +452,8 @@ that delay counts from the mean clock arrival at the top's registers, so the
 clock's insertion delay comes off the bound as well. For ``xrst_n`` in the
 fast grade, the pin, its port buffer and the flop's setup time must fit in
 765.2 - 365 ps less the ``xclk`` insertion at the reference register, which
-was 353.6 ps in run r25 and left +4.2 ps flat (344.3 ps and +14.6 ps in
-release 2.1). ``hresp`` is a constant, and ``hreadyout`` comes straight
+was 350.9 ps in run r26 and left +7.1 ps flat (353.6 ps and +4.2 ps in
+release 2.2). ``hresp`` is a constant, and ``hreadyout`` comes straight
 from a flop.
 
 The block is signed off at SS (0.63 V, 100 °C, 5% OCV) for setup and at SS

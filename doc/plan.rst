@@ -1365,11 +1365,11 @@ SoC.
      - 1,210 MHz (826.446 ps)
      - ``build/fast/``
 
-The base grade is built with release 1.3's flow and settings. Release 2.2
-repaired faults in the RTL of both levels, which gave it a new layout. Its
-final DEFs must stay equal to release 2.2's while only the fast grade
+The base grade is built with release 1.3's flow and settings. Releases 2.2
+and 2.3 repaired faults in the RTL, which gave it a new layout each time.
+Its final DEFs must stay equal to release 2.3's while only the fast grade
 changes, and ``make base-digests``, a step of ``make signoff``, checks them
-against the digests of run r25. The fast
+against the digests of run r26. The fast
 grade's levels are named ``rxb_port_fast`` and ``rxb_top_fast`` in its
 design descriptions and sign-off, and its modules stay ``rxb_port`` and
 ``rxb_top``. ``fclk`` stays at 400 MHz and the scan shift clock at 100 MHz in
@@ -1652,6 +1652,16 @@ between builds of the same scripts (runs r22 and r23). On M6 and M7, a
 wire at that. The early nets of the tree then lie over 80 µm from some
 SRAMs of bank group 1, so the hang looks for a tap within 120 µm.
 
+The bound from ``xrst_n`` leaves the fast top about 20 ps at SS, and two
+things move it. Placement can pull the first synchronizer stage toward the
+loads of the second, so the top of both grades moves that stage back beside
+its pin after placement (in run r26 it had stood 98 µm away and cost about
+22 ps). And the bound follows the register mean of the ``xclk`` tree, which
+the builder sets by the later partition. Every sink lies behind the root
+buffer, which drives the six long trunk wires, so the fast top sizes the
+root up to ``BUFx16f_ASAP7_75t_L`` after the build, which took 11 ps off
+every sink in run r26 and left the skew as it was.
+
 Targets of each grade
 ---------------------
 
@@ -1892,14 +1902,15 @@ address phase under the synchronized fabric reset, the status bits of the
 wr and rq FIFOs, the exchange-closing flag of a short exchange reset, and
 the SNAP clear bits and held registers under a fabric or exchange reset
 (run r25). The partition's cells fill 58.5% of its core at the floorplan
-(2,242.1 µm² with scan flops).
+(2,242.1 µm² with scan flops). Release 2.3 takes the exchange side of the
+apply handshake out of the exchange reset, in the top only (run r26).
 
 Release 1.1 added the spare ports ``sb_spare_in`` and ``sb_spare_out`` to the
 partition, which no logic reads or drives (see Spare cells), and no other
 RTL change. Release 1.3 folds SNAP bit [2], made in metal only in release
 1.2, into the top's RTL (``rxb_ahb_regs``, ``rxb_exchange_regs``,
 ``rxb_scoreboard`` and ``rxb_top``), so that the next layout starts from
-the sources. Release 2.2 repairs five faults in both levels (see Changes
+the sources. Releases 2.2 and 2.3 repair faults in the RTL (see Changes
 after freeze). The size as built, at ``FIFO_DEPTH`` 12, against the
 statement of work's estimates, with the spare cells counted apart:
 
@@ -1909,7 +1920,7 @@ statement of work's estimates, with the spare cells counted apart:
    * - Level
      - Estimate
      - Synthesized cells
-     - Placed function cells, routed (run r25)
+     - Placed function cells, routed (run r26)
      - Placed spare cells
    * - ``rxb_port``
      - 24,000
@@ -1918,13 +1929,13 @@ statement of work's estimates, with the spare cells counted apart:
      - 152
    * - ``rxb_top`` alone
      - 16,000
-     - 11,854
-     - 20,719
+     - 11,774
+     - 20,325
      - 252
    * - all levels (four partitions and the top)
      - 112,000 placed
-     - 49,958
-     - 70,907
+     - 49,878
+     - 70,513
      - 860
 
 The function is complete at this size, so the estimates are not a target to

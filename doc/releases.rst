@@ -7,6 +7,33 @@ tag. The README gives the figures of the latest release and what stays
 open; the figures and open items of an earlier release are in the README
 at its tag.
 
+Release 2.3
+-----------
+
+Release 2.3 is the tag ``v2.3`` on the commit that the README names, whose
+code is that of commit 9d09260 (run r26). It repairs one fault of the
+top's RTL at both grades and lays out both tops anew.
+
+- The exchange side of the apply handshake (its synchronizer and
+  acknowledge) takes no exchange reset, as the snapshot's already did. A
+  one-cycle top reset during an apply made APPLY read 0 for one ``fclk``
+  cycle and then 1 again, and loaded the shadow a second time. The
+  exchange reset still returns the shadow to its reset geometry; an apply
+  completes once, and software applies again once APPLY reads 0.
+- The testbench's ``reset_x`` run has a case that fails on the RTL before
+  the repair at both grades' periods, and keeps every earlier check.
+- The top of both grades moves the exchange reset's first synchronizer
+  stage beside its pin after placement, and the fast top sizes its
+  ``xclk`` root buffer up to ``BUFx16f_ASAP7_75t_L``. On the repaired
+  netlist the stage had been placed 98 µm from the pin and the bound from
+  ``xrst_n`` missed by 54 ps at global route. The base grade's layout did
+  not move with either setting.
+- The partitions are unchanged at both grades. ``make base-digests``
+  checks the base grade's final DEFs against run r26's digests.
+- The change was made by new runs of both tops, not by an ECO, so no ECO
+  or metal-only script was written. The project's one metal-only change
+  (release 1.2) keeps its script and targets at tag ``v1.2``.
+
 Release 2.2
 -----------
 

@@ -410,3 +410,63 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - base grade's final DEFs equal the trial layout's, whose digests ``make base-digests`` checks
      - r25_release_2_2_repairs.rst
+   * - r26
+     - rxb_top_fast, repaired RTL (release 2.3), first layout at 4 and at 8 threads
+     - global route (detailed routing refused)
+     - -54.0 (``xrst_n`` bound, first stage 98 µm from its pin)
+     - -54.0
+     - +7.9 (FF)
+     - within free tracks
+     - n/a
+     - hold buffers 3.57%
+     - r26_release_2_3_apply_reset.rst
+   * - r26
+     - rxb_top_fast, first stage moved to its pin
+     - global route (detailed routing refused)
+     - -43.0 (``xrst_n`` bound, register mean 376.6 ps)
+     - -43.0
+     - n/a
+     - within free tracks
+     - n/a
+     - n/a
+     - r26_release_2_3_apply_reset.rst
+   * - r26
+     - rxb_top_fast, first stage at its pin and ``xclk`` root buffer sized up
+     - GDS
+     - +8.1 (flow's final report; ``xrst_n`` bound)
+     - 0
+     - +7.7 (FF)
+     - 5 tracks, within free tracks
+     - 0
+     - hold buffers 6.31%; final DEF equal to the release run's
+     - r26_release_2_3_apply_reset.rst
+   * - r26
+     - rxb_top, base grade, repaired RTL (release 2.3)
+     - sign-off
+     - +30.4
+     - 0
+     - +7.5 (FF)
+     - 16 tracks, within free tracks
+     - 0
+     - 20,577 placed cells, hold buffers 7.51%
+     - r26_release_2_3_apply_reset.rst
+   * - r26
+     - rxb_top_fast, repaired RTL (release 2.3)
+     - sign-off
+     - +3.2 (``xrst_n`` bound)
+     - 0
+     - +7.4 (FF)
+     - 5 tracks, within free tracks
+     - 0
+     - 20,170 placed cells, hold buffers 6.31%
+     - r26_release_2_3_apply_reset.rst
+   * - r26
+     - all four levels, release 2.3 run from a clean checkout
+     - sign-off of every level, own checks of both grades, spare listings, hand-off views, base grade's digests
+     - +15.5 / +30.4 base, +15.9 / +3.2 fast (partition / top); flat +5.9 base, +7.1 fast
+     - 0
+     - +1.9 / +7.5 base, +4.7 / +7.4 fast; flat +6.2 base, +5.1 fast
+     - as the rows above; partitions as r25
+     - 0
+     - base grade's final DEFs equal the trial layout's, whose digests ``make base-digests`` checks
+     - r26_release_2_3_apply_reset.rst
