@@ -10,8 +10,8 @@ at its tag.
 Release 2.3
 -----------
 
-Release 2.3 is the tag ``v2.3`` on the commit that the README names, whose
-code is that of commit 9d09260 (run r26). It repairs one fault of the
+Release 2.3 is the tag ``v2.3`` on commit 62ef8b3, whose code is that of
+commit 9d09260 (run r26). It repairs one fault of the
 top's RTL at both grades and lays out both tops anew.
 
 - The exchange side of the apply handshake (its synchronizer and

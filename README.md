@@ -211,6 +211,7 @@ What stays open or weak:
 
 | release | tag | commit |
 |---|---|---|
+| 2.3 | `v2.3` | 62ef8b3 (code of 9d09260, run r26) |
 | 2.2 | `v2.2` | c5fae1b (code of ed36157, run r25) |
 | 2.1 | `v2.1` | 9e0dd2f (code of 764ae29, run r24) |
 | 2.0 | `v2.0` | 842aea3 (code of a8ac815, run r21) |
