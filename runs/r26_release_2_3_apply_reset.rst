@@ -239,7 +239,8 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit 9d09260 with an empty HOME
 passed in 235 s while the release run used 8 cores beside it; every part
-passed. The bench check of the top took 35 s in a run of its own
+passed. On a clean clone of commit 9da895f, which names the release, it
+passed in 179 s (``ci: 179 s in all``), bound by the top's mutants. The bench check of the top took 35 s in a run of its own
 (``PASS bench 20 of 20 items passed, 35 s``).
 
 Not done
