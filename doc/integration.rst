@@ -270,11 +270,13 @@ registers still hold the geometry, so no other write is needed. Until that apply
 again, and its neighbors' writers wait for a position that it does not post.
 
 If ``xrst_n`` is asserted again while all four partitions still acknowledge
-the previous reset, the top resets for a single cycle, and the partitions see
-an ``xrst_n`` pulse of one or two cycles, which each of them holds for its
-core side until that side has seen it. No port is open then, so nothing is
-lost, and every port raises ``rd{k}_restart`` as it opens. The bench
-simulates the case with traffic (see Limitations in the specification).
+the previous reset, the top resets for as many ``xclk`` cycles as it sees
+``xrst_n`` low. For a pulse that spans one rising edge that is one cycle, and
+the partitions see an ``xrst_n`` pulse of one or two cycles. Each partition
+holds the pulse for its core side until that side has seen it. No port is
+open then, so nothing is lost, and every port raises ``rd{k}_restart`` as it
+opens. The bench simulates the case with traffic (see Limitations in the
+specification).
 
 Recovery after an exchange reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

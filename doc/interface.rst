@@ -746,11 +746,13 @@ Outcomes where requests meet
    * - ``xrst_n`` asserted again while every partition still acknowledges
        the previous reset
      - The top takes the new request as acknowledged at once and resets for
-       one cycle. The partitions see an ``xrst_n`` pulse of one or two
-       cycles, which each of them holds for its core side until that side
-       has seen it. No port is open then and the FIFOs are already
-       flushed, so nothing is lost. Every port closes and reopens as after
-       any exchange reset, with one ``rd_restart`` pulse a core.
+       as many ``xclk`` cycles as it sees ``xrst_n`` low. For a pulse that
+       spans one rising edge that is one cycle, and the partitions see an
+       ``xrst_n`` pulse of one or two cycles. Each partition holds the pulse
+       for its core side until that side has seen it. No port is open then
+       and the FIFOs are already flushed, so nothing is lost. Every port
+       closes and reopens as after any exchange reset, with one
+       ``rd_restart`` pulse a core.
    * - ``frst_n`` alone
      - The registers return to their reset values and the exchange keeps
        running with the geometry last applied. An apply cut by the reset

@@ -1790,11 +1790,12 @@ The exchange is built with these known limits:
   neighbors' writers waiting.
 * A new exchange reset request that arrives while all four partitions still
   acknowledge the previous one is taken as acknowledged at once. The top
-  then resets for one cycle, and the partitions see an ``xrst_n`` pulse of
-  one or two cycles, which each of them holds for its core side until that
-  side has seen it. No port is open at that time and the FIFOs are
-  already flushed, so nothing is lost. The bench's ``reset_x`` run
-  simulates this case with traffic.
+  then resets for as many ``xclk`` cycles as it sees ``xrst_n`` low. For a
+  pulse that spans one rising edge that is one cycle, and the partitions
+  see an ``xrst_n`` pulse of one or two cycles. Each partition holds the
+  pulse for its core side until that side has seen it. No port is open at
+  that time and the FIFOs are already flushed, so nothing is lost. The
+  bench's ``reset_x`` run simulates this case with traffic.
 
 Model-checking results
 ======================

@@ -180,11 +180,6 @@ What stays open or weak:
   fails there only at 4 and 2 pulses, in phase windows of `xclk` against
   the write of about 25 ps, which the case reaches by choosing the phase
   from today's periods.
-- The documents say that the top resets for a single cycle when `xrst_n`
-  comes while every partition still acknowledges. By the RTL of
-  `rxb_reset`, a pulse seen at two `xclk` edges resets the top for two
-  cycles; this was read, not simulated, and the documents were left as
-  they are.
 - The bench's check of the 127-rectangle limit in the `position` run
   expects exactly 127, stricter than the interface specification's 126 or
   127, which `FIFO_DEPTH` 12 always gives.
