@@ -2229,8 +2229,8 @@ module rxb_tb;
     endtask
 
     // An xrst_n pulse across one or two exchange edges under all four core resets. Every partition
-    // already acknowledges, so the top resets for one cycle about six exchange cycles after the
-    // pulse. The pulse steps from W, the fabric edge that ends an APPLY write's data phase, to
+    // already acknowledges, so the top resets about six exchange cycles after the pulse, for as many
+    // cycles as it sees the pulse. The pulse steps from W, the fabric edge that ends an APPLY write's data phase, to
     // last_offset after it, and a few more pulses start well ahead of W. APPLY is read in every
     // fabric cycle, and once it has read 0 it must stay 0.
     //
@@ -2287,7 +2287,7 @@ module rxb_tb;
         pulse_offset.push_back(-real'(TOP_RESET_EDGE - 1 + pulse_edges[$] + margin) * xclk_period);
         pulse_lag.push_back(-1.0);
       end
-      note($sformatf("one-cycle top reset around an apply under all four core resets, xrst_n stepped by %0.2f ns to %0.2f ns after the write and %0d pulses up to %0.2f ns ahead of it",
+      note($sformatf("short top reset around an apply under all four core resets, xrst_n stepped by %0.2f ns to %0.2f ns after the write and %0d pulses up to %0.2f ns ahead of it",
                      step, last_offset, EARLY_PULSES, -pulse_offset[$]));
 
       // every core reset at once
