@@ -155,7 +155,7 @@ reason = "each raw core reset goes straight to its partition's crst_n pin, behin
 [[crossing]]
 scheme = "synchroniser"
 from = ["ahb_regs.apply_req"]
-reason = "request level of the apply handshake, held until the acknowledge returns; neither stage takes a reset, so the exchange side follows the request alone and loads the shadow at most once per request"
+reason = "request level of the apply handshake, held until the acknowledge returns; neither stage takes a reset, and the acknowledge rises only once the exchange reset has ended, so the shadow loads once per request and after any exchange reset that the request meets"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -165,7 +165,7 @@ reason = "request level of the snapshot handshake, held until the acknowledge re
 [[crossing]]
 scheme = "synchroniser"
 from = ["exchange_regs.apply_ack", "exchange_regs.snap_ack"]
-reason = "acknowledge levels of the apply and snapshot handshakes, held until the request falls; neither takes a reset on the exchange side"
+reason = "acknowledge levels of the apply and snapshot handshakes, held until the request falls; neither takes a reset on the exchange side, and the apply acknowledge can fall but not rise during the exchange reset"
 
 [[crossing]]
 scheme = "qualified"

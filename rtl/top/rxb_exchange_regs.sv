@@ -36,10 +36,10 @@ module rxb_exchange_regs (
   logic       snap_load;
   logic       snap_clk;
 
-  // Keep both handshakes out of the exchange reset. A short reset would
-  // otherwise clear an acknowledge while the first stage still holds the
-  // request, so the fabric would see the handshake end and then start again,
-  // and the shadow or the held registers would load a second time.
+  // Keep the synchronizers and acknowledges free of the exchange reset. A
+  // short reset that cleared an acknowledge while the first stage still holds
+  // the request would end the handshake at the fabric side, and the shadow or
+  // the held registers would then load a second time.
   rxb_sync apply_sync (
     .clk (xclk),
     .rst (1'b0),
@@ -59,8 +59,12 @@ module rxb_exchange_regs (
   // acknowledge returns, so it is read here without a synchronizer.
   assign apply_load = apply_seen & ~apply_ack;
 
+  // Hold a new acknowledge back during the exchange reset, which would clear
+  // the load, so that a request that arrives in the reset loads once the reset
+  // has ended. An acknowledge that is already high stays high until the
+  // request falls.
   always_ff @(posedge xclk) begin
-    apply_ack <= apply_seen;
+    apply_ack <= apply_seen & (rst_n | apply_ack);
   end
 
   // Return the shadow to its reset geometry on an exchange reset, which wins
