@@ -277,7 +277,7 @@ module rxb_tb;
   longint write_blocked [CORES] = '{default: 0};
   longint read_idle [CORES] = '{default: 0};
 
-  // rd_ready: 0 takes every word, 1 none, 2 at random, 3 up to rd_budget words read in all
+  // rd_ready: 0 takes every word, 1 none, 2 at random, 3 up to rd_budget words read in all, 4 tied high
   int  rd_policy [CORES] = '{default: 0};
   longint rd_budget [CORES] = '{default: 0};
   real last_taken_time [CORES] = '{default: 0.0};
@@ -618,6 +618,7 @@ module rxb_tb;
           0: rd_ready[k] = rd_valid[k] || 1'($urandom);
           1: rd_ready[k] = 1'b0;
           3: rd_ready[k] = reads_accepted[k] < rd_budget[k];
+          4: rd_ready[k] = 1'b1;
           default: rd_ready[k] = ($urandom % 4) != 0;
         endcase
       end
@@ -1096,12 +1097,12 @@ module rxb_tb;
       request_queue[core].push_back(item);
     endfunction
 
-    // request every word of a row as one rectangle per plane
-    static function automatic void push_row_request(int core, int side, int row);
-      push_request(core, make_rect(side, row, 0, 0, 0, 63, 0));
-      push_request(core, make_rect(side, row, 0, 1, 0, 31, 0));
-      push_request(core, make_rect(side, row, 1, 0, 0, 63, 0));
-      push_request(core, make_rect(side, row, 1, 1, 0, 31, 0));
+    // request every word of a row as one rectangle per plane, optionally behind a position
+    static function automatic void push_row_request(int core, int side, int row, int gate = 0);
+      push_request_after(core, make_rect(side, row, 0, 0, 0, 63, 0), gate);
+      push_request_after(core, make_rect(side, row, 0, 1, 0, 31, 0), gate);
+      push_request_after(core, make_rect(side, row, 1, 0, 0, 63, 0), gate);
+      push_request_after(core, make_rect(side, row, 1, 1, 0, 31, 0), gate);
     endfunction
 
     // Done marks
@@ -2099,6 +2100,8 @@ module rxb_tb;
       check_final_status("xrst_n");
       short_reset_in_snapshot(-18, -3);
       short_reset_in_apply(15.0, 0.5);
+      apply_in_held_reset(32'h0B03_1850);
+      apply_at_release_sweep(10);
     endtask
 
     // An xrst_n pulse of one or two exchange cycles resets the top for one cycle once every
@@ -2476,6 +2479,381 @@ module rxb_tb;
         writer_hold[k] = 1'b0;
       end
       note("ports open again with one rd_restart each");
+    endtask
+
+    // Applies over a held exchange reset
+
+    // assert xrst_n after an exchange edge; every port is then to close, and to raise rd_restart once
+    // as it opens again
+    static task automatic assert_exchange_reset();
+      @(posedge xclk);
+      #(drive_delay);
+      xrst_n = 1'b0;
+      xrst_assert_x = xclk_cycles;
+      xrst_release_x = -1;
+      for (int k = 0; k < CORES; k++) begin
+        in_reset_window[k] = 1'b1;
+        restart_due[k] = 1'b1;
+        position_fresh[k] = 1'b1;
+      end
+    endtask
+
+    static function automatic void release_exchange_reset();
+      xrst_n = 1'b1;
+      xrst_release_x = xclk_cycles;
+    endfunction
+
+    // the top follows the partitions into reset a few exchange cycles after the last port closes
+    static task automatic wait_top_reset();
+      wait (port_closed[0] && port_closed[1] && port_closed[2] && port_closed[3]);
+      wait_xclk(16);
+    endtask
+
+    // write GEOM_SIZE and GEOM_START from a geometry in SHADOW's format; the caller holds the bus
+    static task automatic write_geometry(logic [31:0] geometry);
+      logic [31:0] unused;
+      ahb_cycle(GEOM_SIZE, 1'b1, {18'($urandom), geometry[13:0]}, unused);
+      ahb_cycle(GEOM_START, 1'b1, {20'($urandom), geometry[27:24], 1'($urandom), geometry[22:16]}, unused);
+    endtask
+
+    // Poll APPLY after a write of 1 made under xrst_n, with xrst_n held low for the given fabric
+    // cycles and then released. APPLY must read 1 until the top has left its reset, which takes
+    // TOP_RESET_EDGE - 1 exchange edges after xrst_n rises, and 0 from then on. The caller holds
+    // the bus. xrst_n is released in any case, so that the ports open again after a failure.
+    static task automatic poll_apply_over_release(string what, int low_cycles);
+      logic [31:0] data;
+      real start, release_time, earliest;
+      int reads;
+      start = $realtime;
+      reads = 0;
+      data = 32'd1;
+      while (data[0] && $realtime < start + real'(low_cycles) * fclk_period) begin
+        ahb_cycle(APPLY, 1'b0, '0, data);
+        reads++;
+      end
+      if (!data[0])
+        fail($sformatf("%s: APPLY reads 0 in poll %0d, %0.1f ns after the write, with xrst_n still low", what, reads,
+                       $realtime - start));
+      else
+        note($sformatf("%s: APPLY read 1 in %0d polls over %0.1f ns with xrst_n low", what, reads, $realtime - start));
+
+      @(posedge xclk);
+      #(drive_delay);
+      release_exchange_reset();
+      release_time = $realtime;
+      earliest = release_time + real'(TOP_RESET_EDGE - 1) * xclk_period;
+      note($sformatf("%s: xrst_n released %0.1f ns after the APPLY write", what, release_time - start));
+      if (!data[0]) return;
+      reads = 0;
+      while (data[0] && reads < 40) begin
+        ahb_cycle(APPLY, 1'b0, '0, data);
+        reads++;
+      end
+      if (data[0])
+        fail($sformatf("%s: APPLY still busy %0d polls after the xrst_n release", what, reads));
+      else if ($realtime < earliest)
+        fail($sformatf("%s: APPLY reads 0 %0.2f ns after xrst_n rose, before the top can have left its reset (%0.2f ns)",
+                       what, $realtime - release_time, earliest - release_time));
+      else
+        note($sformatf("%s: APPLY reads 0 in poll %0d, %0.1f ns after xrst_n rose", what, reads, $realtime - release_time));
+
+      // the register model fails a 1 read after the 0
+      repeat (3) ahb_cycle(APPLY, 1'b0, '0, data);
+    endtask
+
+    // every port opens again with one rd_restart, and a snapshot then shows the shadow
+    static task automatic reopen_with_shadow(string what, int restarts [CORES], output logic [31:0] shadow);
+      logic [31:0] unused;
+      for (int k = 0; k < CORES; k++) wait_reopen(k, 400, what);
+      for (int k = 0; k < CORES; k++) begin
+        check(restart_count[k] == restarts[k] + 1,
+              $sformatf("%s: core %0d gave %0d rd_restart pulses", what, k, restart_count[k] - restarts[k]));
+        core_paused[k] = 1'b0;
+        writer_hold[k] = 1'b0;
+      end
+      bus_take();
+      ahb_cycle(SNAP, 1'b1, {29'($urandom), 3'b001}, unused);
+      wait_busy(SNAP, what);
+      ahb_cycle(SHADOW, 1'b0, '0, shadow);
+      bus_give();
+      geometry_width = int'(shadow[13:8]);
+    endtask
+
+    // xrst_n held until every port has closed and the top is in reset; GEOM_SIZE, GEOM_START and
+    // APPLY written and APPLY polled with xrst_n still low. The apply must wait for the end of the
+    // top's reset and then load the written geometry.
+    static task automatic apply_in_held_reset(logic [31:0] geometry);
+      int restarts [CORES];
+      logic [31:0] shadow;
+      string what;
+      what = "apply under a held xrst_n";
+      for (int k = 0; k < CORES; k++) restarts[k] = restart_count[k];
+      note($sformatf("%s: xrst_n held until the ports close, then %08h written and applied", what, geometry));
+      assert_exchange_reset();
+      fork
+        follow_close(0);
+        follow_close(1);
+        follow_close(2);
+        follow_close(3);
+        begin
+          logic [31:0] unused;
+          wait_top_reset();
+          bus_take();
+          write_geometry(geometry);
+          ahb_cycle(APPLY, 1'b1, {31'($urandom), 1'b1}, unused);
+          poll_apply_over_release(what, 16);
+          bus_give();
+        end
+      join
+      reopen_with_shadow(what, restarts, shadow);
+      if (shadow === geometry)
+        note($sformatf("%s: shadow %08h as written once the ports opened", what, shadow));
+      else
+        fail($sformatf("%s: shadow %08h once APPLY reads 0 and the ports have opened, %08h written (reset geometry %08h)",
+                       what, shadow, geometry, SHADOW_RESET));
+    endtask
+
+    // Wait for the fabric edge, of the next 80, after which an xrst_n release driven drive_delay
+    // after an exchange edge falls nearest the target offset into the fabric cycle, and return the
+    // offset that it gives. Releasing from an exchange edge, as the bench drives its inputs, puts
+    // the first edge that samples the release a whole exchange cycle after it, so the outcome of
+    // each step does not rest on a chance phase of xclk.
+    static task automatic wait_release_offset(real target, output real offset);
+      real rise, nearest;
+      int wait_edges;
+      @(posedge fclk);
+      rise = xclk_rise_time;
+      nearest = fclk_period;
+      wait_edges = 0;
+      offset = target;
+      for (int m = 0; m < 80; m++) begin
+        real edge_time, candidate, distance;
+        edge_time = $realtime + real'(m) * fclk_period;
+        candidate = rise + drive_delay - edge_time
+                    + xclk_period * $floor((edge_time + target - rise - drive_delay) / xclk_period + 0.5);
+        if (candidate < 0.005 || candidate > fclk_period - 0.005) continue;
+        distance = candidate > target ? candidate - target : target - candidate;
+        if (distance < nearest) begin
+          nearest = distance;
+          wait_edges = m;
+          offset = candidate;
+        end
+        if (distance <= 0.04) break;
+      end
+      repeat (wait_edges) @(posedge fclk);
+    endtask
+
+    // GEOM_SIZE and GEOM_START written under a held xrst_n, and the APPLY write's address phase
+    // driven in the fabric cycle in which xrst_n rises, near the target offset into that cycle, so
+    // that the slave takes it at the first fabric edge after the release
+    static task automatic apply_at_release(int step, logic [31:0] geometry, real target, output bit right);
+      localparam int TAIL_READS = 3;
+      localparam int READ_LIMIT = 40;
+      int restarts [CORES];
+      logic [31:0] shadow;
+      real offset, release_time, write_edge, earliest;
+      int reads, idle_read, again_read;
+      string what;
+      for (int k = 0; k < CORES; k++) restarts[k] = restart_count[k];
+      assert_exchange_reset();
+      fork
+        follow_close(0);
+        follow_close(1);
+        follow_close(2);
+        follow_close(3);
+        begin
+          bus_take();
+          write_geometry(geometry);
+          wait_top_reset();
+          wait_release_offset(target, offset);
+          release_time = $realtime + offset;
+          fork
+            begin
+              #(offset);
+              release_exchange_reset();
+            end
+            begin
+              #(ahb_delay);
+              hsel = 1'b1;
+              htrans = 2'b10;
+              hwrite = 1'b1;
+              hsize = 3'd2;
+              haddr = APPLY;
+            end
+          join
+          @(posedge fclk);
+          #(ahb_delay);
+          hwrite = 1'b0;
+          hwdata = {31'($urandom), 1'b1};
+          @(posedge fclk);
+          write_edge = $realtime;
+          earliest = release_time + real'(TOP_RESET_EDGE - 1) * xclk_period;
+          what = $sformatf("apply at the xrst_n release, step %0d (release %0.2f ns into the fabric cycle, APPLY data phase %0.2f ns after it)",
+                           step, offset, write_edge - release_time);
+
+          // APPLY read in every fabric cycle until it has read 0 for a few cycles
+          reads = 0;
+          idle_read = -1;
+          again_read = -1;
+          while (htrans[1]) begin
+            #(ahb_delay);
+            hwdata = $urandom;
+            if ((idle_read >= 0 && reads >= idle_read + TAIL_READS) || reads >= READ_LIMIT) begin
+              hsel = 1'b0;
+              htrans = 2'b00;
+            end
+            @(posedge fclk);
+            reads++;
+            if (idle_read < 0 && hrdata[0] === 1'b0) begin
+              idle_read = reads;
+              if ($realtime < earliest)
+                fail($sformatf("%s: APPLY reads 0 in fabric cycle %0d, %0.2f ns after the release, before the top can have left its reset",
+                               what, reads, $realtime - release_time));
+            end else if (idle_read >= 0 && hrdata[0] !== 1'b0 && again_read < 0) begin
+              again_read = reads;
+              fail($sformatf("%s: APPLY reads %0b in fabric cycle %0d after reading 0 in cycle %0d, with no write since",
+                             what, hrdata[0], reads, idle_read));
+            end
+          end
+          if (idle_read < 0) fail($sformatf("%s: APPLY still busy after %0d reads", what, reads));
+          bus_give();
+        end
+      join
+      reopen_with_shadow(what, restarts, shadow);
+      right = shadow === geometry;
+      if (right)
+        note($sformatf("%s: APPLY 0 from fabric cycle %0d, shadow %08h as written", what, idle_read, shadow));
+      else
+        fail($sformatf("%s: shadow %08h once APPLY reads 0 and the ports have opened, %08h written (reset geometry %08h)",
+                       what, shadow, geometry, SHADOW_RESET));
+    endtask
+
+    // step the release across one fabric cycle, with the written geometry alternating so that a
+    // value left from the step before shows
+    static task automatic apply_at_release_sweep(int steps);
+      localparam logic [31:0] FIRST = 32'h0E05_1B48;
+      localparam logic [31:0] SECOND = 32'h0709_193C;
+      int wrong;
+      wrong = 0;
+      note($sformatf("apply at the xrst_n release: the release stepped over one fabric cycle in %0d steps", steps));
+      for (int step = 0; step < steps; step++) begin
+        bit right;
+        apply_at_release(step, step % 2 == 0 ? FIRST : SECOND, fclk_period * (real'(step) + 0.5) / real'(steps), right);
+        if (!right) wrong++;
+      end
+      note($sformatf("apply at the xrst_n release: shadow wrong in %0d of %0d steps", wrong, steps));
+    endtask
+
+    // Power-up with core 3 unused. The fabric leaves its reset first, and the geometry with core 3
+    // disabled is applied while xrst_n and every core reset are still asserted. crst3_n stays
+    // asserted and core 3's ports are tied off. Cores 0 to 2 then write and read a few rows, which
+    // must not wait for core 3.
+    static task automatic power_up_core_off();
+      localparam logic [31:0] GEOMETRY = 32'h0700_1E44;
+      localparam int ROWS = 3;
+      localparam int TRAFFIC_CYCLES = 4000;
+      int order [3] = '{2, 0, 1};
+      longint released [CORES];
+      longint start;
+      logic [31:0] unused;
+      bit done;
+      string what;
+      what = "power-up with core 3 off";
+
+      // tie off core 3
+      core_paused[3] = 1'b1;
+      rd_policy[3] = 4;
+      rd_ready[3] = 1'b1;
+
+      // apply under xrst_n, then release it and wait for APPLY to read 0
+      frst_n = 1'b1;
+      note($sformatf("%s: frst_n released, %08h written and applied under xrst_n and the core resets", what,
+                     GEOMETRY));
+      bus_take();
+      write_geometry(GEOMETRY);
+      ahb_cycle(APPLY, 1'b1, {31'($urandom), 1'b1}, unused);
+      poll_apply_over_release(what, 16);
+      bus_give();
+
+      // start cores 0 to 2
+      foreach (order[i]) begin
+        @(posedge cclk[order[i]]);
+        #(drive_delay);
+        crst_n[order[i]] = 1'b1;
+        released[order[i]] = core_cycles[order[i]];
+        note($sformatf("crst%0d_n released", order[i]));
+      end
+      foreach (order[i]) begin
+        wait (core_cycles[order[i]] >= released[order[i]] + 2 + DWELL_CYCLES);
+        port_closed[order[i]] = 1'b0;
+      end
+      for (int k = 0; k < 3; k++) begin
+        wait_reopen(k, 400, what);
+        check(restart_count[k] == 1, $sformatf("%s: core %0d gave %0d rd_restart pulses", what, k, restart_count[k]));
+        core_paused[k] = 1'b0;
+        writer_hold[k] = 1'b0;
+      end
+      bench_ready = 1'b1;
+      note("ports 0 to 2 open, one rd_restart each, core 3 held in its reset");
+
+      snapshot(1'b0);
+      check(snap_shadow === GEOMETRY, $sformatf("%s: shadow %08h, %08h applied before the cores started (reset geometry %08h)",
+                                                what, snap_shadow, GEOMETRY, SHADOW_RESET));
+      check(snap_status[3][17] === 1'b1, $sformatf("%s: core 3 not shown in reset: %s", what, status_text(3)));
+
+      // Post row 0, then write the rows and read them behind the position. Core 0 writes its one
+      // strip twice, as the traffic writers do, so that the mid-row waits later in the run see
+      // whole rows. Core 2 reads its west side only, because core 3 writes nothing.
+      for (int k = 0; k < 3; k++) push_position(k, 0, k);
+      for (int row = 0; row < ROWS; row++)
+        for (int k = 0; k < 3; k++)
+          for (int pass = 0; pass < 2; pass++) push_rows(k, strip_of_pass(k, pass), row, row);
+      for (int row = 0; row < ROWS; row++) begin
+        push_row_request(0, 1, row, int'(positions_accepted[0]) + 1);
+        push_row_request(1, 0, row, int'(positions_accepted[1]) + 1);
+        push_row_request(1, 1, row, int'(positions_accepted[1]) + 1);
+        push_row_request(2, 0, row, int'(positions_accepted[2]) + 1);
+      end
+
+      // wait a bounded time for the rows
+      start = core_cycles[0];
+      done = 1'b0;
+      while (!done && core_cycles[0] - start < TRAFFIC_CYCLES) begin
+        @(posedge xclk);
+        done = 1'b1;
+        for (int k = 0; k < 3; k++)
+          if (write_queue[k].size() > 0 || request_queue[k].size() > 0 || expect_queue[k].size() > 0) done = 1'b0;
+      end
+      if (done) begin
+        note($sformatf("%s: rows 0 to %0d written and read, %0d %0d %0d words written and %0d %0d %0d read by cores 0 to 2",
+                       what, ROWS - 1, data_accepted[0], data_accepted[1], data_accepted[2], reads_accepted[0],
+                       reads_accepted[1], reads_accepted[2]));
+      end else begin
+        for (int k = 0; k < 3; k++)
+          check(write_queue[k].size() == 0 && request_queue[k].size() == 0 && expect_queue[k].size() == 0,
+                $sformatf("%s: core %0d still has %0d words to write, %0d rectangles to issue and %0d words to read after %0d core cycles, with core 3 disabled",
+                          what, k, write_queue[k].size(), request_queue[k].size(), expect_queue[k].size(),
+                          TRAFFIC_CYCLES));
+        snapshot(1'b0);
+        for (int k = 0; k < CORES; k++) note(status_text(k));
+      end
+
+      // Reset cores 0 to 2, so that the run goes on from fresh marks and positions, and release
+      // core 3, which opens with the rd_restart of the power-up. The run's first apply enables it.
+      for (int k = 0; k < 3; k++) assert_core_reset(k);
+      for (int k = 0; k < 3; k++) release_core_reset(k);
+      rd_policy[3] = 0;
+      @(posedge cclk[3]);
+      #(drive_delay);
+      crst_n[3] = 1'b1;
+      released[3] = core_cycles[3];
+      note("crst3_n released");
+      wait (core_cycles[3] >= released[3] + 2 + DWELL_CYCLES);
+      port_closed[3] = 1'b0;
+      wait_reopen(3, 400, "crst3_n released");
+      check(restart_count[3] == 1, $sformatf("%s: core 3 gave %0d rd_restart pulses", what, restart_count[3]));
+      core_paused[3] = 1'b0;
+      writer_hold[3] = 1'b0;
     endtask
 
     static task automatic run_reset_core();
@@ -5055,29 +5433,35 @@ module rxb_tb;
     repeat (20) @(posedge fclk);
     steps::check_clocks();
     restart_watch = 1'b1;
-    frst_n = 1'b1;
-    #(1.3);
-    for (int k = 0; k < CORES; k++) crst_n[k] = 1'b1;
-    #(2.1);
-    xrst_n = 1'b1;
-    xrst_release_x = xclk_cycles;
-    begin
-      longint released [CORES];
-      for (int k = 0; k < CORES; k++) released[k] = core_cycles[k];
-      steps::wait_xclk(XRST_STAGES + 1);
-      for (int k = 0; k < CORES; k++) begin
-        wait (core_cycles[k] >= released[k] + 2 + DWELL_CYCLES);
-        port_closed[k] = 1'b0;
+
+    // reset_x powers up with core 3 unused and a geometry applied ahead of the cores
+    if (test_name == "reset_x") begin
+      steps::power_up_core_off();
+    end else begin
+      frst_n = 1'b1;
+      #(1.3);
+      for (int k = 0; k < CORES; k++) crst_n[k] = 1'b1;
+      #(2.1);
+      xrst_n = 1'b1;
+      xrst_release_x = xclk_cycles;
+      begin
+        longint released [CORES];
+        for (int k = 0; k < CORES; k++) released[k] = core_cycles[k];
+        steps::wait_xclk(XRST_STAGES + 1);
+        for (int k = 0; k < CORES; k++) begin
+          wait (core_cycles[k] >= released[k] + 2 + DWELL_CYCLES);
+          port_closed[k] = 1'b0;
+        end
       end
+      for (int k = 0; k < CORES; k++) begin
+        steps::wait_reopen(k, 400, "the first reset");
+        check(restart_count[k] == 1, $sformatf("core %0d: %0d rd_restart pulses at power-up", k, restart_count[k]));
+        core_paused[k] = 1'b0;
+        writer_hold[k] = 1'b0;
+      end
+      bench_ready = 1'b1;
+      note("ports open, one rd_restart each");
     end
-    for (int k = 0; k < CORES; k++) begin
-      steps::wait_reopen(k, 400, "the first reset");
-      check(restart_count[k] == 1, $sformatf("core %0d: %0d rd_restart pulses at power-up", k, restart_count[k]));
-      core_paused[k] = 1'b0;
-      writer_hold[k] = 1'b0;
-    end
-    bench_ready = 1'b1;
-    note("ports open, one rd_restart each");
 
     case (test_name)
       "workload":    begin watchdog_ns = 20000.0; steps::run_workload(); end
