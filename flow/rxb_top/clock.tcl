@@ -41,9 +41,19 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW
   -max_slew $::env(CTS_MAX_SLEW)
 buffer_gated_branches
 
-# size the root buffer, where the level names a cell for it
+# size the root buffer, where the level names a cell for it, and the
+# buffers of the trunk's first levels below it
 # Every sink of the tree lies behind the root, so a faster root takes the
 # same delay off registers, partitions and SRAMs and leaves the skew alone.
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock: [$inst getName] drives nothing"
+}
+
 if {[info exists ::env(CTS_ROOT_BUFFER)]} {
   set loads [lmap iterm [[[$block findBTerm $::env(EXCHANGE_CLOCK)] getNet] getITerms] \
     {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -53,6 +63,25 @@ if {[info exists ::env(CTS_ROOT_BUFFER)]} {
   }
   puts "clock: root [$root getName] [[$root getMaster] getName] to $::env(CTS_ROOT_BUFFER)"
   $root swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+
+  # size the trunk's buffers below the root, level by level
+  set level [list $root]
+  for {set depth 1} {$depth <= $::env(CTS_TRUNK_LEVELS)} {incr depth} {
+    set next {}
+    foreach inst $level {
+      foreach iterm [[[net_driver_of $inst] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+          lappend next $load
+        }
+      }
+    }
+    foreach inst $next {
+      $inst swapMaster [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+    }
+    puts "clock: trunk level $depth, [llength $next] buffers to $::env(CTS_TRUNK_BUFFER)"
+    set level $next
+  }
 }
 
 # report the latency across both levels, with the partitions' own trees
@@ -96,6 +125,86 @@ proc tree_taps {clock scenes} {
   return $taps
 }
 
+# Hang an early partition on the tree net that balances it
+# The builder balances the partitions' clock pins only within its skew
+# bound. In run r27 it left partition 2 27 ps ahead of the other three at
+# both corners, on a short wire from its first-level buffer, and the paths
+# from that partition into the top took about 580 more hold buffers. A
+# partition whose pin is early at FF by more than PARTITION_CLOCK_TOLERANCE
+# gets a buffer of its own beside the pin, fed from the tree net that brings
+# the pin closest to the latest partition's arrival at both corners, the
+# error at FF, where hold binds, weighed by PARTITION_CLOCK_WEIGHTS. The
+# imbalance is mostly wire, which a chain of buffers would match at one
+# corner only, so each candidate net is connected and measured.
+proc clock_arrivals {pin scenes} {
+  set arrivals [dict create]
+  foreach scene $scenes {
+    dict set arrivals $scene [clock_arrival $::env(EXCHANGE_CLOCK) $pin $scene]
+  }
+  return $arrivals
+}
+
+set partition_master [[ord::get_db] findMaster $::env(PARTITION_MASTER)]
+set balance_scenes {FF SS}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] == $partition_master} {
+    lappend partition_pins [$inst findITerm $::env(EXCHANGE_CLOCK)]
+  }
+}
+set latest [dict create]
+foreach iterm $partition_pins {
+  set pin [get_pins [[$iterm getInst] getName]/$::env(EXCHANGE_CLOCK)]
+  dict for {scene time} [clock_arrivals $pin $balance_scenes] {
+    if {![dict exists $latest $scene] || $time > [dict get $latest $scene]} {
+      dict set latest $scene $time
+    }
+  }
+}
+set balance_taps [tree_taps $::env(EXCHANGE_CLOCK) $balance_scenes]
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/$::env(EXCHANGE_CLOCK)]
+  set arrivals [clock_arrivals $pin $balance_scenes]
+  set early [expr {[dict get $latest FF] - [dict get $arrivals FF]}]
+  if {$early <= $::env(PARTITION_CLOCK_TOLERANCE)} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  insert_buffer -load_pins [list $pin] -buffer_cell $::env(PARTITION_CLOCK_BUFFER) \
+    -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock \
+    -location [list [expr {double($pin_x) / $dbu - $::env(PARTITION_CLOCK_BUFFER_OFFSET)}] [expr {double($pin_y) / $dbu}]]
+  set input [only_input [[net_driver [$iterm getNet]] getInst]]
+  set best ""
+  foreach tap [linsert $balance_taps 0 [list [$input getNet] $pin_x $pin_y {}]] {
+    lassign $tap net x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $::env(PARTITION_TAP_REACH) * $dbu} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set trial [clock_arrivals $pin $balance_scenes]
+    set score 0
+    dict for {scene time} $trial {
+      set score [expr {$score + [dict get $::env(PARTITION_CLOCK_WEIGHTS) $scene] * abs($time - [dict get $latest $scene])}]
+    }
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $trial]
+    }
+  }
+  lassign $best score net trial
+  $input disconnect
+  $input connect $net
+  set line [format "clock: %s %.1f ps early at FF, on %s" [$inst getName] $early [$net getName]]
+  foreach scene $balance_scenes {
+    append line [format ", %s %.1f ps after the latest partition" $scene \
+      [expr {[dict get $trial $scene] - [dict get $latest $scene]}]]
+  }
+  puts $line
+}
+estimate_parasitics -placement
+
 # Hang each SRAM clock pin on the register tree ahead of the registers by
 # the planned offset at each corner
 # Each SRAM gets delay buffers of its own: the first stands at the tap, so
@@ -119,7 +228,9 @@ foreach scene $scenes {
   puts [format "clock: %s register mean %.1f ps at %s, SRAM clock pins aimed at %.1f ps" \
     $::env(EXCHANGE_CLOCK) $mean $scene [dict get $targets $scene]]
 }
-set taps [tree_taps $::env(EXCHANGE_CLOCK) $scenes]
+set taps [lmap tap [tree_taps $::env(EXCHANGE_CLOCK) $scenes] {
+  expr {[string match *_clock [[lindex $tap 0] getName]] ? [continue] : $tap}
+}]
 set pin_delay $::env(CTS_SRAM_PIN_DELAY)
 set chain_delay $::env(CTS_SRAM_CHAIN_DELAY)
 set wire_delay $::env(CTS_SRAM_WIRE_DELAY)

@@ -31,3 +31,12 @@ set ::env(CTS_SRAM_TAP_REACH) 120
 # off every sink, so the register mean, which the exchange reset's bound
 # follows, fell from 367.9 to 356.7 ps with the skew unchanged (run r26).
 set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L
+# The two levels below the root carry the trunk to the gaps and partitions.
+# On the netlist of release 2.4 the builder put BUFx4 to BUFx12 there, the
+# partitions' pins came at 171 to 174 ps at SS and the register mean, which
+# the builder balances to the partitions' own registers, at 363.1 ps, 4 ps
+# past the bound after routing. Sized to BUFx16f they took the mean to
+# 344.3 ps and the pins to 147 to 161 ps, with the register skew from 13 to
+# 22 ps (run r27).
+set ::env(CTS_TRUNK_LEVELS) 2
+set ::env(CTS_TRUNK_BUFFER) BUFx16f_ASAP7_75t_L

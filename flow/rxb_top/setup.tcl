@@ -188,6 +188,13 @@ set ::env(CTS_SRAM_CHAIN_DELAY) {FF 7 SS 12}
 set ::env(CTS_SRAM_WIRE_DELAY) {FF 0.2 SS 0.35}
 set ::env(CTS_SRAM_TAP_REACH) 80
 set ::env(CTS_SRAM_CHAIN_LIMIT) 12
+# A partition pin early by more than the tolerance, in ps at FF, is hung on
+# a buffer west of its pin (in um) from a tree net within reach
+set ::env(PARTITION_CLOCK_TOLERANCE) 8
+set ::env(PARTITION_CLOCK_BUFFER) BUFx8_ASAP7_75t_L
+set ::env(PARTITION_CLOCK_BUFFER_OFFSET) 2
+set ::env(PARTITION_TAP_REACH) 250
+set ::env(PARTITION_CLOCK_WEIGHTS) {FF 3 SS 1}
 
 # timing repair, in ps
 set ::env(SETUP_MARGIN) 15
