@@ -225,8 +225,11 @@ both ended, and raises ``rd{k}_restart`` for one cycle as it does. At
 power-up a core has nothing to reissue or write again, so it can ignore that
 pulse. The geometry then in effect is the reset geometry (frame height 68,
 tile width 30, start row 0, all cores enabled). If you need another, write
-GEOM_SIZE and GEOM_START and then APPLY before the cores start. Each core
-then posts its position before its first data word.
+GEOM_SIZE and GEOM_START and then APPLY before the cores start. An apply
+written while ``xrst_n`` is asserted loads once the exchange reset has
+ended, and APPLY reads 1 until then, so release ``xrst_n`` before you wait
+for APPLY to read 0. Each core then posts its position before its first
+data word.
 
 Exchange reset alone
 --------------------
@@ -261,13 +264,16 @@ side, and then resets the top's exchange logic.
    * - the cores
      - not reset
 
-An apply or a snapshot that is in progress completes once after the reset, and
-APPLY reads 1 until its handshake has ended. The geometry in effect is then
-the reset geometry, or the applied one where the apply's load came after the
-reset, so software must wait until APPLY reads 0 and then write 1 to APPLY
-again, because a write to APPLY while it reads 1 is ignored. The fabric
-registers still hold the geometry, so no other write is needed. Until that apply, a core that you have disabled counts as enabled
-again, and its neighbors' writers wait for a position that it does not post.
+An apply or a snapshot that meets the reset completes once, and APPLY reads 1
+until its handshake has ended. An apply whose request reaches the exchange
+while the top is in reset loads after the reset, so its geometry is in effect.
+An apply whose load came before the reset leaves the reset geometry in effect,
+and software cannot tell the two apart. Software must therefore wait until
+APPLY reads 0 and then write 1 to APPLY again, because a write to APPLY while
+it reads 1 is ignored. The fabric registers still hold the geometry, so no
+other write is needed. While the reset geometry is in effect, a core that you
+have disabled counts as enabled, and its neighbors' writers wait for a
+position that it does not post.
 
 If ``xrst_n`` is asserted again while all four partitions still acknowledge
 the previous reset, the top resets for as many ``xclk`` cycles as it sees

@@ -727,8 +727,8 @@ Outcomes where requests meet
        bits clear, pending marks are dropped, and the shadow returns to its
        reset values. The SRAM contents and the applied done marks are kept.
        Each partition raises ``rd_restart`` for one core cycle as its ports
-       open, and nothing is replayed. An apply or a snapshot in progress
-       completes as given below.
+       open, and nothing is replayed. An apply or a snapshot that meets the
+       reset completes as given below.
    * - ``crst{k}_n`` alone
      - Partition k closes its ports, flushes its FIFOs, walker, pending
        queue and reads in flight, and opens again after the reset. The top
@@ -762,12 +762,14 @@ Outcomes where requests meet
        in the exchange, all of them or none, and its values are then lost,
        since the fabric copies return to 0.
    * - ``xrst_n`` during an apply
-     - The apply completes once, because the exchange side of the apply
-       handshake takes no exchange reset. APPLY reads 1 until the
-       acknowledge has dropped and 0 from then on. The shadow holds the
-       written geometry if its load came after the top's reset cycle, and
-       its reset values if the load came in or before that cycle. Write 1
-       to APPLY again once it reads 0.
+     - The apply completes once. If its request reaches the exchange while
+       the top is in reset, which includes an apply written while ``xrst_n``
+       is held low, the shadow loads the written geometry in the first cycle
+       after the top's reset has ended, and the acknowledge rises only then.
+       If the load came before the top's reset, the shadow holds its reset
+       values once the reset has passed. APPLY reads 1 until the acknowledge
+       has dropped and 0 from then on. Write 1 to APPLY again once it reads
+       0.
    * - ``xrst_n`` during a snapshot
      - The snapshot completes, and its held registers load once, because
        the exchange side of the snapshot handshake takes no exchange reset.

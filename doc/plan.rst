@@ -530,10 +530,11 @@ exchange is discarded: a write not yet in an SRAM is lost, and a rectangle
 not fully returned returns no more words. No port accepts a transfer while
 the top is in reset. The SRAM contents and the applied done marks are kept.
 The shadow returns to its reset geometry (height 68, width 30, start row 0,
-all cores enabled). An apply in progress completes once after the reset. The
-shadow then holds the applied geometry if the apply's load came after the
-top's reset, and the reset geometry if the load came before it or in the
-same cycle.
+all cores enabled). An apply whose request reaches the exchange while the
+top is in reset waits, and loads the shadow in the first cycle after the
+top's reset has ended, so the applied geometry is then in effect. An apply
+whose load came before the top's reset is not loaded again, and the reset
+geometry stays in effect.
 
 The cores are not reset and go on from where they were. The exchange replays
 nothing for them, because only the core knows which of its requests and words
@@ -605,11 +606,14 @@ capture can never come from a reset value. The snapshot captures every
 status field and counter in one ``xclk`` cycle into held registers, and the
 fabric side takes them into its read registers once it sees the acknowledge.
 The SNAP clear bits are loaded with each snapshot request, and no reset
-touches them, so the ``xclk`` side can read them without a synchronizer. The
-``xclk`` side of both handshakes (each synchronizer and acknowledge) takes no
-exchange reset, so the shadow and the held registers load at most once per
-request, in the cycle in which the synchronized request is new, and the
-fabric sees each acknowledge rise and fall exactly once.
+touches them, so the ``xclk`` side can read them without a synchronizer. No
+synchronizer or acknowledge on the ``xclk`` side takes the exchange reset, so
+the fabric sees each acknowledge rise and fall exactly once. The held
+registers load once per request, in the cycle in which the synchronized
+request is new. The apply's acknowledge does not rise while the top is in
+reset, because the reset would clear the load, so the shadow loads exactly
+once per request, in the first cycle in which the synchronized request is
+new and the top is out of reset.
 
 The shadow's start row sets the positions at each reset. The core enables
 decide at once which neighbors the scoreboard considers, the tile width checks
@@ -750,6 +754,18 @@ Clocking
 to every gap and every partition's ``xclk`` pin, and drives each partition
 pin early by the partition's own insertion, so that the registers of both
 levels see one mean arrival.
+
+The builder balances the four partition pins only within its skew bound,
+and can leave one of them early on a short wire from its branch: in run
+r27 partition 2 came 27 ps ahead of the others at both corners, and its
+paths into the top's arbiters took about 580 more hold buffers. After the
+build, a partition pin that is more than 8 ps early at FF therefore gets a
+buffer of its own beside the pin, fed from the tree net that brings it
+closest to the latest partition pin. Each candidate net is connected and
+timed in turn, with the error at FF, where hold binds, weighed three times
+that at SS. A chain of buffers would not serve, because the imbalance is
+wire, whose delay changes little between the corners, while a buffer's
+doubles from FF to SS.
 
 The SRAM clock pins are tapped from the register tree so that they see the
 clock about 30 ps earlier at FF (about 55 ps at SS). Without that offset the
@@ -1660,7 +1676,14 @@ its pin after placement (in run r26 it had stood 98 µm away and cost about
 the builder sets by the later partition. Every sink lies behind the root
 buffer, which drives the six long trunk wires, so the fast top sizes the
 root up to ``BUFx16f_ASAP7_75t_L`` after the build, which took 11 ps off
-every sink in run r26 and left the skew as it was.
+every sink in run r26 and left the skew as it was. The two trunk levels
+below the root carry the clock to the partitions and gaps, and the builder
+makes them anything from ``BUFx4_ASAP7_75t_L`` to ``BUFx12_ASAP7_75t_L``.
+In run r27 the partitions' pins then came at 171 to 174 ps at SS, the
+register mean at 363.1 ps, and the bound missed by 4 ps after routing, so
+the fast top sizes those levels up to ``BUFx16f_ASAP7_75t_L`` as well. That
+took the register mean to 344.8 ps and widened the register skew from 13 to
+22 ps.
 
 Targets of each grade
 ---------------------
@@ -1905,6 +1928,9 @@ the SNAP clear bits and held registers under a fabric or exchange reset
 (run r25). The partition's cells fill 58.5% of its core at the floorplan
 (2,242.1 µm² with scan flops). Release 2.3 takes the exchange side of the
 apply handshake out of the exchange reset, in the top only (run r26).
+Release 2.4 holds the apply's acknowledge back while the top is in reset,
+so that an apply that meets the reset loads after it, in the top only
+(run r27).
 
 Release 1.1 added the spare ports ``sb_spare_in`` and ``sb_spare_out`` to the
 partition, which no logic reads or drives (see Spare cells), and no other
