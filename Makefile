@@ -44,7 +44,7 @@ help:
 	@echo "make bench-clock-fails  the bench's clock period check failing on a copy with one slow core clock"
 	@echo "make mutant-proof the equivalence proof of the mutants that survive by design (a CI part)"
 	@echo "make ci           the test command: every CI part side by side, logs in build/ci"
-	@echo "make base-digests the base grade's final DEFs against release 2.3's (run r26)"
+	@echo "make base-digests the base grade's final DEFs against release 2.4's (run r27)"
 	@echo "make doc-picture-fast  the routed picture of the fast grade's top"
 	@echo "GRADE=fast        any target above for the fast grade (1,306.8 / 1,210 MHz), built in build/fast;"
 	@echo "                  make signoff runs both grades"
@@ -319,9 +319,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The base grade's final DEFs against the digests of release 2.3 (run r26),
+# The base grade's final DEFs against the digests of release 2.4 (run r27),
 # which its layout must keep while only the fast grade changes. The digest
 # file is written by sha256sum in build/ from that run's final DEFs.
 .PHONY: base-digests
 base-digests:
-	cd build && sha256sum --check $(CURDIR)/runs/r26_final_def.sha256
+	cd build && sha256sum --check $(CURDIR)/runs/r27_final_def.sha256
