@@ -132,10 +132,12 @@ proc tree_taps {clock scenes} {
 # from that partition into the top took about 580 more hold buffers. A
 # partition whose pin is early at FF by more than PARTITION_CLOCK_TOLERANCE
 # gets a buffer of its own beside the pin, fed from the tree net that brings
-# the pin closest to the latest partition's arrival at both corners, the
+# the pin closest to the partitions' median arrival at both corners, the
 # error at FF, where hold binds, weighed by PARTITION_CLOCK_WEIGHTS. The
-# imbalance is mostly wire, which a chain of buffers would match at one
-# corner only, so each candidate net is connected and measured.
+# median stands for the arrival that the builder aimed at, and one stray pin
+# does not move it. The imbalance is mostly wire, which a chain of buffers
+# would match at one corner only, so each candidate net is connected and
+# measured.
 proc clock_arrivals {pin scenes} {
   set arrivals [dict create]
   foreach scene $scenes {
@@ -152,21 +154,25 @@ foreach inst [$block getInsts] {
     lappend partition_pins [$inst findITerm $::env(EXCHANGE_CLOCK)]
   }
 }
-set latest [dict create]
+set pin_times [dict create]
 foreach iterm $partition_pins {
   set pin [get_pins [[$iterm getInst] getName]/$::env(EXCHANGE_CLOCK)]
   dict for {scene time} [clock_arrivals $pin $balance_scenes] {
-    if {![dict exists $latest $scene] || $time > [dict get $latest $scene]} {
-      dict set latest $scene $time
-    }
+    dict lappend pin_times $scene $time
   }
 }
+set median [dict map {scene times} $pin_times {
+  set times [lsort -real $times]
+  set middle [expr {[llength $times] / 2}]
+  expr {[llength $times] % 2 ? [lindex $times $middle] \
+    : ([lindex $times [expr {$middle - 1}]] + [lindex $times $middle]) / 2.0}
+}]
 set balance_taps [tree_taps $::env(EXCHANGE_CLOCK) $balance_scenes]
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
   set pin [get_pins [$inst getName]/$::env(EXCHANGE_CLOCK)]
   set arrivals [clock_arrivals $pin $balance_scenes]
-  set early [expr {[dict get $latest FF] - [dict get $arrivals FF]}]
+  set early [expr {[dict get $median FF] - [dict get $arrivals FF]}]
   if {$early <= $::env(PARTITION_CLOCK_TOLERANCE)} {
     continue
   }
@@ -187,7 +193,7 @@ foreach iterm $partition_pins {
     set trial [clock_arrivals $pin $balance_scenes]
     set score 0
     dict for {scene time} $trial {
-      set score [expr {$score + [dict get $::env(PARTITION_CLOCK_WEIGHTS) $scene] * abs($time - [dict get $latest $scene])}]
+      set score [expr {$score + [dict get $::env(PARTITION_CLOCK_WEIGHTS) $scene] * abs($time - [dict get $median $scene])}]
     }
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $net $trial]
@@ -198,8 +204,8 @@ foreach iterm $partition_pins {
   $input connect $net
   set line [format "clock: %s %.1f ps early at FF, on %s" [$inst getName] $early [$net getName]]
   foreach scene $balance_scenes {
-    append line [format ", %s %.1f ps after the latest partition" $scene \
-      [expr {[dict get $trial $scene] - [dict get $latest $scene]}]]
+    append line [format ", %s %.1f ps after the median" $scene \
+      [expr {[dict get $trial $scene] - [dict get $median $scene]}]]
   }
   puts $line
 }
