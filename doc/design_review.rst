@@ -653,7 +653,15 @@ column.
        the top now moves that stage to its pin, and the fast top sizes its
        ``xclk`` root buffer up, which takes the same delay off every sink.
        The bound keeps +7.1 ps flat, but the register mean still moved by
-       20 ps between builds of nearly the same netlist (run r26). A trunk
-       placed by script would fix it. The bound's form is the same at the
-       base grade, which keeps +58.4 ps.
-     - flat timing (own check), runs r22 to r26
+       20 ps between builds of nearly the same netlist (run r26). On the
+       netlist of release 2.4 the builder made the two trunk levels below
+       the root ``BUFx4`` to ``BUFx12`` and the bound missed by 4.1 ps after
+       routing; the fast top now sizes them to ``BUFx16f``, and the bound
+       keeps +12.2 ps at the top and +16.5 ps flat (run r27). A trunk of
+       its own to the partitions, driven from the pin over the trunk wires
+       alone, came later than the builder's tree in a probe, because the
+       builder balances the top's registers to the partitions' own. How
+       far the mean spreads between builds with the sized trunk was not
+       measured. The bound's form is the same at the base grade, which
+       keeps +58.6 ps.
+     - flat timing (own check), runs r22 to r27

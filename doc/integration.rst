@@ -460,8 +460,8 @@ that delay counts from the mean clock arrival at the top's registers, so the
 clock's insertion delay comes off the bound as well. For ``xrst_n`` in the
 fast grade, the pin, its port buffer and the flop's setup time must fit in
 765.2 - 365 ps less the ``xclk`` insertion at the reference register, which
-was 350.9 ps in run r26 and left +7.1 ps flat (353.6 ps and +4.2 ps in
-release 2.2). ``hresp`` is a constant, and ``hreadyout`` comes straight
+was 340.0 ps in run r27 and left +16.5 ps flat (350.9 ps and +7.1 ps in
+release 2.3). ``hresp`` is a constant, and ``hreadyout`` comes straight
 from a flop.
 
 The block is signed off at SS (0.63 V, 100 °C, 5% OCV) for setup and at SS

@@ -759,11 +759,14 @@ The builder balances the four partition pins only within its skew bound,
 and can leave one of them early on a short wire from its branch: in run
 r27 partition 2 came 27 ps ahead of the others at both corners, and its
 paths into the top's arbiters took about 580 more hold buffers. After the
-build, a partition pin that is more than 8 ps early at FF therefore gets a
-buffer of its own beside the pin, fed from the tree net that brings it
-closest to the latest partition pin. Each candidate net is connected and
-timed in turn, with the error at FF, where hold binds, weighed three times
-that at SS. A chain of buffers would not serve, because the imbalance is
+build, a partition pin that is more than 8 ps earlier at FF than the
+median of the four gets a buffer of its own beside the pin, fed from the
+tree net that brings it closest to that median. Each candidate net is
+connected and timed in turn, with the error at FF, where hold binds,
+weighed three times that at SS. The median stands for the arrival that the
+builder aimed at, and one stray pin does not move it, while the latest pin
+would draw the others late and, at the fast grade, the register mean of
+both levels with them. A chain of buffers would not serve, because the imbalance is
 wire, whose delay changes little between the corners, while a buffer's
 doubles from FF to SS.
 
@@ -1382,10 +1385,10 @@ SoC.
      - ``build/fast/``
 
 The base grade is built with release 1.3's flow and settings. Releases 2.2
-and 2.3 repaired faults in the RTL, which gave it a new layout each time.
-Its final DEFs must stay equal to release 2.3's while only the fast grade
+to 2.4 repaired faults in the RTL, which gave it a new layout each time.
+Its final DEFs must stay equal to release 2.4's while only the fast grade
 changes, and ``make base-digests``, a step of ``make signoff``, checks them
-against the digests of run r26. The fast
+against the digests of run r27. The fast
 grade's levels are named ``rxb_port_fast`` and ``rxb_top_fast`` in its
 design descriptions and sign-off, and its modules stay ``rxb_port`` and
 ``rxb_top``. ``fclk`` stays at 400 MHz and the scan shift clock at 100 MHz in
@@ -1668,8 +1671,8 @@ between builds of the same scripts (runs r22 and r23). On M6 and M7, a
 wire at that. The early nets of the tree then lie over 80 µm from some
 SRAMs of bank group 1, so the hang looks for a tap within 120 µm.
 
-The bound from ``xrst_n`` leaves the fast top about 20 ps at SS, and two
-things move it. Placement can pull the first synchronizer stage toward the
+The bound from ``xrst_n`` leaves the fast top 12 to 17 ps at SS (run r27),
+and two things move it. Placement can pull the first synchronizer stage toward the
 loads of the second, so the top of both grades moves that stage back beside
 its pin after placement (in run r26 it had stood 98 µm away and cost about
 22 ps). And the bound follows the register mean of the ``xclk`` tree, which
@@ -1937,7 +1940,7 @@ partition, which no logic reads or drives (see Spare cells), and no other
 RTL change. Release 1.3 folds SNAP bit [2], made in metal only in release
 1.2, into the top's RTL (``rxb_ahb_regs``, ``rxb_exchange_regs``,
 ``rxb_scoreboard`` and ``rxb_top``), so that the next layout starts from
-the sources. Releases 2.2 and 2.3 repair faults in the RTL (see Changes
+the sources. Releases 2.2 to 2.4 repair faults in the RTL (see Changes
 after freeze). The size as built, at ``FIFO_DEPTH`` 12, against the
 statement of work's estimates, with the spare cells counted apart:
 
@@ -1947,7 +1950,7 @@ statement of work's estimates, with the spare cells counted apart:
    * - Level
      - Estimate
      - Synthesized cells
-     - Placed function cells, routed (run r26)
+     - Placed function cells, routed (run r27)
      - Placed spare cells
    * - ``rxb_port``
      - 24,000
@@ -1956,13 +1959,13 @@ statement of work's estimates, with the spare cells counted apart:
      - 152
    * - ``rxb_top`` alone
      - 16,000
-     - 11,774
-     - 20,325
+     - 11,863
+     - 20,707
      - 252
    * - all levels (four partitions and the top)
      - 112,000 placed
-     - 49,878
-     - 70,513
+     - 49,967
+     - 70,895
      - 860
 
 The function is complete at this size, so the estimates are not a target to

@@ -7,6 +7,37 @@ tag. The README gives the figures of the latest release and what stays
 open; the figures and open items of an earlier release are in the README
 at its tag.
 
+Release 2.4
+-----------
+
+Release 2.4 is the tag ``v2.4`` on the commit that the README names, whose
+code is that of commit 24c507d (run r27). It repairs one fault of the top's
+RTL at both grades and lays out both tops anew.
+
+- The apply's acknowledge may fall while the top is in its exchange reset
+  but may not rise. An apply whose request reached the exchange in the
+  top's reset, such as one written at power-up before ``xrst_n`` was
+  released, was acknowledged without a load: APPLY read 0 and the shadow
+  kept the reset geometry. Such an apply now loads in the first cycle after
+  the reset, and APPLY reads 1 until then. Release 2.3's repair stands:
+  APPLY is busy exactly once around a short top reset.
+- The testbench's ``reset_x`` run has three cases that fail on the RTL
+  before the repair at both grades' periods (a power-up with core 3
+  disabled, an apply under a held ``xrst_n``, and an apply taken at the
+  first ``fclk`` edge after the release), and keeps every earlier check.
+- After the clock tree is built, the top of both grades hangs a partition
+  ``xclk`` pin that is more than 8 ps early at FF against the median of the
+  four on a buffer of its own, fed from the tree net that balances it. The
+  base top's partition 2 had come 27 ps early, and its hold buffers had
+  risen to 10.40% of cell area. The fast top sizes the two trunk levels
+  below its root to ``BUFx16f_ASAP7_75t_L``, which took its register mean
+  from 363.1 to 344.3 ps at SS, and the bound from ``xrst_n`` from a miss
+  of 4.1 ps to +12.2 ps at sign-off and +16.5 ps flat.
+- The partitions are unchanged at both grades. ``make base-digests``
+  checks the base grade's final DEFs against run r27's digests.
+- The change was made by new runs of both tops, not by an ECO, so no ECO
+  or metal-only script was written.
+
 Release 2.3
 -----------
 

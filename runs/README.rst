@@ -470,3 +470,63 @@ Placement figures use estimated parasitics and ideal clocks. A record
      - 0
      - base grade's final DEFs equal the trial layout's, whose digests ``make base-digests`` checks
      - r26_release_2_3_apply_reset.rst
+   * - r27
+     - rxb_top, repaired RTL (release 2.4), release 2.3's flow
+     - GDS
+     - +30.2 (flow's final report)
+     - 0
+     - +7.8 (FF)
+     - not kept
+     - 0
+     - hold buffers 10.40%, partition 2's ``xclk`` pin 27 ps early
+     - r27_release_2_4_apply_in_reset.rst
+   * - r27
+     - rxb_top_fast, repaired RTL (release 2.4), release 2.3's flow
+     - GDS
+     - -4.1 (flow's final report; ``xrst_n`` bound, register mean 363.1 ps at the tree)
+     - -4.1
+     - +8.3 (FF)
+     - not kept
+     - 0
+     - hold buffers 6.08%
+     - r27_release_2_4_apply_in_reset.rst
+   * - r27
+     - rxb_top_fast, trunk sized, partitions balanced to the latest pin
+     - sign-off of the top alone
+     - +9.2 (read data); ``xrst_n`` bound +10.5, flat +4.5 (own check)
+     - 0
+     - +8.6 (FF)
+     - not kept
+     - 0
+     - hold buffers 4.23%
+     - r27_release_2_4_apply_in_reset.rst
+   * - r27
+     - rxb_top, base grade, partition 2 balanced (release 2.4)
+     - sign-off
+     - +30.4
+     - 0
+     - +8.0 (FF)
+     - 9 tracks, within free tracks
+     - 0
+     - 20,959 placed cells, hold buffers 8.84%
+     - r27_release_2_4_apply_in_reset.rst
+   * - r27
+     - rxb_top_fast, trunk sized, balanced to the median (release 2.4)
+     - sign-off
+     - +9.8 (read data); ``xrst_n`` bound +12.2
+     - 0
+     - +8.4 (FF)
+     - 17 tracks, within free tracks
+     - 0
+     - 20,320 placed cells, hold buffers 6.37%
+     - r27_release_2_4_apply_in_reset.rst
+   * - r27
+     - all four levels, release 2.4 run from a clean checkout
+     - sign-off of every level, own checks of both grades, spare listings, hand-off views, base grade's digests
+     - +15.5 / +30.4 base, +15.9 / +9.8 fast (partition / top); flat +6.1 base, +16.5 fast
+     - 0
+     - +1.9 / +8.0 base, +4.7 / +8.4 fast; flat +6.2 base, +5.1 fast
+     - as the rows above; partitions as r26
+     - 0
+     - base grade's final DEFs equal the trial layout's, whose digests ``make base-digests`` checks
+     - r27_release_2_4_apply_in_reset.rst

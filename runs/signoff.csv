@@ -37,33 +37,33 @@ rxb_top,bench_cycles,6874
 rxb_top,bench_read_latency_core_cycles,12
 rxb_top,bench_read_words_per_kcycle,1000
 rxb_top,bench_write_words_per_kcycle,1000
-rxb_top,cell_area_um2,2716.74
+rxb_top,cell_area_um2,2738.87
 rxb_top,core_area_um2,99506.9
 rxb_top,die_area_um2,100355
 rxb_top,excepted_endpoints,1100
 rxb_top,exceptions,13
-rxb_top,hold_slack_ns,0.007483
+rxb_top,hold_slack_ns,0.007996
 rxb_top,max_delays_ns,4.25084
 rxb_top,period_ns,0.84175
-rxb_top,power_mw,129.042
-rxb_top,setup_slack_ns,0.030406
-rxb_top,synth_cells,11774
+rxb_top,power_mw,129.071
+rxb_top,setup_slack_ns,0.030441
+rxb_top,synth_cells,11863
 rxb_top,timed_endpoints,23410
-rxb_top,wire_length_um,530953
+rxb_top,wire_length_um,513349
 rxb_top_fast,bench_cycles,6875
 rxb_top_fast,bench_read_latency_core_cycles,12
 rxb_top_fast,bench_read_words_per_kcycle,1000
 rxb_top_fast,bench_write_words_per_kcycle,1000
-rxb_top_fast,cell_area_um2,2809.6
+rxb_top_fast,cell_area_um2,2813.15
 rxb_top_fast,core_area_um2,99506.9
 rxb_top_fast,die_area_um2,100355
 rxb_top_fast,excepted_endpoints,1100
 rxb_top_fast,exceptions,13
-rxb_top_fast,hold_slack_ns,0.007405
+rxb_top_fast,hold_slack_ns,0.008382
 rxb_top_fast,max_delays_ns,4.09167
 rxb_top_fast,period_ns,0.765228
-rxb_top_fast,power_mw,142.596
-rxb_top_fast,setup_slack_ns,0.003194
-rxb_top_fast,synth_cells,11786
+rxb_top_fast,power_mw,142.578
+rxb_top_fast,setup_slack_ns,0.009823
+rxb_top_fast,synth_cells,11879
 rxb_top_fast,timed_endpoints,23410
-rxb_top_fast,wire_length_um,524821
+rxb_top_fast,wire_length_um,529986
