@@ -10,9 +10,9 @@ at its tag.
 Release 2.4
 -----------
 
-Release 2.4 is the tag ``v2.4`` on the commit that the README names, whose
-code is that of commit 24c507d (run r27). It repairs one fault of the top's
-RTL at both grades and lays out both tops anew.
+Release 2.4 is the tag ``v2.4`` on commit 2509ced, whose code is that of
+commit 24c507d (run r27). It repairs one fault of the top's RTL at both
+grades and lays out both tops anew.
 
 - The apply's acknowledge may fall while the top is in its exchange reset
   but may not rise. An apply whose request reached the exchange in the

@@ -224,7 +224,7 @@ What stays open or weak:
 
 | release | tag | commit |
 |---|---|---|
-| 2.4 | `v2.4` | the commit that carries the tag (code of 24c507d, run r27) |
+| 2.4 | `v2.4` | 2509ced (code of 24c507d, run r27) |
 | 2.3 | `v2.3` | 62ef8b3 (code of 9d09260, run r26) |
 | 2.2 | `v2.2` | c5fae1b (code of ed36157, run r25) |
 | 2.1 | `v2.1` | 9e0dd2f (code of 764ae29, run r24) |
