@@ -274,6 +274,8 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit 24c507d with an empty HOME passed
 in 214 s while the release run used 8 cores beside it; every part passed.
+On a clean clone of commit 3abe559, which names the release, it passed in
+204 s (``ci: 204 s in all``), bound by the top's mutants (203 s).
 
 Not done
 --------
